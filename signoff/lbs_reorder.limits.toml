@@ -1,0 +1,29 @@
+# Tonbridge-LBS reorder partition: limits of the specification
+kind = "block"
+kit = "asap7"
+cells = 40000                  # twice the 20,000-cell estimate
+
+[limits]
+ir_drop_pct = 0.5              # partition share of the 3% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram7_64x256 = 2.5
+macro_mw.fakeram7_64x28 = 0.6
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# Core clock at 1.06 GHz
+[[timing.clock]]
+name = ["*"]
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
