@@ -1,0 +1,39 @@
+// SEC-DED (12,7) decoder
+module lbs_secded_12_7_dec
+  import lbs_pkg::*;
+(
+  input  logic [11:0] code,
+  output logic [6:0] data,
+  output logic corrected,
+  output logic uncorrectable
+);
+
+  logic [4:0] recomputed;
+  logic [4:0] syndrome;
+  logic [6:0] data_match;
+  logic [4:0] check_match;
+
+  // Recompute the check bits
+  lbs_secded_12_7_enc u_check (
+    .data  (code[6:0]),
+    .check (recomputed)
+  );
+
+  assign syndrome = recomputed ^ code[11:7];
+
+  // Locate a single error
+  always_comb begin
+    for (int column = 0; column < 7; column++) begin
+      data_match[column] = syndrome == CODE12_COLUMN[column];
+    end
+    for (int row = 0; row < 5; row++) begin
+      check_match[row] = syndrome == 5'(1 << row);
+    end
+  end
+
+  // Correct only on an exact column match, so a double error leaves the word as stored
+  assign data = code[6:0] ^ data_match;
+  assign corrected = |{data_match, check_match};
+  assign uncorrectable = |syndrome && !corrected;
+
+endmodule

@@ -1,0 +1,39 @@
+// SEC-DED (39,32) decoder
+module lbs_secded_39_32_dec
+  import lbs_pkg::*;
+(
+  input  logic [38:0] code,
+  output logic [31:0] data,
+  output logic corrected,
+  output logic uncorrectable
+);
+
+  logic [6:0] recomputed;
+  logic [6:0] syndrome;
+  logic [31:0] data_match;
+  logic [6:0] check_match;
+
+  // Recompute the check bits
+  lbs_secded_39_32_enc u_check (
+    .data  (code[31:0]),
+    .check (recomputed)
+  );
+
+  assign syndrome = recomputed ^ code[38:32];
+
+  // Locate a single error
+  always_comb begin
+    for (int column = 0; column < 32; column++) begin
+      data_match[column] = syndrome == CODE39_COLUMN[column];
+    end
+    for (int row = 0; row < 7; row++) begin
+      check_match[row] = syndrome == 7'(1 << row);
+    end
+  end
+
+  // Correct only on an exact column match, so a double error leaves the word as stored
+  assign data = code[31:0] ^ data_match;
+  assign corrected = |{data_match, check_match};
+  assign uncorrectable = |syndrome && !corrected;
+
+endmodule

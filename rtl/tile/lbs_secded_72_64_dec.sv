@@ -1,0 +1,39 @@
+// SEC-DED (72,64) decoder
+module lbs_secded_72_64_dec
+  import lbs_pkg::*;
+(
+  input  logic [71:0] code,
+  output logic [63:0] data,
+  output logic corrected,
+  output logic uncorrectable
+);
+
+  logic [7:0] recomputed;
+  logic [7:0] syndrome;
+  logic [63:0] data_match;
+  logic [7:0] check_match;
+
+  // Recompute the check bits
+  lbs_secded_72_64_enc u_check (
+    .data  (code[63:0]),
+    .check (recomputed)
+  );
+
+  assign syndrome = recomputed ^ code[71:64];
+
+  // Locate a single error
+  always_comb begin
+    for (int column = 0; column < 64; column++) begin
+      data_match[column] = syndrome == CODE72_COLUMN[column];
+    end
+    for (int row = 0; row < 8; row++) begin
+      check_match[row] = syndrome == 8'(1 << row);
+    end
+  end
+
+  // Correct only on an exact column match, so a double error leaves the word as stored
+  assign data = code[63:0] ^ data_match;
+  assign corrected = |{data_match, check_match};
+  assign uncorrectable = |syndrome && !corrected;
+
+endmodule

@@ -1,0 +1,66 @@
+// Tile slot counter and SRAM port schedule
+module lbs_tile_schedule
+  import lbs_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic [1:0]            tile_id,
+  input  logic                  cell_valid,
+  input  logic [1:0]            cell_queue,
+  input  logic [PORTS-1:0][5:0] head,
+  input  logic [PORTS-1:0][5:0] tail,
+  input  logic [PORTS-1:0]      empty,
+  output logic                  phase,
+  output logic                  sram_enable,
+  output logic                  sram_write,
+  output logic [7:0]            sram_address
+);
+
+  logic [2:0] cycle;
+  logic [1:0] slot;
+  logic [1:0] read_queue;
+  logic       write_now;
+  logic       read_ready;
+
+  // Count phase and slot from the end of reset
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      cycle <= '0;
+    end else begin
+      cycle <= cycle + 3'd1;
+    end
+  end
+
+  assign phase = cycle[0];
+  assign slot = cycle[2:1];
+
+  // Pick the queue that the read lane serves two slots ahead
+  assign read_queue = tile_id + slot + 2'd2;
+
+  // Let a cell written in this cycle be read in the next
+  assign write_now = sram_enable && sram_write;
+  assign read_ready = !empty[read_queue] || (write_now && sram_address[7:6] == read_queue);
+
+  // Load the read for phase 1 and the write for phase 0
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sram_enable <= 1'b0;
+      sram_write <= 1'b0;
+    end else if (!phase) begin
+      sram_enable <= read_ready;
+      sram_write <= 1'b0;
+    end else begin
+      sram_enable <= cell_valid;
+      sram_write <= cell_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!phase) begin
+      sram_address <= {read_queue, head[read_queue]};
+    end else begin
+      sram_address <= {cell_queue, tail[cell_queue]};
+    end
+  end
+
+endmodule

@@ -1,0 +1,43 @@
+# Tile smoke test
+
+ROOT := $(abspath ../../..)
+BUILD := $(ROOT)/build/unit_tile
+RTL := $(ROOT)/rtl
+THREADS := 2
+
+TILE_SOURCES := \
+	$(RTL)/lbs_pkg.sv \
+	$(RTL)/lbs_clock_gate.sv \
+	$(RTL)/lbs_sram_256x128.sv \
+	$(sort $(wildcard $(RTL)/tile/*.sv)) \
+	$(RTL)/lbs_tile.sv
+MODELS := $(RTL)/macros/fakeram_256x128.sv $(RTL)/macros/ICGx1_ASAP7_75t_R.sv
+
+.PHONY: all lint sim cells clean
+
+all: lint sim
+
+lint:
+	@echo "lint: verilator -Wall on lbs_tile"
+	verilator --lint-only -Wall -Wno-UNUSEDPARAM --top-module lbs_tile $(TILE_SOURCES) $(MODELS)
+
+$(BUILD)/sim/Vtb_lbs_tile: tb_lbs_tile.sv $(TILE_SOURCES) $(MODELS)
+	@echo "build: verilator --binary --timing"
+	verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
+		--build-jobs $(THREADS) --top-module tb_lbs_tile --Mdir $(BUILD)/sim \
+		$(TILE_SOURCES) $(MODELS) tb_lbs_tile.sv
+
+sim: $(BUILD)/sim/Vtb_lbs_tile
+	@for tile in 0 1 2 3; do \
+		echo "run: tile $$tile"; \
+		$(BUILD)/sim/Vtb_lbs_tile +tile=$$tile +verilator+seed+$$((tile + 7)) || exit 1; \
+	done
+
+cells:
+	@echo "synthesis: yosys, generic cells of lbs_tile"
+	mkdir -p $(BUILD)
+	cd $(ROOT) && yosys -q -l $(BUILD)/synth.log -c tests/unit/tile/cell_count.tcl
+	grep -A40 "=== lbs_tile ===" $(BUILD)/synth.log | grep -E "cells|DFF|ICG|fakeram"
+
+clean:
+	rm -rf $(BUILD)
