@@ -1,0 +1,180 @@
+// Configuration unit smoke testbench
+module tb_lbs_config;
+  import lbs_pkg::*;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  int   errors = 0;
+
+  always #5 clk = ~clk;
+
+  logic                request_valid = 1'b0;
+  logic [63:0]         request_data = '0;
+  logic                request_ready;
+  logic                response_valid;
+  logic [71:0]         response_data;
+  logic                response_credit = 1'b0;
+  logic [OCC_BITS-1:0] queue_limit;
+  logic [PORTS-1:0]    tile_inject_arm;
+  logic [PORTS-1:0]    tile_inject_disarm;
+  logic [PORTS-1:0]    tile_inject_pending = '0;
+  logic [PORTS-1:0]    reorder_inject_arm;
+  logic [PORTS-1:0]    reorder_inject_disarm;
+  logic [PORTS-1:0]    reorder_inject_pending = '0;
+  logic                inject_double;
+  logic [3:0]          inject_word;
+  logic [6:0]          inject_bit;
+  logic [PORTS-1:0]    event_corrected = '0;
+  logic [PORTS-1:0]    event_uncorrected = '0;
+  logic [PORTS-1:0]    event_fatal = '0;
+  logic [PORTS-1:0]    event_parity = '0;
+  logic [PORTS-1:0]    event_framing = '0;
+  logic [PORTS-1:0]    event_cell_in = '0;
+  logic [PORTS-1:0]    event_cell_out = '0;
+
+  lbs_config u_config (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .request_valid          (request_valid),
+    .request_data           (request_data),
+    .request_ready          (request_ready),
+    .response_valid         (response_valid),
+    .response_data          (response_data),
+    .response_credit        (response_credit),
+    .queue_limit            (queue_limit),
+    .tile_inject_arm        (tile_inject_arm),
+    .tile_inject_disarm     (tile_inject_disarm),
+    .tile_inject_pending    (tile_inject_pending),
+    .reorder_inject_arm     (reorder_inject_arm),
+    .reorder_inject_disarm  (reorder_inject_disarm),
+    .reorder_inject_pending (reorder_inject_pending),
+    .inject_double          (inject_double),
+    .inject_word            (inject_word),
+    .inject_bit             (inject_bit),
+    .event_corrected        (event_corrected),
+    .event_uncorrected      (event_uncorrected),
+    .event_fatal            (event_fatal),
+    .event_parity           (event_parity),
+    .event_framing          (event_framing),
+    .event_cell_in          (event_cell_in),
+    .event_cell_out         (event_cell_out)
+  );
+
+  task automatic check(input bit ok, input string what);
+    if (!ok) begin
+      errors++;
+      $display("FAIL %s", what);
+    end
+  endtask
+
+  // Record injection pulses
+  logic [PORTS-1:0] tile_arms;
+  logic [PORTS-1:0] tile_disarms;
+  logic [PORTS-1:0] reorder_arms;
+  logic [PORTS-1:0] reorder_disarms;
+
+  always @(negedge clk) begin
+    tile_arms |= tile_inject_arm;
+    tile_disarms |= tile_inject_disarm;
+    reorder_arms |= reorder_inject_arm;
+    reorder_disarms |= reorder_inject_disarm;
+  end
+
+  // Send one request, wait for its response, return the credit
+  task automatic access(input logic [7:0] opcode, input logic [15:0] address, input logic [31:0] value,
+                        input logic [7:0] status, input logic [31:0] expect_value);
+    logic [7:0] tag;
+    tag = 8'($urandom);
+    tile_arms = '0;
+    tile_disarms = '0;
+    reorder_arms = '0;
+    reorder_disarms = '0;
+    request_valid = 1'b1;
+    request_data = {value, address, tag, opcode};
+    while (!request_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    request_valid = 1'b0;
+    while (!response_valid) begin
+      @(negedge clk);
+    end
+    check(!request_ready, "busy while a response waits");
+    check(response_data[7:0] == opcode && response_data[15:8] == tag && response_data[31:16] == address,
+          $sformatf("response echoes opcode, tag and address of %h", address));
+    check(response_data[71:64] == status, $sformatf("address %h status %0d, expected %0d", address, response_data[71:64], status));
+    check(response_data[63:32] == expect_value, $sformatf("address %h value %h, expected %h", address, response_data[63:32], expect_value));
+    repeat (3) @(negedge clk);
+    response_credit = 1'b1;
+    @(negedge clk);
+    response_credit = 1'b0;
+    @(negedge clk);
+    check(!response_valid && request_ready, "credit frees the unit");
+  endtask
+
+  initial begin
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+    repeat (3) @(negedge clk);
+
+    $display("config: identity and limits");
+    access(OP_READ, REG_ID, 0, STATUS_DONE, SLICE_ID);
+    access(OP_READ, REG_WINDOW, 0, STATUS_DONE, 32'(WINDOW));
+    access(OP_READ, REG_QUEUE_LIMIT, 0, STATUS_DONE, 64);
+    access(OP_WRITE, REG_QUEUE_LIMIT, 0, STATUS_BAD_VALUE, 0);
+    access(OP_WRITE, REG_QUEUE_LIMIT, 65, STATUS_BAD_VALUE, 0);
+    check(queue_limit == 7'd64, "refused writes keep the limit");
+    access(OP_WRITE, REG_QUEUE_LIMIT, 1, STATUS_DONE, 1);
+    check(queue_limit == 7'd1, "limit written");
+    access(OP_WRITE, REG_QUEUE_LIMIT, 64, STATUS_DONE, 64);
+    access(OP_WRITE, REG_ID, 5, STATUS_READ_ONLY, 0);
+    access(OP_WRITE, REG_CELLS_OUT + 16'd3, 5, STATUS_READ_ONLY, 0);
+    access(OP_READ, 16'h0005, 0, STATUS_BAD_ADDRESS, 0);
+    access(OP_READ, 16'h002C, 0, STATUS_BAD_ADDRESS, 0);
+    access(8'h03, REG_ID, 0, STATUS_BAD_OPCODE, 0);
+
+    $display("config: injection");
+    access(OP_WRITE, REG_INJECT, 32'h000B_0913, STATUS_DONE, 32'h000B_0913);
+    check(tile_arms == 4'b0100 && tile_disarms == '0 && reorder_arms == '0, "arm pulse to tile 2");
+    check(inject_word == 4'd9 && inject_bit == 7'd11 && inject_double, "injection fields held");
+    access(OP_WRITE, REG_INJECT, 32'h000C_0901, STATUS_BAD_VALUE, 0);
+    access(OP_WRITE, REG_INJECT, 32'h0027_0801, STATUS_BAD_VALUE, 0);
+    access(OP_WRITE, REG_INJECT, 32'h0000_0B01, STATUS_BAD_VALUE, 0);
+    check(tile_arms == '0 && inject_word == 4'd9, "refused injection changes nothing");
+    access(OP_WRITE, REG_INJECT, 32'h0000_080D, STATUS_DONE, 32'h0000_080D);
+    check(reorder_arms == 4'b0010 && tile_arms == '0, "arm pulse to reorder output 1");
+    access(OP_WRITE, REG_INJECT, 32'h0000_080C, STATUS_DONE, 32'h0000_080C);
+    check(reorder_disarms == 4'b0010 && reorder_arms == '0, "disarm pulse to reorder output 1");
+    reorder_inject_pending = 4'b1000;
+    repeat (2) @(negedge clk);
+    access(OP_READ, REG_INJECT, 0, STATUS_DONE, 32'h0000_080D);
+    reorder_inject_pending = '0;
+
+    $display("config: counters and status");
+    for (int i = 0; i < 3; i++) begin
+      event_framing = 4'b0010;
+      event_fatal = 4'b1000;
+      @(negedge clk);
+      event_framing = '0;
+      event_fatal = '0;
+      @(negedge clk);
+    end
+    event_cell_out = 4'b0001;
+    @(negedge clk);
+    event_cell_out = '0;
+    repeat (2) @(negedge clk);
+    access(OP_READ, REG_FRAMING + 16'd1, 0, STATUS_DONE, 3);
+    access(OP_READ, REG_FATAL + 16'd3, 0, STATUS_DONE, 3);
+    access(OP_READ, REG_STATUS, 0, STATUS_DONE, 8);
+    access(OP_READ, REG_CELLS_OUT, 0, STATUS_DONE, 1);
+    access(OP_READ, REG_CELLS_IN, 0, STATUS_DONE, 0);
+
+    if (errors == 0) begin
+      $display("PASS tb_lbs_config");
+    end else begin
+      $display("FAIL tb_lbs_config: %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
