@@ -81,4 +81,10 @@ package lbs_pkg;
     5'h07, 5'h0B, 5'h0D, 5'h0E, 5'h13, 5'h15, 5'h16
   };
 
+  // Reorder unit
+  localparam int REORDER_SLOT_BITS = 4;
+  localparam int REORDER_ADDRESS_BITS = 6;
+  localparam int REORDER_RAM_SIDE_BITS = 28;
+  localparam int REORDER_PARITY_BITS = 9;
+
 endpackage
