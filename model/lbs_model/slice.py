@@ -17,7 +17,8 @@ class Parameters:
     pool_size: int = 3
     starvation_slots: int = 16
     fifo: bool = False
-    cut_through: bool = True
+    cut_through: bool = False
+    pool_hold: int = 0
     voq_cells: int = 64
     queue_limit: int = 64
     occupancy_age: int = 3
@@ -31,7 +32,7 @@ class Parameters:
 class Cell:
     __slots__ = (
         "port", "index", "data", "side", "dest", "config", "first_cycle", "complete_cycle", "passed",
-        "seq", "stamp_cycle", "damages", "parity_bad", "err", "tile",
+        "seq", "stamp_cycle", "damages", "parity_bad", "err", "tile", "output",
     )
 
     def __init__(self, port, beat, cycle):
@@ -50,6 +51,7 @@ class Cell:
         self.parity_bad = False
         self.err = 0
         self.tile = None
+        self.output = None
 
 
 class Source:
@@ -96,6 +98,7 @@ class Slice:
         # Ingress
         self.pool = [[] for _ in range(PORTS)]
         self.open = [None] * PORTS
+        self.leaving = [deque() for _ in range(PORTS)]
         self.next_seq = [[0] * PORTS for _ in range(PORTS)]
         self.outstanding = [[0] * PORTS for _ in range(PORTS)]
         self.credits = deque()
@@ -168,6 +171,10 @@ class Slice:
         """Stop every source after its current cell and run until the slice is empty."""
         for source in self.sources:
             source.stop()
+        return self.finish(limit)
+
+    def finish(self, limit=100000):
+        """Run until every source is spent and the slice is empty."""
         end = self.cycle + limit
         while self.cycle < end:
             self.step()
@@ -233,7 +240,11 @@ class Slice:
     # Ingress
 
     def ingress_ready(self, port):
-        return self.open[port] is not None or len(self.pool[port]) < self.parameters.pool_size
+        leaving = self.leaving[port]
+        while leaving and leaving[0] <= self.cycle:
+            leaving.popleft()
+        used = len(self.pool[port]) + len(leaving)
+        return self.open[port] is not None or used < self.parameters.pool_size
 
     def ingress_link(self, port, n):
         source = self.sources[port]
@@ -308,6 +319,8 @@ class Slice:
 
         # Stamp and send
         self.pool[port].remove(chosen)
+        if p.pool_hold:
+            self.leaving[port].append(n + 1 + p.pool_hold)
         chosen.seq = self.next_seq[port][chosen.dest]
         self.next_seq[port][chosen.dest] = (chosen.seq + 1) % self.sequences
         outstanding[chosen.dest] += 1
@@ -353,8 +366,7 @@ class Slice:
                 return
             if kind == "uncorrected":
                 self.uncorrected[tile] = min(self.uncorrected[tile] + 1, COUNTER_MAX)
-            cell.data = data
-            cell.side = side
+            cell.output = (data, side)
             cell.err = err
         self.reorder_writes.setdefault(n + self.parameters.read_delay, []).append((queue_number, cell))
 
@@ -435,9 +447,8 @@ class Slice:
             return
         self.inflight[port] -= 1
         self.cells_out[port] = min(self.cells_out[port] + 1, COUNTER_MAX)
-        self.egress[port].append(
-            c.EgressCell(port, item.data, item.side, item.err, 0, first, n, item.port, item.index)
-        )
+        data, side = item.output or (item.data, item.side)
+        self.egress[port].append(c.EgressCell(port, data, side, item.err, 0, first, n, item.port, item.index))
 
     # Configuration
 
