@@ -72,7 +72,7 @@ def figures(slots, seed):
 
     def note(name, value, detail):
         rows.append((name, value, detail))
-        print(f"{name:<34} {value:>10}  {detail}", flush=True)
+        print(f"{name:<50} {value:>10}  {detail}", flush=True)
 
     # Throughput of the full-load patterns
     for name in ("frame-uniform", "random", "periodic"):
@@ -93,7 +93,9 @@ def figures(slots, seed):
 
     # Same patterns with the ingress changed
     variants = (
-        ("second beat registered first", Parameters(cut_through=False)),
+        ("chosen as second beat arrives", Parameters(cut_through=True)),
+        ("four entries", Parameters(pool_size=4)),
+        ("entry held two more cycles", Parameters(pool_hold=2)),
         ("FIFO ingress", Parameters(fifo=True)),
     )
     for label, parameters in variants:
