@@ -41,6 +41,8 @@ module lbs_tile
   logic                         sram_enable;
   logic                         sram_write;
   logic [7:0]                   sram_address;
+  logic [PORTS-1:0]             push;
+  logic [PORTS-1:0]             pop;
   logic                         write_fire;
   logic                         read_fire;
   logic [TILE_USED_BITS-1:0]    damage;
@@ -109,7 +111,9 @@ module lbs_tile
     .phase        (phase),
     .sram_enable  (sram_enable),
     .sram_write   (sram_write),
-    .sram_address (sram_address)
+    .sram_address (sram_address),
+    .push         (push),
+    .pop          (pop)
   );
 
   assign write_fire = sram_enable && sram_write;
@@ -118,10 +122,8 @@ module lbs_tile
   lbs_tile_voq u_voq (
     .clk         (clk),
     .reset_n     (reset_n),
-    .write_fire  (write_fire),
-    .write_queue (sram_address[7:6]),
-    .read_fire   (read_fire),
-    .read_queue  (sram_address[7:6]),
+    .push        (push),
+    .pop         (pop),
     .head        (head),
     .tail        (tail),
     .empty       (empty),

@@ -11,7 +11,6 @@ module lbs_secded_72_64_dec
   logic [7:0] recomputed;
   logic [7:0] syndrome;
   logic [63:0] data_match;
-  logic [7:0] check_match;
 
   // Recompute the check bits
   lbs_secded_72_64_enc u_check (
@@ -26,14 +25,13 @@ module lbs_secded_72_64_dec
     for (int column = 0; column < 64; column++) begin
       data_match[column] = syndrome == CODE72_COLUMN[column];
     end
-    for (int row = 0; row < 8; row++) begin
-      check_match[row] = syndrome == 8'(1 << row);
-    end
   end
 
   // Correct only on an exact column match, so a double error leaves the word as stored
   assign data = code[63:0] ^ data_match;
-  assign corrected = |{data_match, check_match};
+
+  // Classify by overall parity, which equals the syndrome parity because every column has odd weight
+  assign corrected = ^code;
   assign uncorrectable = |syndrome && !corrected;
 
 endmodule

@@ -20,10 +20,12 @@ module lbs_tile_read
 
   logic                      read_due;
   logic                      loaded;
-  logic                      word_clk;
+  logic                      high_clk;
+  logic                      low_clk;
   logic                      lane_clk;
-  logic [TILE_USED_BITS-1:0] word;
-  logic [BEAT_CODE_BITS-1:0] beat_code;
+  logic [BEAT_CODE_BITS-1:0] low_code;
+  logic [BEAT_CODE_BITS-1:0] high_code;
+  logic [TILE_USED_BITS-1:BEAT_CODE_BITS] upper;
   logic [DATA_BITS-1:0]      data;
   logic                      data_corrected;
   logic                      data_uncorrectable;
@@ -56,25 +58,40 @@ module lbs_tile_read
   end
 
   // Register the SRAM word
-  lbs_clock_gate u_word_gate (
+  lbs_clock_gate u_high_gate (
     .clk         (clk),
     .enable      (read_due),
     .test_enable (scan_en),
-    .gated_clk   (word_clk)
+    .gated_clk   (high_clk)
   );
 
-  always_ff @(posedge word_clk) begin
-    word <= read_data[TILE_USED_BITS-1:0];
+  always_ff @(posedge high_clk) begin
+    upper <= read_data[TILE_USED_BITS-1:BEAT_CODE_BITS];
   end
 
-  // Decode the low data words in phase 1 and the high ones in phase 0
-  assign beat_code = phase ? word[0 +: BEAT_CODE_BITS] : word[BEAT_CODE_BITS +: BEAT_CODE_BITS];
+  assign high_code = upper[BEAT_CODE_BITS +: BEAT_CODE_BITS];
+
+  // Move the high data words down after the first beat, so the decoders see one fixed slice
+  lbs_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (read_due || (phase && loaded)),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
+    if (read_due) begin
+      low_code <= read_data[BEAT_CODE_BITS-1:0];
+    end else begin
+      low_code <= high_code;
+    end
+  end
 
   lbs_tile_decoder u_decoder (
-    .data_code          (beat_code),
-    .side_code          (word[TILE_SIDE_LSB +: CODE39_BITS]),
-    .meta0_code         (word[TILE_META0_LSB +: CODE12_BITS]),
-    .meta1_code         (word[TILE_META1_LSB +: CODE12_BITS]),
+    .data_code          (low_code),
+    .side_code          (upper[TILE_SIDE_LSB +: CODE39_BITS]),
+    .meta0_code         (upper[TILE_META0_LSB +: CODE12_BITS]),
+    .meta1_code         (upper[TILE_META1_LSB +: CODE12_BITS]),
     .data               (data),
     .data_corrected     (data_corrected),
     .data_uncorrectable (data_uncorrectable),
@@ -90,13 +107,13 @@ module lbs_tile_read
   // Keep the first beat's findings for the second
   always_ff @(posedge clk) begin
     if (phase) begin
-      first_corrected <= data_corrected;
-      first_uncorrectable <= data_uncorrectable;
+      first_corrected <= data_corrected || side_corrected || meta_corrected;
+      first_uncorrectable <= data_uncorrectable || side_uncorrectable || meta_error;
     end
   end
 
-  assign cell_corrected = first_corrected || data_corrected || side_corrected || meta_corrected;
-  assign cell_error = first_uncorrectable || data_uncorrectable || side_uncorrectable || meta_error;
+  assign cell_corrected = first_corrected || data_corrected;
+  assign cell_error = first_uncorrectable || data_uncorrectable;
 
   // Put the sideband on the first beat and the stamp on the second
   always_comb begin

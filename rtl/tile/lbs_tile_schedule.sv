@@ -13,7 +13,9 @@ module lbs_tile_schedule
   output logic                  phase,
   output logic                  sram_enable,
   output logic                  sram_write,
-  output logic [7:0]            sram_address
+  output logic [7:0]            sram_address,
+  output logic [PORTS-1:0]      push,
+  output logic [PORTS-1:0]      pop
 );
 
   logic [2:0] cycle;
@@ -41,17 +43,27 @@ module lbs_tile_schedule
   assign write_now = sram_enable && sram_write;
   assign read_ready = !empty[read_queue] || (write_now && sram_address[7:6] == read_queue);
 
-  // Load the read for phase 1 and the write for phase 0
+  // Load the read for phase 1 and the write for phase 0, with the queue decoded for the counts
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sram_enable <= 1'b0;
       sram_write <= 1'b0;
+      push <= '0;
+      pop <= '0;
     end else if (!phase) begin
       sram_enable <= read_ready;
       sram_write <= 1'b0;
+      push <= '0;
+      for (int q = 0; q < PORTS; q++) begin
+        pop[q] <= read_ready && read_queue == 2'(q);
+      end
     end else begin
       sram_enable <= cell_valid;
       sram_write <= cell_valid;
+      for (int q = 0; q < PORTS; q++) begin
+        push[q] <= cell_valid && cell_queue == 2'(q);
+      end
+      pop <= '0;
     end
   end
 

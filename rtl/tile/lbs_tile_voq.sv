@@ -4,10 +4,8 @@ module lbs_tile_voq
 (
   input  logic                           clk,
   input  logic                           reset_n,
-  input  logic                           write_fire,
-  input  logic [1:0]                     write_queue,
-  input  logic                           read_fire,
-  input  logic [1:0]                     read_queue,
+  input  logic [PORTS-1:0]               push,
+  input  logic [PORTS-1:0]               pop,
   output logic [PORTS-1:0][5:0]          head,
   output logic [PORTS-1:0][5:0]          tail,
   output logic [PORTS-1:0]               empty,
@@ -15,12 +13,6 @@ module lbs_tile_voq
 );
 
   for (genvar q = 0; q < PORTS; q++) begin : g_queue
-    logic push;
-    logic pop;
-
-    assign push = write_fire && write_queue == q;
-    assign pop = read_fire && read_queue == q;
-
     // Advance the pointers and the count
     always_ff @(posedge clk) begin
       if (!reset_n) begin
@@ -28,15 +20,15 @@ module lbs_tile_voq
         tail[q] <= '0;
         occupancy[q] <= '0;
       end else begin
-        if (push) begin
+        if (push[q]) begin
           tail[q] <= tail[q] + 6'd1;
         end
-        if (pop) begin
+        if (pop[q]) begin
           head[q] <= head[q] + 6'd1;
         end
-        if (push && !pop) begin
+        if (push[q] && !pop[q]) begin
           occupancy[q] <= occupancy[q] + 7'd1;
-        end else if (pop && !push) begin
+        end else if (pop[q] && !push[q]) begin
           occupancy[q] <= occupancy[q] - 7'd1;
         end
       end
@@ -48,9 +40,9 @@ module lbs_tile_voq
     // Check the window bound
     always_ff @(posedge clk) begin
       if (reset_n) begin
-        assert (!(push && !pop && occupancy[q] == OCC_BITS'(VOQ_CELLS)))
+        assert (!(push[q] && !pop[q] && occupancy[q] == OCC_BITS'(VOQ_CELLS)))
           else $error("queue %0d overflows at %0d cells", q, VOQ_CELLS);
-        assert (!(pop && !push && occupancy[q] == '0))
+        assert (!(pop[q] && !push[q] && occupancy[q] == '0))
           else $error("queue %0d read while empty", q);
       end
     end

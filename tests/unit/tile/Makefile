@@ -24,10 +24,18 @@ lint:
 $(BUILD)/sim/Vtb_lbs_tile: tb_lbs_tile.sv $(TILE_SOURCES) $(MODELS)
 	@echo "build: verilator --binary --timing"
 	verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
-		--build-jobs $(THREADS) --top-module tb_lbs_tile --Mdir $(BUILD)/sim \
+		--timescale 1ns/1ps --build-jobs $(THREADS) --top-module tb_lbs_tile --Mdir $(BUILD)/sim \
 		$(TILE_SOURCES) $(MODELS) tb_lbs_tile.sv
 
-sim: $(BUILD)/sim/Vtb_lbs_tile
+$(BUILD)/codec/Vtb_lbs_secded: tb_lbs_secded.sv $(TILE_SOURCES)
+	@echo "build: codec testbench"
+	verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM --timescale 1ns/1ps --build-jobs $(THREADS) \
+		--top-module tb_lbs_secded --Mdir $(BUILD)/codec \
+		$(RTL)/lbs_pkg.sv $(sort $(wildcard $(RTL)/tile/lbs_secded_*.sv)) tb_lbs_secded.sv
+
+sim: $(BUILD)/codec/Vtb_lbs_secded $(BUILD)/sim/Vtb_lbs_tile
+	@echo "run: codecs"
+	$(BUILD)/codec/Vtb_lbs_secded
 	@for tile in 0 1 2 3; do \
 		echo "run: tile $$tile"; \
 		$(BUILD)/sim/Vtb_lbs_tile +tile=$$tile +verilator+seed+$$((tile + 7)) || exit 1; \

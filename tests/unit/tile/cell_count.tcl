@@ -12,4 +12,3 @@ read_verilog -lib build/unit_tile/kit_stubs.v
 set sources [concat rtl/lbs_pkg.sv rtl/lbs_clock_gate.sv rtl/lbs_sram_256x128.sv [lsort [glob rtl/tile/*.sv]] rtl/lbs_tile.sv]
 read_slang -D SYNTHESIS {*}$sources --top lbs_tile
 synth -top lbs_tile -flatten
-stat

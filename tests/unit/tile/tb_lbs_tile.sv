@@ -1,5 +1,4 @@
 // Tile smoke testbench
-`timescale 1ns / 1ps
 
 module tb_lbs_tile;
   import lbs_pkg::*;
