@@ -21,10 +21,15 @@ module lbs_xbar_out
   );
 
   // Rotate each bit group so that in slot t, output o takes tile (o - t) mod 4
+  logic [1:0] source [PORTS];
+
   always_comb begin
+    for (int o = 0; o < PORTS; o++) begin
+      source[o] = 2'(o) - slot;
+    end
     for (int b = 0; b < LANE_BITS; b++) begin
       for (int o = 0; o < PORTS; o++) begin
-        rx[PORTS*b + o] = rd_lanes[PORTS*b + 32'(2'(o) - slot)];
+        rx[PORTS*b + o] = rd_lanes[PORTS*b + 32'(source[o])];
       end
     end
   end
