@@ -140,7 +140,7 @@ module lbs_reorder_egress
 
 `ifndef SYNTHESIS
   // Check that an arriving cell always finds the back free
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && in_valid) begin
       assert (!back_valid)
         else $error("reorder egress: cell arrived with both cells held");

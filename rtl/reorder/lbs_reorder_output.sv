@@ -215,7 +215,7 @@ module lbs_reorder_output
   assign sequence_distance = (write_sequence >= expected_sequence) ? write_sequence - expected_sequence
                                                                    : write_sequence + SEQ_BITS'(2 * WINDOW) - expected_sequence;
 
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (rst_n && write_valid) begin
       assert (sequence_distance < SEQ_BITS'(WINDOW))
         else $error("reorder output: input %0d sequence %0d outside the window at %0d", write_port, write_sequence, expected_sequence);

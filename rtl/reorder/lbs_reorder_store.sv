@@ -114,9 +114,9 @@ module lbs_reorder_store
 
 `ifndef SYNTHESIS
   // Check that no cell lands on an occupied slot
-  always_ff @(posedge clk) begin
-    if (rst_n && write_valid) begin
-      assert (!valid[write_port][write_slot])
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((valid & set) == '0)
         else $error("reorder store: cell written to occupied slot, input %0d slot %0d", write_port, write_slot);
     end
   end

@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -41,7 +42,7 @@ def lint():
     code, output = run(["verilator", "--lint-only", "-Wall", "--top-module", "lbs_reorder",
                         *PACKAGE, *MODELS, *DESIGN], BUILD / "lint.log")
     warnings = [line for line in output.splitlines()
-                if line.startswith("%") and not line.startswith("%Warning-UNUSEDPARAM: rtl/lbs_pkg.sv")
+                if line.startswith("%") and not line.startswith(f"%Warning-UNUSEDPARAM: {PACKAGE[0]}:")
                 and not line.startswith("%Error: Exiting due to")]
     for line in warnings:
         print(line)
@@ -87,12 +88,30 @@ def count():
     return True
 
 
+def use_window(window):
+    # Build against a copy of the package with another window, which the architects allow from 12 to 16
+    global BUILD
+    BUILD = BUILD / f"window{window}"
+    BUILD.mkdir(parents=True, exist_ok=True)
+    text = (ROOT / "rtl" / "lbs_pkg.sv").read_text()
+    changed = re.sub(r"localparam int WINDOW = \d+;", f"localparam int WINDOW = {window};", text)
+    if changed == text:
+        sys.exit("window: WINDOW not found in the package")
+    copy = BUILD / "lbs_pkg.sv"
+    copy.write_text(changed)
+    PACKAGE[:] = [str(copy)]
+    print(f"window: {window}, package copy {copy}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--seeds", type=int, nargs="+", default=[1, 2, 3])
+    parser.add_argument("--window", type=int, help="override WINDOW in a copy of the package")
     parser.add_argument("--count", action="store_true", help="also count generic cells with Yosys")
     args = parser.parse_args()
     BUILD.mkdir(parents=True, exist_ok=True)
+    if args.window:
+        use_window(args.window)
 
     results = {"lint": lint(), "smoke": simulate(args.seeds)}
     if args.count:

@@ -446,6 +446,30 @@ module tb_lbs_reorder;
     wait_drained(200);
     check_round_robin(0, 2, 3);
 
+    // Check one cell per slot on every output at full load
+    $display("reorder smoke: full rate");
+    reset_dut(3);
+    pick_random = 1'b0;
+    generate_percent = 100;
+    generate_limit = 200;
+    wait_cycles(40);
+    begin
+      int start_count [PORTS];
+      for (int o = 0; o < PORTS; o++) begin
+        start_count[o] = cells_out[o];
+      end
+      wait_cycles(200);
+      for (int o = 0; o < PORTS; o++) begin
+        $display("reorder smoke: output %0d delivered %0d cells in 200 cycles", o, cells_out[o] - start_count[o]);
+        if (cells_out[o] - start_count[o] < 99) begin
+          $error("output %0d: below one cell per slot", o);
+          errors++;
+        end
+      end
+    end
+    wait_drained(2000);
+    generate_limit = 0;
+
     // Send flows out of order with back-pressure on every output
     $display("reorder smoke: random order, back-pressure");
     reset_dut(3);
