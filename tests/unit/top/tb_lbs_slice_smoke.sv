@@ -143,8 +143,13 @@ module tb_lbs_slice_smoke;
     have_first = '{0, 0, 0, 0};
   end
 
-  // Collect and check egress cells
+  // Drop egress ready at random when asked, then collect and check egress cells
+  bit throttle = 1'b0;
+
   always @(negedge clk) begin
+    for (int o = 0; o < 4; o++) begin
+      eg_ready[o] = !throttle || ($urandom % 10 < 6);
+    end
     for (int o = 0; o < 4; o++) begin
       if (rst_n && eg_valid[o] && eg_ready[o]) begin
         if (!eg_last[o]) begin
@@ -223,6 +228,8 @@ module tb_lbs_slice_smoke;
     desc_in <= {16{$urandom}};
   end
 
+
+
   int sent;
   int left;
   int ports_done;
@@ -279,19 +286,64 @@ module tb_lbs_slice_smoke;
     $display("slice: received %0d %0d %0d %0d, missing %0d", received[0], received[1], received[2], received[3], left);
     check(left == 0, "every cell delivered");
 
+    // Second round under egress back-pressure, with a configuration read among port 0's cells
+    $display("slice: second round with egress back-pressure");
+    for (int p = 0; p < 4; p++) begin
+      for (int n = CELLS_PER_FLOW; n < 2 * CELLS_PER_FLOW; n++) begin
+        for (int o = 0; o < 4; o++) begin
+          expect_data[p][o].push_back(cell_data(p, o, n));
+          expect_side[p][o].push_back(cell_side(p, o, n));
+        end
+      end
+    end
+    throttle = 1'b1;
+    ports_done = 0;
+    for (int p = 0; p < 4; p++) begin
+      automatic int port = p;
+      fork
+        begin
+          for (int n = CELLS_PER_FLOW; n < 2 * CELLS_PER_FLOW; n++) begin
+            for (int i = 0; i < 4; i++) begin
+              automatic int o = (i + port + n) % 4;
+              send_cell(port, cell_data(port, o, n), cell_side(port, o, n));
+              if (port == 0 && n == CELLS_PER_FLOW && i == 1) begin
+                send_cell(0, {448'd0, 32'd0, REG_ID, 8'h33, OP_READ}, 32'h4);
+              end
+            end
+          end
+          ports_done++;
+        end
+      join_none
+    end
+    while (ports_done < 4) begin
+      @(negedge clk);
+    end
+    repeat (400) @(negedge clk);
+    throttle = 1'b0;
+    repeat (50) @(negedge clk);
+    left = 0;
+    for (int p = 0; p < 4; p++) begin
+      for (int o = 0; o < 4; o++) begin
+        left += expect_data[p][o].size();
+      end
+    end
+    $display("slice: received %0d %0d %0d %0d, missing %0d, responses %0d", received[0], received[1], received[2], received[3], left, responses);
+    check(left == 0, "every cell delivered under back-pressure");
+    check(responses == 1 && last_response[63:32] == SLICE_ID && last_response[15:8] == 8'h33, "response among data cells");
+
     // Configuration read of the cell counters
     $display("slice: configuration read on port 0");
     send_cell(0, {448'd0, 32'd0, REG_CELLS_IN + 16'd2, 8'h5A, OP_READ}, 32'h4);
-    while (responses == 0 && cycle < 100000) begin
-      @(negedge clk);
-    end
-    check(last_response[71:64] == STATUS_DONE && last_response[15:8] == 8'h5A, "response status and tag");
-    check(last_response[63:32] == 32'(4 * CELLS_PER_FLOW), $sformatf("CELLS_IN2 reads %0d", last_response[63:32]));
-    send_cell(0, {448'd0, 32'd0, REG_CELLS_OUT + 16'd0, 8'h5B, OP_READ}, 32'h4);
     while (responses == 1 && cycle < 100000) begin
       @(negedge clk);
     end
-    check(last_response[63:32] == 32'(4 * CELLS_PER_FLOW), $sformatf("CELLS_OUT0 reads %0d", last_response[63:32]));
+    check(last_response[71:64] == STATUS_DONE && last_response[15:8] == 8'h5A, "response status and tag");
+    check(last_response[63:32] == 32'(8 * CELLS_PER_FLOW), $sformatf("CELLS_IN2 reads %0d", last_response[63:32]));
+    send_cell(0, {448'd0, 32'd0, REG_CELLS_OUT + 16'd0, 8'h5B, OP_READ}, 32'h4);
+    while (responses == 2 && cycle < 100000) begin
+      @(negedge clk);
+    end
+    check(last_response[63:32] == 32'(8 * CELLS_PER_FLOW), $sformatf("CELLS_OUT0 reads %0d", last_response[63:32]));
 
     if (errors == 0) begin
       $display("PASS tb_lbs_slice_smoke");
