@@ -433,6 +433,7 @@ module lbs_slice
   lbs_config u_config (
     .clk                    (clk),
     .rst_n                  (reset_stage2),
+    .scan_en                (scan_en),
     .request_valid          (request_valid),
     .request_data           (request_data),
     .request_ready          (request_ready),

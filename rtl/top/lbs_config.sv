@@ -4,6 +4,7 @@ module lbs_config
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   // Requests from ingress port 0
   input  logic                request_valid,
@@ -62,17 +63,29 @@ module lbs_config
     end
   end
 
-  // Event counters, stopping at all ones
+  // Event counters behind clock gates, stopping at all ones
   logic [31:0] counter [COUNTERS];
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < COUNTERS; i++) begin
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    logic        clk_count;
+    logic [31:0] count_q;
+
+    lbs_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (~reset_n | (events[i] & ~&count_q)),
+      .test_enable (scan_en),
+      .gated_clk   (clk_count)
+    );
+
+    always_ff @(posedge clk_count) begin
       if (!reset_n) begin
-        counter[i] <= '0;
-      end else if (events[i] && counter[i] != '1) begin
-        counter[i] <= counter[i] + 1'b1;
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 1'b1;
       end
     end
+
+    assign counter[i] = count_q;
   end
 
   // Sticky fatal status per tile

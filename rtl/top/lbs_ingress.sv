@@ -326,17 +326,22 @@ module lbs_ingress
     stamp_word[STAMP_PORT_LSB +: 2] = PORT_ID;
   end
 
+  // Select with six one-hot terms so that each bit is a flat AND-OR
+  logic [ENTRIES-1:0] send_first;
+  logic [ENTRIES-1:0] send_second;
+
+  assign send_first = phase ? stamp_entry : '0;
+  assign send_second = phase ? '0 : stamp_entry;
+
   always_comb begin
     lane = '0;
     lane[LANE_VALID] = stamp_valid;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (stamp_entry[e]) begin
-        if (phase) begin
-          lane[FIRST_BITS-1:0] = lane[FIRST_BITS-1:0] | first_beat[e];
-        end else begin
-          lane[FIRST_BITS-1:0] = lane[FIRST_BITS-1:0] | {stamp_word, second_beat[e]};
-        end
-      end
+      lane[FIRST_BITS-1:0] = lane[FIRST_BITS-1:0] | ({FIRST_BITS{send_first[e]}} & first_beat[e]);
+      lane[DATA_BITS-1:0] = lane[DATA_BITS-1:0] | ({DATA_BITS{send_second[e]}} & second_beat[e]);
+    end
+    if (!phase) begin
+      lane[LANE_SIDE_LSB +: SIDE_BITS] = stamp_word;
     end
   end
 

@@ -35,6 +35,7 @@ module tb_lbs_config;
   lbs_config u_config (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (1'b0),
     .request_valid          (request_valid),
     .request_data           (request_data),
     .request_ready          (request_ready),
