@@ -1,0 +1,108 @@
+// Case tables of the slice testbench
+`timescale 1ns/1ps
+package lbs_slice_cases;
+
+  // Error injection: one row per armed injection, each row's flow carries the cells
+  typedef struct packed {
+    logic reorder;
+    logic [1:0] unit;
+    logic [3:0] word;
+    logic [6:0] bit_index;
+    logic double_error;
+    logic [1:0] source;
+    logic [1:0] destination;
+  } inject_case_t;
+
+  localparam int INJECT_CASE_COUNT = 18;
+
+  // Word 0 bits 31 to 0 and word 4 bits 31 to 0 hold the payload tag, so no case damages them
+  localparam inject_case_t INJECT_CASES [INJECT_CASE_COUNT] = '{
+    '{1'b0, 2'd0, 4'd0, 7'd40, 1'b0, 2'd1, 2'd2},
+    '{1'b0, 2'd1, 4'd3, 7'd10, 1'b1, 2'd1, 2'd2},
+    '{1'b0, 2'd2, 4'd7, 7'd71, 1'b1, 2'd1, 2'd2},
+    '{1'b0, 2'd3, 4'd5, 7'd63, 1'b1, 2'd2, 2'd3},
+    '{1'b0, 2'd0, 4'd2, 7'd66, 1'b1, 2'd2, 2'd3},
+    '{1'b0, 2'd1, 4'd8, 7'd5, 1'b0, 2'd3, 2'd0},
+    '{1'b0, 2'd2, 4'd8, 7'd12, 1'b1, 2'd3, 2'd0},
+    '{1'b0, 2'd3, 4'd8, 7'd38, 1'b1, 2'd0, 2'd1},
+    '{1'b0, 2'd0, 4'd9, 7'd3, 1'b0, 2'd0, 2'd1},
+    '{1'b0, 2'd1, 4'd10, 7'd11, 1'b0, 2'd2, 2'd2},
+    '{1'b0, 2'd2, 4'd9, 7'd2, 1'b1, 2'd2, 2'd2},
+    '{1'b0, 2'd3, 4'd10, 7'd11, 1'b1, 2'd1, 2'd3},
+    '{1'b0, 2'd0, 4'd6, 7'd70, 1'b0, 2'd0, 2'd0},
+    '{1'b0, 2'd1, 4'd4, 7'd32, 1'b1, 2'd3, 2'd3},
+    '{1'b1, 2'd1, 4'd4, 7'd100, 1'b0, 2'd0, 2'd1},
+    '{1'b1, 2'd2, 4'd8, 7'd0, 1'b0, 2'd3, 2'd2},
+    '{1'b1, 2'd3, 4'd7, 7'd0, 1'b1, 2'd2, 2'd3},
+    '{1'b1, 2'd0, 4'd0, 7'd0, 1'b0, 2'd1, 2'd0}
+  };
+
+  // Injection writes that must be refused with status 2
+  localparam int REFUSED_INJECT_COUNT = 8;
+
+  localparam logic [31:0] REFUSED_INJECT [REFUSED_INJECT_COUNT] = '{
+    32'h0000_0B01,
+    32'h0000_0F01,
+    32'h0048_0001,
+    32'h0027_0801,
+    32'h000C_0901,
+    32'h000C_0A03,
+    32'h0000_0905,
+    32'h0000_0F1D
+  };
+
+  // Configuration requests in order, each with the status that the register map gives
+  typedef struct packed {
+    logic [7:0] opcode;
+    logic [15:0] address;
+    logic [31:0] value;
+    logic [7:0] status;
+    logic [15:0] pause;
+  } config_case_t;
+
+  localparam int CONFIG_CASE_COUNT = 40;
+
+  localparam config_case_t CONFIG_CASES [CONFIG_CASE_COUNT] = '{
+    '{8'h01, 16'h0000, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h01, 16'h0001, 32'h1234_5678, 8'd0, 16'd0},
+    '{8'h01, 16'h0002, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h02, 16'h0002, 32'h0000_0000, 8'd2, 16'd0},
+    '{8'h01, 16'h0002, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h02, 16'h0002, 32'h0000_0001, 8'd0, 16'd0},
+    '{8'h01, 16'h0002, 32'h0000_0000, 8'd0, 16'd300},
+    '{8'h02, 16'h0002, 32'h0000_0041, 8'd2, 16'd0},
+    '{8'h02, 16'h0002, 32'h8000_0040, 8'd2, 16'd0},
+    '{8'h01, 16'h0002, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h02, 16'h0002, 32'h0000_0040, 8'd0, 16'd0},
+    '{8'h02, 16'h0002, 32'h0000_0041, 8'd2, 16'd0},
+    '{8'h01, 16'h0002, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h02, 16'h0002, 32'h0000_0021, 8'd0, 16'd200},
+    '{8'h02, 16'h0002, 32'h0000_0040, 8'd0, 16'd0},
+    '{8'h02, 16'h0000, 32'h0000_0000, 8'd3, 16'd0},
+    '{8'h01, 16'h0000, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h02, 16'h0001, 32'h0000_0008, 8'd3, 16'd0},
+    '{8'h02, 16'h0003, 32'h0000_000F, 8'd3, 16'd0},
+    '{8'h02, 16'h0011, 32'h0000_0001, 8'd3, 16'd0},
+    '{8'h02, 16'h0016, 32'h0000_0001, 8'd3, 16'd0},
+    '{8'h02, 16'h001A, 32'h0000_0001, 8'd3, 16'd0},
+    '{8'h02, 16'h001F, 32'h0000_0001, 8'd3, 16'd0},
+    '{8'h02, 16'h0020, 32'h0000_0001, 8'd3, 16'd0},
+    '{8'h02, 16'h0026, 32'h0000_0001, 8'd3, 16'd0},
+    '{8'h02, 16'h002B, 32'h0000_0001, 8'd3, 16'd0},
+    '{8'h01, 16'h0005, 32'h0000_0000, 8'd1, 16'd0},
+    '{8'h02, 16'h000F, 32'h0000_0001, 8'd1, 16'd0},
+    '{8'h01, 16'h002C, 32'h0000_0000, 8'd1, 16'd0},
+    '{8'h01, 16'h8000, 32'h0000_0000, 8'd1, 16'd0},
+    '{8'h02, 16'hFFFF, 32'h0000_0001, 8'd1, 16'd0},
+    '{8'h00, 16'h0000, 32'h0000_0000, 8'd4, 16'd0},
+    '{8'h03, 16'h0002, 32'h0000_0001, 8'd4, 16'd0},
+    '{8'hFF, 16'h0003, 32'h0000_0000, 8'd4, 16'd0},
+    '{8'h81, 16'h0000, 32'h0000_0000, 8'd4, 16'd0},
+    '{8'h01, 16'h0002, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h01, 16'h0003, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h01, 16'h0004, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h01, 16'h0012, 32'h0000_0000, 8'd0, 16'd0},
+    '{8'h01, 16'h001D, 32'h0000_0000, 8'd0, 16'd0}
+  };
+
+endpackage
