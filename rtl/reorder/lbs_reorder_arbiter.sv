@@ -9,6 +9,7 @@ module lbs_reorder_arbiter
   input  logic [PORTS-1:0]                        head_present,
   output logic [PORTS-1:0][REORDER_SLOT_BITS-1:0] head_slot,
   output logic [PORTS-1:0]                        head_lap,
+  output logic [1:0]                              grant_port,
   output logic                                    read_enable,
   output logic [REORDER_ADDRESS_BITS-1:0]         read_address,
   output logic                                    release_valid,
@@ -21,7 +22,6 @@ module lbs_reorder_arbiter
   logic [PORTS-1:0]             request;
   logic [1:0]                   last_served;
   logic                         grant_valid;
-  logic [1:0]                   grant_port;
   logic [REORDER_SLOT_BITS-1:0] grant_slot;
 
   // Request in the second cycle of a slot while the egress buffer has room

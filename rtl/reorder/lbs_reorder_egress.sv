@@ -33,6 +33,8 @@ module lbs_reorder_egress
   logic [DATA_BITS-1:0] back_second;
   logic [SIDE_BITS-1:0] back_side;
 
+  logic                 head_valid_next;
+  logic                 back_valid_next;
   logic                 head_open;
   logic                 head_free;
   logic                 front_load;
@@ -49,9 +51,8 @@ module lbs_reorder_egress
   assign tail_advance = head_valid && !head_last && eg_ready;
   assign head_data_enable = front_load || tail_advance;
 
-  // Report room for one more cell
-  // A released cell reaches the buffer in the cycle after its release, before the next decision.
-  assign room = !(head_valid && back_valid);
+  assign head_valid_next = head_free ? (head_valid && !head_last) || back_valid || in_valid : head_valid;
+  assign back_valid_next = front_load ? back_valid && in_valid : back_valid || in_valid;
 
   // Load the head beat
   lbs_clock_gate u_head_data_gate (
@@ -113,9 +114,8 @@ module lbs_reorder_egress
       head_err <= 1'b0;
       back_valid <= 1'b0;
     end else begin
-      if (head_free) begin
-        head_valid <= (head_valid && !head_last) || back_valid || in_valid;
-      end
+      head_valid <= head_valid_next;
+      back_valid <= back_valid_next;
       if (tail_advance) begin
         head_last <= 1'b1;
       end else if (front_load) begin
@@ -124,11 +124,17 @@ module lbs_reorder_egress
       if (front_load) begin
         head_err <= back_valid ? back_err : in_err;
       end
-      if (front_load) begin
-        back_valid <= back_valid && in_valid;
-      end else begin
-        back_valid <= back_valid || in_valid;
-      end
+    end
+  end
+
+  // Report room for one more cell
+  // A released cell reaches the buffer in the cycle after its release, before the next decision. The flag is a
+  // register of its own so that the release decision does not wait on the wide mux selects.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      room <= 1'b1;
+    end else begin
+      room <= !(head_valid_next && back_valid_next);
     end
   end
 

@@ -38,6 +38,7 @@ module lbs_reorder_output
   logic [PORTS-1:0][REORDER_SLOT_BITS-1:0] head_slot;
   logic [PORTS-1:0]                        head_lap;
   logic                                    room;
+  logic [1:0]                              grant_port;
   logic                                    read_enable;
   logic [REORDER_ADDRESS_BITS-1:0]         read_address;
   logic                                    release_valid;
@@ -104,6 +105,7 @@ module lbs_reorder_output
     .write_side     (first_side[SIDE_BITS-1:REORDER_RAM_SIDE_BITS]),
     .write_parity   (write_parity ^ inject_mask),
     .write_err      (write_tile_err),
+    .grant_port     (grant_port),
     .release_valid  (release_valid),
     .release_port   (release_port),
     .release_slot   (release_slot),
@@ -123,6 +125,7 @@ module lbs_reorder_output
     .head_present  (head_present),
     .head_slot     (head_slot),
     .head_lap      (head_lap),
+    .grant_port    (grant_port),
     .read_enable   (read_enable),
     .read_address  (read_address),
     .release_valid (release_valid),

@@ -11,6 +11,7 @@ module lbs_reorder_store
   input  logic [3:0]                                write_side,
   input  logic [REORDER_PARITY_BITS-1:0]            write_parity,
   input  logic                                      write_err,
+  input  logic [1:0]                                grant_port,
   input  logic                                      release_valid,
   input  logic [1:0]                                release_port,
   input  logic [REORDER_SLOT_BITS-1:0]              release_slot,
@@ -24,27 +25,13 @@ module lbs_reorder_store
   localparam int ENTRY_BITS = 4 + REORDER_PARITY_BITS + 1;
 
   logic [PORTS-1:0][WINDOW-1:0]                 valid;
+  logic [PORTS-1:0][WINDOW-1:0]                 valid_next;
   logic [PORTS-1:0][WINDOW-1:0]                 set;
   logic [PORTS-1:0][WINDOW-1:0]                 clear;
   logic [PORTS-1:0][WINDOW-1:0][ENTRY_BITS-1:0] entry;
   logic [ENTRY_BITS-1:0]                        write_entry;
+  logic [PORTS-1:0][ENTRY_BITS-1:0]             head_entry;
   logic [ENTRY_BITS-1:0]                        release_entry;
-  logic [REORDER_ADDRESS_BITS-1:0]              release_address;
-  logic [(1<<REORDER_ADDRESS_BITS)-1:0][ENTRY_BITS-1:0] leaf;
-
-  // Lay the rows out at the SRAM addresses
-  // Addresses past the window hold zeros and are never read.
-  assign release_address = {release_port, release_slot};
-
-  for (genvar p = 0; p < PORTS; p++) begin : g_leaf_port
-    for (genvar s = 0; s < 1 << REORDER_SLOT_BITS; s++) begin : g_leaf_slot
-      if (s < WINDOW) begin : g_used
-        assign leaf[(p << REORDER_SLOT_BITS) + s] = entry[p][s];
-      end else begin : g_unused
-        assign leaf[(p << REORDER_SLOT_BITS) + s] = '0;
-      end
-    end
-  end
 
   // Decode the written and the released slot
   for (genvar p = 0; p < PORTS; p++) begin : g_port
@@ -56,11 +43,13 @@ module lbs_reorder_store
 
   // Set on write, clear one cycle after release
   // The slot of a released cell is written again only after its credit has gone round, so the late clear is safe.
+  assign valid_next = (valid & ~clear) | set;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid <= '0;
     end else begin
-      valid <= (valid & ~clear) | set;
+      valid <= valid_next;
     end
   end
 
@@ -87,29 +76,52 @@ module lbs_reorder_store
     end
   end
 
-  // Read the released row through a mux tree on the address bits
-  for (genvar level = 0; level < REORDER_ADDRESS_BITS; level++) begin : g_level
-    localparam int NODES = (1 << REORDER_ADDRESS_BITS) >> (level + 1);
+  // Select the expected row of each input through a mux tree on the slot bits
+  // Slots past the window read as zeros and are never chosen.
+  for (genvar p = 0; p < PORTS; p++) begin : g_head_row
+    for (genvar level = 0; level < REORDER_SLOT_BITS; level++) begin : g_level
+      localparam int NODES = (1 << REORDER_SLOT_BITS) >> (level + 1);
 
-    logic [NODES-1:0][ENTRY_BITS-1:0] node;
+      logic [NODES-1:0][ENTRY_BITS-1:0] node;
 
-    for (genvar n = 0; n < NODES; n++) begin : g_node
-      if (level == 0) begin : g_leaf
-        assign node[n] = release_address[0] ? leaf[2*n+1] : leaf[2*n];
-      end else begin : g_inner
-        assign node[n] = release_address[level] ? g_level[level-1].node[2*n+1] : g_level[level-1].node[2*n];
+      for (genvar n = 0; n < NODES; n++) begin : g_node
+        if (level == 0) begin : g_leaf
+          logic [ENTRY_BITS-1:0] even;
+          logic [ENTRY_BITS-1:0] odd;
+
+          assign even = (2 * n < WINDOW) ? entry[p][(2*n) % WINDOW] : '0;
+          assign odd = (2 * n + 1 < WINDOW) ? entry[p][(2*n+1) % WINDOW] : '0;
+          assign node[n] = head_slot[p][0] ? odd : even;
+        end else begin : g_inner
+          assign node[n] = head_slot[p][level] ? g_level[level-1].node[2*n+1] : g_level[level-1].node[2*n];
+        end
       end
     end
+
+    assign head_entry[p] = g_level[REORDER_SLOT_BITS-1].node[0];
   end
 
-  assign release_entry = g_level[REORDER_ADDRESS_BITS-1].node[0];
+  // Register the chosen row at the release
+  // The parity check then starts from flops, in parallel with the SRAM read.
+  always_ff @(posedge clk) begin
+    release_entry <= head_entry[grant_port];
+  end
+
   assign release_side = release_entry[3:0];
   assign release_parity = release_entry[4 +: REORDER_PARITY_BITS];
   assign release_err = release_entry[ENTRY_BITS-1];
 
-  // Look up the expected cell of each input
+  // Register whether the expected cell of each input is present
+  // Valid bits change only at the end of the first cycle of a slot and the expected slot only at the end of the
+  // second, so the register is exact in the second cycle, where the release decision reads it.
   for (genvar p = 0; p < PORTS; p++) begin : g_head
-    assign head_present[p] = valid[p][head_slot[p]];
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        head_present[p] <= 1'b0;
+      end else begin
+        head_present[p] <= valid_next[p][head_slot[p]];
+      end
+    end
   end
 
 `ifndef SYNTHESIS
