@@ -23,7 +23,7 @@ module lbs_secded_12_7_dec
   // Locate a single error
   always_comb begin
     for (int column = 0; column < 7; column++) begin
-      data_match[column] = syndrome == CODE12_COLUMN[column];
+      data_match[column] = syndrome == CODE12_COLUMNS[5 * column +: 5];
     end
   end
 

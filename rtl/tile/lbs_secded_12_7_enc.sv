@@ -6,23 +6,15 @@ module lbs_secded_12_7_enc
   output logic [4:0] check
 );
 
-  // Collect the check matrix rows
-  function automatic logic [4:0][6:0] row_masks();
-    logic [4:0][6:0] rows;
-    for (int row = 0; row < 5; row++) begin
-      for (int column = 0; column < 7; column++) begin
-        rows[row][column] = CODE12_COLUMN[column][row];
-      end
-    end
-    return rows;
-  endfunction
+  logic [6:0] row_mask;
 
-  localparam logic [4:0][6:0] ROW = row_masks();
-
-  // Form the check bits
+  // Form each check bit over the data bits of its matrix row
   always_comb begin
     for (int row = 0; row < 5; row++) begin
-      check[row] = ^(data & ROW[row]);
+      for (int column = 0; column < 7; column++) begin
+        row_mask[column] = CODE12_COLUMNS[5 * column + row];
+      end
+      check[row] = ^(data & row_mask);
     end
   end
 

@@ -23,7 +23,7 @@ module lbs_secded_39_32_dec
   // Locate a single error
   always_comb begin
     for (int column = 0; column < 32; column++) begin
-      data_match[column] = syndrome == CODE39_COLUMN[column];
+      data_match[column] = syndrome == CODE39_COLUMNS[7 * column +: 7];
     end
   end
 

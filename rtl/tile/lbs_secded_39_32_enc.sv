@@ -6,23 +6,15 @@ module lbs_secded_39_32_enc
   output logic [6:0] check
 );
 
-  // Collect the check matrix rows
-  function automatic logic [6:0][31:0] row_masks();
-    logic [6:0][31:0] rows;
-    for (int row = 0; row < 7; row++) begin
-      for (int column = 0; column < 32; column++) begin
-        rows[row][column] = CODE39_COLUMN[column][row];
-      end
-    end
-    return rows;
-  endfunction
+  logic [31:0] row_mask;
 
-  localparam logic [6:0][31:0] ROW = row_masks();
-
-  // Form the check bits
+  // Form each check bit over the data bits of its matrix row
   always_comb begin
     for (int row = 0; row < 7; row++) begin
-      check[row] = ^(data & ROW[row]);
+      for (int column = 0; column < 32; column++) begin
+        row_mask[column] = CODE39_COLUMNS[7 * column + row];
+      end
+      check[row] = ^(data & row_mask);
     end
   end
 

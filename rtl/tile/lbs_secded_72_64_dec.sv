@@ -23,7 +23,7 @@ module lbs_secded_72_64_dec
   // Locate a single error
   always_comb begin
     for (int column = 0; column < 64; column++) begin
-      data_match[column] = syndrome == CODE72_COLUMN[column];
+      data_match[column] = syndrome == CODE72_COLUMNS[8 * column +: 8];
     end
   end
 

@@ -6,23 +6,15 @@ module lbs_secded_72_64_enc
   output logic [7:0] check
 );
 
-  // Collect the check matrix rows
-  function automatic logic [7:0][63:0] row_masks();
-    logic [7:0][63:0] rows;
-    for (int row = 0; row < 8; row++) begin
-      for (int column = 0; column < 64; column++) begin
-        rows[row][column] = CODE72_COLUMN[column][row];
-      end
-    end
-    return rows;
-  endfunction
+  logic [63:0] row_mask;
 
-  localparam logic [7:0][63:0] ROW = row_masks();
-
-  // Form the check bits
+  // Form each check bit over the data bits of its matrix row
   always_comb begin
     for (int row = 0; row < 8; row++) begin
-      check[row] = ^(data & ROW[row]);
+      for (int column = 0; column < 64; column++) begin
+        row_mask[column] = CODE72_COLUMNS[8 * column + row];
+      end
+      check[row] = ^(data & row_mask);
     end
   end
 

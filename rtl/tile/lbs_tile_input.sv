@@ -63,7 +63,7 @@ module lbs_tile_input
 
 `ifndef SYNTHESIS
   // Check that the second beat follows the first
-  always_ff @(posedge clk) begin
+  always @(posedge clk) begin
     if (reset_n && phase) begin
       assert (lane_valid == valid)
         else $error("write lane: second beat valid %0b after first beat valid %0b", lane_valid, valid);

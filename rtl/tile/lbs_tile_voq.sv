@@ -38,7 +38,7 @@ module lbs_tile_voq
 
 `ifndef SYNTHESIS
     // Check the window bound
-    always_ff @(posedge clk) begin
+    always @(posedge clk) begin
       if (reset_n) begin
         assert (!(push[q] && !pop[q] && occupancy[q] == OCC_BITS'(VOQ_CELLS)))
           else $error("queue %0d overflows at %0d cells", q, VOQ_CELLS);
