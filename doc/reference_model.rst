@@ -174,9 +174,9 @@ To check that the tests catch a broken model, the defaults were changed once by 
    * - change
      - result
    * - FIFO ingress (``fifo=True``)
-     - 4 failed: frame-uniform 91.07%, periodic 43.80%, random 89.00%, and the 16-slot rule test
+     - frame-uniform (91.08%), random (89.59%) and both 16-slot rule tests fail, and periodic falls to 43.01%
    * - no starvation counter (``starvation_slots=0``)
-     - 2 failed: cell X of the 16-slot rule test never leaves
+     - the 16-slot rule test fails, because cell X never leaves
 
 Decisions
 ---------

@@ -8,6 +8,7 @@ from lbs_model.traffic import (
 )
 
 SLOTS = 8000
+PASSED_SLOTS = 16
 
 
 @pytest.fixture(scope="module")
@@ -61,11 +62,11 @@ def test_single_flow_full_rate_at_planned_window():
 def test_starvation_case_bounded():
     parameters = Parameters()
     result = starvation_wait(parameters, slots=2000)
-    assert result["pool_slots"] is not None and result["pool_slots"] <= parameters.starvation_slots + 1
+    assert result["pool_slots"] is not None and result["pool_slots"] <= PASSED_SLOTS + 1
 
     # Pool, write, a VOQ holding every other outstanding cell of output 0, reorder and egress
     bound = (
-        2 * (parameters.starvation_slots + 1) + parameters.write_delay + 1
+        2 * (PASSED_SLOTS + 1) + parameters.write_delay + 1
         + 2 * 4 * 3 * parameters.window + parameters.read_delay + 1 + 2 * 4 + parameters.egress_delay + 2
     )
     assert result["egress_cycles"] is not None and result["egress_cycles"] <= bound
@@ -91,7 +92,7 @@ def starved_cell(parameters):
 def test_starvation_rule():
     cell = starved_cell(Parameters())
     assert cell.stamp_cycle is not None
-    assert cell.passed == 16
+    assert cell.passed == PASSED_SLOTS
 
 
 def test_without_starvation_rule_cell_waits():
