@@ -52,8 +52,9 @@ a + 7 or a + 8.
      - 1, 1
      -
 
-With these delays a queue can reach the queue limit plus five cells, which is the most the specification allows. The single-flow
-round trip, from a cell's choice to the first choice that can use its credit, is 24 cycles.
+With these delays a port's choice sees a tile's occupancy without the cells chosen for that tile in the last four slots, so a
+queue can pass the limit by five cells at most, as the specification allows. The single-flow round trip, from a cell's choice to
+the first choice that can use its credit, is 24 cycles.
 
 Running it
 ----------
@@ -202,6 +203,8 @@ What it leaves out
 ------------------
 
 The model has no reset in mid-traffic, no scan and no descriptor bus. A double error in both metadata copies can't be made through
-``INJECT``, which damages one word of one cell, so the model reaches that case only through ``Slice.damage_next_cell``. The model
-follows the specification, not the RTL, so its cycle numbers are not the RTL's. Order per flow, data, sideband, ``err``, the
-responses and the counters at rest are what a testbench should compare.
+``INJECT``, which damages one word of one cell, so the model reaches that case only through ``Slice.damage_next_cell``.
+
+The model follows the specification, not the RTL, so its cycle numbers are not the RTL's. The RTL, for example, writes a cell to
+its tile 6 or 7 cycles after its first beat (``tests/latency/results.rst``) where the model takes 7 or 8. Order per flow, data,
+sideband, ``err``, the responses and the counters at rest are what a testbench should compare.
