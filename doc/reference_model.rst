@@ -59,7 +59,7 @@ the first choice that can use its credit, is 24 cycles.
 Running it
 ----------
 
-Run the tests from ``model/``. They take about 10 seconds on one core::
+Run the 73 tests from ``model/``. They take about 10 seconds on one core::
 
     cd model
     python3 -B -m pytest -p no:cacheprovider tests
@@ -136,7 +136,7 @@ In the starvation case, inputs 1 to 3 send to output 0 without a break and input
 alternate between outputs 1 and 2. Egress ports 1 and 2 are held low for the first 400 cycles, so that the pool of input 0 is
 full when X arrives. X waits 2 slots in its pool and leaves the slice 25 cycles after its first beat. Queue 0 reports zero in some
 tile every few slots here, so X is not passed over for long. The test of the 16-slot rule therefore reports queue 0 of every tile
-20 cells fuller than it is. X then goes after exactly 16 slots, and without the rule it is still waiting after 1,400 slots.
+20 cells fuller than it is. X then goes after exactly 16 slots, and without the rule it is still waiting when the run ends, 1,375 slots later.
 
 Tests
 -----
