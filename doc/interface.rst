@@ -143,8 +143,9 @@ Holds
 
 A cell in the ingress pool is held when its flow has W cells stamped and not yet credited (the window), or when the last reported
 occupancy of its target queue in the tile of the coming slot has reached ``QUEUE_LIMIT``. The limit is a policy and can be exceeded
-by the cells in flight, at most five. Each port has a pool of three cells. While the pool has room, a held flow does not block the
-others, and the order of cells of different flows is free. Once the pool is full of held cells, ``ig<p>_ready`` stays low until one
+by the cells in flight, at most five. Each port has a pool of four cell entries, so that three complete cells can be chosen from
+while the fourth takes the arriving beats. While the pool has room, a held flow does not block the others, and the order of cells
+of different flows is free. Once the pool is full of held cells, ``ig<p>_ready`` stays low until one
 of them can leave.
 
 Among the cells of its pool that are the oldest of their flow and not held, a port sends in each slot the one whose queue in that
@@ -299,11 +300,12 @@ bit 0 clear disarms a waiting injection.
    * - 4 to 3
      - tile number, or reorder output
    * - 11 to 8
-     - word: in a tile 0 to 7 the data words, 8 the sideband word, 9 and 10 the two metadata copies; in the reorder unit 0 to 7
-       the parity bits of the data words, 8 that of the sideband. Other values are refused with status 2.
+     - word: in a tile 0 to 7 the data words, 8 the sideband word, 9 and 10 the two metadata copies, 11 both metadata copies at
+       once; in the reorder unit 0 to 7 the parity bits of the data words, 8 that of the sideband. Other values are refused with
+       status 2.
    * - 22 to 16
-     - ``BIT``: bit of the code word (0 to 71 for data, 0 to 38 for the sideband, 0 to 11 for metadata); ignored in the reorder
-       unit. Values past the word are refused with status 2.
+     - ``BIT``: bit of the code word (0 to 71 for data, 0 to 38 for the sideband, 0 to 11 for metadata, the same bit in both
+       copies for word 11); ignored in the reorder unit. Values past the word are refused with status 2.
 
 In a tile the damage is applied to the code word as it is written to the SRAM. Each code word is systematic, with the data bits
 first: bits 63 to 0 of a data word hold data bits 64w+63 to 64w of the cell and bits 71 to 64 the check bits; bits 31 to 0 of the

@@ -59,7 +59,7 @@ behind ``lbs_clock_gate`` (ASAP7 ``ICGx1``, test enable on ``scan_en``).
      - function
    * - ``lbs_ingress`` (x4)
      - top
-     - Pool of three cells whose entry is the port register. Window check, queue-limit check, choice and sequence stamp in one
+     - Pool of four cell entries, one of which is the port register that takes the arriving beats. Window check, queue-limit check, choice and sequence stamp in one
        cycle. Outstanding-cell count per flow.
    * - ``lbs_xbar_in``
      - top
@@ -142,6 +142,12 @@ In each slot a port sends at most one cell, to the tile that the rotation gives.
 VOQ in that tile reports the lowest occupancy, the oldest on a tie. This keeps periodic traffic from lining up with the rotation.
 A cell passed over in 16 slots while eligible goes first whenever it is not held, so lowest-occupancy choice can't starve it. A
 held flow does not block the others while the pool has room.
+
+The pool has four entries. A cell can be chosen only once its second beat is captured, because the sender may pause between beats.
+At full load one entry is then always taking the beats of the next cell, so three entries would leave a choice between two cells,
+and the periodic pattern of the review would reach only 86% (reference model, ``python3 -m lbs_model figures``). With four entries
+the choice is among three complete cells, as the plan intended. An entry takes a new first beat from the cycle after its cell is
+chosen.
 
 The queue limit takes values from 1 to 64 (reset value 64). Occupancy reaches the ingress a few cycles late, and a cell chosen in
 one slot is counted by its tile only when it is written, so a VOQ can exceed the limit by the cells in flight: at most one per
