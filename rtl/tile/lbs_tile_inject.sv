@@ -4,6 +4,7 @@ module lbs_tile_inject
 (
   input  logic                      clk,
   input  logic                      reset_n,
+  input  logic                      scan_en,
   input  logic                      arm,
   input  logic                      disarm,
   input  logic                      double_bit,
@@ -14,27 +15,17 @@ module lbs_tile_inject
   output logic [TILE_USED_BITS-1:0] damage
 );
 
-  logic [6:0]             width;
-  logic [6:0]             next_index;
-  logic [CODE72_BITS-1:0] bit_mask_next;
-  logic [CODE72_BITS-1:0] bit_mask;
+  logic                    mask_clk;
+  logic [CODE72_BITS-1:0]  first;
+  logic [CODE72_BITS-1:0]  bit_mask;
+  logic                    side_zero;
+  logic                    meta_zero;
   logic [INJECT_WORDS-1:0] word_select;
 
-  // Find the second bit, wrapped to the width of the chosen word
+  // Decode the damaged bit
   always_comb begin
-    if (word < 4'(TILE_DATA_WORDS)) begin
-      width = 7'(CODE72_BITS);
-    end else if (word == 4'(INJECT_WORD_SIDE)) begin
-      width = 7'(CODE39_BITS);
-    end else begin
-      width = 7'(CODE12_BITS);
-    end
-    next_index = bit_index + 7'd1;
-    if (next_index == width) begin
-      next_index = '0;
-    end
     for (int position = 0; position < CODE72_BITS; position++) begin
-      bit_mask_next[position] = bit_index == 7'(position) || (double_bit && next_index == 7'(position));
+      first[position] = bit_index == 7'(position);
     end
   end
 
@@ -54,10 +45,18 @@ module lbs_tile_inject
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (arm) begin
-      bit_mask <= bit_mask_next;
-    end
+  // Add the next bit of a double, which wraps to bit 0 at the end of each word width
+  lbs_clock_gate u_mask_gate (
+    .clk         (clk),
+    .enable      (arm),
+    .test_enable (scan_en),
+    .gated_clk   (mask_clk)
+  );
+
+  always_ff @(posedge mask_clk) begin
+    bit_mask <= first | ({CODE72_BITS{double_bit}} & {first[CODE72_BITS-2:0], first[CODE72_BITS-1]});
+    side_zero <= first[0] || (double_bit && first[CODE39_BITS-1]);
+    meta_zero <= first[0] || (double_bit && first[CODE12_BITS-1]);
   end
 
   // Spread the mask over the code words of the cell
@@ -65,8 +64,8 @@ module lbs_tile_inject
     assign damage[w * CODE72_BITS +: CODE72_BITS] = bit_mask & {CODE72_BITS{word_select[w]}};
   end
 
-  assign damage[TILE_SIDE_LSB +: CODE39_BITS] = bit_mask[CODE39_BITS-1:0] & {CODE39_BITS{word_select[INJECT_WORD_SIDE]}};
-  assign damage[TILE_META0_LSB +: CODE12_BITS] = bit_mask[CODE12_BITS-1:0] & {CODE12_BITS{word_select[INJECT_WORD_META0]}};
-  assign damage[TILE_META1_LSB +: CODE12_BITS] = bit_mask[CODE12_BITS-1:0] & {CODE12_BITS{word_select[INJECT_WORD_META1]}};
+  assign damage[TILE_SIDE_LSB +: CODE39_BITS] = {bit_mask[CODE39_BITS-1:1], side_zero} & {CODE39_BITS{word_select[INJECT_WORD_SIDE]}};
+  assign damage[TILE_META0_LSB +: CODE12_BITS] = {bit_mask[CODE12_BITS-1:1], meta_zero} & {CODE12_BITS{word_select[INJECT_WORD_META0]}};
+  assign damage[TILE_META1_LSB +: CODE12_BITS] = {bit_mask[CODE12_BITS-1:1], meta_zero} & {CODE12_BITS{word_select[INJECT_WORD_META1]}};
 
 endmodule

@@ -18,26 +18,22 @@ module lbs_tile_schedule
   output logic [PORTS-1:0]      pop
 );
 
-  logic [2:0] cycle;
-  logic [1:0] slot;
   logic [1:0] read_queue;
   logic       write_now;
   logic       read_ready;
 
-  // Count phase and slot from the end of reset
+  // Count phases from the end of reset, with the queue that the read lane serves two slots ahead
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      cycle <= '0;
+      phase <= 1'b0;
+      read_queue <= tile_id + 2'd2;
     end else begin
-      cycle <= cycle + 3'd1;
+      phase <= !phase;
+      if (phase) begin
+        read_queue <= read_queue + 2'd1;
+      end
     end
   end
-
-  assign phase = cycle[0];
-  assign slot = cycle[2:1];
-
-  // Pick the queue that the read lane serves two slots ahead
-  assign read_queue = tile_id + slot + 2'd2;
 
   // Let a cell written in this cycle be read in the next
   assign write_now = sram_enable && sram_write;
