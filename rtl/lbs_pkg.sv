@@ -57,6 +57,7 @@ package lbs_pkg;
   localparam int INJECT_WORD_SIDE = 8;
   localparam int INJECT_WORD_META0 = 9;
   localparam int INJECT_WORD_META1 = 10;
+  localparam int INJECT_WORD_META_BOTH = 11;
   localparam int INJECT_WORDS = 11;
 
   // SEC-DED check matrix columns, column 0 in the low bits

@@ -39,6 +39,10 @@ module lbs_tile_inject
       for (int index = 0; index < INJECT_WORDS; index++) begin
         word_select[index] <= word == 4'(index);
       end
+      if (word == 4'(INJECT_WORD_META_BOTH)) begin
+        word_select[INJECT_WORD_META0] <= 1'b1;
+        word_select[INJECT_WORD_META1] <= 1'b1;
+      end
     end else if (disarm || apply) begin
       pending <= 1'b0;
       word_select <= '0;

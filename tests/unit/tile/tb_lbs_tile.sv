@@ -7,6 +7,7 @@ module tb_lbs_tile;
     logic [511:0]         data;
     logic [SIDE_BITS-1:0] side;
     logic [META_BITS-1:0] stamp;
+    int                   queue;
     int                   arrival;
     bit                   error;
     bit                   corrected;
@@ -73,7 +74,6 @@ module tb_lbs_tile;
   int     arm_word;
   int     arm_bit;
   bit     pending_model = 1'b0;
-  int     corrupt_fatal_slot = 72;
   int     events_corrected = 0;
   int     events_uncorrected = 0;
   int     events_fatal = 0;
@@ -105,6 +105,7 @@ module tb_lbs_tile;
     end
     entry.side = $urandom();
     entry.side[1:0] = 2'(queue);
+    entry.queue = queue;
     entry.stamp = 7'($urandom());
     entry.arrival = slot;
     entry.error = 1'b0;
@@ -121,6 +122,10 @@ module tb_lbs_tile;
     second = (position + 1) % width;
     if (!double_bit) begin
       entry.corrected = 1'b1;
+      return entry;
+    end
+    if (word == 11) begin
+      entry.fatal = 1'b1;
       return entry;
     end
     entry.error = 1'b1;
@@ -173,13 +178,10 @@ module tb_lbs_tile;
       // Store the cell that arrived in the previous slot
       if (slot_plan.exists(slot - 1)) begin
         entry = plan_cells[slot - 1];
-        queue = int'(entry.side[1:0]);
+        queue = entry.queue;
         if (pending_model && 2 * slot > arm_cycle) begin
           entry = damage(entry, arm_word, arm_bit, arm_double);
           pending_model = 1'b0;
-        end
-        if (corrupt_fatal_slot == slot - 1) begin
-          entry.fatal = 1'b1;
         end
         queue_cells[queue].push_back(entry);
         tail_model[queue]++;
@@ -190,17 +192,6 @@ module tb_lbs_tile;
         expected[slot + 2] = queue_cells[queue].pop_front();
       end
     end
-  endtask
-
-  // Damage both metadata copies of the cell just written
-  task automatic corrupt_metadata(input int queue);
-    int address;
-    address = queue * 64 + ((tail_model[queue] - 1) % 64);
-    // Copy A sits at word bits 626:615 and copy B at 638:627, both in the fifth SRAM
-    dut.u_memory.g_sram[4].u_sram.u_macro.memory[address][615 - 512] ^= 1'b1;
-    dut.u_memory.g_sram[4].u_sram.u_macro.memory[address][616 - 512] ^= 1'b1;
-    dut.u_memory.g_sram[4].u_sram.u_macro.memory[address][627 - 512] ^= 1'b1;
-    dut.u_memory.g_sram[4].u_sram.u_macro.memory[address][630 - 512] ^= 1'b1;
   endtask
 
   // Compare the read lane with the model
@@ -216,7 +207,7 @@ module tb_lbs_tile;
     if (expected.exists(slot) && !expected[slot].fatal) begin
       entry = expected[slot];
       check(lane[LANE_VALID] == 1'b1, $sformatf("slot %0d phase %0d: read lane not valid", slot, phase));
-      check(int'(entry.side[1:0]) == (int'(tile_id) + slot) % 4, "entry queue does not match the slot");
+      check(entry.queue == (int'(tile_id) + slot) % 4, "cell queue does not match the slot");
       if (phase == 0) begin
         check(lane[DATA_BITS-1:0] == entry.data[255:0], $sformatf("slot %0d: first beat data differs", slot));
         check(lane[LANE_SIDE_LSB +: SIDE_BITS] == entry.side, $sformatf("slot %0d: sideband differs", slot));
@@ -264,7 +255,7 @@ module tb_lbs_tile;
     phase = cycle % 2;
     slot = cycle / 2;
     if (phase == 0 && slot_plan.exists(slot - 1)) begin
-      occupancy_model[int'(plan_cells[slot - 1].side[1:0])]++;
+      occupancy_model[plan_cells[slot - 1].queue]++;
     end
     if (phase == 1 && expected.exists(slot + 2)) begin
       queue = (int'(tile_id) + slot + 2) % 4;
@@ -314,6 +305,8 @@ module tb_lbs_tile;
     plan(64, 0);
     plan(68, 1);
     plan(72, 2);
+    plan(76, 3);
+    plan(79, 0);
     // Random traffic
     for (int slot = 80; slot < slots; slot++) begin
       if ($urandom_range(99) < load) plan(slot, $urandom_range(3));
@@ -346,15 +339,13 @@ module tb_lbs_tile;
         116: arm(7, 71, 1'b1);
         124: arm(2, 5, 1'b1);
         126: inject_disarm = 1'b1;
+        140: arm(11, 4, 1'b1);
+        148: arm(11, 7, 1'b0);
+        156: arm(8, 38, 1'b1);
         default: ;
       endcase
       if (inject_arm) pending_model = 1'b1;
       if (inject_disarm) pending_model = 1'b0;
-
-      // Damage the cell of slot 72 once it is stored
-      if (cycle == 2 * (corrupt_fatal_slot + 1) + 1) begin
-        corrupt_metadata(2);
-      end
 
       if (cycle >= 0) begin
         drive_inputs(cycle % 2, cycle / 2);
@@ -381,7 +372,7 @@ module tb_lbs_tile;
     end
     $display("cells planned %0d, delivered %0d, peak occupancy %0d", sent, delivered, occupancy_peak);
     $display("events corrected %0d, uncorrected %0d, fatal %0d", events_corrected, events_uncorrected, events_fatal);
-    check(events_corrected == 1 && events_uncorrected == 5 && events_fatal == 1, "error events differ");
+    check(events_corrected == 2 && events_uncorrected == 6 && events_fatal == 1, "error events differ");
     if (errors != 0) begin
       $fatal(1, "FAIL: %0d errors", errors);
     end
