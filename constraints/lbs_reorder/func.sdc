@@ -1,0 +1,55 @@
+# lbs_reorder functional mode
+
+# Core clock
+create_clock -name core_clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan enable is left free here, so the flow also repairs hold on the shift paths.
+
+# Loads and drivers
+set_load 5 [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM models are typical only, so they get twice the margin.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram7_64x256 */fakeram7_64x28}]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# Read lanes from the second crossbar
+# Tile 0 drives the latest of them, through three feedthroughs and the crossbar.
+set_input_delay {*}$outside -max 700 [get_ports rx*]
+set_input_delay {*}$outside -min 0 [get_ports rx*]
+
+# Egress links
+# The egress ports, and the egress 0 merge ahead of port 0, lie in the east strip.
+set_output_delay {*}$outside -max 500 [get_ports {eg_valid* eg_last* eg_err* eg_data* eg_side*}]
+set_output_delay {*}$outside -min 0 [get_ports {eg_valid* eg_last* eg_err* eg_data* eg_side*}]
+set_input_delay {*}$outside -max 530 [get_ports eg_ready*]
+set_input_delay {*}$outside -min 0 [get_ports eg_ready*]
+
+# Credits to the south-strip station
+set_output_delay {*}$outside -max 735 [get_ports credit_*]
+set_output_delay {*}$outside -min 0 [get_ports credit_*]
+
+# Configuration unit
+set_input_delay {*}$outside -max 500 [get_ports {inject_arm* inject_disarm* inject_word* inject_double}]
+set_input_delay {*}$outside -min 0 [get_ports {inject_arm* inject_disarm* inject_word* inject_double}]
+set_output_delay {*}$outside -max 700 [get_ports {inject_pending* event_parity*}]
+set_output_delay {*}$outside -min 0 [get_ports {inject_pending* event_parity*}]
+
+# Reset and scan
+set_input_delay {*}$outside -max 500 [get_ports rst_n]
+set_input_delay {*}$outside -max 530 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max 530 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,60 @@
+# Shared flow settings
+
+export PLATFORM = asap7
+export FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export PROJECT_DIR := $(abspath $(FLOW_DIR)/..)
+
+# Libraries
+# LVT comes first, so flops, clock gates from the map file and clock buffers are LVT.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE =
+export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export RTL_DIR = $(PROJECT_DIR)/rtl
+export RTL_PACKAGE = $(RTL_DIR)/lbs_pkg.sv
+
+# Floorplan
+# The tile's SRAM rows set the layer of the lane pins in both partitions.
+export TILE_ROW_Y = 25.38 134.73
+export TILE_ROW_HEIGHT = 84.0
+export CHANNEL_UM = 6.0
+export CHANNEL_MOUTH_UM = 5.0
+export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 1.08
+export SHORT_ROW_UM = 14.0
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
+
+# Power grid
+# The M6 straps are the supply pins.
+export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
+export PDN_M5_WIDTH = 0.12
+export PDN_M5_SPACING = 0.072
+export PDN_M5_PITCH = 5.4
+export PDN_M5_OFFSET = 0.3
+export PDN_M6_WIDTH = 0.288
+export PDN_M6_SPACING = 0.096
+export PDN_M6_PITCH = 5.4
+export PDN_M6_OFFSET = 0.513
+export PDN_SRAM_M5_PITCH = 2.7
+export PDN_SRAM_M5_OFFSET = 1.0
+
+# Placement
+export FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_L
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/feedthroughs.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
+export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_setup.tcl
+export SCAN_SYNC_PATTERN = *sync*
+
+# Clock tree and timing repair
+export FLOW_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 15
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -1,0 +1,31 @@
+# Reorder partition
+
+export DESIGN_NAME = lbs_reorder
+export DESIGN_NICKNAME = lbs_reorder
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+export LEVEL_DIR = $(FLOW_DIR)/lbs_reorder
+
+# Sources
+export VERILOG_FILES = $(RTL_PACKAGE) \
+	$(RTL_DIR)/lbs_clock_gate.sv \
+	$(RTL_DIR)/lbs_sram_64x256.sv \
+	$(RTL_DIR)/lbs_sram_64x28.sv \
+	$(sort $(wildcard $(RTL_DIR)/reorder/*.sv)) \
+	$(RTL_DIR)/lbs_reorder.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/lbs_reorder/func.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)/lef/fakeram7_64x28.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
+
+# Outline
+export DIE_AREA = 0 0 143.856 244
+export CORE_AREA = 0 0.54 143.856 243.54
+export MAX_ROUTING_LAYER = M6
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+
+# Placement
+export PLACE_DENSITY = 0.40
+export SCAN_CHAINS = 4
+export REORDER_WEST_COLUMN_UM = 28.08

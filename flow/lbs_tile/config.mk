@@ -1,0 +1,29 @@
+# Intermediate tile partition
+
+export DESIGN_NAME = lbs_tile
+export DESIGN_NICKNAME = lbs_tile
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+export LEVEL_DIR = $(FLOW_DIR)/lbs_tile
+
+# Sources
+export VERILOG_FILES = $(RTL_PACKAGE) \
+	$(RTL_DIR)/lbs_clock_gate.sv \
+	$(RTL_DIR)/lbs_sram_256x128.sv \
+	$(sort $(wildcard $(RTL_DIR)/tile/*.sv)) \
+	$(RTL_DIR)/lbs_tile.sv
+export SDC_FILE = $(PROJECT_DIR)/constraints/lbs_tile/func.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Outline
+export DIE_AREA = 0 0 74.52 244
+export CORE_AREA = 0 0.54 74.52 243.54
+export MAX_ROUTING_LAYER = M6
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+
+# Placement
+export PLACE_DENSITY = 0.40
+export SCAN_CHAINS = 2

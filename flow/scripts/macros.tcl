@@ -1,0 +1,64 @@
+# Macro placement helpers
+
+source $::env(FLOW_DIR)/scripts/units.tcl
+
+# Return the instances of a master, sorted by name
+proc find_instances {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
+
+# Return the one instance of a master inside a hierarchy, named like g_output[0].u_output
+proc find_instance {master_name hierarchy} {
+  set found {}
+  foreach inst [find_instances $master_name] {
+    if {[string first "$hierarchy." [string map {\\ {}} [$inst getName]]] == 0} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    utl::error FLW 710 "Expected one $master_name in $hierarchy, found [llength $found]."
+  }
+  return [lindex $found 0]
+}
+
+# Round to the placement grid, sites in x and rows in y
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+# Round up to the placement grid
+proc snap_up {value step} {
+  return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+# Place a macro by its lower-left corner in um and fix it
+proc put_macro {inst x y orientation} {
+  set x [snap $x 0.054]
+  set y [snap $y 0.27]
+  puts [format "Placing %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Width and height of a master in um, rounded up to whole sites and rows
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  return [list [snap_up [expr {[$master getWidth] / double($dbu)}] 0.054] \
+    [snap_up [expr {[$master getHeight] / double($dbu)}] 0.27]]
+}
+
+# Keep cells out of a pin channel, and thin them at its mouths
+proc block_channel {x1 y1 x2 y2} {
+  puts [format "Channel %.3f %.3f %.3f %.3f" $x1 $y1 $x2 $y2]
+  create_blockage -region [list $x1 $y1 $x2 $y2]
+  set mouth $::env(CHANNEL_MOUTH_UM)
+  create_blockage -region [list $x1 [expr {$y1 - $mouth}] $x2 $y1] -max_density 40
+  create_blockage -region [list $x1 $y2 $x2 [expr {$y2 + $mouth}]] -max_density 40
+}

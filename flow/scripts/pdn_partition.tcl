@@ -1,0 +1,32 @@
+# Partition power grid
+
+# Supply nets
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Standard-cell grid
+# The M6 straps run from edge to edge and are the supply pins, so the top can drop
+# its via stacks onto them anywhere over the partition.
+define_pdn_grid -name core -voltage_domains CORE -pins M6
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
+  -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# SRAM grid
+# The SRAM supplies are M4 bars across each macro, joined by M5 straps to the M6 straps above.
+set masters [lsort -unique [lmap inst [find_macros] {[$inst getMaster] getName}]]
+puts "SRAM grid over $masters"
+define_pdn_grid -name sram -macro -cells $masters -voltage_domains CORE \
+  -halo [lrepeat 4 $::env(MACRO_ROWS_HALO_X)]
+add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \
+  -pitch $::env(PDN_SRAM_M5_PITCH) -offset $::env(PDN_SRAM_M5_OFFSET)
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}

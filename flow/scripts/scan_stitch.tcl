@@ -1,0 +1,171 @@
+# Scan chain stitching
+
+# Chains are stitched by location after global placement. The scan flops are split into
+# SCAN_CHAINS columns of equal count, west to east, and chain i runs from scan_in[i] up the
+# west half of column i and down its east half to scan_out[i], in a serpentine of 2 um bands.
+# SDFH has only QN, so every flop inverts: a chain of odd length ends in an inverter, and the
+# chain as a whole passes scan_in through unchanged.
+set block [ord::get_db_block]
+set chains $::env(SCAN_CHAINS)
+set band [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+
+# Collect the scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+}
+set flops [lsort -integer -index 0 $flops]
+set total [llength $flops]
+if {$total < $chains} {
+  utl::error FLW 730 "Only $total scan flops for $chains chains."
+}
+
+# Order flops in bands of height $band, alternating direction band by band
+proc serpentine {flops band upward} {
+  set rows {}
+  foreach flop $flops {
+    dict lappend rows [expr {[lindex $flop 1] / $band}] $flop
+  }
+  set order {}
+  set keys [lsort -integer [dict keys $rows]]
+  if {!$upward} {
+    set keys [lreverse $keys]
+  }
+  set eastward 1
+  foreach key $keys {
+    set row [lsort -integer -index 0 [dict get $rows $key]]
+    if {!$eastward} {
+      set row [lreverse $row]
+    }
+    lappend order {*}$row
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+# Return the net that scan_in drives, through its port buffer
+proc chain_start {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return [output_net $block [$iterm getInst] Y]
+    }
+  }
+  set buffer [port_buffer $block "${name}_buffer" [$bterm getBBox]]
+  [$buffer findITerm A] connect $net
+  return [output_net $block $buffer Y]
+}
+
+# Return the input pin of the buffer that drives scan_out, freed from its tie cell
+proc chain_end {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    $bterm disconnect
+    remove_idle_ties $net
+    set net [odb::dbNet_create $block "${name}_port"]
+    $bterm connect $net
+    set driver [port_buffer $block "${name}_buffer" [$bterm getBBox]]
+    [$driver findITerm Y] connect $net
+  }
+  set input [$driver findITerm A]
+  set tied [$input getNet]
+  if {$tied ne "NULL"} {
+    $input disconnect
+    remove_idle_ties $tied
+  }
+  return $input
+}
+
+# Add a buffer beside a port
+proc port_buffer {block name box} {
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Remove tie cells that no longer drive anything, with their nets
+proc remove_idle_ties {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return
+  }
+  set terms [$net getITerms]
+  foreach iterm $terms {
+    if {![$iterm isOutputSignal] || ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+      return
+    }
+  }
+  foreach iterm $terms {
+    odb::dbInst_destroy [$iterm getInst]
+  }
+  odb::dbNet_destroy $net
+}
+
+# Return the net on an output pin, creating one on an unloaded output
+proc output_net {block inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {[$iterm getNet] eq "NULL"} {
+    $iterm connect [odb::dbNet_create $block "[$inst getName]_$pin"]
+  }
+  return [$iterm getNet]
+}
+
+# Stitch each chain
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set first [expr {$chain * $total / $chains}]
+  set last [expr {($chain + 1) * $total / $chains - 1}]
+  set column [lrange $flops $first $last]
+  set half [expr {[llength $column] / 2}]
+  set order [concat \
+    [serpentine [lrange $column 0 [expr {$half - 1}]] $band 1] \
+    [serpentine [lrange $column $half end] $band 0]]
+  set insts [lmap flop $order {lindex $flop 2}]
+
+  # End on no synchroniser's first stage: bring the last other flop to the end
+  set pattern $::env(SCAN_SYNC_PATTERN)
+  if {[string match $pattern [[lindex $insts end] getName]]} {
+    set index [llength $insts]
+    while {[incr index -1] >= 0 && [string match $pattern [[lindex $insts $index] getName]]} {}
+    if {$index < 0} {
+      utl::error FLW 731 "Scan chain $chain holds only synchroniser flops."
+    }
+    set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
+  }
+
+  set previous [chain_start $block "scan_in\[$chain\]"]
+  foreach inst $insts {
+    [$inst findITerm SI] connect $previous
+    set previous [output_net $block $inst QN]
+  }
+
+  # Invert once more after an odd count
+  set end [chain_end $block "scan_out\[$chain\]"]
+  set tail [lindex $insts end]
+  if {[llength $insts] % 2} {
+    regexp {_(L|R|SL)$} [[$tail getMaster] getName] -> vt
+    set master [[ord::get_db] findMaster INVx1_ASAP7_75t_$vt]
+    set inverter [odb::dbInst_create $block $master "scan_out_inverter_$chain"]
+    [$inverter findITerm A] connect $previous
+    set previous [output_net $block $inverter Y]
+    $inverter setLocation {*}[$tail getLocation]
+    $inverter setPlacementStatus PLACED
+  }
+  $end connect $previous
+  puts "Scan chain $chain: [llength $insts] flops, [[lindex $insts 0] getName] to [$tail getName]"
+}
