@@ -26,28 +26,28 @@ module lbs_tile
   output logic [1:0]                    scan_out
 );
 
-  logic                         reset_n;
-  logic [LANE_BITS-1:0]         write_lane;
-  logic [LANE_BITS-1:0]         read_lane;
-  logic                         phase;
-  logic                         cell_valid;
-  logic [511:0]                 cell_data;
-  logic [SIDE_BITS-1:0]         cell_side;
-  logic [META_BITS-1:0]         cell_stamp;
-  logic [PORTS-1:0][5:0]        head;
-  logic [PORTS-1:0][5:0]        tail;
-  logic [PORTS-1:0]             empty;
+  logic                           reset_n;
+  logic [LANE_BITS-1:0]           write_lane;
+  logic [LANE_BITS-1:0]           read_lane;
+  logic                           phase;
+  logic                           cell_valid;
+  logic [511:0]                   cell_data;
+  logic [SIDE_BITS-1:0]           cell_side;
+  logic [META_BITS-1:0]           cell_stamp;
+  logic [PORTS-1:0][5:0]          head;
+  logic [PORTS-1:0][5:0]          tail;
+  logic [PORTS-1:0]               empty;
   logic [PORTS-1:0][OCC_BITS-1:0] count;
-  logic                         sram_enable;
-  logic                         sram_write;
-  logic [7:0]                   sram_address;
-  logic [PORTS-1:0]             push;
-  logic [PORTS-1:0]             pop;
-  logic                         write_fire;
-  logic                         read_fire;
-  logic [TILE_USED_BITS-1:0]    damage;
-  logic [TILE_WORD_BITS-1:0]    write_word;
-  logic [TILE_WORD_BITS-1:0]    read_word;
+  logic                           sram_enable;
+  logic                           sram_write;
+  logic [7:0]                     sram_address;
+  logic [PORTS-1:0]               push;
+  logic [PORTS-1:0]               pop;
+  logic                           write_fire;
+  logic                           read_fire;
+  logic [TILE_USED_BITS-1:0]      damage;
+  logic [TILE_WORD_BITS-1:0]      write_word;
+  logic [TILE_WORD_BITS-1:0]      read_word;
 
   // Register the reset once more
   always_ff @(posedge clk) begin

@@ -15,9 +15,9 @@ module lbs_tile_input
   output logic [META_BITS-1:0] stamp
 );
 
-  logic lane_valid;
-  logic first_clk;
-  logic second_clk;
+  logic         lane_valid;
+  logic         first_clk;
+  logic         second_clk;
   logic [255:0] first_data;
   logic [255:0] second_data;
 

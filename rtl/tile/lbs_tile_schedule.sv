@@ -1,4 +1,4 @@
-// Tile slot counter and SRAM port schedule
+// Tile SRAM port schedule
 module lbs_tile_schedule
   import lbs_pkg::*;
 (

@@ -13,9 +13,9 @@ TILE_SOURCES := \
 	$(RTL)/lbs_tile.sv
 MODELS := $(RTL)/macros/fakeram_256x128.sv $(RTL)/macros/ICGx1_ASAP7_75t_R.sv
 
-.PHONY: all lint sim cells clean
+.PHONY: all lint sim xcheck cells clean
 
-all: lint sim
+all: lint sim xcheck
 
 lint:
 	@echo "lint: verilator -Wall on lbs_tile"
@@ -40,6 +40,12 @@ sim: $(BUILD)/codec/Vtb_lbs_secded $(BUILD)/sim/Vtb_lbs_tile
 		echo "run: tile $$tile"; \
 		$(BUILD)/sim/Vtb_lbs_tile +tile=$$tile +verilator+seed+$$((tile + 7)) || exit 1; \
 	done
+
+xcheck:
+	@echo "four-state: icarus reset check"
+	mkdir -p $(BUILD)
+	iverilog -g2012 -o $(BUILD)/reset.vvp $(TILE_SOURCES) $(MODELS) tb_lbs_tile_reset.sv
+	vvp -n $(BUILD)/reset.vvp
 
 cells:
 	@echo "synthesis: yosys, generic cells of lbs_tile"
