@@ -149,7 +149,7 @@ module lbs_config
       inject_value_ok = write_bit <= 7'd71;
     end else if (write_word == 4'd8) begin
       inject_value_ok = write_bit <= 7'd38;
-    end else if (write_word <= 4'd10) begin
+    end else if (write_word <= 4'd11) begin
       inject_value_ok = write_bit <= 7'd11;
     end else begin
       inject_value_ok = 1'b0;

@@ -35,7 +35,8 @@ module lbs_ingress
   output logic                            event_framing
 );
 
-  localparam int ENTRIES = 3;
+  localparam int ENTRIES = 4;
+  localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
   localparam int FIRST_BITS = DATA_BITS + SIDE_BITS;
   localparam int WAIT_BITS = 5;
   localparam logic [WAIT_BITS-1:0] WAIT_LIMIT = WAIT_BITS'(16);
@@ -60,9 +61,7 @@ module lbs_ingress
   logic [ENTRIES-1:0]      write_entry;
   logic                    open;
   logic                    ready;
-  logic                    older_01;
-  logic                    older_02;
-  logic                    older_12;
+  logic [PAIRS-1:0]        arrived_first;
   logic [ENTRIES-1:0]      older [ENTRIES];
   logic [FIRST_BITS-1:0]   first_beat [ENTRIES];
   logic [DATA_BITS-1:0]    second_beat [ENTRIES];
@@ -89,6 +88,7 @@ module lbs_ingress
   logic [ENTRIES-1:0]      load_first;
   logic [ENTRIES-1:0]      complete;
   logic [ENTRIES-1:0]      sent;
+  logic [ENTRIES-1:0]      chosen;
   logic [ENTRIES-1:0]      taken;
   logic [ENTRIES-1:0]      full_next;
   logic                    open_next;
@@ -139,30 +139,50 @@ module lbs_ingress
     assign config_cell[e] = (PORT == 0) & first_beat[e][DATA_BITS+2];
   end
 
-  // Age order, true where entry i arrived before entry j
+  // Age order, one bit per pair of entries i < j, set where entry i arrived first
+  function automatic int pair(int i, int j);
+    return i * ENTRIES - i * (i + 1) / 2 + j - i - 1;
+  endfunction
+
   always_comb begin
-    older[0] = {older_02, older_01, 1'b0};
-    older[1] = {older_12, 1'b0, ~older_01};
-    older[2] = {1'b0, ~older_12, ~older_02};
+    for (int i = 0; i < ENTRIES; i++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (i < j) begin
+          older[i][j] = arrived_first[pair(i, j)];
+        end else if (i > j) begin
+          older[i][j] = ~arrived_first[pair(j, i)];
+        end else begin
+          older[i][j] = 1'b0;
+        end
+      end
+    end
   end
 
-  // Free entries whose second beat leaves or whose request is taken
-  assign sent = (stamp_valid & ~phase) ? stamp_entry : '0;
+  // Free an entry once it is chosen or its request is taken
+  //
+  // A chosen entry takes a new first beat from the next cycle on. Its halves are still read in the two cycles after the
+  // choice, but each is written no earlier than the edge at which the west station takes the old beat, so the pool keeps
+  // up with one cell per slot.
+  assign sent = phase ? '0 : chosen;
   assign full_next = (full & ~sent & ~taken) | complete;
   assign open_next = accept ? ~ig_last : open;
-  assign free_first[0] = ~full_next[0];
-  assign free_first[1] = full_next[0] & ~full_next[1];
-  assign free_first[2] = full_next[0] & full_next[1] & ~full_next[2];
+
+  always_comb begin
+    free_first = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!full_next[e] && free_first == '0) begin
+        free_first[e] = 1'b1;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       full <= '0;
       open <= 1'b0;
-      write_entry <= 3'b001;
+      write_entry <= ENTRIES'(1);
       ready <= 1'b0;
-      older_01 <= 1'b0;
-      older_02 <= 1'b0;
-      older_12 <= 1'b0;
+      arrived_first <= '0;
     end else begin
       full <= full_next;
       open <= open_next;
@@ -170,17 +190,15 @@ module lbs_ingress
       if (!open_next) begin
         write_entry <= free_first;
       end
-      if (complete[0]) begin
-        older_01 <= 1'b0;
-        older_02 <= 1'b0;
-      end
-      if (complete[1]) begin
-        older_01 <= 1'b1;
-        older_12 <= 1'b0;
-      end
-      if (complete[2]) begin
-        older_02 <= 1'b1;
-        older_12 <= 1'b1;
+      for (int e = 0; e < ENTRIES; e++) begin
+        for (int j = 0; j < ENTRIES; j++) begin
+          if (complete[e] && j < e) begin
+            arrived_first[pair(j, e)] <= 1'b1;
+          end
+          if (complete[e] && j > e) begin
+            arrived_first[pair(e, j)] <= 1'b0;
+          end
+        end
       end
     end
   end
@@ -204,7 +222,6 @@ module lbs_ingress
   logic [ENTRIES-1:0]  candidate;
   logic [ENTRIES-1:0]  urgent;
   logic [ENTRIES-1:0]  contender;
-  logic [ENTRIES-1:0]  chosen;
   logic [OCC_BITS-1:0] entry_occ [ENTRIES];
   logic [PORTS-1:0]    window_open;
   logic [PORTS-1:0]    limit_open;
@@ -218,7 +235,7 @@ module lbs_ingress
     end
   end
 
-  assign waiting = full & ~config_cell & ~(stamp_valid ? stamp_entry : '0);
+  assign waiting = full & ~config_cell;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin

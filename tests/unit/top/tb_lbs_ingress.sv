@@ -278,7 +278,7 @@ module tb_lbs_ingress;
     do_reset();
     clear_seen();
     fork
-      for (int i = 0; i < 19; i++) begin
+      for (int i = 0; i < 20; i++) begin
         send_cell(1, 3, i, 1'b0);
       end
     join_none
@@ -294,12 +294,12 @@ module tb_lbs_ingress;
     check(cycle - start <= 5, $sformatf("credit to lane in %0d cycles", cycle - start));
     repeat (10) @(negedge clk);
     check(seen[1] == 17, "no further cell without credit");
-    for (int i = 0; i < 2; i++) begin
+    for (int i = 0; i < 3; i++) begin
       credit(1, 3);
     end
     repeat (10) @(negedge clk);
-    check(seen[1] == 19, "remaining cells leave with credits");
-    check(seen_seq[1][16] == 16 && seen_seq[1][18] == 18, "sequence continues past the window");
+    check(seen[1] == 20, "remaining cells leave with credits");
+    check(seen_seq[1][16] == 16 && seen_seq[1][19] == 19, "sequence continues past the window");
     disable fork;
 
     // Queue limit
