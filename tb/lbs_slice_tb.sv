@@ -114,6 +114,7 @@ module lbs_slice_tb;
   string first_failure = "";
   longint stop_cycle = 0;
   longint watchdog_cycle = 20000;
+  bit keep_going = 1'b0;
 
   function automatic void fail(string message);
     failures++;
@@ -126,7 +127,7 @@ module lbs_slice_tb;
 
   // Stop shortly after the first failure, so that related messages still print
   always @(posedge clk) begin
-    if (failures > 0 && (cycle >= stop_cycle || failures >= 12)) begin
+    if (failures > 0 && !keep_going && (cycle >= stop_cycle || failures >= 12)) begin
       $display("BENCH FAIL %s", first_failure);
       $finish;
     end
@@ -460,7 +461,7 @@ module lbs_slice_tb;
     if (word == 4'd8) begin
       return bit_index <= 7'd38;
     end
-    if (word <= 4'd10) begin
+    if (word <= 4'd11) begin
       return bit_index <= 7'd11;
     end
     return 1'b0;
@@ -579,6 +580,8 @@ module lbs_slice_tb;
   int side_bit2_delivered = 0;
   int responses_on_egress = 0;
   int egress_discards [PORTS];
+  longint latency_sum = 0;
+  longint latency_max = 0;
 
   // Damage that an armed injection may put on one cell
   bit damage_active = 1'b0;
@@ -720,6 +723,10 @@ module lbs_slice_tb;
       delivered_port[port]++;
       delivered_flow[flow]++;
       flow_latency[flow] = cycle - longint'(head.accept_cycle);
+      latency_sum += flow_latency[flow];
+      if (flow_latency[flow] > latency_max) begin
+        latency_max = flow_latency[flow];
+      end
       if (data[17:16] != 2'd0 && head.side[2]) begin
         side_bit2_delivered++;
       end
@@ -1104,7 +1111,15 @@ module lbs_slice_tb;
 
   task automatic measure(int cycles, string figure, output int permille);
     int start;
+    int port_start [PORTS];
+    int taken_start [PORTS];
     start = delivered_total;
+    latency_sum = 0;
+    latency_max = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      port_start[p] = delivered_port[p];
+      taken_start[p] = cells_in[p];
+    end
     if (figure == "throughput_permille") begin
       $display("FIGURE window_start_ns %0d", longint'($realtime));
     end
@@ -1113,7 +1128,11 @@ module lbs_slice_tb;
       $display("FIGURE window_end_ns %0d", longint'($realtime));
     end
     permille = (delivered_total - start) * 500 / cycles;
-    $display("%0d cells in %0d cycles", delivered_total - start, cycles);
+    $display("%0d cells in %0d cycles, latency from last ingress beat to last egress beat %0d cycles on average, %0d at most",
+             delivered_total - start, cycles, delivered_total > start ? latency_sum / (delivered_total - start) : 0, latency_max);
+    for (int p = 0; p < PORTS; p++) begin
+      $display("port %0d: %0d cells in, %0d cells out", p, cells_in[p] - taken_start[p], delivered_port[p] - port_start[p]);
+    end
     $display("FIGURE %s %0d", figure, permille);
   endtask
 
@@ -1287,6 +1306,7 @@ module lbs_slice_tb;
     int flow;
     logic [31:0] first_tag;
     bit visible;
+    int stuck;
     power_on();
     wait_ready(100);
     for (int c = 0; c < INJECT_CASE_COUNT; c++) begin
@@ -1401,15 +1421,53 @@ module lbs_slice_tb;
     send_config(OP_READ, ADDR_STATUS, random_word());
     wait_config(3000);
 
-    // Reset clears the counters and traffic works again
+    // Both metadata copies double: the cell is discarded and its flow stalls until reset
+    $display("phase fatal error in tile 2");
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0004_0B13);
+    flow = 1 * PORTS + 3;
+    for (int n = 0; n < 8; n++) begin
+      send_cell(1, 3);
+    end
+    tick(300);
+    stuck = flow_q[flow].size();
+    $display("fatal: %0d of the 8 cells of flow 1->3 left, %0d wait behind the discarded cell", 8 - stuck, stuck);
+    if (stuck < 1) begin
+      fail("fatal: every cell of flow 1->3 left although one of them met a double error in both metadata copies");
+    end
+    send_cell(1, 0);
+    send_cell(1, 2);
+    send_cell(0, 3);
+    send_cell(2, 3);
+    tick(200);
+    for (int f = 0; f < FLOWS; f++) begin
+      if (f != flow && flow_q[f].size() != 0) begin
+        fail($sformatf("fatal: flow %0d->%0d stopped with the stalled flow 1->3", f / PORTS, f % PORTS));
+      end
+    end
+    if (flow_q[flow].size() != stuck) begin
+      fail("fatal: flow 1->3 went on after its discarded cell");
+    end
+    model_inject_pending = PENDING_NO;
+    model_fatal[2] = 32'd1;
+    model_status = 32'h0000_0004;
+    send_config(OP_READ, ADDR_INJECT, random_word());
+    send_config(OP_READ, ADDR_FATAL + 16'd2, random_word());
+    send_config(OP_READ, ADDR_UNCORRECTED + 16'd2, random_word());
+    send_config(OP_READ, ADDR_CORRECTED + 16'd2, random_word());
+    send_config(OP_READ, ADDR_STATUS, random_word());
+    wait_config(2000);
+
+    // Reset clears the counters and the stall, and traffic works again
     $display("phase reset after errors");
     reset_for(10);
     wait_ready(100);
     for (int k = 0; k < PORTS; k++) begin
       send_config(OP_READ, ADDR_CORRECTED + 16'(k), random_word());
       send_config(OP_READ, ADDR_UNCORRECTED + 16'(k), random_word());
+      send_config(OP_READ, ADDR_FATAL + 16'(k), random_word());
       send_config(OP_READ, ADDR_PARITY + 16'(k), random_word());
     end
+    send_config(OP_READ, ADDR_STATUS, random_word());
     for (int p = 0; p < PORTS; p++) begin
       traffic_mode[p] = MODE_FRAME;
     end
@@ -1421,7 +1479,7 @@ module lbs_slice_tb;
   task automatic run_config();
     config_case_t entry;
     int start;
-    int held_answers;
+    int accepted [PORTS];
     power_on();
     wait_ready(100);
     for (int p = 0; p < PORTS; p++) begin
@@ -1454,6 +1512,9 @@ module lbs_slice_tb;
     // Egress 0 stalled across several requests
     $display("phase egress 0 stalled");
     drain("before stall", 2000);
+    for (int f = 1; f < PORTS; f++) begin
+      accepted[f] = delivered_flow[f];
+    end
     ready_mode[0] = READY_STALL;
     send_config(OP_READ, ADDR_ID, random_word());
     send_config(OP_READ, ADDR_QUEUE_LIMIT, random_word());
@@ -1462,17 +1523,22 @@ module lbs_slice_tb;
     send_config(OP_READ, ADDR_WINDOW, random_word());
     send_config(OP_READ, ADDR_CELLS_IN + 16'd0, random_word());
     send_cell(0, 3);
-    held_answers = config_answered;
+    send_config(OP_READ, ADDR_STATUS, random_word());
+    send_cell(0, 1);
     tick(300);
-    if (flow_q[1].size() != 0 || flow_q[2].size() != 0 || delivered_flow[1] == 0 || delivered_flow[2] == 0) begin
-      fail("egress 0 stalled: data cells behind held configuration cells did not leave");
+    for (int f = 1; f < PORTS; f++) begin
+      accepted[f] = delivered_flow[f] + flow_q[f].size() - accepted[f];
     end
-    if (flow_q[3].size() != 0 || delivered_flow[3] != 0) begin
-      fail("egress 0 stalled: ingress 0 took a cell behind three held configuration cells");
+    $display("egress 0 stalled: %0d of 5 requests accepted, cells of ingress 0 accepted to 1, 2, 3: %0d %0d %0d, ready low for %0d cycles",
+             response_q.size(), accepted[1], accepted[2], accepted[3], ready_low_run[0]);
+    if (accepted[2] != 1 || accepted[3] != 1 || flow_q[1].size() != 0 || flow_q[2].size() != 0 || flow_q[3].size() != 0) begin
+      fail("egress 0 stalled: data cells behind three held configuration cells did not pass them");
     end
-    if (ready_low_run[0] < 200) begin
-      fail($sformatf("egress 0 stalled: ingress 0 ready was high %0d cycles ago with its pool full of held requests",
-                     ready_low_run[0]));
+    if (response_q.size() != 5) begin
+      fail($sformatf("egress 0 stalled: ingress 0 held off the fifth request with %0d configuration cells held in its four entries",
+                     response_q.size() - 1));
+    end else if (accepted[1] != 1 || ready_low_run[0] < 200) begin
+      fail("egress 0 stalled: ingress 0 took a cell with its four pool entries full of held configuration cells");
     end
     ready_mode[0] = READY_ALWAYS;
     wait_config(1000);
@@ -1667,6 +1733,7 @@ module lbs_slice_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    keep_going = $test$plusargs("keep_going");
     void'($urandom(seed));
     for (int p = 0; p < PORTS; p++) begin
       traffic_mode[p] = MODE_OFF;
@@ -1696,7 +1763,7 @@ module lbs_slice_tb;
     case (test_name)
       "workload": begin
         watchdog_cycle = 12000;
-        run_uniform(MODE_FRAME, "throughput_permille", 1'b1);
+        run_uniform(MODE_FRAME, "throughput_permille", 1'b0);
       end
       "random": begin
         watchdog_cycle = 12000;

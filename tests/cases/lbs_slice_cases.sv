@@ -38,10 +38,11 @@ package lbs_slice_cases;
   };
 
   // Injection writes that must be refused with status 2
-  localparam int REFUSED_INJECT_COUNT = 8;
+  localparam int REFUSED_INJECT_COUNT = 9;
 
   localparam logic [31:0] REFUSED_INJECT [REFUSED_INJECT_COUNT] = '{
-    32'h0000_0B01,
+    32'h0000_0C01,
+    32'h000C_0B03,
     32'h0000_0F01,
     32'h0048_0001,
     32'h0027_0801,
