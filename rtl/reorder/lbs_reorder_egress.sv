@@ -51,6 +51,7 @@ module lbs_reorder_egress
   assign tail_advance = head_valid && !head_last && eg_ready;
   assign head_data_enable = front_load || tail_advance;
 
+  // Advance the link state
   assign head_valid_next = head_free ? (head_valid && !head_last) || back_valid || in_valid : head_valid;
   assign back_valid_next = front_load ? back_valid && in_valid : back_valid || in_valid;
 

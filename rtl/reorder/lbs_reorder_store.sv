@@ -29,6 +29,7 @@ module lbs_reorder_store
   logic [PORTS-1:0][WINDOW-1:0]                 set;
   logic [PORTS-1:0][WINDOW-1:0]                 clear;
   logic [PORTS-1:0][WINDOW-1:0][ENTRY_BITS-1:0] entry;
+  logic [PORTS-1:0][(1<<REORDER_SLOT_BITS)-1:0][ENTRY_BITS-1:0] padded;
   logic [ENTRY_BITS-1:0]                        write_entry;
   logic [PORTS-1:0][ENTRY_BITS-1:0]             head_entry;
   logic [ENTRY_BITS-1:0]                        release_entry;
@@ -76,8 +77,19 @@ module lbs_reorder_store
     end
   end
 
-  // Select the expected row of each input through a mux tree on the slot bits
+  // Pad each input's rows to 16
   // Slots past the window read as zeros and are never chosen.
+  for (genvar p = 0; p < PORTS; p++) begin : g_pad_port
+    for (genvar s = 0; s < 1 << REORDER_SLOT_BITS; s++) begin : g_pad_slot
+      if (s < WINDOW) begin : g_used
+        assign padded[p][s] = entry[p][s];
+      end else begin : g_unused
+        assign padded[p][s] = '0;
+      end
+    end
+  end
+
+  // Select the expected row of each input through a mux tree on the slot bits
   for (genvar p = 0; p < PORTS; p++) begin : g_head_row
     for (genvar level = 0; level < REORDER_SLOT_BITS; level++) begin : g_level
       localparam int NODES = (1 << REORDER_SLOT_BITS) >> (level + 1);
@@ -86,12 +98,7 @@ module lbs_reorder_store
 
       for (genvar n = 0; n < NODES; n++) begin : g_node
         if (level == 0) begin : g_leaf
-          logic [ENTRY_BITS-1:0] even;
-          logic [ENTRY_BITS-1:0] odd;
-
-          assign even = (2 * n < WINDOW) ? entry[p][(2*n) % WINDOW] : '0;
-          assign odd = (2 * n + 1 < WINDOW) ? entry[p][(2*n+1) % WINDOW] : '0;
-          assign node[n] = head_slot[p][0] ? odd : even;
+          assign node[n] = head_slot[p][0] ? padded[p][2*n+1] : padded[p][2*n];
         end else begin : g_inner
           assign node[n] = head_slot[p][level] ? g_level[level-1].node[2*n+1] : g_level[level-1].node[2*n];
         end
