@@ -110,7 +110,7 @@ The round trip is the sum of the latency bounds plus the queue and reorder waits
      - planned
      - bound
    * - ingress port to SRAM write
-     - 8
+     - 7
      - 8
    * - VOQ and reorder waits, three slots
      - 6
@@ -125,7 +125,7 @@ The round trip is the sum of the latency bounds plus the queue and reorder waits
      - 4
      - 5
    * - total
-     - 24
+     - 23
      - 30
 
 A window of 16 covers 32 cycles, so one flow reaches min(1, 2W/RTT) of the port rate, at least W/16.
@@ -208,11 +208,11 @@ Counted in clock edges, without contention.
      - bound
    * - ingress port to tile SRAM write
      - first beat taken 0, second beat taken 1, stamped 2, west station 3, tile input register 4, second beat at tile input 5,
-       encoded 6, SRAM write 7, plus up to one cycle of slot alignment
-     - 8
+       encoded and written 6, plus up to one cycle of slot alignment
+     - 7
      - 8
    * - tile SRAM read to reorder write
-     - read 0, read register 1, corrected first beat out 2, reorder input 3, RAM A 4, RAM B 5
+     - read 0, read register 1, corrected first beat out 2, reorder input 3, second beat at reorder input 4, RAMs A, B and C 5
      - 5
      - 10
    * - release to ingress credit
