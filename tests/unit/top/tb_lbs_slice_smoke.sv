@@ -234,6 +234,89 @@ module tb_lbs_slice_smoke;
   int left;
   int ports_done;
 
+  // Optional sustained frame-uniform load, reporting empty reads per tile
+  bit   measure = 1'b0;
+  int   empty_reads [4];
+  int   busy_slots;
+  int   occupancy_sum;
+  int   idle_choices = 0;
+  int   urgent_choices = 0;
+  int   held_heads = 0;
+  int   candidate_sum = 0;
+
+  always @(negedge clk) begin
+    if (measure && !u_slice.u_xbar_out.phase) begin
+      logic [27:0] occupancy [4];
+      occupancy[0] = u_slice.u_tile0.occupancy;
+      occupancy[1] = u_slice.u_tile1.occupancy;
+      occupancy[2] = u_slice.u_tile2.occupancy;
+      occupancy[3] = u_slice.u_tile3.occupancy;
+      busy_slots++;
+      if ($test$plusargs("probe")) begin
+        if (u_slice.u_ingress1.candidate == '0) idle_choices++;
+        if (u_slice.u_ingress1.urgent != '0) urgent_choices++;
+        if ((u_slice.u_ingress1.head & ~u_slice.u_ingress1.candidate) != '0) held_heads++;
+        candidate_sum += $countones(u_slice.u_ingress1.candidate);
+      end
+      for (int k = 0; k < 4; k++) begin
+        for (int q = 0; q < 4; q++) begin
+          occupancy_sum += int'(occupancy[k][7*q +: 7]);
+        end
+        if (occupancy[k][7*((k + int'(u_slice.u_xbar_out.slot)) % 4) +: 7] == 0) begin
+          empty_reads[k]++;
+        end
+      end
+    end
+  end
+
+  task automatic run_workload();
+    int start [4];
+    ports_done = 0;
+    for (int p = 0; p < 4; p++) begin
+      automatic int port = p;
+      fork
+        begin
+          for (int n = 0; n < 400; n++) begin
+            int order [4] = '{0, 1, 2, 3};
+            if ($test$plusargs("periodic")) begin
+              for (int i = 0; i < 4; i++) begin
+                order[i] = (port + i) % 4;
+              end
+            end else begin
+              order.shuffle();
+            end
+            for (int i = 0; i < 4; i++) begin
+              expect_data[port][order[i]].push_back(cell_data(port, order[i], n));
+              expect_side[port][order[i]].push_back(cell_side(port, order[i], n));
+              send_cell(port, cell_data(port, order[i], n), cell_side(port, order[i], n));
+            end
+          end
+          ports_done++;
+        end
+      join_none
+    end
+    repeat (600) @(negedge clk);
+    start = received;
+    empty_reads = '{0, 0, 0, 0};
+    busy_slots = 0;
+    occupancy_sum = 0;
+    measure = 1'b1;
+    repeat (2000) @(negedge clk);
+    measure = 1'b0;
+    $display("workload: delivered in 2000 cycles %0d %0d %0d %0d", received[0] - start[0], received[1] - start[1],
+             received[2] - start[2], received[3] - start[3]);
+    $display("workload: empty reads per tile %0d %0d %0d %0d of %0d slots, mean cells in tiles %0d", empty_reads[0],
+             empty_reads[1], empty_reads[2], empty_reads[3], busy_slots, occupancy_sum / busy_slots);
+    if ($test$plusargs("probe")) begin
+      $display("workload: port 1 choices with no candidate %0d, with an urgent cell %0d, with a held head %0d, mean candidates x100 %0d",
+               idle_choices, urgent_choices, held_heads, 100 * candidate_sum / busy_slots);
+    end
+    while (ports_done < 4) begin
+      @(negedge clk);
+    end
+    repeat (400) @(negedge clk);
+  endtask
+
   initial begin
     for (int p = 0; p < 4; p++) begin
       ig_data[p] = '0;
@@ -245,6 +328,11 @@ module tb_lbs_slice_smoke;
       @(negedge clk);
     end
     $display("slice: ready %0d cycles after reset", cycle);
+
+    if ($test$plusargs("workload")) begin
+      run_workload();
+      $finish;
+    end
 
     // Every input sends to every output in frames of four, ports in parallel
     $display("slice: %0d cells per flow, 16 flows", CELLS_PER_FLOW);
