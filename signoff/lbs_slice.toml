@@ -1,0 +1,2 @@
+include = "signoff/lbs_slice.limits.toml"
+design = "design.json"
