@@ -386,6 +386,7 @@ module lbs_slice_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_STALL = 2;
+  localparam int READY_TOGGLE = 3;
 
   int ready_mode [PORTS];
   int ready_percent [PORTS];
@@ -410,6 +411,7 @@ module lbs_slice_tb;
       case (ready_mode[p])
         READY_RANDOM: eg_ready[p] <= int'($urandom % 100) < ready_percent[p];
         READY_STALL: eg_ready[p] <= 1'b0;
+        READY_TOGGLE: eg_ready[p] <= !eg_ready[p];
         default: eg_ready[p] <= 1'b1;
       endcase
     end
@@ -968,6 +970,15 @@ module lbs_slice_tb;
     rst_n = 1'b1;
   endtask
 
+  function automatic bit senders_idle();
+    for (int p = 0; p < PORTS; p++) begin
+      if (send_q[p].size() != 0 || drive_state[p] != DRIVE_IDLE || in_open[p]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic bit quiet();
     for (int p = 0; p < PORTS; p++) begin
       if (send_q[p].size() != 0 || drive_state[p] != DRIVE_IDLE || in_open[p] || out_open[p]) begin
@@ -999,12 +1010,29 @@ module lbs_slice_tb;
   // Wait until everything accepted has left, and name what never did
   task automatic drain(string phase, int limit);
     int waited;
+    int queued;
+    int bound;
     stop_traffic();
     set_ready(READY_ALWAYS, 100);
+    waited = 0;
+    while (!senders_idle() && waited < limit) begin
+      tick(1);
+      waited++;
+    end
+
+    // Once every cell is in, the slice must empty within one credit round trip plus two slots per queued cell
+    queued = config_sent - config_answered;
+    for (int f = 0; f < FLOWS; f++) begin
+      queued += flow_q[f].size();
+    end
+    bound = 28 + 4 * queued;
     waited = 0;
     while (!quiet() && waited < limit) begin
       tick(1);
       waited++;
+    end
+    if (quiet() && waited > bound) begin
+      fail($sformatf("%s: %0d queued cells took %0d cycles to leave, more than %0d", phase, queued, waited, bound));
     end
     if (!quiet()) begin
       for (int f = 0; f < FLOWS; f++) begin
@@ -1142,6 +1170,14 @@ module lbs_slice_tb;
 
   task automatic run_uniform(int mode, string figure, bit bound);
     int permille;
+    int warmup;
+    int window;
+    if (!$value$plusargs("warmup=%d", warmup)) begin
+      warmup = 300;
+    end
+    if (!$value$plusargs("window=%d", window)) begin
+      window = 2000;
+    end
     for (int p = 0; p < PORTS; p++) begin
       traffic_mode[p] = mode;
     end
@@ -1149,9 +1185,9 @@ module lbs_slice_tb;
     wait_ready(100);
     check_first_transfers(4'hF);
     $display("phase warm-up");
-    tick(300);
+    tick(warmup);
     $display("phase measure");
-    measure(2000, figure, permille);
+    measure(window, figure, permille);
     if (bound && permille < 990) begin
       fail($sformatf("%s %0d is below 990", figure, permille));
     end
@@ -1685,6 +1721,133 @@ module lbs_slice_tb;
     read_counters();
   endtask
 
+  // Cases that the protocol models hand to the testbench, as far as the ports show them
+  task automatic run_protocol();
+    int flow;
+    int start;
+    int cells;
+    int latency_low;
+    int latency_high;
+    int earlier;
+    int taken [2];
+    power_on();
+    wait_ready(100);
+    read_window();
+
+    // Window hold: W + 1 cells with the egress stalled, all taken, none out, then all out in order
+    $display("phase window hold of flow 1->2");
+    flow = 1 * PORTS + 2;
+    ready_mode[2] = READY_STALL;
+    for (int n = 0; n <= window_value; n++) begin
+      send_cell(1, 2);
+    end
+    tick(200);
+    if (flow_q[flow].size() != window_value + 1 || ready_low_run[1] != 0) begin
+      fail($sformatf("window hold: %0d of %0d cells taken, ready low for %0d cycles, though the pool has room", flow_q[flow].size(),
+                     window_value + 1, ready_low_run[1]));
+    end
+
+    // Credit only at release: more cells of the stalled flow fill the pool and ingress blocks
+    $display("phase credit at release");
+    for (int n = 0; n < 12; n++) begin
+      send_cell(1, 2);
+    end
+    tick(300);
+    $display("flow 1->2 took %0d cells with egress 2 stalled, ingress 1 ready low for %0d cycles", flow_q[flow].size(),
+             ready_low_run[1]);
+    if (ready_low_run[1] < 150) begin
+      fail("credit at release: ingress 1 kept taking cells of a flow whose egress is stalled");
+    end
+    ready_mode[2] = READY_ALWAYS;
+    drain("window hold", 2000);
+
+    // Overtaking at the window edge: queues of output 0 at uneven depths, then 2W cells of flow 0->0
+    $display("phase overtaking at the window edge");
+    for (int p = 1; p < PORTS; p++) begin
+      gaps_on[p] = 1'b1;
+      traffic_mode[p] = MODE_FIXED;
+      fixed_destination[p] = 0;
+    end
+    ready_mode[0] = READY_RANDOM;
+    ready_percent[0] = 70;
+    tick(200);
+    for (int n = 0; n < 2 * window_value; n++) begin
+      send_cell(0, 0);
+    end
+    tick(300);
+    drain("overtaking", 3000);
+    for (int p = 1; p < PORTS; p++) begin
+      gaps_on[p] = 1'b0;
+    end
+
+    // Write and release in every slot: inputs 0 and 2 take turns, one cell per slot in all. Two inputs that alternate by
+    // slot reach every tile only when they are two apart, so inputs 0 and 1 would leave two tiles and half the slots empty.
+    for (int toggling = 0; toggling < 2; toggling++) begin
+      $display("phase one cell per slot to output 3, egress ready %s", toggling ? "toggling" : "high");
+      ready_mode[3] = toggling ? READY_TOGGLE : READY_ALWAYS;
+      for (int n = 0; n < 3 * window_value; n++) begin
+        send_q[0].push_back(make_data_item(0, 3));
+        send_q[0][send_q[0].size() - 1].gap_before = 8'd2;
+        send_q[2].push_back(make_data_item(2, 3));
+        send_q[2][send_q[2].size() - 1].gap_before = n == 0 ? 8'd4 : 8'd2;
+      end
+      tick(60);
+      start = delivered_port[3];
+      taken[0] = cells_in[0];
+      taken[1] = cells_in[2];
+      tick(128);
+      cells = delivered_port[3] - start;
+      $display("%0d cells left egress 3 in 64 slots, ingress 0 and 2 took %0d and %0d", cells, cells_in[0] - taken[0],
+               cells_in[2] - taken[1]);
+      if (!toggling && cells < 62) begin
+        fail($sformatf("one cell per slot: egress 3 released %0d cells in 64 slots", cells));
+      end
+      if (toggling && cells < 30) begin
+        fail($sformatf("one cell per slot, ready toggling: egress 3 released %0d cells in 64 slots", cells));
+      end
+      drain("every slot", 2000);
+      config_call(OP_READ, ADDR_PARITY + 16'd3, random_word());
+    end
+
+    // Fast slot reuse: one flow at full rate for 4W cells
+    $display("phase fast slot reuse on flow 3->0");
+    earlier = delivered_flow[3 * PORTS + 0];
+    for (int n = 0; n < 4 * window_value; n++) begin
+      send_cell(3, 0);
+    end
+    drain("slot reuse", 2000);
+    if (delivered_flow[3 * PORTS + 0] - earlier != 4 * window_value) begin
+      fail("slot reuse: cells of flow 3->0 are missing");
+    end
+    config_call(OP_READ, ADDR_PARITY + 16'd0, random_word());
+
+    // Release after write: one cell at a time into an empty slice, every flow, two slot phases
+    $display("phase single cells into an empty slice");
+    latency_low = 1000;
+    latency_high = 0;
+    for (int offset = 0; offset < 2; offset++) begin
+      for (int f = 0; f < FLOWS; f++) begin
+        tick(offset + f % 4);
+        send_cell(f / PORTS, f % PORTS);
+        drain("single cell", 500);
+        if (flow_latency[f] < latency_low) begin
+          latency_low = int'(flow_latency[f]);
+        end
+        if (flow_latency[f] > latency_high) begin
+          latency_high = int'(flow_latency[f]);
+        end
+      end
+    end
+    $display("a lone cell takes %0d to %0d cycles from its last ingress beat to its last egress beat", latency_low, latency_high);
+    $display("FIGURE lone_cell_latency_cycles %0d", latency_high);
+    if (latency_high > 29) begin
+      fail($sformatf("a lone cell took %0d cycles, more than the 29 that the latency bounds allow", latency_high));
+    end
+
+    // Drain: counters at rest agree with the cells seen
+    read_counters();
+  endtask
+
   task automatic run_gaps();
     power_on();
     wait_ready(100);
@@ -1800,6 +1963,10 @@ module lbs_slice_tb;
       "gaps": begin
         watchdog_cycle = 20000;
         run_gaps();
+      end
+      "protocol": begin
+        watchdog_cycle = 20000;
+        run_protocol();
       end
       "desc": begin
         watchdog_cycle = 4000;
