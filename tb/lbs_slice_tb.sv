@@ -1172,12 +1172,14 @@ module lbs_slice_tb;
     int permille;
     int warmup;
     int window;
+    // Warm up as long as the reference model does (1,000 slots): the pools and queues fill for that long first
     if (!$value$plusargs("warmup=%d", warmup)) begin
-      warmup = 300;
+      warmup = 2000;
     end
     if (!$value$plusargs("window=%d", window)) begin
       window = 2000;
     end
+    watchdog_cycle = warmup + window + 8000;
     for (int p = 0; p < PORTS; p++) begin
       traffic_mode[p] = mode;
     end
