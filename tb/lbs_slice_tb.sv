@@ -566,6 +566,7 @@ module lbs_slice_tb;
       answer = 32'd0;
     end
     expected.beat = response_beat(opcode, tag, address, answer, status);
+    expected.accept_cycle = 32'(cycle);
     return expected;
   endfunction
 
@@ -581,6 +582,7 @@ module lbs_slice_tb;
   longint flow_latency [FLOWS];
   int side_bit2_delivered = 0;
   int responses_on_egress = 0;
+  longint response_latency_max = 0;
   int egress_discards [PORTS];
   longint latency_sum = 0;
   longint latency_max = 0;
@@ -662,6 +664,9 @@ module lbs_slice_tb;
     end
     last_status = data[71:64];
     last_value = data[63:32];
+    if (cycle - longint'(expected.accept_cycle) > response_latency_max) begin
+      response_latency_max = cycle - longint'(expected.accept_cycle);
+    end
     config_answered++;
     responses_on_egress++;
   endfunction
@@ -1543,6 +1548,29 @@ module lbs_slice_tb;
         end
       end
     end
+
+    // Responses go ahead of a saturated egress 0
+    $display("phase responses under load");
+    stop_traffic();
+    set_ready(READY_ALWAYS, 100);
+    for (int p = 1; p < PORTS; p++) begin
+      traffic_mode[p] = MODE_FIXED;
+      fixed_destination[p] = 0;
+    end
+    tick(200);
+    response_latency_max = 0;
+    for (int n = 0; n < 8; n++) begin
+      config_call(OP_READ, ADDR_QUEUE_LIMIT, random_word());
+      tick(n % 4);
+    end
+    $display("responses left at most %0d cycles after their requests with egress 0 saturated", response_latency_max);
+    if (response_latency_max > 100) begin
+      fail($sformatf("a configuration response waited %0d cycles behind the data of egress 0", response_latency_max));
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      traffic_mode[p] = MODE_RANDOM;
+    end
+    set_ready(READY_RANDOM, 90);
 
     // Counters during traffic
     read_counters();

@@ -65,6 +65,7 @@ package lbs_tb_pkg;
     logic [31:0] range_low;
     logic window_unknown;
     logic pending_unknown;
+    logic [31:0] accept_cycle;
   } response_t;
 
   function automatic logic [31:0] random_word();
