@@ -97,11 +97,11 @@ class CheckError(Exception):
     pass
 
 
-def read_settings(level, overrides):
+def read_settings(level, overrides, extra=()):
     config = os.path.join(PROJECT_DIR, "flow", level, "config.mk")
     if not os.path.isfile(config):
         raise CheckError(f"no flow settings at {config}")
-    names = SETTINGS["common"] + SETTINGS[level]
+    names = SETTINGS["common"] + SETTINGS[level] + list(extra)
     printer = 'print-settings:\n\t@$(foreach name,$(NAMES),echo "$(name)=$($(name))";)\n'
     result = subprocess.run(
         ["make", "--no-print-directory", "-s", "-f", config, "-f", "-", "print-settings", "NAMES=" + " ".join(names)],
@@ -622,6 +622,7 @@ def check_pin_layers(design):
     straps = supply_straps(design, "M6")
     m6 = design.tech.findLayer("M6")
     spacing = m6.getSpacing()
+    m4_spacing = design.tech.findLayer("M4").getSpacing()
     shorts = []
     crowded = []
     for pin in signal_pins(design):
@@ -631,13 +632,15 @@ def check_pin_layers(design):
         counts[pin.layer] = counts.get(pin.layer, 0) + 1
         wanted = rule[2]
         if wanted == "lane":
-            over = any(low + edge <= pin.y <= high - edge for low, high in spans)
-            near = any(low - edge <= pin.y <= high + edge for low, high in spans)
-            if over and pin.layer != "M6":
-                faults.append(f"{pin.name} at y {design.um(pin.y):g} is over an SRAM row on {pin.layer}, not M6")
-            elif not near and pin.layer != "M4":
-                faults.append(f"{pin.name} at y {design.um(pin.y):g} is beside the SRAM rows on {pin.layer}, not M4")
-            elif pin.layer not in ("M4", "M6"):
+            # An M4 lane must pass the SRAM rows with the M4 spacing, and an M6 lane stands at
+            # their heights, give or take the strap gaps that push a pin past a row's edge.
+            if pin.layer == "M4":
+                if any(pin.box[1] - m4_spacing < high and low < pin.box[3] + m4_spacing for low, high in spans):
+                    faults.append(f"{pin.name} at y {design.um(pin.y):g} is on M4 closer than the M4 spacing to an SRAM row")
+            elif pin.layer == "M6":
+                if not any(low - edge <= pin.y <= high + edge for low, high in spans):
+                    faults.append(f"{pin.name} at y {design.um(pin.y):g} is on M6 beside the SRAM rows")
+            else:
                 faults.append(f"{pin.name} is on {pin.layer}")
         elif pin.layer != wanted:
             faults.append(f"{pin.name} is on {pin.layer}, not {wanted}")
@@ -988,4 +991,5 @@ def main():
     return 1 if failed else 0
 
 
-sys.exit(main())
+if __name__ == "__main__":
+    sys.exit(main())
