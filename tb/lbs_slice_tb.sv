@@ -1068,7 +1068,8 @@ module lbs_slice_tb;
       waited++;
     end
     if (config_answered != config_sent) begin
-      fail($sformatf("%0d configuration requests unanswered after %0d cycles", config_sent - config_answered, limit));
+      fail($sformatf("%0d configuration requests unanswered after %0d cycles, %0d of them taken at ingress 0, whose ready has been low for %0d cycles",
+                     config_sent - config_answered, limit, response_q.size(), ready_low_run[0]));
     end
   endtask
 
@@ -1549,7 +1550,7 @@ module lbs_slice_tb;
       end
     end
 
-    // Responses go ahead of a saturated egress 0
+    // Responses go ahead of a saturated egress 0, so none waits behind its data
     $display("phase responses under load");
     stop_traffic();
     set_ready(READY_ALWAYS, 100);
@@ -1559,12 +1560,14 @@ module lbs_slice_tb;
     end
     tick(200);
     response_latency_max = 0;
-    for (int n = 0; n < 8; n++) begin
+    for (int n = 0; n < 16; n++) begin
       config_call(OP_READ, ADDR_QUEUE_LIMIT, random_word());
-      tick(n % 4);
+      tick(n % 7);
     end
     $display("responses left at most %0d cycles after their requests with egress 0 saturated", response_latency_max);
-    if (response_latency_max > 100) begin
+    // The reference model answers in about ten cycles here: out of the pool at the next choice, executed in the cycle after,
+    // offered at the next slot boundary ahead of any data cell that has not started
+    if (response_latency_max > 40) begin
       fail($sformatf("a configuration response waited %0d cycles behind the data of egress 0", response_latency_max));
     end
     for (int p = 0; p < PORTS; p++) begin
