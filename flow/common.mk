@@ -20,6 +20,11 @@ export DFF_LIB_FILE = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 export RTL_DIR = $(PROJECT_DIR)/rtl
 export RTL_PACKAGE = $(RTL_DIR)/lbs_pkg.sv
 
+# Constraints
+# The flow reads the functional SDC with scan_en free, and again after the tree.
+export FLOW_SDC = $(SDC_FILE)
+export FLOW_SCAN_FREE = 1
+
 # Floorplan
 # The tile's SRAM rows set the layer of the lane pins in both partitions.
 export TILE_ROW_Y = 25.38 134.73
@@ -35,6 +40,7 @@ export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scripts/scan_swap.tcl
 # Power grid
 # The M6 straps are the supply pins.
 export PDN_TCL = $(FLOW_DIR)/scripts/pdn_partition.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/scripts/pdn_check.tcl
 export PDN_M5_WIDTH = 0.12
 export PDN_M5_SPACING = 0.072
 export PDN_M5_PITCH = 5.4
@@ -47,14 +53,18 @@ export PDN_SRAM_M5_PITCH = 2.7
 export PDN_SRAM_M5_OFFSET = 1.0
 
 # Placement
-export FEEDTHROUGH_BUFFER = BUFx4_ASAP7_75t_L
+export FEEDTHROUGH_BUFFER = BUFx6f_ASAP7_75t_L
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/feedthroughs.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scripts/global_place_done.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/scripts/repair_setup.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_placed.tcl
 export SCAN_SYNC_PATTERN = *sync*
+export SCAN_FIRST_CHAIN = 0
+
+# Global routing
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
 
 # Clock tree and timing repair
-export FLOW_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -5,7 +5,13 @@ create_clock -name core_clk -period 943 [get_ports clk]
 set_clock_uncertainty -setup 28 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
-# Scan enable is left free here, so the flow also repairs hold on the shift paths.
+# Scan enable
+# Functional mode holds scan_en low, and shift mode times the shift paths. The flow reads this
+# file with FLOW_SCAN_FREE set, which leaves scan_en free, so that the flow also builds the
+# scan enable tree and repairs hold on the shift paths.
+if {![info exists ::env(FLOW_SCAN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+}
 
 # Loads
 set_load 4 [get_ports ig*_ready]
@@ -47,7 +53,13 @@ set_output_delay {*}$outside -max 420 [get_ports desc_out*]
 set_output_delay {*}$outside -min 0 [get_ports desc_out*]
 
 # Reset and scan
-set_input_delay {*}$outside -max 470 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -max 470 [get_ports {rst_n scan_in*}]
+# Outside test, scan_en is static, and the flow times its tree from the clock edge.
+if {[info exists ::env(FLOW_SCAN_FREE)]} {
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+} else {
+  set_input_delay {*}$outside -max 470 [get_ports scan_en]
+}
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 470 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,12 +1,52 @@
 # Feedthrough buffers
 
 # A lane that only passes through a partition leaves synthesis as one buffer between an
-# input port and an output port. Keep that buffer through global placement, which would
-# otherwise remove it and leave a bare wire from pin to pin that buffer_ports skips, and
-# give it the drive for the wire across the partition and the channel beyond.
+# input port and an output port. Keep that buffer, which global placement would otherwise
+# remove, leaving a bare wire from pin to pin that buffer_ports skips. Give it the drive for
+# the wire across the partition, and fix it in the row of its east pin, against the east
+# edge: the wire from the west pin then runs straight across the SRAM rows on M6, and no
+# feedthrough needs a vertical escape over an SRAM that stands against the west edge.
 set block [ord::get_db_block]
 set master [[ord::get_db] findMaster $::env(FEEDTHROUGH_BUFFER)]
-set count 0
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+
+# Find the rows that end at the east edge, and the fixed cells already in them
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set east_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] == [$core xMax]} {
+    dict set east_rows [$box yMin] [list $row [$box xMax] {}]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst isFixed]} {
+    set box [$inst getBBox]
+    if {[dict exists $east_rows [$box yMin]]} {
+      lassign [dict get $east_rows [$box yMin]] row free taken
+      lappend taken [list [$box xMin] [$box xMax]]
+      dict set east_rows [$box yMin] [list $row $free $taken]
+    }
+  }
+}
+
+# Return the x of the easternmost free spot for a cell left of free, clear of the fixed cells
+proc free_spot {row free taken width site_width} {
+  set origin [[$row getBBox] xMin]
+  set x [expr {$origin + ($free - $width - $origin) / $site_width * $site_width}]
+  foreach span [lsort -integer -decreasing -index 0 $taken] {
+    lassign $span left right
+    if {$x < $right && $x + $width > $left} {
+      set x [expr {$origin + ($left - $width - $origin) / $site_width * $site_width}]
+    }
+  }
+  return $x
+}
+
+# Keep, size and place each feedthrough buffer
+set kept 0
+set fixed 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     continue
@@ -22,13 +62,28 @@ foreach inst [$block getInsts] {
   if {[llength [$output getBTerms]] != 1 || [llength [$output getITerms]] != 1} {
     continue
   }
-  if {[[lindex [$input getBTerms] 0] getIoType] ne "INPUT" || [[lindex [$output getBTerms] 0] getIoType] ne "OUTPUT"} {
+  set east_pin [lindex [$output getBTerms] 0]
+  if {[[lindex [$input getBTerms] 0] getIoType] ne "INPUT" || [$east_pin getIoType] ne "OUTPUT"} {
     continue
   }
   $inst swapMaster $master
   $inst setDoNotTouch 1
   $input setDoNotTouch 1
   $output setDoNotTouch 1
-  incr count
+  incr kept
+
+  set pin_box [[lindex [$east_pin getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set row_y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]
+  if {![dict exists $east_rows $row_y]} {
+    continue
+  }
+  lassign [dict get $east_rows $row_y] row free taken
+  set x [free_spot $row $free $taken [$master getWidth] $site_width]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  dict set east_rows $row_y [list $row $x $taken]
+  incr fixed
 }
-puts "Feedthroughs: $count buffers kept as $::env(FEEDTHROUGH_BUFFER)"
+puts "Feedthroughs: $kept buffers kept as $::env(FEEDTHROUGH_BUFFER), $fixed fixed at the east edge"

@@ -84,14 +84,13 @@ proc place_side_pin {name side layer y} {
     -force_to_die_boundary -placed_status
 }
 
-# Place pins in a row on the north or south edge, on M5 tracks, centred on a point in um
-proc place_row_pins {names side centre} {
+# Place pins in a row on the north or south edge, every step-th M5 track, centred on a point in um
+proc place_row_pins {names side centre {step 4}} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set layer [[ord::get_db_tech] findLayer M5]
   set grid [lsort -integer [[$block findTrackGrid $layer] getGridX]]
   set y [expr {$side eq "south" ? [$die yMin] : [$die yMax]}]
-  set step 4
   set first [expr {[um $centre] - [llength $names] * $step * [$layer getPitch] / 2}]
   set index 0
   while {[lindex $grid $index] < $first} {

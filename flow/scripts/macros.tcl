@@ -54,11 +54,11 @@ proc master_size {inst} {
     [snap_up [expr {[$master getHeight] / double($dbu)}] 0.27]]
 }
 
-# Keep cells out of a pin channel, and thin them at its mouths
+# Keep cells out of a pin channel, and away from its mouths while they spread
 proc block_channel {x1 y1 x2 y2} {
   puts [format "Channel %.3f %.3f %.3f %.3f" $x1 $y1 $x2 $y2]
   create_blockage -region [list $x1 $y1 $x2 $y2]
   set mouth $::env(CHANNEL_MOUTH_UM)
-  create_blockage -region [list $x1 [expr {$y1 - $mouth}] $x2 $y1] -max_density 40
-  create_blockage -region [list $x1 $y2 $x2 [expr {$y2 + $mouth}]] -max_density 40
+  create_blockage -region [list $x1 [expr {$y1 - $mouth}] $x2 $y1] -soft
+  create_blockage -region [list $x1 $y2 $x2 [expr {$y2 + $mouth}]] -soft
 }

@@ -1,10 +1,10 @@
 # Scan chain stitching
 
 # Chains are stitched by location after global placement. The scan flops are split into
-# SCAN_CHAINS columns of equal count, west to east, and chain i runs from scan_in[i] up the
-# west half of column i and down its east half to scan_out[i], in a serpentine of 2 um bands.
-# SDFH has only QN, so every flop inverts: a chain of odd length ends in an inverter, and the
-# chain as a whole passes scan_in through unchanged.
+# SCAN_CHAINS columns of equal count, west to east. Column i becomes chain f + i, with f the
+# SCAN_FIRST_CHAIN, and runs from its scan_in up the west half of the column and down the
+# east half to its scan_out, in a serpentine of 2 um bands. SDFH has only QN, so every flop
+# inverts: a chain of odd length ends in an inverter, and scan_out repeats scan_in.
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set band [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -148,24 +148,25 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
   }
 
-  set previous [chain_start $block "scan_in\[$chain\]"]
+  set port [expr {$::env(SCAN_FIRST_CHAIN) + $chain}]
+  set previous [chain_start $block "scan_in\[$port\]"]
   foreach inst $insts {
     [$inst findITerm SI] connect $previous
     set previous [output_net $block $inst QN]
   }
 
   # Invert once more after an odd count
-  set end [chain_end $block "scan_out\[$chain\]"]
+  set end [chain_end $block "scan_out\[$port\]"]
   set tail [lindex $insts end]
   if {[llength $insts] % 2} {
     regexp {_(L|R|SL)$} [[$tail getMaster] getName] -> vt
     set master [[ord::get_db] findMaster INVx1_ASAP7_75t_$vt]
-    set inverter [odb::dbInst_create $block $master "scan_out_inverter_$chain"]
+    set inverter [odb::dbInst_create $block $master "scan_out_inverter_$port"]
     [$inverter findITerm A] connect $previous
     set previous [output_net $block $inverter Y]
     $inverter setLocation {*}[$tail getLocation]
     $inverter setPlacementStatus PLACED
   }
   $end connect $previous
-  puts "Scan chain $chain: [llength $insts] flops, [[lindex $insts 0] getName] to [$tail getName]"
+  puts "Scan chain $port: [llength $insts] flops, [[lindex $insts 0] getName] to [$tail getName]"
 }

@@ -1,0 +1,394 @@
+Floorplan of the partitions
+===========================
+
+The slice is built in three levels. Four copies of the tile partition (``lbs_tile``) stand in a row across the die, the
+reorder partition (``lbs_reorder``) stands east of them, and the top (``lbs_slice``) holds the ingress, the crossbars, the
+configuration unit and the bus stations in the strips and channels between them. Each partition is synthesised, placed and
+routed alone, with its own ORFS design under ``flow/<level>/`` and its build under ``build/<level>/``, and the top reads it
+as a block. You build a level with ``make synth-<level>``, ``make floorplan-<level>`` or ``make place-<level>``, and every
+level with ``make place``.
+
+Every floorplan step is a script that finds its objects by query: ``flow/<level>/pins.tcl`` places the pins,
+``flow/<level>/macros.tcl`` places the SRAMs by master and hierarchy, ``flow/scripts/tapcell.tcl`` cuts the rows and
+inserts the taps, and ``flow/scripts/pdn_partition.tcl`` builds the power grid. The numbers they read are set in
+``flow/common.mk`` and ``flow/<level>/config.mk``.
+
+Outlines
+--------
+
+A partition is 244 um tall, the die height of 264 um less the 10 um strips north and south. Its width follows from the
+first synthesis: the SRAM area and the standard-cell area, divided by the starting utilisation of the specification and by
+the height, rounded to whole sites of 0.054 um. The cell area is that of the flat netlist, before scan flops, placement
+buffers and the clock tree are added, which bring a placed partition one to two points above its starting utilisation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - SRAMs
+     - SRAM area (um2)
+     - cells at first synthesis
+     - cell area (um2)
+     - utilisation
+     - outline (um)
+   * - ``lbs_tile``
+     - 5 x ``fakeram_256x128``
+     - 7,022.4
+     - 10,984 (and the 5 SRAMs)
+     - 1,525.3
+     - 47%
+     - 74.52 x 244
+   * - ``lbs_reorder``
+     - 8 x ``fakeram7_64x256``, 4 x ``fakeram7_64x28``
+     - 12,799.9
+     - 35,169 (and the 12 SRAMs)
+     - 5,452.7
+     - 52%
+     - 143.856 x 244
+
+For the tile, (7,022.4 + 1,525.3) / 0.47 / 244 gives 74.53 um. For the reorder unit, (12,799.9 + 5,452.7) / 0.52 / 244 gives
+143.86 um. The reorder unit's cell count follows the window W (16 at first synthesis), and its width is derived again the
+same way when W changes. The rows run from y = 0.54 to 243.54 um (900 rows of 0.27 um) across the full width, so the
+lowest and highest supply rails lie inside the partition.
+
+With these outlines the top's plan keeps its shape: the west region (46 um), four tiles 8 um apart, the second crossbar's
+channel (12 um), the reorder unit and the east strip (6 um) add up to 530 um, and the die is 530 x 265 um.
+
+Tile
+----
+
+The tile holds one 640-bit word across five SRAMs, slice m of the word in ``u_memory.g_sram[m]``. The SRAMs stand in two
+rows, three in the south row and two in the north row, and each row has a logic band below and above it. An SRAM has all
+its pins on its left edge on M4, so the orientation decides which side they face.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - x (um)
+     - y (um)
+     - orientation
+     - pins face
+   * - ``g_sram[0]``
+     - 0.000
+     - 25.38
+     - MY
+     - the south channel, east
+   * - ``g_sram[1]``
+     - 22.788
+     - 25.38
+     - R0
+     - the south channel, west
+   * - ``g_sram[2]``
+     - 39.528
+     - 25.38
+     - MY
+     - the east logic column
+   * - ``g_sram[3]``
+     - 17.496
+     - 134.73
+     - MY
+     - the north channel, east
+   * - ``g_sram[4]``
+     - 40.284
+     - 134.73
+     - R0
+     - the north channel, west
+
+The bands are 25.38 um (south), 25.35 um (middle) and 25.27 um (north) tall. In the south row, ``g_sram[0]`` stands against
+the west edge so that the east logic column is 18.25 um wide: the registered read lane (``rd_out`` lane 3) leaves on the
+east edge with the tightest budget of the tile and needs its registers beside its pins, while the write lane that enters
+on the west edge has 315 ps from its pin to its register and can cross the SRAM on M6. The north row is centred, with
+columns of 17.5 um on both sides. Each channel is 6.048 um wide and holds no cells.
+
+Reorder unit
+------------
+
+The reorder unit has one band of 61 um for each output, output 0 north. In each band, RAM A (beat 0) faces the west column
+of 28.08 um, which holds the input registers beside the ``rx`` pins. RAM B (beat 1) stands back to back with RAM A and faces
+east across a 6.048 um channel, and RAM C stands beyond that channel, level with the top of RAM B, facing the egress logic
+in the east column (28.57 um). The RAMs are centred in their band, which leaves 7 um of logic above and below each pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output o
+     - band (y, um)
+     - RAM A (x, y)
+     - RAM B (x, y)
+     - RAM C (x, y)
+   * - 0
+     - 183 to 244
+     - 28.080, 190.08, R0
+     - 61.344, 190.08, MY
+     - 100.656, 230.85, MY
+   * - 1
+     - 122 to 183
+     - 28.080, 129.06, R0
+     - 61.344, 129.06, MY
+     - 100.656, 169.83, MY
+   * - 2
+     - 61 to 122
+     - 28.080, 68.04, R0
+     - 61.344, 68.04, MY
+     - 100.656, 108.81, MY
+   * - 3
+     - 0 to 61
+     - 28.080, 7.02, R0
+     - 61.344, 7.02, MY
+     - 100.656, 47.79, MY
+
+Pins
+----
+
+Lane buses cross the tiles from west to east, four lanes of 289 bits interleaved bit by bit. Each bit b owns eight slots on
+the west and east edges, bottom to top: write lanes 0 to 3, then read lanes 0 to 3, and every lane pin takes the slot of its
+lane. A tile's ``wr_in[4b+l]`` and ``wr_out[3b+l-1]`` therefore stand at the same height, as do ``rd_in[3b+m]`` and
+``rd_out[4b+m]``, and the next tile takes each lane one slot lower, so a feedthrough jogs by one slot in the 8 um channel.
+The reorder unit's ``rx[4b+o]`` takes read slot o of bit b, so the second crossbar only rotates the four read pins of each
+bit. The 2,312 slots are spread evenly over the 244 um, each on the nearest free track above its share. Slots at the
+heights of the tile's SRAM rows (25.38 to 109.38 um and 134.73 to 218.73 um) use M6, the only east-west layer over an SRAM,
+and the others use M4. Both partitions build the same table (``flow/scripts/lanes.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ``lbs_tile``
+     - ``lbs_reorder``
+   * - west
+     - ``wr_in``, ``rd_in`` (M4 and M6)
+     - ``rx`` (M4 and M6)
+   * - east
+     - ``wr_out``, ``rd_out`` (M4 and M6)
+     - egress link of output o in its band (M4)
+   * - north
+     - ``occupancy`` (M5)
+     -
+   * - south
+     - ``clk``, ``rst_n``, ``tile_id``, injection, events, scan (M5)
+     - ``clk``, ``rst_n``, credits, injection, events, scan (M5)
+
+Every pin is fixed after placement, so the flow's own pin placer leaves it. M6 pins keep clear of the M6 supply straps.
+
+M6 tracks over the SRAM rows
+----------------------------
+
+Over an SRAM, M1 to M4 are blocked and M5 runs north to south, so a feedthrough crosses an SRAM row on M6 alone. M6 has a
+pitch of 0.064 um, and each 5.4 um of height loses 12 of its 84 tracks to a pair of supply straps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - south row
+     - north row
+   * - M6 tracks in 84 um
+     - 1,312
+     - 1,312
+   * - taken by the supply straps
+     - 187
+     - 187
+   * - free
+     - 1,125
+     - 1,125
+   * - feedthroughs at the row's heights
+     - 595
+     - 595
+   * - own lanes at the row's heights (``wr_in`` lane 0, ``rd_out`` lane 3)
+     - 198
+     - 198
+   * - left for the SRAM pins and local routing
+     - 332
+     - 332
+
+Of the 1,734 feedthroughs (three write and three read lanes of 289 bits), 1,190 cross the rows. Each keeps the one buffer
+that synthesis gave it (``BUFx6f``), which also serves as the buffer at both of its ports. The flow fixes it in the row of
+its east pin, against the east edge (``flow/scripts/feedthroughs.tcl``), so the wire from the west pin runs straight
+across the tile on M6. Left to the placer, the buffers of the lanes at the heights of ``g_sram[0]``, which stands against
+the west edge, went to the nearest band, and their wires climbed over that SRAM on M5 and overflowed at its ends.
+
+Power grid
+----------
+
+The partition grid runs from M1 to M6, and its M6 straps are the supply pins (``flow/scripts/pdn_partition.tcl``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width (um)
+     - pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+     - 0.54
+   * - M5
+     - straps north to south, VDD and VSS 0.072 um apart
+     - 0.12
+     - 5.4
+   * - M6
+     - straps east to west from edge to edge, VDD and VSS 0.096 um apart, supply pins
+     - 0.288
+     - 5.4
+   * - M5 over an SRAM
+     - straps that join the SRAM's M4 supply bars to the M6 straps
+     - 0.12
+     - 2.7
+
+The top reaches the partitions from above. Its M7 straps cross the partitions' M6 pins wherever it needs, with vias at a cut
+pitch of 0.078 um to keep the V6 spacing rule, and its M8 and M9 mesh feeds M7 at the bump sites.
+
+Rows, taps and keep-outs
+------------------------
+
+Rows are cut 2 um beside and 1.08 um above and below each SRAM, and row pieces shorter than 14 um are removed, so no cell
+can stand in a row without a tap. Taps (``TAPCELL_ASAP7_75t_L``) stand at both ends of every row and every 25 um along it.
+Each channel between facing SRAMs has a hard placement blockage along its length, which keeps it for the SRAM pins, and a
+partial blockage (40%) over 5 um at each mouth, which keeps the logic from crowding the pins' way out.
+
+Scan chains
+-----------
+
+The flow swaps every ``DFFHQNx*`` for the ``SDFHx*`` of the same drive and Vt after the floorplan, and stitches the chains
+by location after global placement (``flow/scripts/scan_swap.tcl``, ``flow/scripts/scan_stitch.tcl``). The scan flops are
+split into columns of equal count, west to east, one column to a chain: two in a tile and four in the reorder unit. A chain
+runs from its ``scan_in`` pin up the west half of its column and down the east half to its ``scan_out`` pin. ``SDFHx*`` has
+only QN, so each flop inverts the chain; a chain of odd length ends in an inverter, so that ``scan_out`` repeats
+``scan_in`` after as many cycles as the chain has flops. The first synthesis gave the tile 835 and 836 flops per chain and
+the reorder unit 2,659 or 2,660.
+
+Partition port budgets
+----------------------
+
+A port budget is the delay outside the partition, counted from the mean clock arrival at the registers, as in the top's
+own budgets. The setup uncertainty of 28 ps leaves 915 ps of the 943 ps period for a path, and the budgets split it along
+the long buses with these shares:
+
+.. list-table::
+   :header-rows: 1
+
+   * - share
+     - ps
+   * - register to partition pin, for a registered output (clock to Q, the inverter after QN, the port buffer)
+     - 180
+   * - west station to tile 0's ``wr_in``
+     - 180
+   * - feedthrough across a tile, pin to pin
+     - 120
+   * - channel between tiles, with its jog
+     - 20
+   * - tile 3's ``rd_out`` through the second crossbar to ``rx``
+     - 100
+
+A write lane leaves the west station and crosses k tiles before it reaches its own tile, so lane l of ``wr_in`` arrives
+at 180 + (3 - l) x 140 ps at the latest, at the tile 3 - l for lanes 1 to 3 and at tile 3 for lane 0, and lane m of
+``wr_out`` must reach the next tile's pin 140 ps later. Read lane 3 leaves its tile at 180 ps and crosses up to three
+tiles, so ``rd_in`` lane m arrives at 200 + (2 - m) x 140 ps, and the last of them reaches ``rx`` at 700 ps. An output
+budget is 915 ps less the time at which the signal must leave the pin.
+
+.. list-table:: ``lbs_tile``, functional mode (ps)
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - inside the tile
+   * - ``wr_in`` lane 0
+     - 600
+     -
+     - 315 to its register
+   * - ``wr_in`` lanes 1, 2, 3
+     - 460, 320, 180
+     -
+     - 120 to ``wr_out``
+   * - ``wr_out`` lanes 0, 1, 2
+     -
+     - 335, 475, 615
+     -
+   * - ``rd_in`` lanes 0, 1, 2
+     - 480, 340, 200
+     -
+     - 120 to ``rd_out``
+   * - ``rd_out`` lanes 0, 1, 2
+     -
+     - 315, 455, 595
+     -
+   * - ``rd_out`` lane 3, ``occupancy``
+     -
+     - 735
+     - 180 from its register
+   * - ``inject_*``
+     - 500
+     -
+     - 415
+   * - ``inject_pending``, ``event_*``
+     -
+     - 700
+     - 215
+   * - ``rst_n``
+     - 500
+     -
+     - 415
+   * - ``tile_id``
+     - 470
+     -
+     - 445
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 530
+     - 530
+     - 385
+
+.. list-table:: ``lbs_reorder``, functional mode (ps)
+   :header-rows: 1
+
+   * - ports
+     - input delay
+     - output delay
+     - inside the unit
+   * - ``rx``
+     - 700
+     -
+     - 215 to the input registers
+   * - ``eg_valid``, ``eg_last``, ``eg_err``, ``eg_data``, ``eg_side``
+     -
+     - 500
+     - 415
+   * - ``eg_ready``
+     - 530
+     -
+     - 385
+   * - ``credit_valid``, ``credit_port``
+     -
+     - 735
+     - 180
+   * - ``inject_*``
+     - 500
+     -
+     - 415
+   * - ``inject_pending``, ``event_parity``
+     -
+     - 700
+     - 215
+   * - ``rst_n``
+     - 500
+     -
+     - 415
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 530
+     - 530
+     - 385
+
+The egress links end in the east strip, beside the egress ports' 470 ps budget, and ``eg_ready`` of output 0 passes the
+egress 0 merge first, so both take 30 to 60 ps more than the top's egress budget. The configuration unit stands in the west
+region, up to 360 um away, so its pulses into a partition get 500 ps and the events and ``inject_pending`` that it counts
+get 700 ps. ``tile_id`` is tied at the top and keeps the top's budget for other inputs. Every minimum delay is 0.
+
+In shift mode every port of both partitions has 4,500 ps in and out: the top's 4,000 ps and 500 ps for its wiring to the
+partition. Functional mode holds ``scan_en`` low and shift mode holds it high, each by case analysis. The flow reads the
+functional constraints with ``FLOW_SCAN_FREE`` set, which leaves ``scan_en`` free and times its tree from the clock edge, so
+that the flow also repairs hold on the shift paths.
+
+Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. Derates are 5% early and late on cells and nets, and
+10% on the SRAMs, which have a typical view only.

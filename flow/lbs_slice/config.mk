@@ -1,0 +1,46 @@
+# Slice top level
+
+export DESIGN_NAME = lbs_slice
+export DESIGN_NICKNAME = lbs_slice
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+export LEVEL_DIR = $(FLOW_DIR)/lbs_slice
+
+# Sources
+# The partitions are synthesised alone and read here as blocks.
+export VERILOG_FILES = $(RTL_PACKAGE) \
+	$(RTL_DIR)/lbs_clock_gate.sv \
+	$(sort $(wildcard $(RTL_DIR)/top/*.sv)) \
+	$(RTL_DIR)/lbs_tile.sv \
+	$(RTL_DIR)/lbs_reorder.sv \
+	$(RTL_DIR)/lbs_slice.sv
+export SYNTH_BLACKBOXES = lbs_tile lbs_reorder
+export SDC_FILE = $(PROJECT_DIR)/constraints/lbs_slice/func.sdc
+
+# Partition views
+PARTITION_RESULTS = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
+export ADDITIONAL_LEFS = $(foreach block,lbs_tile lbs_reorder,$(call PARTITION_RESULTS,$(block))/$(block).lef)
+export SLOW_LIB_FILES += $(foreach block,lbs_tile lbs_reorder,$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib)
+export FAST_LIB_FILES += $(foreach block,lbs_tile lbs_reorder,$(call PARTITION_RESULTS,$(block))/$(block)_fast.lib)
+
+# Outline
+# The west region, four tiles with 8 um channels, the second crossbar's channel, the
+# reorder unit and the east strip, between 10 um strips north and south.
+export DIE_AREA = 0 0 530.0 265.0
+export CORE_AREA = 0 0.54 530.0 264.6
+export MAX_ROUTING_LAYER = M7
+export PARTITION_ORIGIN_Y = 10.26
+export WEST_REGION_UM = 46.0
+export TILE_WIDTH_UM = 74.52
+export TILE_CHANNEL_UM = 8.0
+export CROSSBAR_CHANNEL_UM = 12.0
+export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+
+# Placement
+export PLACE_DENSITY = 0.50
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 12
+
+# Power grid
+export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+export PDN_M7_PITCH = 10.8
