@@ -62,10 +62,14 @@ module lbs_egress_merge
   logic            cell_open_next;
   logic            response_turn;
   logic            claim;
+  logic            hold_data;
 
   assign response_turn = (state == FIRST) | (state == SECOND);
   assign out_free = ~eg_valid | eg_ready;
-  assign in_ready = out_free & ~response_turn;
+
+  // Start no data cell while a response waits, so that a slot boundary with no cell open comes
+  assign hold_data = (state == IDLE) & response_valid & ~cell_open;
+  assign in_ready = out_free & ~response_turn & ~hold_data;
   assign take_data = in_valid & in_ready;
   assign take_response = out_free & response_turn;
   assign load = take_data | take_response;
