@@ -100,9 +100,7 @@ module lbs_slice_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Failures and watchdog
-  // ------------------------------------------------------------------
 
   longint cycle = 0;
   longint reset_edge = 0;
@@ -138,9 +136,7 @@ module lbs_slice_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Traffic generator
-  // ------------------------------------------------------------------
 
   localparam int MODE_OFF = 0;
   localparam int MODE_FRAME = 1;
@@ -295,9 +291,7 @@ module lbs_slice_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Ingress drivers
-  // ------------------------------------------------------------------
 
   localparam int DRIVE_IDLE = 0;
   localparam int DRIVE_GAP_BEFORE = 1;
@@ -379,9 +373,7 @@ module lbs_slice_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Egress ready and descriptor drivers
-  // ------------------------------------------------------------------
 
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
@@ -418,9 +410,7 @@ module lbs_slice_tb;
     desc_in <= random_cell();
   end
 
-  // ------------------------------------------------------------------
   // Register model of the configuration unit
-  // ------------------------------------------------------------------
 
   localparam int PENDING_NO = 0;
   localparam int PENDING_YES = 1;
@@ -570,9 +560,7 @@ module lbs_slice_tb;
     return expected;
   endfunction
 
-  // ------------------------------------------------------------------
   // Scoreboard
-  // ------------------------------------------------------------------
 
   expect_t flow_q [FLOWS][$];
   response_t response_q [$];
@@ -747,9 +735,7 @@ module lbs_slice_tb;
     diagnose(port, data, side, err);
   endfunction
 
-  // ------------------------------------------------------------------
   // Monitors
-  // ------------------------------------------------------------------
 
   bit awaiting_first_ready [PORTS];
   bit first_ready_taken [PORTS];
@@ -961,9 +947,7 @@ module lbs_slice_tb;
     end
   end
 
-  // ------------------------------------------------------------------
   // Sequencing helpers
-  // ------------------------------------------------------------------
 
   task automatic tick(int count);
     repeat (count) @(negedge clk);
@@ -1170,9 +1154,7 @@ module lbs_slice_tb;
     $display("FIGURE %s %0d", figure, permille);
   endtask
 
-  // ------------------------------------------------------------------
   // Runs
-  // ------------------------------------------------------------------
 
   task automatic run_uniform(int mode, string figure, bit bound);
     int permille;
@@ -1917,9 +1899,7 @@ module lbs_slice_tb;
     $display("FIGURE desc_latency_cycles %0d", desc_latency_high);
   endtask
 
-  // ------------------------------------------------------------------
   // Main
-  // ------------------------------------------------------------------
 
   initial begin
     int permille;
