@@ -64,7 +64,7 @@
   ],
   "inc": [],
   "data": [],
-  "seconds": 40,
+  "seconds": 10,
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
@@ -77,6 +77,7 @@
    "+test=reset",
    "+test=framing",
    "+test=gaps",
+   "+test=protocol",
    "+test=desc"
   ]
  },

@@ -1377,10 +1377,15 @@ module lbs_slice_tb;
       damage_seen = 0;
 
       // Eight cells of one flow cross every tile at least once
+      // Cells of one flow can reach the reorder unit out of order through different tiles, so the first cell goes alone
+      // and is the next cell stored there.
       flow = int'(entry.source) * PORTS + int'(entry.destination);
       first_tag = make_tag(entry.source, entry.destination, generated_sequence[flow], reset_count);
       for (int n = 0; n < 8; n++) begin
         send_cell(entry.source, entry.destination);
+        if (n == 0 && entry.reorder) begin
+          drain("injection first cell", 2000);
+        end
       end
       drain("injection burst", 2000);
       damage_active = 1'b0;
