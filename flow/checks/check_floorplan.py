@@ -442,7 +442,8 @@ def check_keepouts(design):
 
     text = (f"{len(rows)} rows clear of {len(halos)} halos of {design.setting('MACRO_ROWS_HALO_X')} x "
             f"{design.setting('MACRO_ROWS_HALO_Y')} um, shortest row {design.um(shortest):g} um, "
-            f"{len(found)} channels blocked, mouths {'/'.join(sorted(kinds)) or 'none'}, no cell inside")
+            + (f"{len(found)} channels blocked, mouths {'/'.join(sorted(kinds))}, " if found else "")
+            + "no cell inside")
     if faults:
         return False, f"{len(faults)} faults: " + "; ".join(faults[:6])
     return True, text
@@ -736,6 +737,44 @@ def check_channels(design):
     return True, text
 
 
+# Rows in the top's own regions
+def check_top_regions(design):
+    partitions = sorted(design.macros, key=lambda inst: inst.getLocation()[0])
+    tiles = [inst for inst in partitions if inst.getMaster().getName() == "lbs_tile"]
+    reorder = [inst for inst in partitions if inst.getMaster().getName() == "lbs_reorder"]
+    if not tiles or not reorder:
+        raise CheckError("the partitions are missing")
+    die = box(design.die)
+    low = min(inst.getBBox().yMin() for inst in partitions)
+    high = max(inst.getBBox().yMax() for inst in partitions)
+    regions = [
+        ("west region", (die[0], low, partitions[0].getBBox().xMin(), high)),
+        ("second crossbar channel", (tiles[-1].getBBox().xMax(), low, reorder[0].getBBox().xMin(), high)),
+        ("east strip", (reorder[0].getBBox().xMax(), low, die[2], high)),
+        ("north strip", (die[0], high, die[2], die[3])),
+        ("south strip", (die[0], die[1], die[2], low)),
+    ]
+    rows = [box(row.getBBox()) for row in design.block.getRows()]
+    figures = []
+    faults = []
+    for name, region in regions:
+        area = 0
+        for row in rows:
+            width = min(row[2], region[2]) - max(row[0], region[0])
+            height = min(row[3], region[3]) - max(row[1], region[1])
+            if width > 0 and height > 0:
+                area += width * height
+        total = (region[2] - region[0]) * (region[3] - region[1])
+        share = 100.0 * area / total if total > 0 else 0.0
+        figures.append(f"{name} {share:.0f}%")
+        if area == 0:
+            faults.append(f"the {name} ({design.um(region[2] - region[0]):g} um wide) has no rows")
+    text = "row cover: " + ", ".join(figures)
+    if faults:
+        return False, "; ".join(faults) + "; " + text
+    return True, text
+
+
 # Scan
 SEQUENTIAL = re.compile(r"^(DFF|SDF|DHL|DLL|ASYNC)")
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -946,6 +985,7 @@ CHECKS = {
 CHECKS["lbs_reorder"] = CHECKS["lbs_tile"]
 CHECKS["lbs_slice"] = [check for check in CHECKS["lbs_tile"] if check[0] != "utilisation"]
 CHECKS["lbs_slice"].insert(9, ("channels", check_channels))
+CHECKS["lbs_slice"].insert(10, ("top regions", check_top_regions))
 
 
 def main():
