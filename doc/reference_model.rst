@@ -10,7 +10,7 @@ Python standard library, and pytest for its tests. It lives in ``model/lbs_model
 What it models
 --------------
 
-Each ingress port has a pool of three entries, one of which takes the beats of the arriving cell. ``ig<p>_ready`` is high while a
+Each ingress port has a pool of four entries, one of which takes the beats of the arriving cell. ``ig<p>_ready`` is high while a
 cell is open or an entry is free. In the second cycle of every slot each port chooses among the cells whose second beat is
 captured, which are the oldest of their flow in the pool and are not held, by the rule of the specification: a cell passed over in
 16 slots first (the oldest such), else the lowest reported occupancy of its queue in the tile of that slot, the oldest on a tie.
@@ -113,7 +113,7 @@ checks order per flow and that no cell is lost.
      - 96.50%
      - about 97%, not bound
    * - periodic, cell n of input i to output (i + n) mod 4
-     - 86.21%
+     - 100.00%
      - 99.8%
    * - single flow, W = 16
      - 100.00%
@@ -125,12 +125,16 @@ checks order per flow and that no cell is lost.
      - 66.60%
      - 2W/RTT = 66.67%
 
-The periodic figure falls short of the plan. Under full load the third entry of a pool is always still taking its second beat when
-the port chooses, so the choice is between two cells. The pattern reaches 100.00% if a cell can be chosen in the cycle in which its
-second beat is taken (``cut_through``) or if the pool has four entries (``pool_size=4``). It also shows that the pool must take a
-new first beat in the cycle after the choice. If the chosen cell keeps its entry for two more cycles (``pool_hold=2``),
-frame-uniform falls to 93.02% and periodic to 48.92%, close to a FIFO ingress (91.67% and 43.17%). These four cases are printed by
-the same command.
+The pool has four entries because a cell is chosen only after its second beat. Under full load one entry is always still taking
+the beats of the next cell when the port chooses, so with three entries the choice is between two cells and the periodic pattern
+reaches only 86.21%. It reaches 100.00% if a cell can be chosen in the cycle in which its second beat is taken (``cut_through``),
+or with the fourth entry. The pool must also take a new first beat in the cycle after the choice: if the chosen cell keeps its
+entry for two more cycles (``pool_hold=2``), periodic falls to 85.98%. A FIFO ingress gives 91.67% and 43.17%. The same command
+prints these variants.
+
+The figures need a long warm-up. With 150 slots of warm-up and 1,000 measured, frame-uniform reads 97.75% and periodic 69.4%,
+because the queues and windows are still filling, while after 1,000 slots both read 100.00%. The slice testbench therefore warms
+its uniform runs up for 2,000 cycles.
 
 In the starvation case, inputs 1 to 3 send to output 0 without a break and input 0 sends cell X to output 0 after 200 cells that
 alternate between outputs 1 and 2. Egress ports 1 and 2 are held low for the first 400 cycles, so that the pool of input 0 is
@@ -163,8 +167,6 @@ Tests
        injection that waits for its place, a disarmed injection
    * - ``test_command.py``
      - a stimulus file through ``run``
-
-One test fails on the model as specified: ``test_periodic_throughput`` gives 85.65% against its 99% bound (8,000 slots).
 
 To check that the tests catch a broken model, the defaults were changed once by hand and the traffic tests run again:
 

@@ -94,7 +94,7 @@ def figures(slots, seed):
     # Same patterns with the ingress changed
     variants = (
         ("chosen as second beat arrives", Parameters(cut_through=True)),
-        ("four entries", Parameters(pool_size=4)),
+        ("three entries", Parameters(pool_size=3)),
         ("entry held two more cycles", Parameters(pool_hold=2)),
         ("FIFO ingress", Parameters(fifo=True)),
     )

@@ -14,7 +14,7 @@ INJECT_MASK = 0x007F_0F1F
 @dataclass
 class Parameters:
     window: int = 16
-    pool_size: int = 3
+    pool_size: int = 4
     starvation_slots: int = 16
     fifo: bool = False
     cut_through: bool = False

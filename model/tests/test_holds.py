@@ -28,14 +28,14 @@ def test_window_hold():
 def test_held_flow_does_not_block_others_while_pool_has_room():
     release = 2000
     held = W + 2
-    destinations = [1] * (held + 2) + [2] * 10 + [1] + [2] * 5
+    destinations = [1] * (held + 2) + [2] * 10 + [1] * 2 + [2] * 5
     model = make({0: cells(0, destinations)}, ready=lambda port, cycle: port != 1 or cycle >= release)
     model.run_until(release)
 
-    # Ten cells pass the two held ones, then a third held cell fills the pool
+    # Ten cells pass the two held ones, then the third and fourth held cells fill the pool
     assert len(model.egress[2]) == 10
-    assert len(model.accepted[0]) == held + 2 + 10 + 1
-    assert [cell.dest for cell in model.pool[0]] == [1, 1, 1]
+    assert len(model.accepted[0]) == held + 2 + 10 + 2
+    assert [cell.dest for cell in model.pool[0]] == [1] * model.parameters.pool_size
     assert model.ingress_ready(0) is False
 
     assert model.finish()
@@ -47,7 +47,7 @@ def test_stalled_egress_blocks_every_port_once_pools_fill():
     model = build(PATTERNS["frame-uniform"], Parameters(), egress_ready=lambda port, cycle: port != 2 or cycle >= release)
     model.run_until(release)
     for port in range(4):
-        assert [cell.dest for cell in model.pool[port]] == [2, 2, 2]
+        assert [cell.dest for cell in model.pool[port]] == [2] * model.parameters.pool_size
         assert not model.ingress_ready(port)
     delivered = sum(len(model.egress[port]) for port in (0, 1, 3))
     model.run(200)
