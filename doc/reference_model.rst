@@ -138,7 +138,7 @@ its uniform runs up for 2,000 cycles.
 
 In the starvation case, inputs 1 to 3 send to output 0 without a break and input 0 sends cell X to output 0 after 200 cells that
 alternate between outputs 1 and 2. Egress ports 1 and 2 are held low for the first 400 cycles, so that the pool of input 0 is
-full when X arrives. X waits 2 slots in its pool and leaves the slice 25 cycles after its first beat. Queue 0 reports zero in some
+full when X arrives. X waits 3 slots in its pool and leaves the slice 27 cycles after its first beat. Queue 0 reports zero in some
 tile every few slots here, so X is not passed over for long. The test of the 16-slot rule therefore reports queue 0 of every tile
 20 cells fuller than it is. X then goes after exactly 16 slots, and without the rule it is still waiting when the run ends, 1,375 slots later.
 
