@@ -75,3 +75,45 @@ $(addprefix images-,$(LEVELS)): images-%:
 
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf build/$*
+
+# Verification
+SIGNOFF_OUT := build/signoff
+.PHONY: test model model-test unit unit-tile unit-reorder unit-top bench mutants coverage latency early-lbs_tile early-lbs_reorder early-lbs_slice early
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+model-test:
+	cd model && python3 -B -m pytest -p no:cacheprovider -q tests
+
+unit: unit-tile unit-reorder unit-top
+unit-tile:
+	$(MAKE) -C tests/unit/tile all
+unit-reorder:
+	python3 tests/unit/reorder/run.py
+unit-top:
+	sh tests/unit/top/run.sh
+
+# Slice testbench, mutants and coverage through sign-off
+bench:
+	signoff run signoff/lbs_slice.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+mutants:
+	signoff run signoff/lbs_slice.toml --only mutants --out $(SIGNOFF_OUT)/mutants
+coverage:
+	signoff run signoff/lbs_slice.toml --only coverage --out $(SIGNOFF_OUT)/coverage
+
+latency:
+	sh tests/latency/run.sh
+
+# Constraints and taps of each level before routing
+early-lbs_tile: place-lbs_tile
+	signoff run signoff/lbs_tile.toml --early build/lbs_tile/results/asap7/lbs_tile/base/3_place.odb --out $(SIGNOFF_OUT)/early-lbs_tile
+early-lbs_reorder: synth-lbs_reorder
+	signoff run signoff/lbs_reorder.toml --early build/lbs_reorder/results/asap7/lbs_reorder/base/1_synth.v --out $(SIGNOFF_OUT)/early-lbs_reorder
+early-lbs_slice: synth-lbs_slice
+	signoff run signoff/lbs_slice.toml --early build/lbs_slice/results/asap7/lbs_slice/base/1_synth.v --out $(SIGNOFF_OUT)/early-lbs_slice
+early: early-lbs_tile early-lbs_reorder early-lbs_slice
+
+# Continuous integration: the README's test command
+test: model-test unit bench mutants latency early check-floorplan
