@@ -117,3 +117,13 @@ early: early-lbs_tile early-lbs_reorder early-lbs_slice
 
 # Continuous integration: the README's test command
 test: model-test unit bench mutants latency early check-floorplan
+
+# Floorplan and scan targets of the placed levels, and the check's bad-input test
+CHECK_LEVELS ?= lbs_tile
+.PHONY: check-floorplan bus-plan
+check-floorplan: $(addprefix place-,$(CHECK_LEVELS))
+	status=0; for level in $(CHECK_LEVELS); do flow/checks/check_floorplan.sh --level $$level || status=1; done; \
+	sh tests/floorplan/run.sh || status=1; exit $$status
+
+bus-plan:
+	openroad -no_init -python -exit flow/checks/bus_plan.py
