@@ -123,7 +123,7 @@ CHECK_LEVELS ?= lbs_tile
 .PHONY: check-floorplan bus-plan
 check-floorplan: $(addprefix place-,$(CHECK_LEVELS))
 	status=0; for level in $(CHECK_LEVELS); do flow/checks/check_floorplan.sh --level $$level || status=1; done; \
-	sh tests/floorplan/run.sh || status=1; exit $$status
+	bash tests/floorplan/run.sh || status=1; exit $$status
 
 bus-plan:
 	openroad -no_init -python -exit flow/checks/bus_plan.py
