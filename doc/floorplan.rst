@@ -208,6 +208,11 @@ its east pin, against the east edge (``flow/scripts/feedthroughs.tcl``), so the 
 across the tile on M6. Left to the placer, the buffers of the lanes at the heights of ``g_sram[0]``, which stands against
 the west edge, went to the nearest band, and their wires climbed over that SRAM on M5 and overflowed at its ends.
 
+The global router keeps a quarter of every layer for vias and pin access, as the platform sets it, except on M6, which
+carries the long lane wires and the supply straps with few vias and keeps a tenth (``flow/scripts/fastroute.tcl``). With a
+quarter held back on M6 as well, the router pushed lanes at the row ends down onto M5 over ``g_sram[0]`` and overflowed
+there.
+
 Power grid
 ----------
 

@@ -61,10 +61,12 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_placed.tcl
 export SCAN_SYNC_PATTERN = *sync*
 export SCAN_FIRST_CHAIN = 0
 
-# Global routing
-export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl
-
 # Clock tree and timing repair
+export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Global routing
+export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl

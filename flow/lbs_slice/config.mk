@@ -6,21 +6,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
 export LEVEL_DIR = $(FLOW_DIR)/lbs_slice
 
 # Sources
-# The partitions are synthesised alone and read here as blocks.
+# The partitions are synthesised alone. Here they are blocks, known by their timing views.
 export VERILOG_FILES = $(RTL_PACKAGE) \
 	$(RTL_DIR)/lbs_clock_gate.sv \
 	$(sort $(wildcard $(RTL_DIR)/top/*.sv)) \
-	$(RTL_DIR)/lbs_tile.sv \
-	$(RTL_DIR)/lbs_reorder.sv \
 	$(RTL_DIR)/lbs_slice.sv
-export SYNTH_BLACKBOXES = lbs_tile lbs_reorder
 export SDC_FILE = $(PROJECT_DIR)/constraints/lbs_slice/func.sdc
 
 # Partition views
-PARTITION_RESULTS = $(PROJECT_DIR)/build/$(1)/results/asap7/$(1)/base
-export ADDITIONAL_LEFS = $(foreach block,lbs_tile lbs_reorder,$(call PARTITION_RESULTS,$(block))/$(block).lef)
-export SLOW_LIB_FILES += $(foreach block,lbs_tile lbs_reorder,$(call PARTITION_RESULTS,$(block))/$(block)_slow.lib)
-export FAST_LIB_FILES += $(foreach block,lbs_tile lbs_reorder,$(call PARTITION_RESULTS,$(block))/$(block)_fast.lib)
+PARTITION_VIEWS = $(foreach block,lbs_tile lbs_reorder,$(PROJECT_DIR)/build/$(block)/results/asap7/$(block)/base/$(block)$(1))
+export ADDITIONAL_LEFS = $(call PARTITION_VIEWS,.lef)
+export ADDITIONAL_LIBS = $(call PARTITION_VIEWS,_slow.lib)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_slow.lib)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_fast.lib)
 
 # Outline
 # The west region, four tiles with 8 um channels, the second crossbar's channel, the

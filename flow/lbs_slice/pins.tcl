@@ -6,19 +6,18 @@ set die [$block getDieArea]
 set height [dbu_to_um [$die yMax]]
 set strip $::env(PARTITION_ORIGIN_Y)
 set band [expr {($height - 2 * $strip) / 4}]
-set tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
+set ::edge_tracks [lsort -integer [[$block findTrackGrid [[ord::get_db_tech] findLayer M4]] getGridY]]
 
 # Place pins on M4 tracks, evenly over a span of the west or east edge given in um
 proc place_span {names side bottom top} {
-  global tracks
   set step [expr {[um [expr {$top - $bottom}]] / double([llength $names])}]
   set y [um $bottom]
   set index 0
   foreach name $names {
-    while {[lindex $tracks $index] < $y} {
+    while {[lindex $::edge_tracks $index] < $y} {
       incr index
     }
-    place_side_pin $name $side M4 [lindex $tracks $index]
+    place_side_pin $name $side M4 [lindex $::edge_tracks $index]
     incr index
     set y [expr {$y + $step}]
   }

@@ -9,13 +9,14 @@ from collections import Counter
 def read_cells(path):
     cells = Counter()
     areas = Counter()
-    row = re.compile(r"^\s+(\d+)\s+([\d.Ee+-]+)\s+(\S+)$")
+    row = re.compile(r"^\s+(\d+)\s+([\d.Ee+-]+|-)\s+(\S+)$")
     with open(path) as report:
         for line in report:
             match = row.match(line)
-            if match and match.group(3) != "cells":
+            if match and match.group(3) not in ("cells", "wires", "ports", "memories", "processes"):
                 cells[match.group(3)] += int(match.group(1))
-                areas[match.group(3)] += float(match.group(2))
+                if match.group(2) != "-":
+                    areas[match.group(3)] += float(match.group(2))
     return cells, areas
 
 
