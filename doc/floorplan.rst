@@ -48,8 +48,9 @@ buffers and the clock tree are added, which bring a placed partition one to two 
 
 For the tile, (7,022.4 + 1,525.3) / 0.47 / 244 gives 74.53 um. For the reorder unit, (12,799.9 + 5,452.7) / 0.52 / 244 gives
 143.86 um. The reorder unit's cell count follows the window W (16 at first synthesis), and its width is derived again the
-same way when W changes. The rows run from y = 0.54 to 243.54 um (900 rows of 0.27 um) across the full width, so the
-lowest and highest supply rails lie inside the partition.
+same way when W changes. The core, where the rows stand, is inset by 0.54 um at the north and south edges and by 0.108 um
+(two sites) at the west and east edges, so no supply rail touches the outline, and the only supply pins are the M6 straps.
+The rows run from y = 0.54 to 243.54 um (900 rows of 0.27 um).
 
 With these outlines the top's plan keeps its shape: the west region (46 um), four tiles 8 um apart, the second crossbar's
 channel (12 um), the reorder unit and the east strip (6 um) add up to 530 um, and the die is 530 x 265 um.
@@ -70,17 +71,17 @@ its pins on its left edge on M4, so the orientation decides which side they face
      - orientation
      - pins face
    * - ``g_sram[0]``
-     - 0.000
+     - 0.108
      - 25.38
      - MY
      - the south channel, east
    * - ``g_sram[1]``
-     - 22.788
+     - 22.896
      - 25.38
      - R0
      - the south channel, west
    * - ``g_sram[2]``
-     - 39.528
+     - 39.636
      - 25.38
      - MY
      - the east logic column
@@ -96,7 +97,7 @@ its pins on its left edge on M4, so the orientation decides which side they face
      - the north channel, west
 
 The bands are 25.38 um (south), 25.35 um (middle) and 25.27 um (north) tall. In the south row, ``g_sram[0]`` stands against
-the west edge so that the east logic column is 18.25 um wide: the registered read lane (``rd_out`` lane 3) leaves on the
+the west edge of the core so that the east logic column is 18.05 um wide: the registered read lane (``rd_out`` lane 3) leaves on the
 east edge with the tightest budget of the tile and needs its registers beside its pins, while the write lane that enters
 on the west edge has 315 ps from its pin to its register and can cross the SRAM on M6. The north row is centred, with
 columns of 17.5 um on both sides. Each channel is 6.048 um wide and holds no cells.
@@ -107,7 +108,7 @@ Reorder unit
 The reorder unit has one band of 61 um for each output, output 0 north. In each band, RAM A (beat 0) faces the west column
 of 28.08 um, which holds the input registers beside the ``rx`` pins. RAM B (beat 1) stands back to back with RAM A and faces
 east across a 6.048 um channel, and RAM C stands beyond that channel, level with the top of RAM B, facing the egress logic
-in the east column (28.57 um). The RAMs are centred in their band, which leaves 7 um of logic above and below each pair.
+in the east column (28.46 um). The RAMs are centred in their band, which leaves 7 um of logic above and below each pair.
 
 .. list-table::
    :header-rows: 1

@@ -29,6 +29,7 @@ export FLOW_SCAN_FREE = 1
 # The tile's SRAM rows set the layer of the lane pins in both partitions.
 export TILE_ROW_Y = 25.38 134.73
 export TILE_ROW_HEIGHT = 84.0
+export LANE_M6_MARGIN_UM = 0.25
 export CHANNEL_UM = 6.0
 export CHANNEL_MOUTH_UM = 5.0
 export TAPCELL_TCL = $(FLOW_DIR)/scripts/tapcell.tcl

@@ -20,7 +20,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM
 
 # Outline
 export DIE_AREA = 0 0 143.856 244
-export CORE_AREA = 0 0.54 143.856 243.54
+export CORE_AREA = 0.108 0.54 143.748 243.54
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

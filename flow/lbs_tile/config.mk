@@ -19,7 +19,7 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Outline
 export DIE_AREA = 0 0 74.52 244
-export CORE_AREA = 0 0.54 74.52 243.54
+export CORE_AREA = 0.108 0.54 74.412 243.54
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

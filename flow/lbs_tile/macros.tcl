@@ -1,6 +1,7 @@
 # lbs_tile SRAM placement
 
 source $::env(FLOW_DIR)/scripts/macros.tcl
+set core [[ord::get_db_block] getCoreArea]
 set die [[ord::get_db_block] getDieArea]
 set width [dbu_to_um [$die xMax]]
 set channel [snap_up $::env(CHANNEL_UM) 0.054]
@@ -13,9 +14,10 @@ if {[llength $srams] != 5} {
 lassign [master_size [lindex $srams 0]] sram_width sram_height
 lassign $::env(TILE_ROW_Y) south_row north_row
 
-# South row of three: slice 0 stands against the west edge and faces slice 1 across a
-# channel, and slice 2 faces the east logic column, which holds the registered read lane.
-set x0 0.0
+# South row of three: slice 0 stands against the west edge of the core and faces slice 1
+# across a channel, and slice 2 faces the east logic column, which holds the registered
+# read lane.
+set x0 [dbu_to_um [$core xMin]]
 set x1 [expr {$x0 + $sram_width + $channel}]
 set x2 [expr {$x1 + $sram_width}]
 put_macro [lindex $srams 0] $x0 $south_row MY

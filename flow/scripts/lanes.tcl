@@ -3,8 +3,9 @@
 # Lane buses cross the tiles from west to east. Each bit group b of the lane buses owns eight
 # slots, bottom to top: write lanes 0 to 3, then read lanes 0 to 3. A pin takes the slot of its
 # lane, so a feedthrough leaves at the height where it entered, and the next partition takes
-# it one slot lower. Slots over the tile's SRAM rows use M6, the only east-west layer there,
-# and the others M4. Both partitions build the same table, so the crossbars stay local.
+# it one slot lower. Slots over the tile's SRAM rows, and within LANE_M6_MARGIN_UM of them,
+# use M6, the only east-west layer there, and the others M4. Both partitions build the same
+# table, so the crossbars stay local.
 
 source $::env(FLOW_DIR)/scripts/units.tcl
 
@@ -27,11 +28,11 @@ proc free_tracks {layer_name} {
   set width [um $::env(PDN_M6_WIDTH)]
   set pair [expr {2 * $width + [um $::env(PDN_M6_SPACING)]}]
   set pitch [um $::env(PDN_M6_PITCH)]
-  set first [expr {[$core yMin] + [um $::env(PDN_M6_OFFSET)]}]
+  set first [expr {[$core yMin] + [um $::env(PDN_M6_OFFSET)] - $width / 2}]
   set free {}
   foreach y $heights {
     set offset [expr {($y - $first) % $pitch}]
-    if {$offset + $half <= 0 || ($offset - $half >= $pair && $offset + $half <= $pitch)} {
+    if {$offset - $half >= $pair && $offset + $half <= $pitch} {
       lappend free $y
     }
   }
@@ -45,8 +46,9 @@ proc lane_slot_table {} {
   set height [expr {[$die yMax] - [$die yMin]}]
   set count [expr {$::lane_bits * $::lane_slots_per_bit}]
   set spans {}
+  set margin [um $::env(LANE_M6_MARGIN_UM)]
   foreach bottom $::env(TILE_ROW_Y) {
-    lappend spans [list [um $bottom] [um [expr {$bottom + $::env(TILE_ROW_HEIGHT)}]]]
+    lappend spans [list [expr {[um $bottom] - $margin}] [expr {[um [expr {$bottom + $::env(TILE_ROW_HEIGHT)}]] + $margin}]]
   }
   set tracks(M4) [free_tracks M4]
   set tracks(M6) [free_tracks M6]
@@ -72,6 +74,20 @@ proc lane_slot_table {} {
     set last [lindex $tracks($layer) $next($layer)]
     incr next($layer)
     lappend table [list $layer $last]
+  }
+
+  # Check that no M4 pin ended up within the spacing of an SRAM row
+  set layer [[ord::get_db_tech] findLayer M4]
+  set clearance [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  foreach entry $table {
+    lassign $entry layer_name y
+    foreach span $spans {
+      set bottom [expr {[lindex $span 0] + $margin - $clearance}]
+      set top [expr {[lindex $span 1] - $margin + $clearance}]
+      if {$layer_name eq "M4" && $y > $bottom && $y < $top} {
+        utl::error FLW 702 "Lane pin at [dbu_to_um $y] um is on M4 beside an SRAM row."
+      }
+    }
   }
   return $table
 }
