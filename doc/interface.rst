@@ -128,7 +128,8 @@ Sideband
 
 Every data cell that is accepted leaves on the egress port named by its sideband bits 1 to 0, with its data and sideband
 unchanged and ``eg<p>_config`` low. Cells of one flow (one ingress port to one egress port) leave in the order in which they
-entered. Cells of different flows may leave in any order. Nothing is dropped inside the slice. A cell is held at ingress instead,
+entered. Cells of different flows may leave in any order. Each egress port serves the ingress ports round-robin among those whose
+next cell is ready to leave, starting from ingress port 0 after reset. Nothing is dropped inside the slice. A cell is held at ingress instead,
 so a port may deassert ``ready`` for as long as its held cells wait.
 
 Throughput

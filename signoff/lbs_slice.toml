@@ -1,2 +1,21 @@
 include = "signoff/lbs_slice.limits.toml"
 design = "design.json"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flops and stitches the chains; functional mode holds scan_en low"
+
+# SRAM simulation models
+[[mutants.keep]]
+module = "fakeram_256x128"
+reason = "simulation model of a kit SRAM macro, which synthesis takes from the kit's views"
+
+[[mutants.keep]]
+module = "fakeram7_64x256"
+reason = "simulation model of a kit SRAM macro, which synthesis takes from the kit's views"
+
+[[mutants.keep]]
+module = "fakeram7_64x28"
+reason = "simulation model of a kit SRAM macro, which synthesis takes from the kit's views"
