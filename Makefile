@@ -110,9 +110,9 @@ latency:
 early-lbs_tile: place-lbs_tile
 	signoff run signoff/lbs_tile.toml --early build/lbs_tile/results/asap7/lbs_tile/base/3_place.odb --out $(SIGNOFF_OUT)/early-lbs_tile
 early-lbs_reorder: synth-lbs_reorder
-	signoff run signoff/lbs_reorder.toml --early build/lbs_reorder/results/asap7/lbs_reorder/base/1_synth.v --out $(SIGNOFF_OUT)/early-lbs_reorder
+	signoff run signoff/lbs_reorder.toml --early build/lbs_reorder/results/asap7/lbs_reorder/base/1_2_yosys.v --out $(SIGNOFF_OUT)/early-lbs_reorder
 early-lbs_slice: synth-lbs_slice
-	signoff run signoff/lbs_slice.toml --early build/lbs_slice/results/asap7/lbs_slice/base/1_synth.v --out $(SIGNOFF_OUT)/early-lbs_slice
+	signoff run signoff/lbs_slice.toml --early build/lbs_slice/results/asap7/lbs_slice/base/1_2_yosys.v --out $(SIGNOFF_OUT)/early-lbs_slice
 early: early-lbs_tile early-lbs_reorder early-lbs_slice
 
 # Continuous integration: the README's test command
