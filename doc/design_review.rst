@@ -116,3 +116,9 @@ now carries (or why there is none), and the test or run that covers it. Bench ru
      - The link rule is stated for both directions: a beat with ``last`` low always starts a new cell, and the receiver discards
        an unfinished one.
      - bench ``reset`` (egress monitor kept running through reset)
+   * - C5
+     - With C2's fix, one entry of a three-cell pool is always taking the beats of the next cell when the port chooses, so the
+       choice is between two cells and the periodic pattern reaches 86% in the reference model.
+     - high
+     - The pool has four entries, and an entry takes a new first beat from the cycle after its cell is chosen.
+     - bench ``periodic`` (1000 permille) and ``workload``; reference model ``test_periodic_throughput``
