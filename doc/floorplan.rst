@@ -159,7 +159,8 @@ and the others use M4. Both partitions build the same table (``flow/scripts/lane
      - ``lbs_reorder``
    * - west
      - ``wr_in``, ``rd_in`` (M4 and M6)
-     - ``rx`` (M4 and M6)
+     - ``rx`` (M4 and M6), and each output's ``inject_arm``, ``inject_disarm``, ``inject_pending`` and ``event_parity``
+       in the middle of its band, in write slots that ``rx`` leaves free
    * - east
      - ``wr_out``, ``rd_out`` (M4 and M6)
      - egress link of output o in its band (M4)
@@ -168,7 +169,7 @@ and the others use M4. Both partitions build the same table (``flow/scripts/lane
      -
    * - south
      - ``clk``, ``rst_n``, ``tile_id``, injection, events, scan (M5)
-     - ``clk``, ``rst_n``, credits, injection, events, scan (M5)
+     - ``clk``, ``rst_n``, credits, ``inject_word``, ``inject_double``, scan (M5)
 
 Every pin is fixed after placement, so the flow's own pin placer leaves it. M6 pins keep clear of the M6 supply straps.
 
@@ -367,8 +368,8 @@ budget is 915 ps less the time at which the signal must leave the pin.
      - 385
    * - ``credit_valid``, ``credit_port``
      -
-     - 735
-     - 180
+     - 600
+     - 315
    * - ``inject_*``
      - 500
      -
@@ -389,7 +390,8 @@ budget is 915 ps less the time at which the signal must leave the pin.
 The egress links end in the east strip, beside the egress ports' 470 ps budget, and ``eg_ready`` of output 0 passes the
 egress 0 merge first, so both take 30 to 60 ps more than the top's egress budget. The configuration unit stands in the west
 region, up to 360 um away, so its pulses into a partition get 500 ps and the events and ``inject_pending`` that it counts
-get 700 ps. ``tile_id`` is tied at the top and keeps the top's budget for other inputs. Every minimum delay is 0.
+get 700 ps. The reorder unit's credit pins stand on the south edge, up to 240 um from output 0's band, so the credits keep
+315 ps inside the unit, and the top's 600 ps still carry them to the station near the middle of the south strip. ``tile_id`` is tied at the top and keeps the top's budget for other inputs. Every minimum delay is 0.
 
 In shift mode every port of both partitions has 4,500 ps in and out: the top's 4,000 ps and 500 ps for its wiring to the
 partition. Functional mode holds ``scan_en`` low and shift mode holds it high, each by case analysis. The flow reads the

@@ -44,7 +44,8 @@ set_input_delay {*}$outside -max 530 [get_ports eg_ready*]
 set_input_delay {*}$outside -min 0 [get_ports eg_ready*]
 
 # Credits to the south-strip station
-set_output_delay {*}$outside -max 735 [get_ports credit_*]
+# Their pins stand on the south edge, up to 240 um from output 0's band, so they keep 315 ps here.
+set_output_delay {*}$outside -max 600 [get_ports credit_*]
 set_output_delay {*}$outside -min 0 [get_ports credit_*]
 
 # Configuration unit

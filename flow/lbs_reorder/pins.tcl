@@ -38,10 +38,24 @@ for {set output 0} {$output < 4} {incr output} {
   }
 }
 
-# Credits, configuration, clock, reset and scan come from the south strip
+# Each output's injection and event pins face the configuration unit from the middle of
+# its band, in write slots that the read lanes leave free on this edge
+set height [expr {[$die yMax] - [$die yMin]}]
+for {set output 0} {$output < 4} {incr output} {
+  set middle [expr {[$die yMax] - ($output + 0.5) * $band}]
+  set bit [expr {int(($middle - [$die yMin]) * $::lane_bits / $height) - 2}]
+  set index 0
+  foreach name [list "inject_arm\[$output\]" "inject_disarm\[$output\]" \
+    "inject_pending\[$output\]" "event_parity\[$output\]"] {
+    lassign [lindex $table [expr {$::lane_slots_per_bit * ($bit + $index)}]] layer y
+    place_side_pin $name west $layer $y
+    incr index
+  }
+}
+
+# Credits, the shared injection word, clock, reset and scan come from the south strip
 set south [concat \
-  [bus_bits inject_arm 4] [bus_bits inject_disarm 4] [bus_bits inject_word 4] inject_double \
-  [bus_bits inject_pending 4] [bus_bits event_parity 4] \
+  [bus_bits inject_word 4] inject_double \
   rst_n clk \
   [bus_bits credit_valid 4] [bus_bits credit_port 8] \
   scan_en [bus_bits scan_in 4] [bus_bits scan_out 4]]

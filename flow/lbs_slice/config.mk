@@ -42,3 +42,4 @@ export SCAN_FIRST_CHAIN = 12
 # Power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PDN_M7_PITCH = 10.8
+export PDN_M8_PITCH = 21.6

@@ -1,7 +1,7 @@
 # Top power grid
 
-# The M8 and M9 mesh from the bump sites comes later. This grid reaches M7, which joins
-# the partitions' M6 supply pins and the top's own M6 straps.
+# M7 and M8 straps run over the whole die and join the top's own M5 and M6 straps and the
+# partitions' M6 supply pins. The M9 mesh and its feeds at the bump sites come later.
 
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -9,7 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard-cell grid in the strips and channels
+# Standard-cell grid in the strips and channels, and the straps over everything
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -18,14 +18,15 @@ add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
   -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M7 M8}
 
 # Widen the M6 to M7 via pitch, since pdngen's default breaks the V6 spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 
-# Partitions, joined from M7 to their M6 supply pins
+# Partitions: the M7 straps that cross them drop onto their M6 supply pins
 define_pdn_grid -name partitions -macro -cells {lbs_tile lbs_reorder} -voltage_domains CORE
-add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 2.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
