@@ -40,6 +40,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
 # Views of a partition for the top, one corner a session
+# Views written before the clock tree carry the unbuffered clock net (1.3 ns of clock latency
+# in the reorder unit), so the top's timing only means something with 4_cts or later.
 ABSTRACT_SOURCE ?= 3_place
 .PHONY: $(addprefix abstract-,$(PARTITIONS))
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
