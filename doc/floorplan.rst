@@ -18,8 +18,8 @@ Outlines
 
 A partition is 244 um tall, the die height of 264 um less the 10 um strips north and south. Its width follows from the
 first synthesis: the SRAM area and the standard-cell area, divided by the starting utilisation of the specification and by
-the height, rounded to whole sites of 0.054 um. The cell area is that of the flat netlist, before scan flops, placement
-buffers and the clock tree are added: placed, the tile stands at 48.6% and the reorder unit at 56.1%.
+the height, rounded to whole sites of 0.054 um. The cell area is that of the flat netlist, before the scan flops and
+the placement buffers are added. Placed, the tile stands at 48.6% and the reorder unit at 56.1%.
 
 .. list-table::
    :header-rows: 1
