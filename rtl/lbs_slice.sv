@@ -409,7 +409,6 @@ module lbs_slice
   lbs_egress_merge u_egress_merge (
     .clk             (clk),
     .rst_n           (reset_stage2),
-    .scan_en         (scan_en),
     .in_valid        (reorder_valid[0]),
     .in_ready        (reorder_ready[0]),
     .in_last         (reorder_last[0]),

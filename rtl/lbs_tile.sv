@@ -80,7 +80,6 @@ module lbs_tile
   lbs_tile_inject u_inject (
     .clk        (clk),
     .reset_n    (reset_n),
-    .scan_en    (scan_en),
     .arm        (inject_arm),
     .disarm     (inject_disarm),
     .double_bit (inject_double),

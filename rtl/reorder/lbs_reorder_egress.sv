@@ -20,7 +20,8 @@ module lbs_reorder_egress
 );
 
   // The front cell is the head beat on the link plus the tail (its second beat while the head holds the first).
-  // The back cell waits behind it. Only enables depend on eg_ready, every mux select is registered.
+  // The back cell waits behind it. Clock gate enables come from registers only, because eg_ready arrives late
+  // from its pin and the gate's clock is early. eg_ready drives only the hold of the head beat and sideband.
   logic                 head_valid;
   logic                 head_last;
   logic                 head_err;
@@ -39,7 +40,8 @@ module lbs_reorder_egress
   logic                 head_free;
   logic                 front_load;
   logic                 tail_advance;
-  logic                 head_data_enable;
+  logic                 cell_waiting;
+  logic                 head_data_due;
   logic                 head_data_clk;
   logic                 front_clk;
   logic                 back_clk;
@@ -49,45 +51,53 @@ module lbs_reorder_egress
   assign head_free = !head_valid || eg_ready;
   assign front_load = head_free && head_open && (back_valid || in_valid);
   assign tail_advance = head_valid && !head_last && eg_ready;
-  assign head_data_enable = front_load || tail_advance;
 
   // Advance the link state
   assign head_valid_next = head_free ? (head_valid && !head_last) || back_valid || in_valid : head_valid;
   assign back_valid_next = front_load ? back_valid && in_valid : back_valid || in_valid;
 
-  // Load the head beat
+  // Gate the front registers on what would move with eg_ready high
+  assign cell_waiting = head_open && (back_valid || in_valid);
+  assign head_data_due = cell_waiting || (head_valid && !head_last);
+
+  // Load the head beat, holding it while the link stalls
   lbs_clock_gate u_head_data_gate (
     .clk         (clk),
-    .enable      (head_data_enable),
+    .enable      (head_data_due),
     .test_enable (scan_en),
     .gated_clk   (head_data_clk)
   );
 
   always_ff @(posedge head_data_clk) begin
-    if (!head_open) begin
-      head_data <= tail_data;
-    end else if (back_valid) begin
-      head_data <= back_first;
-    end else begin
-      head_data <= in_first;
+    if (head_free) begin
+      if (!head_open) begin
+        head_data <= tail_data;
+      end else if (back_valid) begin
+        head_data <= back_first;
+      end else begin
+        head_data <= in_first;
+      end
     end
   end
 
   // Load the front cell's sideband and tail
+  // The tail is read only while the head holds a first beat, so it may take the next cell's second beat while the
+  // head still waits with a last beat. The sideband stays on the link until the head is free.
   lbs_clock_gate u_front_gate (
     .clk         (clk),
-    .enable      (front_load),
+    .enable      (cell_waiting),
     .test_enable (scan_en),
     .gated_clk   (front_clk)
   );
 
   always_ff @(posedge front_clk) begin
     if (back_valid) begin
-      head_side <= back_side;
       tail_data <= back_second;
     end else begin
-      head_side <= in_side;
       tail_data <= in_second;
+    end
+    if (head_free) begin
+      head_side <= back_valid ? back_side : in_side;
     end
   end
 

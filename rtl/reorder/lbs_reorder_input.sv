@@ -21,21 +21,19 @@ module lbs_reorder_input
   localparam logic [REORDER_SLOT_BITS-1:0] WINDOW_LOW = REORDER_SLOT_BITS'(WINDOW);
 
   logic                         lane_valid;
-  logic                         first_enable;
-  logic                         second_enable;
   logic                         first_clk;
   logic                         second_clk;
   logic [STAMP_ERR:0]           stamp;
   logic [REORDER_SLOT_BITS-1:0] wrapped;
 
   assign lane_valid = lane[LANE_VALID];
-  assign first_enable = lane_valid && !phase;
-  assign second_enable = lane_valid && phase;
 
   // Capture the first beat
+  // Both banks are gated on the phase alone and load in every slot, because the lane valid bit arrives late from
+  // the rx pin and the gate's clock is early. The registered write_valid qualifies the cell.
   lbs_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (first_enable),
+    .enable      (!phase),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
@@ -48,7 +46,7 @@ module lbs_reorder_input
   // Capture the second beat and its stamp
   lbs_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (second_enable),
+    .enable      (phase),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );
@@ -63,7 +61,7 @@ module lbs_reorder_input
     if (!rst_n) begin
       write_valid <= 1'b0;
     end else begin
-      write_valid <= second_enable;
+      write_valid <= lane_valid && phase;
     end
   end
 

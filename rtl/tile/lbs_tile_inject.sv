@@ -4,7 +4,6 @@ module lbs_tile_inject
 (
   input  logic                      clk,
   input  logic                      reset_n,
-  input  logic                      scan_en,
   input  logic                      arm,
   input  logic                      disarm,
   input  logic                      double_bit,
@@ -15,7 +14,6 @@ module lbs_tile_inject
   output logic [TILE_USED_BITS-1:0] damage
 );
 
-  logic                    mask_clk;
   logic [CODE72_BITS-1:0]  first;
   logic [CODE72_BITS-1:0]  bit_mask;
   logic                    side_zero;
@@ -50,17 +48,14 @@ module lbs_tile_inject
   end
 
   // Add the next bit of a double, which wraps to bit 0 at the end of each word width
-  lbs_clock_gate u_mask_gate (
-    .clk         (clk),
-    .enable      (arm),
-    .test_enable (scan_en),
-    .gated_clk   (mask_clk)
-  );
-
-  always_ff @(posedge mask_clk) begin
-    bit_mask <= first | ({CODE72_BITS{double_bit}} & {first[CODE72_BITS-2:0], first[CODE72_BITS-1]});
-    side_zero <= first[0] || (double_bit && first[CODE39_BITS-1]);
-    meta_zero <= first[0] || (double_bit && first[CODE12_BITS-1]);
+  // The mask is a load-enable register, not a clock gate, because arm comes late from its pin and a waiting
+  // injection must keep its mask until arm.
+  always_ff @(posedge clk) begin
+    if (arm) begin
+      bit_mask <= first | ({CODE72_BITS{double_bit}} & {first[CODE72_BITS-2:0], first[CODE72_BITS-1]});
+      side_zero <= first[0] || (double_bit && first[CODE39_BITS-1]);
+      meta_zero <= first[0] || (double_bit && first[CODE12_BITS-1]);
+    end
   end
 
   // Spread the mask over the code words of the cell

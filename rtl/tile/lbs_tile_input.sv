@@ -23,17 +23,19 @@ module lbs_tile_input
 
   assign lane_valid = lane[LANE_VALID];
 
-  // Gate each beat bank to its own phase
+  // Gate each beat bank on the phase alone
+  // The lane valid bit arrives late from the wr_in pin and the gate's clock is early, so the banks load in every
+  // slot and the registered valid bit qualifies the cell.
   lbs_clock_gate u_first_gate (
     .clk         (clk),
-    .enable      (!phase && lane_valid),
+    .enable      (!phase),
     .test_enable (scan_en),
     .gated_clk   (first_clk)
   );
 
   lbs_clock_gate u_second_gate (
     .clk         (clk),
-    .enable      (phase && lane_valid),
+    .enable      (phase),
     .test_enable (scan_en),
     .gated_clk   (second_clk)
   );

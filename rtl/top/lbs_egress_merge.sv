@@ -4,7 +4,6 @@ module lbs_egress_merge
 (
   input  logic                 clk,
   input  logic                 rst_n,
-  input  logic                 scan_en,
 
   // Reorder output 0
   input  logic                 in_valid,
@@ -127,26 +126,21 @@ module lbs_egress_merge
     end
   end
 
-  // Output data registers behind a clock gate
-  logic clk_data;
-
-  lbs_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (clk_data)
-  );
-
-  always_ff @(posedge clk_data) begin
-    if (!response_turn) begin
-      eg_data <= in_data;
-      eg_side <= in_side;
-    end else if (state == FIRST) begin
-      eg_data <= {(DATA_BITS - 72)'(0), response_data};
-      eg_side <= RESPONSE_SIDE;
-    end else begin
-      eg_data <= '0;
-      eg_side <= RESPONSE_SIDE;
+  // Output data registers
+  // These are load-enable registers, not a clock gate, because load depends on eg_ready and on the reorder unit's
+  // valid pin, which arrive too late for a gate's early clock, and the data must hold while the link stalls.
+  always_ff @(posedge clk) begin
+    if (load) begin
+      if (!response_turn) begin
+        eg_data <= in_data;
+        eg_side <= in_side;
+      end else if (state == FIRST) begin
+        eg_data <= {(DATA_BITS - 72)'(0), response_data};
+        eg_side <= RESPONSE_SIDE;
+      end else begin
+        eg_data <= '0;
+        eg_side <= RESPONSE_SIDE;
+      end
     end
   end
 

@@ -85,7 +85,6 @@ module lbs_ingress
   logic                    accept_first;
   logic                    accept_last;
   logic                    framing;
-  logic [ENTRIES-1:0]      load_first;
   logic [ENTRIES-1:0]      complete;
   logic [ENTRIES-1:0]      sent;
   logic [ENTRIES-1:0]      chosen;
@@ -99,24 +98,27 @@ module lbs_ingress
   assign accept_first = accept & ~ig_last;
   assign accept_last = accept & ig_last & open;
   assign framing = accept & (ig_last ? ~open : open);
-  assign load_first = accept_first ? write_entry : '0;
   assign complete = accept_last ? write_entry : '0;
 
   // Entry storage behind clock gates
+  //
+  // ig_valid and ig_last arrive too late for a gate's early clock, so both gates open on the write entry alone. The
+  // first beat of an open cell must survive idle cycles, so the first half also has a load enable. The second half
+  // of an open cell is unused until the cell completes, so it takes every beat until then.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic clk_first;
     logic clk_second;
 
     lbs_clock_gate u_gate_first (
       .clk         (clk),
-      .enable      (load_first[e]),
+      .enable      (write_entry[e]),
       .test_enable (scan_en),
       .gated_clk   (clk_first)
     );
 
     lbs_clock_gate u_gate_second (
       .clk         (clk),
-      .enable      (complete[e]),
+      .enable      (write_entry[e] & open),
       .test_enable (scan_en),
       .gated_clk   (clk_second)
     );
@@ -125,7 +127,9 @@ module lbs_ingress
     logic [DATA_BITS-1:0]  second_q;
 
     always_ff @(posedge clk_first) begin
-      first_q <= {ig_side, ig_data};
+      if (accept_first) begin
+        first_q <= {ig_side, ig_data};
+      end
     end
 
     always_ff @(posedge clk_second) begin
