@@ -425,6 +425,7 @@ module lbs_slice_tb;
   logic [31:0] model_fatal [PORTS];
   logic [31:0] model_parity [PORTS];
   int window_value = -1;
+  bit inject_settling = 1'b0;
 
   function automatic void model_reset();
     model_queue_limit = 32'd64;
@@ -508,7 +509,7 @@ module lbs_slice_tb;
       if (opcode == OP_WRITE) begin
         if (inject_value_ok(value)) begin
           model_inject = value;
-          model_inject_pending = value[0] ? PENDING_YES : PENDING_NO;
+          model_inject_pending = value[0] ? (inject_settling ? PENDING_UNKNOWN : PENDING_YES) : PENDING_NO;
           answer = value;
         end else begin
           status = STATUS_BAD_VALUE;
@@ -575,12 +576,14 @@ module lbs_slice_tb;
   longint latency_sum = 0;
   longint latency_max = 0;
 
-  // Damage that an armed injection may put on one cell
-  bit damage_active = 1'b0;
-  logic [511:0] damage_data = '0;
-  logic [31:0] damage_side = '0;
+  // Damage that armed injections put on cells, in the order in which those cells leave
+  damage_t damage_q [$];
   int damage_seen = 0;
   logic [31:0] damage_tag = '0;
+
+  // Source ports of the cells released on each egress port while the order is recorded
+  bit record_order = 1'b0;
+  int release_order [PORTS][$];
 
   function automatic void accept_cell(int port, logic [511:0] data, logic [31:0] side);
     expect_t entry;
@@ -707,8 +710,10 @@ module lbs_slice_tb;
       head = flow_q[flow][0];
       if (err === 1'b0 && data === head.data && side === head.side) begin
         damaged = 1'b0;
-      end else if (damage_active && err === 1'b1 && data === (head.data ^ damage_data) && side === (head.side ^ damage_side)) begin
+      end else if (damage_q.size() > 0 && err === 1'b1 && data === (head.data ^ damage_q[0].data) &&
+                   side === (head.side ^ damage_q[0].side)) begin
         damaged = 1'b1;
+        void'(damage_q.pop_front());
       end else begin
         diagnose(port, data, side, err);
         return;
@@ -724,6 +729,9 @@ module lbs_slice_tb;
       end
       if (data[17:16] != 2'd0 && head.side[2]) begin
         side_bit2_delivered++;
+      end
+      if (record_order) begin
+        release_order[port].push_back(int'(data[17:16]));
       end
       if (damaged) begin
         damage_seen++;
@@ -1215,6 +1223,13 @@ module lbs_slice_tb;
     drain("single", 2000);
   endtask
 
+  // Starvation after reset: the queue limit of 8 keeps queue 0 near 8 cells in every tile, so X is held in most slots.
+  // The bound allows X one slot in eight that is not held until its 17th (272 cycles), then a queue at the limit plus
+  // five cells in flight ahead of it (13 cells, one read every four slots) and the latency of a lone cell.
+  localparam logic [31:0] STARVATION_LIMIT = 32'd8;
+  localparam int STARVATION_BOUND = 17 * 8 * 2 + 13 * 8 + 29;
+  localparam int STARVATION_WAIT = 1000;
+
   task automatic run_holds();
     int held;
     int earlier [PORTS];
@@ -1321,14 +1336,173 @@ module lbs_slice_tb;
     end
     drain("starvation", 3000);
     read_counters();
+
+    // Starvation right after a reset. Inputs 1 to 3 send to output 0 at full rate, and the queue limit keeps queue 0 near
+    // the limit in every tile. Egress 1 and 2 stall until flows 0->1 and 0->2 fill their windows and input 0's pool is
+    // full of their held cells, with X for output 0 next on the link. Once egress 1 and 2 run again, X meets a backlog of
+    // cells whose queues are nearly empty in every slot, so the lowest-occupancy choice alone passes it over for as long
+    // as input 0 sends.
+    $display("phase starvation after reset");
+    reset_for(10);
+    wait_ready(100);
+    config_call(OP_WRITE, ADDR_QUEUE_LIMIT, STARVATION_LIMIT);
+    ready_mode[1] = READY_STALL;
+    ready_mode[2] = READY_STALL;
+    for (int p = 1; p < PORTS; p++) begin
+      traffic_mode[p] = MODE_FIXED;
+      fixed_destination[p] = 0;
+    end
+    traffic_mode[0] = MODE_ALTERNATE;
+    alternate_destination[0][0] = 1;
+    alternate_destination[0][1] = 2;
+    tick(200);
+    $display("egress 1 and 2 stalled: flows 0->1 and 0->2 hold %0d and %0d accepted cells, ingress 0 ready low for %0d cycles",
+             flow_q[1].size(), flow_q[2].size(), ready_low_run[0]);
+    if (ready_low_run[0] < 50) begin
+      fail("starvation after reset: ingress 0 did not fill its pool with held cells");
+    end
+    x_start = delivered_flow[0];
+    send_q[0].push_front(make_data_item(0, 0));
+    ready_mode[1] = READY_ALWAYS;
+    ready_mode[2] = READY_ALWAYS;
+    for (int waited = 0; waited < STARVATION_WAIT && delivered_flow[0] == x_start; waited++) begin
+      tick(1);
+    end
+    if (delivered_flow[0] == x_start) begin
+      fail($sformatf("starvation after reset: cell X of flow 0->0 did not leave within %0d cycles", STARVATION_WAIT));
+    end else begin
+      $display("cell X of flow 0->0 left %0d cycles after it was accepted", flow_latency[0]);
+      if (flow_latency[0] > STARVATION_BOUND) begin
+        fail($sformatf("starvation after reset: cell X waited %0d cycles, more than %0d", flow_latency[0], STARVATION_BOUND));
+      end
+    end
+    drain("starvation after reset", 3000);
+    config_call(OP_WRITE, ADDR_QUEUE_LIMIT, 32'd64);
+    read_counters();
+  endtask
+
+  function automatic logic [31:0] inject_value(inject_case_t entry);
+    logic [31:0] value;
+    value = '0;
+    value[0] = 1'b1;
+    value[1] = entry.double_error;
+    value[2] = entry.reorder;
+    value[4:3] = entry.unit;
+    value[11:8] = entry.word;
+    value[22:16] = entry.bit_index;
+    return value;
+  endfunction
+
+  // Work out the damage that the cell must show: data and sideband bits of a double error in a tile, none otherwise
+  function automatic damage_t inject_damage(inject_case_t entry);
+    damage_t damage;
+    int word;
+    int first_bit;
+    int second_bit;
+    damage.data = '0;
+    damage.side = '0;
+    word = int'(entry.word);
+    if (!entry.reorder && entry.double_error) begin
+      first_bit = int'(entry.bit_index);
+      if (word <= 7) begin
+        second_bit = (first_bit + 1) % 72;
+        if (first_bit < 64) begin
+          damage.data[64 * word + first_bit] = 1'b1;
+        end
+        if (second_bit < 64) begin
+          damage.data[64 * word + second_bit] = 1'b1;
+        end
+      end else if (word == 8) begin
+        second_bit = (first_bit + 1) % 39;
+        if (first_bit < 32) begin
+          damage.side[first_bit] = 1'b1;
+        end
+        if (second_bit < 32) begin
+          damage.side[second_bit] = 1'b1;
+        end
+      end
+    end
+    return damage;
+  endfunction
+
+  // Count an injection in the register model as the cell that meets it will
+  function automatic void count_injection(inject_case_t entry);
+    if (entry.reorder) begin
+      model_parity[entry.unit]++;
+    end else if (entry.double_error) begin
+      model_uncorrected[entry.unit]++;
+    end else begin
+      model_corrected[entry.unit]++;
+    end
+  endfunction
+
+  // Sweep the injections of one tile or reorder output over a flow that sends a cell in every slot
+  //
+  // Each write is followed by reads of INJECT until bit 0 shows that the injection has met its cell, so the next write
+  // never replaces a waiting one. Singles show only in the counters, doubles and parity errors as err on their cell.
+  task automatic sweep_unit(bit reorder, int unit);
+    inject_case_t entry;
+    int count;
+    int source;
+    int destination;
+    int reads;
+    int expected_damage;
+    count = reorder ? SWEEP_REORDER_CASES : SWEEP_TILE_CASES;
+    destination = reorder ? unit : 1 + (unit + 1) % 3;
+    source = 1 + unit % 3;
+    $display("phase injection sweep: %s %0d, %0d injections on flow %0d->%0d", reorder ? "reorder output" : "tile", unit, count,
+             source, destination);
+    damage_q.delete();
+    damage_seen = 0;
+    expected_damage = 0;
+    traffic_mode[source] = MODE_FIXED;
+    fixed_destination[source] = destination;
+    tick(40);
+    inject_settling = 1'b1;
+    for (int c = 0; c < count; c++) begin
+      entry = reorder ? reorder_sweep_case(unit, c) : tile_sweep_case(unit, c);
+      if (!inject_value_ok(inject_value(entry))) begin
+        fail($sformatf("sweep %s %0d case %0d: the case table holds a value that the register refuses",
+                       reorder ? "reorder output" : "tile", unit, c));
+      end
+      if (entry.reorder || entry.double_error) begin
+        damage_q.push_back(inject_damage(entry));
+        expected_damage++;
+      end
+      count_injection(entry);
+      send_config(OP_WRITE, ADDR_INJECT, inject_value(entry));
+      send_config(OP_READ, ADDR_INJECT, random_word());
+      wait_config(500);
+      reads = 1;
+      while (last_value[0] && reads < 20) begin
+        config_call(OP_READ, ADDR_INJECT, random_word());
+        reads++;
+      end
+      if (last_value[0]) begin
+        fail($sformatf("sweep %s %0d case %0d: the injection still waits after %0d reads of INJECT with a cell in every slot",
+                       reorder ? "reorder output" : "tile", unit, c, reads));
+      end
+      model_inject_pending = PENDING_NO;
+    end
+    inject_settling = 1'b0;
+    drain("injection sweep", 2000);
+    if (damage_seen != expected_damage || damage_q.size() != 0) begin
+      fail($sformatf("sweep %s %0d: %0d cells showed their damage, expected %0d", reorder ? "reorder output" : "tile", unit,
+                     damage_seen, expected_damage));
+    end
+    damage_q.delete();
+    send_config(OP_READ, ADDR_INJECT, random_word());
+    send_config(OP_READ, ADDR_CORRECTED + 16'(unit), random_word());
+    send_config(OP_READ, ADDR_UNCORRECTED + 16'(unit), random_word());
+    send_config(OP_READ, ADDR_FATAL + 16'(unit), random_word());
+    send_config(OP_READ, ADDR_PARITY + 16'(unit), random_word());
+    send_config(OP_READ, ADDR_STATUS, random_word());
+    wait_config(2000);
   endtask
 
   task automatic run_errors();
     inject_case_t entry;
-    logic [31:0] value;
     int word;
-    int first_bit;
-    int second_bit;
     int flow;
     logic [31:0] first_tag;
     bit visible;
@@ -1338,42 +1512,14 @@ module lbs_slice_tb;
     for (int c = 0; c < INJECT_CASE_COUNT; c++) begin
       entry = INJECT_CASES[c];
       word = int'(entry.word);
-      value = '0;
-      value[0] = 1'b1;
-      value[1] = entry.double_error;
-      value[2] = entry.reorder;
-      value[4:3] = entry.unit;
-      value[11:8] = entry.word;
-      value[22:16] = entry.bit_index;
       $display("phase injection %0d: %s %0d word %0d bit %0d %s", c, entry.reorder ? "reorder output" : "tile", entry.unit,
                word, entry.bit_index, entry.double_error ? "double" : "single");
-      config_call(OP_WRITE, ADDR_INJECT, value);
-
-      // Work out the damage that the cell must show
-      damage_data = '0;
-      damage_side = '0;
+      config_call(OP_WRITE, ADDR_INJECT, inject_value(entry));
       visible = entry.reorder || entry.double_error;
-      if (!entry.reorder && entry.double_error) begin
-        first_bit = int'(entry.bit_index);
-        if (word <= 7) begin
-          second_bit = (first_bit + 1) % 72;
-          if (first_bit < 64) begin
-            damage_data[64 * word + first_bit] = 1'b1;
-          end
-          if (second_bit < 64) begin
-            damage_data[64 * word + second_bit] = 1'b1;
-          end
-        end else if (word == 8) begin
-          second_bit = (first_bit + 1) % 39;
-          if (first_bit < 32) begin
-            damage_side[first_bit] = 1'b1;
-          end
-          if (second_bit < 32) begin
-            damage_side[second_bit] = 1'b1;
-          end
-        end
+      damage_q.delete();
+      if (visible) begin
+        damage_q.push_back(inject_damage(entry));
       end
-      damage_active = visible;
       damage_seen = 0;
 
       // Eight cells of one flow cross every tile at least once
@@ -1388,7 +1534,7 @@ module lbs_slice_tb;
         end
       end
       drain("injection burst", 2000);
-      damage_active = 1'b0;
+      damage_q.delete();
       if (damage_seen != (visible ? 1 : 0)) begin
         fail($sformatf("injection %0d: %0d cells showed the damage, expected %0d", c, damage_seen, visible ? 1 : 0));
       end
@@ -1399,13 +1545,7 @@ module lbs_slice_tb;
 
       // Update the expected counters and read them back
       model_inject_pending = PENDING_NO;
-      if (entry.reorder) begin
-        model_parity[entry.unit]++;
-      end else if (entry.double_error) begin
-        model_uncorrected[entry.unit]++;
-      end else begin
-        model_corrected[entry.unit]++;
-      end
+      count_injection(entry);
       send_config(OP_READ, ADDR_INJECT, random_word());
       send_config(OP_READ, ADDR_CORRECTED + 16'(entry.unit), random_word());
       send_config(OP_READ, ADDR_UNCORRECTED + 16'(entry.unit), random_word());
@@ -1419,6 +1559,14 @@ module lbs_slice_tb;
         send_cell(entry.source, entry.destination);
       end
       drain("after injection", 2000);
+    end
+
+    // Sweep every tile and every reorder output
+    for (int k = 0; k < PORTS; k++) begin
+      sweep_unit(1'b0, k);
+    end
+    for (int o = 0; o < PORTS; o++) begin
+      sweep_unit(1'b1, o);
     end
 
     // Disarm a waiting injection
@@ -1672,6 +1820,64 @@ module lbs_slice_tb;
     tick(100);
     drain("after idle reset", 2000);
     read_counters();
+
+    // Round-robin release right after a reset: every egress port stalls while each input queues three cells for it
+    $display("phase round-robin after reset");
+    set_ready(READY_STALL, 0);
+    reset_for(10);
+    wait_ready(100);
+    for (int p = 0; p < PORTS; p++) begin
+      release_order[p].delete();
+    end
+    record_order = 1'b1;
+    for (int n = 0; n < 3; n++) begin
+      for (int p = 0; p < PORTS; p++) begin
+        for (int o = 0; o < PORTS; o++) begin
+          send_cell(p, (o + p + n) % PORTS);
+        end
+      end
+    end
+    tick(160);
+    drain("round-robin", 2000);
+    record_order = 1'b0;
+    check_round_robin(3);
+    read_counters();
+  endtask
+
+  // From the third cell on, every input had its cells waiting, so each egress port must take the inputs in turn
+  // The first two cells filled the egress buffer as they arrived.
+  task automatic check_round_robin(int per_flow);
+    int left [PORTS];
+    int previous;
+    int expected;
+    string order;
+    for (int o = 0; o < PORTS; o++) begin
+      order = "";
+      for (int p = 0; p < PORTS; p++) begin
+        left[p] = per_flow;
+      end
+      if (release_order[o].size() != PORTS * per_flow) begin
+        fail($sformatf("round-robin: egress %0d released %0d cells, expected %0d", o, release_order[o].size(), PORTS * per_flow));
+      end
+      for (int i = 0; i < release_order[o].size(); i++) begin
+        order = $sformatf("%s %0d", order, release_order[o][i]);
+        if (i >= 2) begin
+          previous = release_order[o][i - 1];
+          expected = -1;
+          for (int n = 1; n <= PORTS && expected < 0; n++) begin
+            if (left[(previous + n) % PORTS] > 0) begin
+              expected = (previous + n) % PORTS;
+            end
+          end
+          if (release_order[o][i] != expected) begin
+            fail($sformatf("round-robin: egress %0d released cell %0d from input %0d after input %0d, expected input %0d",
+                           o, i, release_order[o][i], previous, expected));
+          end
+        end
+        left[release_order[o][i]]--;
+      end
+      $display("egress %0d took its cells from inputs%s", o, order);
+    end
   endtask
 
   // Framing rules driven directly on every port
@@ -1963,7 +2169,7 @@ module lbs_slice_tb;
         run_holds();
       end
       "errors": begin
-        watchdog_cycle = 30000;
+        watchdog_cycle = 60000;
         run_errors();
       end
       "config": begin

@@ -58,6 +58,12 @@ package lbs_tb_pkg;
   localparam logic [1:0] RANGE_CELLS_OUT = 2'd2;
   localparam logic [1:0] RANGE_FRAMING = 2'd3;
 
+  // Damage that an armed injection puts on one delivered cell
+  typedef struct packed {
+    logic [511:0] data;
+    logic [31:0] side;
+  } damage_t;
+
   typedef struct packed {
     logic [255:0] beat;
     logic [1:0] range_kind;

@@ -37,6 +37,73 @@ package lbs_slice_cases;
     '{1'b1, 2'd0, 4'd0, 7'd0, 1'b0, 2'd1, 2'd0}
   };
 
+  // Injection sweep of one tile: doubles over every bit pair of the data words, singles at every data bit, every sideband
+  // bit and every metadata bit of both copies, and doubles across each word's wrap
+  localparam int SWEEP_TILE_CASES = 180;
+  localparam int SWEEP_REORDER_CASES = 18;
+
+  function automatic inject_case_t tile_sweep_case(int tile, int index);
+    inject_case_t entry;
+    int position;
+    entry.reorder = 1'b0;
+    entry.unit = 2'(tile);
+    entry.source = 2'd0;
+    entry.destination = 2'd0;
+    entry.double_error = 1'b0;
+
+    // Data doubles at bits 2i and 2i + 1, then 71 and 0, on words 1 to 7 (word 0 bits 31 to 0 hold the payload tag)
+    if (index < 36) begin
+      entry.word = 4'(1 + (index + tile) % 7);
+      entry.bit_index = 7'(2 * index);
+      entry.double_error = 1'b1;
+    end else if (index == 36) begin
+      entry.word = 4'(1 + tile);
+      entry.bit_index = 7'd71;
+      entry.double_error = 1'b1;
+
+    // Data singles at every bit, the word turning with the bit
+    end else if (index < 109) begin
+      position = index - 37;
+      entry.word = 4'((position + 3 * tile) % 8);
+      entry.bit_index = 7'(position);
+
+    // Sideband singles at every bit, then doubles across the data and check boundary and the wrap
+    end else if (index < 148) begin
+      entry.word = 4'd8;
+      entry.bit_index = 7'(index - 109);
+    end else if (index < 152) begin
+      position = index - 148;
+      entry.word = 4'd8;
+      entry.bit_index = position == 0 ? 7'd0 : position == 1 ? 7'd31 : position == 2 ? 7'd38 : 7'(14 + 2 * tile);
+      entry.double_error = 1'b1;
+
+    // Metadata singles at every bit of each copy, then doubles in each copy, one across the wrap
+    end else if (index < 176) begin
+      position = index - 152;
+      entry.word = 4'(9 + position / 12);
+      entry.bit_index = 7'(position % 12);
+    end else begin
+      position = index - 176;
+      entry.word = 4'(9 + position % 2);
+      entry.bit_index = position < 2 ? 7'd11 : 7'((3 * tile + position) % 11);
+      entry.double_error = 1'b1;
+    end
+    return entry;
+  endfunction
+
+  // Injection sweep of one reorder output: every parity bit, single and double
+  function automatic inject_case_t reorder_sweep_case(int output_port, int index);
+    inject_case_t entry;
+    entry.reorder = 1'b1;
+    entry.unit = 2'(output_port);
+    entry.word = 4'(index / 2);
+    entry.bit_index = 7'd0;
+    entry.double_error = 1'(index % 2);
+    entry.source = 2'd0;
+    entry.destination = 2'd0;
+    return entry;
+  endfunction
+
   // Injection writes that must be refused with status 2
   localparam int REFUSED_INJECT_COUNT = 9;
 
