@@ -40,16 +40,30 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
 # Views of a partition for the top, one corner a session
-# Views written before the clock tree carry the unbuffered clock net (1.3 ns of clock latency
-# in the reorder unit), so the top's timing only means something with 4_cts or later.
+# From a placed partition the views are written by flow/scripts/abstract_placed.tcl, which keeps the
+# clock ideal and drops the driving cells, and from 4_cts on by the flow's own script.
 ABSTRACT_SOURCE ?= 3_place
 .PHONY: $(addprefix abstract-,$(PARTITIONS))
 $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
+ifeq ($(ABSTRACT_SOURCE),3_place)
+	$(call orfs,$*,vars)
+	for corner in slow fast; do \
+		(cd $(FLOW_HOME) && source $(CURDIR)/$(call level_vars,$*) && CORNERS=$$corner \
+			openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/scripts/abstract_placed.tcl) \
+			2>&1 | grep -v -e STA-1111 -e STA-1140 -e '^read_liberty' | tee build/$*/reports/abstract_$$corner.log; \
+	done
+else
 	$(call orfs,$*,do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
 	$(call orfs,$*,do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
+endif
 
-# The top reads the partitions as blocks
+# The top reads the partitions as blocks, except in its early synthesis
 $(addsuffix -lbs_slice,$(STAGES)): $(addprefix abstract-,$(PARTITIONS))
+.PHONY: synth-early-lbs_slice
+synth-early-lbs_slice:
+	mkdir -p build/lbs_slice/early
+	$(PYTHON_EXE) flow/scripts/port_stub.py build/lbs_slice/early/partition_ports.sv rtl/lbs_tile.sv rtl/lbs_reorder.sv
+	$(call orfs,lbs_slice,$(CURDIR)/build/lbs_slice/results/asap7/lbs_slice/early/1_2_yosys.v FLOW_VARIANT=early)
 
 # Reports on a stage of a level, run in the level's flow settings
 REPORT_STAGE ?= 3_place
@@ -113,8 +127,8 @@ early-lbs_tile: place-lbs_tile
 	signoff run signoff/lbs_tile.toml --early build/lbs_tile/results/asap7/lbs_tile/base/3_place.odb --out $(SIGNOFF_OUT)/early-lbs_tile
 early-lbs_reorder: synth-lbs_reorder
 	signoff run signoff/lbs_reorder.toml --early build/lbs_reorder/results/asap7/lbs_reorder/base/1_2_yosys.v --out $(SIGNOFF_OUT)/early-lbs_reorder
-early-lbs_slice: synth-lbs_slice
-	signoff run signoff/lbs_slice.toml --early build/lbs_slice/results/asap7/lbs_slice/base/1_2_yosys.v --out $(SIGNOFF_OUT)/early-lbs_slice
+early-lbs_slice: synth-early-lbs_slice
+	signoff run signoff/lbs_slice.toml --early build/lbs_slice/results/asap7/lbs_slice/early/1_2_yosys.v --out $(SIGNOFF_OUT)/early-lbs_slice
 early: early-lbs_tile early-lbs_reorder early-lbs_slice
 
 # Continuous integration: the README's test command

@@ -255,6 +255,56 @@ can stand in a row without a tap. Taps (``TAPCELL_ASAP7_75t_L``) stand at both e
 Each channel between facing SRAMs has a hard placement blockage along its length, which keeps it for the SRAM pins, and a
 partial blockage (40%) over 5 um at each mouth, which keeps the logic from crowding the pins' way out.
 
+Top level
+---------
+
+The top's own cells stand in the west region, the second crossbar's channel, the east strip and the north and south
+strips. Its rows keep 0.54 um (ten sites) clear of the partitions at the sides and 1.08 um above and below them, and row
+pieces down to 5 um are kept, with a tap at each end. So the crossbar channel has rows 10.9 um wide and the east strip rows
+5.5 um wide. The 8 um channels between the tiles carry only the lane jogs and have a hard blockage, so they have no rows.
+
+The crossbar channel is 11.988 um wide: the reorder unit's x is rounded down to a site from tile 3's east edge plus 12 um,
+and the core is 529.956 um wide, a whole number of sites.
+
+``flow/lbs_slice/regions.tcl`` keeps the planned units in their places with regions, which the placer and legaliser honour
+for the cells listed and which other cells may also use:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - cells
+     - box
+   * - ``xbar_out``
+     - the fan-in of the reorder unit's ``rx`` pins back to registers and partition pins, and the slot counter
+     - the crossbar channel, 10.26 to 254.26 um
+   * - ``desc_stage1``, ``desc_stage2``
+     - the descriptor stage registers
+     - the north and south strips over tile 2
+   * - ``credit_station``
+     - the credit station registers
+     - the south strip under tiles 1 and 2
+   * - ``config``
+     - the configuration unit's registers
+     - the west region
+
+The crossbar's cells are found by their connections, because the flat netlist keeps names only for registers.
+
+Partition views for the top
+---------------------------
+
+The top reads each partition as a block with a Liberty view for each corner and an abstract LEF. Before the partitions
+have a clock tree, ``make abstract-<partition>`` writes the views from the placed partition with
+``flow/scripts/abstract_placed.tcl``, one corner a session. It reads a copy of the placed SDC without ``set_driving_cell``,
+keeps the clock ideal and sets the clock tree paths of the view to zero. The model writer would otherwise time the clock
+through the clock gates into their unbuffered nets (1.0 ns in the tile and 1.6 ns in the reorder unit) while its arcs are
+ideal, and the top would take that delay off every arc of the block. So at placement every clock is ideal on both levels,
+and the top's registers are balanced to the partitions' insertion delay at the clock tree stage, from views written with
+``ABSTRACT_SOURCE=4_cts`` or later by the flow's own script.
+
+CI checks the top's constraints on an early synthesis (``FLOW_VARIANT=early``), in which the partitions are black boxes
+known by the ports of their RTL, so it needs no placed partition.
+
 Scan chains
 -----------
 

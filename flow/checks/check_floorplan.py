@@ -66,8 +66,9 @@ PIN_RULES = {
     ],
     "lbs_reorder": [
         (r"rx", "west", "lane", None),
+        (r"inject_arm|inject_disarm|inject_pending|event_parity", "west", "lane", "output band"),
         (r"eg_\w+", "east", "M4", "output band"),
-        (r"credit_\w+|clk|rst_n|inject_\w+|event_\w+|scan_\w+", "south", "M5", None),
+        (r"credit_\w+|clk|rst_n|inject_word|inject_double|scan_\w+", "south", "M5", None),
     ],
     "lbs_slice": [
         (r"ig[0-3]_\w+", "west", "M4", "port band"),
@@ -565,12 +566,13 @@ def check_pin_spans(design):
         else:
             band = height / 4
             for pin in pins:
-                if pin.bus.startswith("eg_"):
+                rule = rule_of(design, pin)
+                if rule is not None and rule[3] == "output band":
                     output = output_of(pin)
                     top = die[3] - output * band
                     if not (top - band <= pin.y <= top):
                         faults.append(f"{pin.name} at y {design.um(pin.y):g} is outside the band of output {output}")
-            notes.append("egress links in their bands, output 0 north")
+            notes.append("egress links, injection and event pins in their bands, output 0 north")
     if faults:
         return False, f"{len(faults)} faults: " + "; ".join(faults[:6])
     return True, ", ".join(notes)

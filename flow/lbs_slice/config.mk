@@ -14,17 +14,24 @@ export VERILOG_FILES = $(RTL_PACKAGE) \
 export SDC_FILE = $(PROJECT_DIR)/constraints/lbs_slice/func.sdc
 
 # Partition views
+# The early variant synthesises the top before the partitions are placed: they are black boxes
+# known by the ports of their RTL (stubs that the Makefile writes), for the constraint checks that CI runs.
+ifeq ($(FLOW_VARIANT),early)
+export VERILOG_FILES += $(PROJECT_DIR)/build/lbs_slice/early/partition_ports.sv
+export SYNTH_BLACKBOXES = lbs_tile lbs_reorder
+else
 PARTITION_VIEWS = $(foreach block,lbs_tile lbs_reorder,$(PROJECT_DIR)/build/$(block)/results/asap7/$(block)/base/$(block)$(1))
 export ADDITIONAL_LEFS = $(call PARTITION_VIEWS,.lef)
 export ADDITIONAL_LIBS = $(call PARTITION_VIEWS,_slow.lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_fast.lib)
+endif
 
 # Outline
 # The west region, four tiles with 8 um channels, the second crossbar's channel, the
 # reorder unit and the east strip, between 10 um strips north and south.
 export DIE_AREA = 0 0 530.0 265.0
-export CORE_AREA = 0 0.54 530.0 264.6
+export CORE_AREA = 0 0.54 529.956 264.6
 export MAX_ROUTING_LAYER = M7
 export PARTITION_ORIGIN_Y = 10.26
 export WEST_REGION_UM = 46.0
@@ -33,6 +40,12 @@ export TILE_CHANNEL_UM = 8.0
 export CROSSBAR_CHANNEL_UM = 12.0
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+
+# Rows
+# The crossbar channel and the east strip hold logic, so the rows keep only a site-row clear of
+# the partitions and run down to 5 um with a tap at each end. The tile channels are blocked.
+export MACRO_ROWS_HALO_X = 0.54
+export SHORT_ROW_UM = 5.0
 
 # Placement
 export PLACE_DENSITY = 0.50

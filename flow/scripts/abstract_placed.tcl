@@ -1,0 +1,61 @@
+# Partition views before the clock tree
+
+# Run with one corner in CORNERS. The clock net is still unbuffered here, so the clock stays
+# ideal, and the views come from a copy of the SDC without set_driving_cell: the model would
+# otherwise count the driving cell into the clock pin (1.3 ns on the reorder unit's clock net)
+# and into every other arc.
+source $::env(SCRIPTS_DIR)/load.tcl
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 720 "Write placed views with one corner a session, not '$corner'."
+}
+
+# Copy the placed SDC without its driving cells
+set source [open $::env(RESULTS_DIR)/3_place.sdc]
+set copy [open $::env(RESULTS_DIR)/3_place_views.sdc w]
+set dropped 0
+foreach line [split [read $source] "\n"] {
+  if {[string match "set_driving_cell *" $line]} {
+    incr dropped
+    continue
+  }
+  puts $copy $line
+}
+close $source
+close $copy
+puts "Views SDC: $dropped set_driving_cell lines dropped"
+
+load_design 3_place.odb 3_place_views.sdc
+estimate_parasitics -placement
+
+# Write the timing model with ideal clocks and no source latency
+set_clock_latency -source 0 [all_clocks]
+puts "Clocks propagated: [llength [get_clocks -filter is_propagated==1]]"
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+write_timing_model -scene $corner $view
+
+# Zero the clock tree paths in the view. The model writer times the clock through the clock
+# gates into their unbuffered nets even with ideal clocks (1.0 to 1.6 ns here), while its arcs
+# are ideal, and the top would take that delay off every output arc.
+set file [open $view]
+set lines [split [read $file] "\n"]
+close $file
+set tree_path 0
+set zeroed 0
+set file [open $view w]
+foreach line $lines {
+  if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+    set tree_path 1
+  } elseif {[regexp {^\s*(timing|pin)\(} $line]} {
+    set tree_path 0
+  }
+  if {$tree_path && [regexp {^(\s*)values\("[^"]*"\);} $line -> indent]} {
+    set line "${indent}values(\"0.00000\");"
+    incr zeroed
+  }
+  puts $file $line
+}
+close $file
+puts "Clock tree path values zeroed: $zeroed"
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+puts "Wrote $::env(DESIGN_NAME)_$corner.lib and $::env(DESIGN_NAME).lef"
