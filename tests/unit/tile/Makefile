@@ -23,12 +23,14 @@ lint:
 
 $(BUILD)/sim/Vtb_lbs_tile: tb_lbs_tile.sv $(TILE_SOURCES) $(MODELS)
 	@echo "build: verilator --binary --timing"
+	mkdir -p $(BUILD)/sim
 	verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM -Wno-WIDTHTRUNC -Wno-WIDTHEXPAND \
 		--timescale 1ns/1ps --build-jobs $(THREADS) --top-module tb_lbs_tile --Mdir $(BUILD)/sim \
 		$(TILE_SOURCES) $(MODELS) tb_lbs_tile.sv
 
 $(BUILD)/codec/Vtb_lbs_secded: tb_lbs_secded.sv $(TILE_SOURCES)
 	@echo "build: codec testbench"
+	mkdir -p $(BUILD)/codec
 	verilator --binary --timing -Wno-fatal -Wno-UNUSEDPARAM --timescale 1ns/1ps --build-jobs $(THREADS) \
 		--top-module tb_lbs_secded --Mdir $(BUILD)/codec \
 		$(RTL)/lbs_pkg.sv $(sort $(wildcard $(RTL)/tile/lbs_secded_*.sv)) tb_lbs_secded.sv
