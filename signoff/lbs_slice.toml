@@ -19,3 +19,18 @@ reason = "simulation model of a kit SRAM macro, which synthesis takes from the k
 [[mutants.keep]]
 module = "fakeram7_64x28"
 reason = "simulation model of a kit SRAM macro, which synthesis takes from the kit's views"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lbs_slice/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lbs_slice/shift.sdc"]
+
+# Hardened partitions; their views come from their own builds
+[[macro]]
+name = "lbs_tile"
+
+[[macro]]
+name = "lbs_reorder"
