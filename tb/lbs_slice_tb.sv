@@ -1440,8 +1440,10 @@ module lbs_slice_tb;
   //
   // Each write is followed by reads of INJECT until bit 0 shows that the injection has met its cell, so the next write
   // never replaces a waiting one. Singles show only in the counters, doubles and parity errors as err on their cell.
+  // Every other pair of writes waits one cycle more, so that each setting is armed in both phases of a slot.
   task automatic sweep_unit(bit reorder, int unit);
     inject_case_t entry;
+    item_t request;
     int count;
     int source;
     int destination;
@@ -1470,7 +1472,10 @@ module lbs_slice_tb;
         expected_damage++;
       end
       count_injection(entry);
-      send_config(OP_WRITE, ADDR_INJECT, inject_value(entry));
+      request = make_config_item(OP_WRITE, ADDR_INJECT, inject_value(entry));
+      request.gap_before = 8'((c / 2) % 2);
+      send_q[0].push_back(request);
+      config_sent++;
       send_config(OP_READ, ADDR_INJECT, random_word());
       wait_config(500);
       reads = 1;
@@ -2169,7 +2174,7 @@ module lbs_slice_tb;
         run_holds();
       end
       "errors": begin
-        watchdog_cycle = 60000;
+        watchdog_cycle = 45000;
         run_errors();
       end
       "config": begin

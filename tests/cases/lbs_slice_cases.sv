@@ -40,7 +40,7 @@ package lbs_slice_cases;
   // Injection sweep of one tile: doubles over every bit pair of the data words, singles at every data bit, every sideband
   // bit and every metadata bit of both copies, and doubles across each word's wrap
   localparam int SWEEP_TILE_CASES = 180;
-  localparam int SWEEP_REORDER_CASES = 18;
+  localparam int SWEEP_REORDER_CASES = 36;
 
   function automatic inject_case_t tile_sweep_case(int tile, int index);
     inject_case_t entry;
@@ -91,12 +91,12 @@ package lbs_slice_cases;
     return entry;
   endfunction
 
-  // Injection sweep of one reorder output: every parity bit, single and double
+  // Injection sweep of one reorder output: every parity bit, single and double, each twice
   function automatic inject_case_t reorder_sweep_case(int output_port, int index);
     inject_case_t entry;
     entry.reorder = 1'b1;
     entry.unit = 2'(output_port);
-    entry.word = 4'(index / 2);
+    entry.word = 4'(index / 4);
     entry.bit_index = 7'd0;
     entry.double_error = 1'(index % 2);
     entry.source = 2'd0;
