@@ -15,4 +15,4 @@ foreach tile [find_instances lbs_tile] {
 set x [dbu_to_um [[[lindex [find_instances lbs_tile] end] getBBox] xMax]]
 set x [expr {floor(($x + $::env(CROSSBAR_CHANNEL_UM)) / 0.054 + 1e-6) * 0.054}]
 put_macro [lindex [find_instances lbs_reorder] 0] $x $y R0
-source $::env(LEVEL_DIR)/regions.tcl
+source $::env(LEVEL_DIR)/channels.tcl
