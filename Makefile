@@ -48,6 +48,8 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
 ifeq ($(ABSTRACT_SOURCE),3_place)
 	$(call orfs,$*,vars)
 	for corner in slow fast; do \
+		view=build/$*/results/asap7/$*/base/$*_$$corner.lib; \
+		if [ $$view -nt build/$*/results/asap7/$*/base/3_place.odb ] && [ $$view -nt flow/scripts/abstract_placed.tcl ]; then echo "$$view is up to date"; continue; fi; \
 		(cd $(FLOW_HOME) && source $(CURDIR)/$(call level_vars,$*) && CORNERS=$$corner \
 			openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/scripts/abstract_placed.tcl) \
 			2>&1 | grep -v -e STA-1111 -e STA-1140 -e '^read_liberty' | tee build/$*/reports/abstract_$$corner.log; \

@@ -266,29 +266,11 @@ pieces down to 5 um are kept, with a tap at each end. So the crossbar channel ha
 The crossbar channel is 11.988 um wide: the reorder unit's x is rounded down to a site from tile 3's east edge plus 12 um,
 and the core is 529.956 um wide, a whole number of sites.
 
-``flow/lbs_slice/regions.tcl`` keeps the planned units in their places with regions, which the placer and legaliser honour
-for the cells listed and which other cells may also use:
-
-.. list-table::
-   :header-rows: 1
-
-   * - region
-     - cells
-     - box
-   * - ``xbar_out``
-     - the fan-in of the reorder unit's ``rx`` pins back to registers and partition pins, and the slot counter
-     - the crossbar channel, 10.26 to 254.26 um
-   * - ``desc_stage1``, ``desc_stage2``
-     - the descriptor stage registers
-     - the north and south strips over tile 2
-   * - ``credit_station``
-     - the credit station registers
-     - the south strip under tiles 1 and 2
-   * - ``config``
-     - the configuration unit's registers
-     - the west region
-
-The crossbar's cells are found by their connections, because the flat netlist keeps names only for registers.
+The crossbar's inputs are tile 3's ``rd_out`` pins on the west side of its channel and its outputs the reorder unit's
+``rx`` pins on the east side, so the placer pulls it into the channel's rows without a region. A region (``dbRegion``
+with a group of the fan-in of the ``rx`` pins) stopped the global placer with GPL-0304 at its first iteration: it counted
+5,852 um2 of fixed cells in the 2,925 um2 region and a negative utilisation. The flat netlist keeps names only for
+registers, so such a group has to be found by its connections.
 
 Partition views for the top
 ---------------------------
