@@ -16,7 +16,8 @@ STAGES := synth floorplan place cts route finish
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 # Run ORFS targets on a level, with its build folder under build/
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow's own rules are not safe in parallel, so each level runs them one at a time.
+orfs = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	WORK_HOME=$(CURDIR)/build/$(1) \
 	FLOW_HOME=$(FLOW_HOME) \

@@ -86,7 +86,9 @@
  "macros": [
   "fakeram_256x128",
   "fakeram7_64x256",
-  "fakeram7_64x28"
+  "fakeram7_64x28",
+  "lbs_tile",
+  "lbs_reorder"
  ],
  "platform": "asap7",
  "flow": {
