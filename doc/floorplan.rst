@@ -272,6 +272,43 @@ with a group of the fan-in of the ``rx`` pins) stopped the global placer with GP
 5,852 um2 of fixed cells in the 2,925 um2 region and a negative utilisation. The flat netlist keeps names only for
 registers, so such a group has to be found by its connections.
 
+Placed results
+--------------
+
+At SS with ideal clocks on every level, from RTL f7b6c09 (the figures come from ``make report-<level>``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - WNS (ps)
+     - TNS (ps)
+     - cells
+     - utilisation
+   * - ``lbs_tile``
+     - +2.5
+     - 0
+     - 12,924
+     - 48.6%
+   * - ``lbs_reorder``
+     - +4.1
+     - 0
+     - 45,380
+     - 56.5%
+   * - ``lbs_slice``
+     - -155.8
+     - -112,000
+     - 69,623
+     - 83.9% (standard cells 6.8% of the core)
+
+The top repairs setup before legalisation only (``POST_DETAIL_PLACE_TCL`` is empty in its settings), because the repair
+after legalisation swung between -62 and -125 ps for 600 iterations without converging. Before legalisation the top stood
+at -46 ps, and legalisation costs it 110 ps. Its worst paths run from each ingress port's slot phase register
+(``u_ingress3.u_slot.phase``) through about 400 ps of buffered wire and seven gates of the pool entry select into the west
+station (``u_xbar_in.g_station[*].payload_q``). The flops of both descriptor stages went to the south strip, the credit
+station near the north end of the crossbar channel and the configuration unit's registers over the whole die, since no region
+holds them.
+
 Partition views for the top
 ---------------------------
 

@@ -48,7 +48,10 @@ export MACRO_ROWS_HALO_X = 0.54
 export SHORT_ROW_UM = 5.0
 
 # Placement
+# The setup repair after legalisation swings between -62 and -125 ps at the top without converging,
+# so the top keeps only the repair before legalisation.
 export PLACE_DENSITY = 0.50
+export POST_DETAIL_PLACE_TCL =
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 12
 
