@@ -1,0 +1,105 @@
+Runs
+====
+
+Each row is one flow run of a level at 943 ps, judged at the SS corner with 5% derates and ideal clocks, since no level has
+a clock tree yet. Hold is the flow's own figure before the tree (SS for the partitions, FF for the top). Overflow is that of a
+global-route trial on the placed database. No run has reached detailed routing, so there is no DRC count. Area is the
+standard-cell area without the SRAMs. A record of each run that decided something is in this folder.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 9 11 9 9 9 17
+
+   * - level
+     - commit
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``lbs_tile``
+     - e922c27
+     - placement
+     - -45
+     - below 0
+     - not read
+     - 193
+     - not run
+     - not read
+   * - ``lbs_tile``
+     - 3dd36c8
+     - placement
+     - +3.9
+     - 0
+     - not read
+     - 0
+     - not run
+     - 1,525 (synthesis)
+   * - ``lbs_reorder``
+     - 4636363
+     - placement
+     - -0.1
+     - below 0
+     - not read
+     - 0
+     - not run
+     - 5,453 (synthesis)
+   * - ``lbs_reorder``
+     - c7d228e
+     - placement
+     - +33.9
+     - 0
+     - not read
+     - 0
+     - not run
+     - 5,453 (synthesis)
+   * - ``lbs_slice``
+     - c7d228e
+     - placement, stopped
+     - -1,690
+     - -3,249,565
+     - not read
+     - not run
+     - not run
+     - not read
+   * - ``lbs_tile``
+     - 9e27c1f
+     - placement
+     - +2.5
+     - 0
+     - -7.4
+     - 0
+     - not run
+     - 1,747
+   * - ``lbs_reorder``
+     - 9e27c1f
+     - placement
+     - +4.1
+     - 0
+     - -6.8
+     - 0
+     - not run
+     - 6,929
+   * - ``lbs_slice``
+     - 51296f1
+     - placement
+     - -155.8
+     - -111,995
+     - +3.5
+     - not run
+     - not run
+     - 9,581
+
+The last three rows are the current ones, on RTL f7b6c09. Their reports are ``build/<level>/reports/3_place_summary.txt``
+(``make report-<level>``).
+
+Records
+-------
+
+- ``tile_place_feedthroughs.rst``: the registered read lane and the feedthrough detours over the west SRAM.
+- ``reorder_place_pins.rst``: injection and event pins moved into their output's band.
+- ``top_place_views.rst``: partition views written before the clock tree, and the crossbar channel without rows.
+- ``top_place_legalisation.rst``: the top's setup repair undone by legalisation.
+- ``bench_throughput.rst``: the testbench figures that led to the four-entry pool and a longer warm-up.
