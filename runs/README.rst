@@ -20,12 +20,12 @@ standard-cell area without the SRAMs. A record of each run that decided somethin
      - DRC
      - area (um2)
    * - ``lbs_tile``
-     - e922c27
+     - 8c8ae39
      - placement
      - -45
      - below 0
      - not read
-     - 193
+     - about 190
      - not run
      - not read
    * - ``lbs_tile``

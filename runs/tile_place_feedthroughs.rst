@@ -1,7 +1,8 @@
 Tile placement: feedthrough detours and the registered read lane
 ================================================================
 
-Level ``lbs_tile``, flow through global placement at 943 ps, SS corner, commits e922c27 and 3dd36c8.
+Level ``lbs_tile``, flow through global placement at 943 ps, SS corner, from the first flow (8c8ae39) to commits e922c27 and
+3dd36c8.
 
 The first placement of the tile missed timing on the registered read lane and overflowed in the global-route trial. The
 report (``make report-lbs_tile``) gave -45 ps on the paths from the lane 3 read registers to ``rd_out``, and the layout
@@ -27,7 +28,7 @@ left too few tracks over the SRAM rows, and now keeps a tenth.
      - below zero
      - 0
    * - global-route overflow
-     - 193
+     - about 190
      - 0
 
 Not checked at this stage: clock tree, hold, routing and sign-off.
