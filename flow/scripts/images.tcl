@@ -6,7 +6,8 @@ read_db $::env(IMAGE_DB)
 
 proc save_views {prefix} {
   set height [ord::dbu_to_microns [[[ord::get_db_block] getBBox] getDY]]
-  set resolution [expr {$height / 1600.0}]
+  set pixels [expr {[info exists ::env(IMAGE_HEIGHT)] ? $::env(IMAGE_HEIGHT) : 1600}]
+  set resolution [expr {$height / double($pixels)}]
   gui::fit
 
   # Show cells, macros and pins
