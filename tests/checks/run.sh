@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Own checks on bad inputs
+set -uo pipefail
+cd "$(dirname "$0")/../.."
+export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
+out=build/checks/bad_inputs
+mkdir -p "$out"
+status=0
+groups="${*:-scan}"
+
+# Run a check that must fail, and look for its message
+expect_fail() {
+    local name=$1 pattern=$2
+    shift 2
+    echo "bad input: $name"
+    if "$@" > "$out/$name.log" 2>&1; then
+        echo "FAIL $name: the check passed, see $out/$name.log"
+        status=1
+    elif ! grep -E -q "$pattern" "$out/$name.log"; then
+        echo "FAIL $name: the check failed without '$pattern', see $out/$name.log"
+        tail -5 "$out/$name.log"
+        status=1
+    else
+        echo "pass $name: $(grep -E -m1 "$pattern" "$out/$name.log")"
+    fi
+}
+
+# Break one flop of the tile's placed netlist, by line edits of openroad's netlist format
+break_flop() {
+    local pin=$1 source=$2 target=$3
+    python3 - "$pin" "$source" "$target" <<'PYTHON'
+import re
+import sys
+
+pin, source, target = sys.argv[1:]
+text = open(source).read()
+flops = [match for match in re.finditer(r"^ SDFHx\d_ASAP7_75t_\w+ (\S+)\s+\(", text, re.M)]
+flop = flops[len(flops) // 2]
+end = text.index(";", flop.end())
+body = re.sub(rf"\.{pin}\([^)]*\)", f".{pin}(1'b0)", text[flop.end():end], count=1)
+open(target, "w").write(text[:flop.end()] + body + text[end:])
+print(f"{flop.group(1)}: {pin} tied low")
+PYTHON
+}
+
+# Scan shift: a flop that captures its functional input, which the trace alone misses
+if [[ " $groups " == *" scan "* ]]; then
+tile=build/checks/scan/placed/lbs_tile.v
+python3 flow/checks/scan_shift.py --level lbs_tile --source placed --out build/checks/scan/lbs_tile > "$out/scan_placed.log" 2>&1 \
+    || { echo "FAIL the placed tile's scan shift itself fails, see $out/scan_placed.log"; status=1; }
+break_flop SE "$tile" "$out/scan_enable_low.v"
+expect_fail scan_enable_low "FAIL scan_shift: .* faults|bits wrong" \
+    python3 flow/checks/scan_shift.py --level lbs_tile --netlist "lbs_tile=$out/scan_enable_low.v" --out "$out/scan_enable_low"
+
+# Scan shift: a chain cut at one scan input
+break_flop SI "$tile" "$out/scan_cut.v"
+expect_fail scan_cut "is cut after" \
+    python3 flow/checks/scan_shift.py --level lbs_tile --netlist "lbs_tile=$out/scan_cut.v" --out "$out/scan_cut"
+
+# Scan shift: no netlist
+expect_fail scan_missing "netlist of lbs_tile is missing" \
+    python3 flow/checks/scan_shift.py --level lbs_tile --netlist "lbs_tile=$out/absent.v" --out "$out/scan_missing"
+
+fi
+
+if [ $status -eq 0 ]; then
+    echo "PASS own checks: every bad input failed as it must"
+else
+    echo "FAIL own checks on bad inputs"
+fi
+exit $status
