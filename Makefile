@@ -41,24 +41,22 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
 # Views of a partition for the top, one corner a session
-# From a placed partition the views are written by flow/scripts/abstract_placed.tcl, which keeps the
-# clock ideal and drops the driving cells, and from 4_cts on by the flow's own script.
-ABSTRACT_SOURCE ?= 3_place
+# flow/scripts/abstract_views.tcl writes them from the routed partition, or from a placed one
+# with ideal clocks (ABSTRACT_SOURCE=3_place) to start the top early. Neither keeps the driving cells.
+ABSTRACT_SOURCE ?= 6_final
+VIEW_CORNERS := slow typical fast
+abstract_stage = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),finish,place)
 .PHONY: $(addprefix abstract-,$(PARTITIONS))
-$(addprefix abstract-,$(PARTITIONS)): abstract-%: place-%
-ifeq ($(ABSTRACT_SOURCE),3_place)
+$(addprefix abstract-,$(PARTITIONS)): abstract-%:
+	$(MAKE) --no-print-directory $(abstract_stage)-$*
 	$(call orfs,$*,vars)
-	for corner in slow fast; do \
-		view=build/$*/results/asap7/$*/base/$*_$$corner.lib; \
-		if [ $$view -nt build/$*/results/asap7/$*/base/3_place.odb ] && [ $$view -nt flow/scripts/abstract_placed.tcl ]; then echo "$$view is up to date"; continue; fi; \
-		(cd $(FLOW_HOME) && source $(CURDIR)/$(call level_vars,$*) && CORNERS=$$corner \
-			openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/scripts/abstract_placed.tcl) \
+	for corner in $(VIEW_CORNERS); do \
+		results=build/$*/results/asap7/$*/base; view=$$results/$*_$$corner.lib; \
+		if [ $$view -nt $$results/$(ABSTRACT_SOURCE).odb ] && [ $$view -nt flow/scripts/abstract_views.tcl ]; then echo "$$view is up to date"; continue; fi; \
+		(cd $(FLOW_HOME) && source $(CURDIR)/$(call level_vars,$*) && CORNERS=$$corner ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) \
+			openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/scripts/abstract_views.tcl) \
 			2>&1 | grep -v -e STA-1111 -e STA-1140 -e '^read_liberty' | tee build/$*/reports/abstract_$$corner.log; \
 	done
-else
-	$(call orfs,$*,do-generate_abstract CORNERS=slow ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
-	$(call orfs,$*,do-generate_abstract CORNERS=fast ABSTRACT_SOURCE=$(ABSTRACT_SOURCE))
-endif
 
 # The top reads the partitions as blocks, except in its early synthesis
 $(addsuffix -lbs_slice,$(STAGES)): $(addprefix abstract-,$(PARTITIONS))
@@ -131,11 +129,27 @@ early-lbs_tile: place-lbs_tile
 early-lbs_reorder: synth-lbs_reorder
 	signoff run signoff/lbs_reorder.toml --early build/lbs_reorder/results/asap7/lbs_reorder/base/1_2_yosys.v --out $(SIGNOFF_OUT)/early-lbs_reorder
 early-lbs_slice: synth-early-lbs_slice
-	signoff run signoff/lbs_slice.toml --early build/lbs_slice/results/asap7/lbs_slice/early/1_2_yosys.v --out $(SIGNOFF_OUT)/early-lbs_slice
+	signoff run signoff/lbs_slice.toml -D partitions=stubs --early build/lbs_slice/results/asap7/lbs_slice/early/1_2_yosys.v --out $(SIGNOFF_OUT)/early-lbs_slice
 early: early-lbs_tile early-lbs_reorder early-lbs_slice
 
 # Continuous integration: the README's test command
 test: model-test unit bench mutants latency early check-floorplan
+
+# Sign-off of every level from a clean build: the partitions first, then the top
+# Each level's verdict is kept in build/signoff/<level>.verdict, so that one failing level
+# does not stop the others; the target fails at the end if any level or own check failed.
+.PHONY: signoff $(addprefix signoff-,$(LEVELS))
+$(addprefix signoff-,$(PARTITIONS)): signoff-%: finish-%
+	mkdir -p build/signoff
+	signoff run signoff/$*.toml 2>&1 | tee build/signoff/$*.log; echo $${PIPESTATUS[0]} > build/signoff/$*.verdict
+signoff-lbs_slice: finish-lbs_slice $(addprefix signoff-,$(PARTITIONS))
+	mkdir -p build/signoff
+	signoff run signoff/lbs_slice.toml 2>&1 | tee build/signoff/lbs_slice.log; echo $${PIPESTATUS[0]} > build/signoff/lbs_slice.verdict
+signoff: signoff-lbs_slice
+	status=0; for level in $(LEVELS); do \
+		echo "$$level: $$(tail -1 build/signoff/$$level.log)"; \
+		[ "$$(cat build/signoff/$$level.verdict)" = 0 ] || status=1; \
+	done; exit $$status
 
 # Floorplan and scan targets of the placed levels, and the check's bad-input test
 CHECK_LEVELS ?= lbs_tile

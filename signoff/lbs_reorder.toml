@@ -1,6 +1,12 @@
 include = "signoff/lbs_reorder.limits.toml"
 design = "designs/lbs_reorder.json"
 
+# Flow results
+[files]
+synth = "build/lbs_reorder/results/asap7/lbs_reorder/base/1_2_yosys.v"
+odb = "build/lbs_reorder/results/asap7/lbs_reorder/base/6_final.odb"
+gds = "build/lbs_reorder/results/asap7/lbs_reorder/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lbs_reorder/func.sdc"]

@@ -1,5 +1,16 @@
-include = "signoff/lbs_slice.limits.toml"
+include = ["signoff/lbs_slice.limits.toml", "signoff/lbs_slice_bumps.toml", "signoff/lbs_slice_$partitions.toml"]
+
 design = "design.json"
+
+# The partitions' views: "routed" for sign-off, "stubs" for the early checks before they exist
+[vars]
+partitions = "routed"
+
+# Flow results
+[files]
+synth = "build/lbs_slice/results/asap7/lbs_slice/base/1_2_yosys.v"
+odb = "build/lbs_slice/results/asap7/lbs_slice/base/6_final.odb"
+gds = "build/lbs_slice/results/asap7/lbs_slice/base/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -29,8 +40,3 @@ name = "shift"
 sdc = ["constraints/lbs_slice/shift.sdc"]
 
 # Hardened partitions; their views come from their own builds
-[[macro]]
-name = "lbs_tile"
-
-[[macro]]
-name = "lbs_reorder"

@@ -1,6 +1,12 @@
 include = "signoff/lbs_tile.limits.toml"
 design = "designs/lbs_tile.json"
 
+# Flow results
+[files]
+synth = "build/lbs_tile/results/asap7/lbs_tile/base/1_2_yosys.v"
+odb = "build/lbs_tile/results/asap7/lbs_tile/base/6_final.odb"
+gds = "build/lbs_tile/results/asap7/lbs_tile/base/6_final.gds"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lbs_tile/func.sdc"]

@@ -25,6 +25,8 @@ export ADDITIONAL_LEFS = $(call PARTITION_VIEWS,.lef)
 export ADDITIONAL_LIBS = $(call PARTITION_VIEWS,_slow.lib)
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_typical.lib)
+export ADDITIONAL_GDS = $(foreach block,lbs_tile lbs_reorder,$(PROJECT_DIR)/build/$(block)/results/asap7/$(block)/base/6_final.gds)
 endif
 
 # Outline
@@ -59,3 +61,4 @@ export SCAN_FIRST_CHAIN = 12
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PDN_M7_PITCH = 10.8
 export PDN_M8_PITCH = 21.6
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -1,8 +1,5 @@
 # Top power grid
 
-# M7 and M8 straps run over the whole die and join the top's own M5 and M6 straps and the
-# partitions' M6 supply pins. The M9 mesh and its feeds at the bump sites come later.
-
 # Supply nets
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
@@ -19,10 +16,16 @@ add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(
   -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 5.0
+
+# Place one M9 strap of each rail under each column of bumps (flow/lbs_slice/bumps.py).
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M7 M8}
+
+# Widen the M8 to M9 via pitch, since the default arrays break the GDS wire check.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Widen the M6 to M7 via pitch, since pdngen's default breaks the V6 spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078

@@ -1,0 +1,69 @@
+# Partition views for the top
+
+# Run with one corner in CORNERS: with several loaded, every view gets the slow corner's
+# clock-to-output. The views come from a copy of the SDC without set_driving_cell, since the
+# model writer would count the driving cell into the clock pin and into every other arc.
+source $::env(SCRIPTS_DIR)/load.tcl
+set corner $::env(CORNERS)
+if {[llength $corner] != 1} {
+  utl::error FLW 720 "Write views with one corner a session, not '$corner'."
+}
+set stage $::env(ABSTRACT_SOURCE)
+
+# Copy the SDC without its driving cells
+set source [open $::env(RESULTS_DIR)/$stage.sdc]
+set copy [open $::env(RESULTS_DIR)/${stage}_views.sdc w]
+set dropped 0
+foreach line [split [read $source] "\n"] {
+  if {[string match "set_driving_cell *" $line]} {
+    incr dropped
+    continue
+  }
+  puts $copy $line
+}
+close $source
+close $copy
+puts "Views SDC: $dropped set_driving_cell lines dropped"
+
+load_design $stage.odb ${stage}_views.sdc
+set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
+
+if {$stage eq "6_final"} {
+  # Time the routed partition on its extracted parasitics and its built tree
+  read_spef $::env(RESULTS_DIR)/6_final.spef
+  set_propagated_clock [all_clocks]
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -scene $corner $view
+} else {
+  # Write a placed partition's model with ideal clocks and no source latency
+  estimate_parasitics -placement
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -scene $corner $view
+
+  # Zero the clock tree paths in a placed view. The model writer times the clock through the
+  # clock gates into their unbuffered nets even with ideal clocks (1.0 to 1.6 ns here), while
+  # its arcs are ideal, and the top would take that delay off every output arc.
+  set file [open $view]
+  set lines [split [read $file] "\n"]
+  close $file
+  set tree_path 0
+  set zeroed 0
+  set file [open $view w]
+  foreach line $lines {
+    if {[regexp {timing_type : (min|max)_clock_tree_path;} $line]} {
+      set tree_path 1
+    } elseif {[regexp {^\s*(timing|pin)\(} $line]} {
+      set tree_path 0
+    }
+    if {$tree_path && [regexp {^(\s*)values\("[^"]*"\);} $line -> indent]} {
+      set line "${indent}values(\"0.00000\");"
+      incr zeroed
+    }
+    puts $file $line
+  }
+  close $file
+  puts "Clock tree path values zeroed: $zeroed"
+}
+
+write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+puts "Wrote $::env(DESIGN_NAME)_$corner.lib and $::env(DESIGN_NAME).lef from $stage"
