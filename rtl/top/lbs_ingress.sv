@@ -18,7 +18,7 @@ module lbs_ingress
 
   // Flow control
   input  logic [PORTS*PORTS*OCC_BITS-1:0] occupancy,
-  input  logic [OCC_BITS-1:0]             queue_limit,
+  input  logic [OCC_BITS-1:0]             queue_limit_next,
   input  logic [PORTS-1:0]                credit_valid,
   input  logic [2*PORTS-1:0]              credit_port,
 
@@ -37,9 +37,9 @@ module lbs_ingress
 
   localparam int ENTRIES = 4;
   localparam int PAIRS = ENTRIES * (ENTRIES - 1) / 2;
-  localparam int FIRST_BITS = DATA_BITS + SIDE_BITS;
   localparam int WAIT_BITS = 5;
   localparam logic [WAIT_BITS-1:0] WAIT_LIMIT = WAIT_BITS'(16);
+  localparam int STAMP_BITS = STAMP_PORT_LSB + 2;
   localparam logic [1:0] PORT_ID = 2'(PORT);
   localparam logic [SEQ_BITS-1:0] SEQ_LAST = SEQ_BITS'(2 * WINDOW - 1);
   localparam logic [SEQ_BITS:0] COUNT_FULL = (SEQ_BITS + 1)'(WINDOW);
@@ -63,8 +63,9 @@ module lbs_ingress
   logic                    ready;
   logic [PAIRS-1:0]        arrived_first;
   logic [ENTRIES-1:0]      older [ENTRIES];
-  logic [FIRST_BITS-1:0]   first_beat [ENTRIES];
-  logic [DATA_BITS-1:0]    second_beat [ENTRIES];
+  logic [ENTRIES-1:0]      first_bank;
+  logic [DATA_BITS-1:0]    bank [ENTRIES][2];
+  logic [SIDE_BITS-1:0]    side [ENTRIES];
   logic [1:0]              dest [ENTRIES];
   logic [ENTRIES-1:0]      config_cell;
   logic [WAIT_BITS-1:0]    wait_slots [ENTRIES];
@@ -78,7 +79,6 @@ module lbs_ingress
   logic [SEQ_BITS-1:0]     next_seq [PORTS];
   logic [SEQ_BITS:0]       outstanding [PORTS];
   logic [PORTS-1:0]        credit_hit;
-  logic [OCC_BITS-1:0]     target_occ [PORTS];
 
   // Link
   logic                    accept;
@@ -102,45 +102,71 @@ module lbs_ingress
 
   // Entry storage behind clock gates
   //
-  // ig_valid and ig_last arrive too late for a gate's early clock, so both gates open on the write entry alone. The
-  // first beat of an open cell must survive idle cycles, so the first half also has a load enable. The second half
-  // of an open cell is unused until the cell completes, so it takes every beat until then.
+  // ig_valid and ig_last arrive too late for a gate's early clock, so every gate opens on registered state alone. The
+  // two data banks of an entry take turns: the first beat goes to bank first_bank, which takes every beat while no cell
+  // is open, and the other bank takes every beat while the cell is open, so the last beat taken is the second. A new
+  // first beat in an open cell lands in the other bank and the banks swap. Neither bank needs a hold path. The
+  // sideband is read with the first beat alone and keeps a load enable.
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    logic clk_first;
-    logic clk_second;
+    logic clk_side;
+    logic clk_bank [2];
 
-    lbs_clock_gate u_gate_first (
+    lbs_clock_gate u_gate_side (
       .clk         (clk),
       .enable      (write_entry[e]),
       .test_enable (scan_en),
-      .gated_clk   (clk_first)
+      .gated_clk   (clk_side)
     );
 
-    lbs_clock_gate u_gate_second (
+    lbs_clock_gate u_gate_bank0 (
       .clk         (clk),
-      .enable      (write_entry[e] & open),
+      .enable      (write_entry[e] & (open == first_bank[e])),
       .test_enable (scan_en),
-      .gated_clk   (clk_second)
+      .gated_clk   (clk_bank[0])
     );
 
-    logic [FIRST_BITS-1:0] first_q;
-    logic [DATA_BITS-1:0]  second_q;
+    lbs_clock_gate u_gate_bank1 (
+      .clk         (clk),
+      .enable      (write_entry[e] & (open != first_bank[e])),
+      .test_enable (scan_en),
+      .gated_clk   (clk_bank[1])
+    );
 
-    always_ff @(posedge clk_first) begin
+    logic [SIDE_BITS-1:0] side_q;
+    logic [DATA_BITS-1:0] bank0_q;
+    logic [DATA_BITS-1:0] bank1_q;
+
+    always_ff @(posedge clk_side) begin
       if (accept_first) begin
-        first_q <= {ig_side, ig_data};
+        side_q <= ig_side;
       end
     end
 
-    always_ff @(posedge clk_second) begin
-      second_q <= ig_data;
+    always_ff @(posedge clk_bank[0]) begin
+      bank0_q <= ig_data;
     end
 
-    assign first_beat[e] = first_q;
-    assign second_beat[e] = second_q;
+    always_ff @(posedge clk_bank[1]) begin
+      bank1_q <= ig_data;
+    end
 
-    assign dest[e] = first_beat[e][DATA_BITS+1:DATA_BITS];
-    assign config_cell[e] = (PORT == 0) & first_beat[e][DATA_BITS+2];
+    assign side[e] = side_q;
+    assign bank[e][0] = bank0_q;
+    assign bank[e][1] = bank1_q;
+
+    assign dest[e] = side[e][1:0];
+    assign config_cell[e] = (PORT == 0) & side[e][2];
+  end
+
+  // Swap the banks of the open entry when a new first beat cuts its cell
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (!reset_n) begin
+        first_bank[e] <= 1'b0;
+      end else if (write_entry[e] && open && accept_first) begin
+        first_bank[e] <= ~first_bank[e];
+      end
+    end
   end
 
   // Age order, one bit per pair of entries i < j, set where entry i arrived first
@@ -164,7 +190,7 @@ module lbs_ingress
 
   // Free an entry once it is chosen or its request is taken
   //
-  // A chosen entry takes a new first beat from the next cycle on. Its halves are still read in the two cycles after the
+  // A chosen entry takes a new first beat from the next cycle on. Its banks are still read in the two cycles after the
   // choice, but each is written no earlier than the edge at which the west station takes the old beat, so the pool keeps
   // up with one cell per slot.
   assign sent = phase ? '0 : chosen;
@@ -207,15 +233,38 @@ module lbs_ingress
     end
   end
 
-  // Select the target tile's occupancy for the next choice
-  logic [1:0] target_tile;
-
-  assign target_tile = PORT_ID + slot + 2'd2;
+  // Select the tile of the coming slot, a cycle ahead
+  logic [PORTS-1:0] target_tile;
 
   always_ff @(posedge clk) begin
-    if (phase) begin
-      for (int q = 0; q < PORTS; q++) begin
-        target_occ[q] <= occupancy[(PORTS * 32'(target_tile) + q) * OCC_BITS +: OCC_BITS];
+    for (int k = 0; k < PORTS; k++) begin
+      target_tile[k] <= (2'(k) == PORT_ID + slot + 2'd2);
+    end
+  end
+
+  // Compare the target tile's occupancies ahead of the choice
+  //
+  // These registers load in every cycle, but only the values loaded at the end of phase 1 are used, by the choice in
+  // phase 0. The limit is compared with the value that the queue limit register holds in that phase 0 cycle, so a
+  // write still takes effect for the choices from the cycle after it.
+  logic [OCC_BITS-1:0] tile_occ [PORTS];
+  logic [PORTS-1:0]    limit_open;
+  logic [PORTS-1:0]    occ_lower [PORTS];
+
+  always_comb begin
+    for (int q = 0; q < PORTS; q++) begin
+      tile_occ[q] = '0;
+      for (int k = 0; k < PORTS; k++) begin
+        tile_occ[q] = tile_occ[q] | ({OCC_BITS{target_tile[k]}} & occupancy[(PORTS * k + q) * OCC_BITS +: OCC_BITS]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int q = 0; q < PORTS; q++) begin
+      limit_open[q] <= tile_occ[q] < queue_limit_next;
+      for (int r = 0; r < PORTS; r++) begin
+        occ_lower[q][r] <= tile_occ[q] < tile_occ[r];
       end
     end
   end
@@ -226,16 +275,13 @@ module lbs_ingress
   logic [ENTRIES-1:0]  candidate;
   logic [ENTRIES-1:0]  urgent;
   logic [ENTRIES-1:0]  contender;
-  logic [OCC_BITS-1:0] entry_occ [ENTRIES];
   logic [PORTS-1:0]    window_open;
-  logic [PORTS-1:0]    limit_open;
   logic [PORTS-1:0]    stamp_flow;
   logic [SEQ_BITS-1:0] chosen_seq;
 
   always_comb begin
     for (int o = 0; o < PORTS; o++) begin
       window_open[o] = outstanding[o] < COUNT_FULL;
-      limit_open[o] = target_occ[o] < queue_limit;
     end
   end
 
@@ -251,13 +297,13 @@ module lbs_ingress
       end
       candidate[e] = head[e] & window_open[dest[e]] & limit_open[dest[e]];
       urgent[e] = candidate[e] & (wait_slots[e] == WAIT_LIMIT);
-      entry_occ[e] = target_occ[dest[e]];
     end
   end
 
   // A cell passed over in 16 slots goes first, the oldest such first
   assign contender = (|urgent) ? urgent : candidate;
 
+  // Prefer the lower occupancy and then the older cell
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       chosen[e] = contender[e];
@@ -266,7 +312,7 @@ module lbs_ingress
           if (|urgent) begin
             chosen[e] = chosen[e] & older[e][j];
           end else begin
-            chosen[e] = chosen[e] & ((entry_occ[e] < entry_occ[j]) | ((entry_occ[e] == entry_occ[j]) & older[e][j]));
+            chosen[e] = chosen[e] & (occ_lower[dest[e]][dest[j]] | (~occ_lower[dest[j]][dest[e]] & older[e][j]));
           end
         end
       end
@@ -298,9 +344,12 @@ module lbs_ingress
   end
 
   // Count slots in which a candidate is passed over
+  //
+  // The count is cleared while its entry is not full rather than when the cell completes, which keeps the link pins out
+  // of it. Only a full entry can be a candidate, so the counts that are used do not change.
   always_ff @(posedge clk) begin
     for (int e = 0; e < ENTRIES; e++) begin
-      if (!reset_n || complete[e]) begin
+      if (!reset_n || !full[e]) begin
         wait_slots[e] <= '0;
       end else if (!phase && candidate[e] && !chosen[e] && wait_slots[e] != WAIT_LIMIT) begin
         wait_slots[e] <= wait_slots[e] + 1'b1;
@@ -338,31 +387,39 @@ module lbs_ingress
     end
   end
 
-  // Drive the first beat in phase 1 and the stamped second beat in phase 0
-  logic [SIDE_BITS-1:0] stamp_word;
+  // Register the lane selects a cycle ahead
+  //
+  // The first beat is driven in phase 1 and the stamped second beat in phase 0. Each entry has its own select
+  // register per bank, so no select reaches the lane through the phase register or a decode.
+  logic [1:0]            bank_select [ENTRIES];
+  logic [ENTRIES-1:0]    side_select;
+  logic [STAMP_BITS-1:0] stamp_field;
 
-  always_comb begin
-    stamp_word = '0;
-    stamp_word[STAMP_SEQ_LSB +: SEQ_BITS] = stamp_seq;
-    stamp_word[STAMP_PORT_LSB +: 2] = PORT_ID;
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < ENTRIES; e++) begin
+      for (int b = 0; b < 2; b++) begin
+        if (!reset_n) begin
+          bank_select[e][b] <= 1'b0;
+        end else if (!phase) begin
+          bank_select[e][b] <= chosen[e] & (first_bank[e] == 1'(b));
+        end else begin
+          bank_select[e][b] <= stamp_entry[e] & (first_bank[e] != 1'(b));
+        end
+      end
+      side_select[e] <= reset_n & ~phase & chosen[e];
+    end
+    stamp_field <= phase ? {PORT_ID, stamp_seq} : '0;
   end
 
-  // Select with six one-hot terms so that each bit is a flat AND-OR
-  logic [ENTRIES-1:0] send_first;
-  logic [ENTRIES-1:0] send_second;
-
-  assign send_first = phase ? stamp_entry : '0;
-  assign send_second = phase ? '0 : stamp_entry;
-
+  // Drive the lane as a flat AND-OR of registered selects
   always_comb begin
     lane = '0;
     lane[LANE_VALID] = stamp_valid;
+    lane[LANE_SIDE_LSB +: STAMP_BITS] = stamp_field;
     for (int e = 0; e < ENTRIES; e++) begin
-      lane[FIRST_BITS-1:0] = lane[FIRST_BITS-1:0] | ({FIRST_BITS{send_first[e]}} & first_beat[e]);
-      lane[DATA_BITS-1:0] = lane[DATA_BITS-1:0] | ({DATA_BITS{send_second[e]}} & second_beat[e]);
-    end
-    if (!phase) begin
-      lane[LANE_SIDE_LSB +: SIDE_BITS] = stamp_word;
+      lane[DATA_BITS-1:0] = lane[DATA_BITS-1:0] | ({DATA_BITS{bank_select[e][0]}} & bank[e][0]);
+      lane[DATA_BITS-1:0] = lane[DATA_BITS-1:0] | ({DATA_BITS{bank_select[e][1]}} & bank[e][1]);
+      lane[LANE_SIDE_LSB +: SIDE_BITS] = lane[LANE_SIDE_LSB +: SIDE_BITS] | ({SIDE_BITS{side_select[e]}} & side[e]);
     end
   end
 
@@ -387,7 +444,7 @@ module lbs_ingress
     request_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (config_head[e]) begin
-        request_data = request_data | first_beat[e][63:0];
+        request_data = request_data | bank[e][first_bank[e]][63:0];
       end
     end
   end

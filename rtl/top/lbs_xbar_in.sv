@@ -10,6 +10,8 @@ module lbs_xbar_in
 );
 
   localparam int PAYLOAD_BITS = LANE_BITS - 1;
+  localparam int GROUPS = 4;
+  localparam int GROUP_BITS = (LANE_BITS + GROUPS - 1) / GROUPS;
 
   logic       reset_n;
   logic       phase;
@@ -23,21 +25,40 @@ module lbs_xbar_in
     .slot    (slot)
   );
 
-  // Rotate for the slot of the next cycle, in which the station output stands
-  logic [1:0] station_slot;
+  // Register the rotation a cycle ahead, one copy per station and bit group
+  //
+  // In the cycle after every edge the station input stands in the slot after the current one, except out of reset,
+  // where it stands in slot 0. Each copy drives about 72 select inputs beside its own part of tile 0's west edge. The
+  // copies are equal, so keep stops synthesis from merging them. The array is packed because synthesis turns an
+  // unpacked one into a memory and drops the attribute.
+  logic [GROUPS-1:0][PORTS-1:0][PORTS-1:0] route;
+  logic [1:0]                              next_slot;
 
-  assign station_slot = slot + {1'b0, phase};
+  assign next_slot = reset_n ? slot + 2'd1 : 2'd0;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    for (genvar j = 0; j < PORTS; j++) begin : g_copy
+      (* keep *)
+      always_ff @(posedge clk) begin
+        for (int p = 0; p < PORTS; p++) begin
+          route[g][j][p] <= (2'(j) - 2'(p) == next_slot);
+        end
+      end
+    end
+  end
 
   // Rotate so that in slot t, tile j takes port (j - t) mod 4
-  logic [LANE_BITS-1:0] port_lane [PORTS];
   logic [LANE_BITS-1:0] tile_lane [PORTS];
 
-  always_comb begin
-    for (int p = 0; p < PORTS; p++) begin
-      port_lane[p] = ports[p*LANE_BITS +: LANE_BITS];
-    end
-    for (int j = 0; j < PORTS; j++) begin
-      tile_lane[j] = port_lane[2'(j) - station_slot];
+  for (genvar j = 0; j < PORTS; j++) begin : g_rotate
+    for (genvar b = 0; b < LANE_BITS; b++) begin : g_bit
+      logic [PORTS-1:0] column;
+
+      for (genvar p = 0; p < PORTS; p++) begin : g_port
+        assign column[p] = ports[p*LANE_BITS + b];
+      end
+
+      assign tile_lane[j][b] = |(route[b / GROUP_BITS][j] & column);
     end
   end
 
@@ -71,6 +92,10 @@ module lbs_xbar_in
       end
     end
   end
+
+  logic unused_phase;
+
+  assign unused_phase = phase;
 
   // Interleave the four lanes bit by bit for the tile edge
   always_comb begin

@@ -15,6 +15,7 @@ module tb_lbs_config;
   logic [71:0]         response_data;
   logic                response_credit = 1'b0;
   logic [OCC_BITS-1:0] queue_limit;
+  logic [OCC_BITS-1:0] queue_limit_next;
   logic [PORTS-1:0]    tile_inject_arm;
   logic [PORTS-1:0]    tile_inject_disarm;
   logic [PORTS-1:0]    tile_inject_pending = '0;
@@ -43,6 +44,7 @@ module tb_lbs_config;
     .response_data          (response_data),
     .response_credit        (response_credit),
     .queue_limit            (queue_limit),
+    .queue_limit_next       (queue_limit_next),
     .tile_inject_arm        (tile_inject_arm),
     .tile_inject_disarm     (tile_inject_disarm),
     .tile_inject_pending    (tile_inject_pending),
@@ -81,6 +83,35 @@ module tb_lbs_config;
     reorder_disarms |= reorder_inject_disarm;
   end
 
+  // Check that the limit of the next cycle always becomes the limit
+  logic [OCC_BITS-1:0] limit_ahead;
+  bit                  limit_watch = 1'b0;
+  int                  limit_changes = 0;
+
+  always @(posedge clk) begin
+    limit_ahead <= queue_limit_next;
+  end
+
+  always @(negedge clk) begin
+    if (limit_watch) begin
+      check(queue_limit == limit_ahead, $sformatf("limit %0d, announced %0d", queue_limit, limit_ahead));
+      if (queue_limit_next != queue_limit) begin
+        limit_changes++;
+      end
+    end
+  end
+
+  // Send a number of event pulses on one framing counter
+  task automatic framing_events(input int port, input int count);
+    for (int i = 0; i < count; i++) begin
+      event_framing[port] = 1'b1;
+      @(negedge clk);
+      event_framing[port] = 1'b0;
+      @(negedge clk);
+    end
+    repeat (2) @(negedge clk);
+  endtask
+
   // Send one request, wait for its response, return the credit
   task automatic access(input logic [7:0] opcode, input logic [15:0] address, input logic [31:0] value,
                         input logic [7:0] status, input logic [31:0] expect_value);
@@ -117,6 +148,7 @@ module tb_lbs_config;
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     repeat (3) @(negedge clk);
+    limit_watch = 1'b1;
 
     $display("config: identity and limits");
     access(OP_READ, REG_ID, 0, STATUS_DONE, SLICE_ID);
@@ -128,6 +160,7 @@ module tb_lbs_config;
     access(OP_WRITE, REG_QUEUE_LIMIT, 1, STATUS_DONE, 1);
     check(queue_limit == 7'd1, "limit written");
     access(OP_WRITE, REG_QUEUE_LIMIT, 64, STATUS_DONE, 64);
+    check(limit_changes == 2, $sformatf("two limit writes announced a cycle ahead, %0d seen", limit_changes));
     access(OP_WRITE, REG_ID, 5, STATUS_READ_ONLY, 0);
     access(OP_WRITE, REG_CELLS_OUT + 16'd3, 5, STATUS_READ_ONLY, 0);
     access(OP_READ, 16'h0005, 0, STATUS_BAD_ADDRESS, 0);
@@ -172,6 +205,17 @@ module tb_lbs_config;
     access(OP_READ, REG_STATUS, 0, STATUS_DONE, 8);
     access(OP_READ, REG_CELLS_OUT, 0, STATUS_DONE, 1);
     access(OP_READ, REG_CELLS_IN, 0, STATUS_DONE, 0);
+
+    // Start a counter just below the carry into its upper half, then just below all ones
+    $display("config: counter carry and stop");
+    u_config.g_counter[17].low_q = 16'hFFFE;
+    framing_events(1, 3);
+    access(OP_READ, REG_FRAMING + 16'd1, 0, STATUS_DONE, 32'h0001_0001);
+    u_config.g_counter[17].high_q = 16'hFFFF;
+    u_config.g_counter[17].high_full = 1'b1;
+    u_config.g_counter[17].low_q = 16'hFFFD;
+    framing_events(1, 4);
+    access(OP_READ, REG_FRAMING + 16'd1, 0, STATUS_DONE, 32'hFFFF_FFFF);
 
     if (errors == 0) begin
       $display("PASS tb_lbs_config");
