@@ -1337,43 +1337,88 @@ module lbs_slice_tb;
     drain("starvation", 3000);
     read_counters();
 
-    // Starvation right after a reset. Inputs 1 to 3 send to output 0 at full rate, and the queue limit keeps queue 0 near
-    // the limit in every tile. Egress 1 and 2 stall until flows 0->1 and 0->2 fill their windows and input 0's pool is
-    // full of their held cells, with X for output 0 next on the link. Once egress 1 and 2 run again, X meets a backlog of
-    // cells whose queues are nearly empty in every slot, so the lowest-occupancy choice alone passes it over for as long
-    // as input 0 sends.
-    $display("phase starvation after reset");
+    // Starve a cell right after a reset on every input, first alone and then beside a second one
+    for (int port = 0; port < PORTS; port++) begin
+      starve_after_reset(port, 1'b0);
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      starve_after_reset(port, 1'b1);
+    end
+  endtask
+
+  // The other inputs send to output 0 (and 3) at full rate, and the queue limit keeps those queues near the limit in
+  // every tile. Egress 1 and 2 stall until flows from the chosen input to outputs 1 and 2 fill their windows and its pool
+  // is full of their held cells, with X for output 0 (and Y for output 3) next on the link. Once egress 1 and 2 run
+  // again, X meets a backlog of cells whose queues are nearly empty in every slot, so the lowest-occupancy choice alone
+  // passes it over for as long as the input sends. Y, when sent, starves in the same way beside X.
+  task automatic starve_after_reset(int port, bit two_cells);
+    int x_flow;
+    int y_flow;
+    int x_start;
+    int y_start;
+    longint x_left;
+    longint y_left;
+    x_flow = port * PORTS + 0;
+    y_flow = port * PORTS + 3;
+    $display("phase starvation after reset on input %0d, %s", port, two_cells ? "cells X and Y" : "cell X");
     reset_for(10);
     wait_ready(100);
     config_call(OP_WRITE, ADDR_QUEUE_LIMIT, STARVATION_LIMIT);
     ready_mode[1] = READY_STALL;
     ready_mode[2] = READY_STALL;
-    for (int p = 1; p < PORTS; p++) begin
-      traffic_mode[p] = MODE_FIXED;
-      fixed_destination[p] = 0;
+    for (int p = 0; p < PORTS; p++) begin
+      if (p != port) begin
+        traffic_mode[p] = two_cells ? MODE_ALTERNATE : MODE_FIXED;
+        fixed_destination[p] = 0;
+        alternate_destination[p][0] = 0;
+        alternate_destination[p][1] = 3;
+      end
     end
-    traffic_mode[0] = MODE_ALTERNATE;
-    alternate_destination[0][0] = 1;
-    alternate_destination[0][1] = 2;
+    traffic_mode[port] = MODE_ALTERNATE;
+    alternate_destination[port][0] = 1;
+    alternate_destination[port][1] = 2;
     tick(200);
-    $display("egress 1 and 2 stalled: flows 0->1 and 0->2 hold %0d and %0d accepted cells, ingress 0 ready low for %0d cycles",
-             flow_q[1].size(), flow_q[2].size(), ready_low_run[0]);
-    if (ready_low_run[0] < 50) begin
-      fail("starvation after reset: ingress 0 did not fill its pool with held cells");
+    $display("egress 1 and 2 stalled: flows %0d->1 and %0d->2 hold %0d and %0d accepted cells, ingress %0d ready low for %0d cycles",
+             port, port, flow_q[port * PORTS + 1].size(), flow_q[port * PORTS + 2].size(), port, ready_low_run[port]);
+    if (ready_low_run[port] < 50) begin
+      fail($sformatf("starvation after reset: ingress %0d did not fill its pool with held cells", port));
     end
-    x_start = delivered_flow[0];
-    send_q[0].push_front(make_data_item(0, 0));
+    x_start = delivered_flow[x_flow];
+    y_start = delivered_flow[y_flow];
+    if (two_cells) begin
+      send_q[port].push_front(make_data_item(port, 3));
+    end
+    send_q[port].push_front(make_data_item(port, 0));
     ready_mode[1] = READY_ALWAYS;
     ready_mode[2] = READY_ALWAYS;
-    for (int waited = 0; waited < STARVATION_WAIT && delivered_flow[0] == x_start; waited++) begin
+    x_left = -1;
+    y_left = -1;
+    for (int waited = 0; waited < STARVATION_WAIT && (x_left < 0 || (two_cells && y_left < 0)); waited++) begin
       tick(1);
+      if (x_left < 0 && delivered_flow[x_flow] != x_start) begin
+        x_left = cycle;
+      end
+      if (y_left < 0 && delivered_flow[y_flow] != y_start) begin
+        y_left = cycle;
+      end
     end
-    if (delivered_flow[0] == x_start) begin
-      fail($sformatf("starvation after reset: cell X of flow 0->0 did not leave within %0d cycles", STARVATION_WAIT));
+    if (x_left < 0) begin
+      fail($sformatf("starvation after reset: cell X of flow %0d->0 did not leave within %0d cycles", port, STARVATION_WAIT));
     end else begin
-      $display("cell X of flow 0->0 left %0d cycles after it was accepted", flow_latency[0]);
-      if (flow_latency[0] > STARVATION_BOUND) begin
-        fail($sformatf("starvation after reset: cell X waited %0d cycles, more than %0d", flow_latency[0], STARVATION_BOUND));
+      $display("cell X of flow %0d->0 left %0d cycles after it was accepted", port, flow_latency[x_flow]);
+      if (flow_latency[x_flow] > STARVATION_BOUND) begin
+        fail($sformatf("starvation after reset: cell X of flow %0d->0 waited %0d cycles, more than %0d", port,
+                       flow_latency[x_flow], STARVATION_BOUND));
+      end
+    end
+    if (two_cells && y_left < 0) begin
+      fail($sformatf("starvation after reset: cell Y of flow %0d->3 did not leave within %0d cycles", port, STARVATION_WAIT));
+    end else if (two_cells) begin
+      $display("cell Y of flow %0d->3 left %0d cycles after it was accepted, %0d cycles after X", port, flow_latency[y_flow],
+               y_left - x_left);
+      if (flow_latency[y_flow] > STARVATION_BOUND) begin
+        fail($sformatf("starvation after reset: cell Y of flow %0d->3 waited %0d cycles, more than %0d", port,
+                       flow_latency[y_flow], STARVATION_BOUND));
       end
     end
     drain("starvation after reset", 3000);
@@ -1584,6 +1629,19 @@ module lbs_slice_tb;
     end
     drain("disarmed", 2000);
     config_call(OP_READ, ADDR_INJECT, random_word());
+
+    // Disarm a waiting injection at reorder output 2, then send its cells
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0315);
+    config_call(OP_READ, ADDR_INJECT, random_word());
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0314);
+    config_call(OP_READ, ADDR_INJECT, random_word());
+    for (int n = 0; n < 8; n++) begin
+      send_cell(1, 2);
+    end
+    drain("disarmed at reorder", 2000);
+    send_config(OP_READ, ADDR_INJECT, random_word());
+    send_config(OP_READ, ADDR_PARITY + 16'd2, random_word());
+    wait_config(2000);
 
     // Refused injection writes leave the register as it was
     $display("phase refused injections");
@@ -1950,6 +2008,42 @@ module lbs_slice_tb;
     tick(300);
     drain("framing under traffic", 3000);
     read_counters();
+
+    // Carry a counter into its upper half, reading FRAMING3 at 0xFFFF, 0x1_0000 and 0x1_0005
+    $display("phase framing counter past 16 bits");
+    framing_burst(3, 32'h0000_FFFF);
+    framing_burst(3, 32'h0001_0000);
+    framing_burst(3, 32'h0001_0005);
+    read_counters();
+  endtask
+
+  // Drive lone last beats on one port, one per cycle, until its framing count reaches a value, then read that count
+  task automatic framing_burst(int port, int target);
+    item_t item;
+    item.data = '0;
+    item.side = '0;
+    item.side_last = '0;
+    item.kind = KIND_LAST_ONLY;
+    item.gap_before = 8'd0;
+    item.gap_between = 8'd0;
+    while (framing_seen[port] + send_q[port].size() + int'(drive_state[port] != DRIVE_IDLE) < target) begin
+      while (send_q[port].size() < 4 &&
+             framing_seen[port] + send_q[port].size() + int'(drive_state[port] != DRIVE_IDLE) < target) begin
+        item.data[31:0] = 32'(framing_seen[port] + send_q[port].size());
+        send_q[port].push_back(item);
+      end
+      tick(1);
+    end
+    while (!senders_idle()) begin
+      tick(1);
+    end
+    tick(8);
+    if (framing_seen[port] != target) begin
+      fail($sformatf("framing burst: ingress %0d counted %0d framing errors at the pins, expected %0d", port, framing_seen[port],
+                     target));
+    end
+    config_call(OP_READ, ADDR_FRAMING + 16'(port), random_word());
+    $display("cycle %0d: FRAMING%0d reads 0x%08h", cycle, port, last_value);
   endtask
 
   // Cases that the protocol models hand to the testbench, as far as the ports show them
@@ -2174,7 +2268,7 @@ module lbs_slice_tb;
         run_holds();
       end
       "errors": begin
-        watchdog_cycle = 45000;
+        watchdog_cycle = 100000;
         run_errors();
       end
       "config": begin
@@ -2186,7 +2280,7 @@ module lbs_slice_tb;
         run_reset();
       end
       "framing": begin
-        watchdog_cycle = 12000;
+        watchdog_cycle = 80000;
         run_framing();
       end
       "gaps": begin

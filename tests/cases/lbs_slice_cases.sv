@@ -37,9 +37,13 @@ package lbs_slice_cases;
     '{1'b1, 2'd0, 4'd0, 7'd0, 1'b0, 2'd1, 2'd0}
   };
 
-  // Injection sweep of one tile: doubles over every bit pair of the data words, singles at every data bit, every sideband
-  // bit and every metadata bit of both copies, and doubles across each word's wrap
-  localparam int SWEEP_TILE_CASES = 180;
+  // Injection sweep of one tile: doubles over every bit pair of the data words, singles at every bit of every data word,
+  // every sideband bit and every metadata bit of both copies, and doubles across each word's wrap
+  localparam int SWEEP_DATA_DOUBLES = 37;
+  localparam int SWEEP_DATA_SINGLES = 8 * 72;
+  localparam int SWEEP_SIDE_FIRST = SWEEP_DATA_DOUBLES + SWEEP_DATA_SINGLES;
+  localparam int SWEEP_META_FIRST = SWEEP_SIDE_FIRST + 39 + 4;
+  localparam int SWEEP_TILE_CASES = SWEEP_META_FIRST + 24 + 4;
   localparam int SWEEP_REORDER_CASES = 36;
 
   function automatic inject_case_t tile_sweep_case(int tile, int index);
@@ -61,29 +65,29 @@ package lbs_slice_cases;
       entry.bit_index = 7'd71;
       entry.double_error = 1'b1;
 
-    // Data singles at every bit, the word turning with the bit
-    end else if (index < 109) begin
-      position = index - 37;
-      entry.word = 4'((position + 3 * tile) % 8);
-      entry.bit_index = 7'(position);
+    // Data singles at every bit of every word, so that each decoder column meets its own syndrome
+    end else if (index < SWEEP_SIDE_FIRST) begin
+      position = index - SWEEP_DATA_DOUBLES;
+      entry.word = 4'((position / 72 + tile) % 8);
+      entry.bit_index = 7'(position % 72);
 
     // Sideband singles at every bit, then doubles across the data and check boundary and the wrap
-    end else if (index < 148) begin
+    end else if (index < SWEEP_SIDE_FIRST + 39) begin
       entry.word = 4'd8;
-      entry.bit_index = 7'(index - 109);
-    end else if (index < 152) begin
-      position = index - 148;
+      entry.bit_index = 7'(index - SWEEP_SIDE_FIRST);
+    end else if (index < SWEEP_META_FIRST) begin
+      position = index - SWEEP_SIDE_FIRST - 39;
       entry.word = 4'd8;
       entry.bit_index = position == 0 ? 7'd0 : position == 1 ? 7'd31 : position == 2 ? 7'd38 : 7'(14 + 2 * tile);
       entry.double_error = 1'b1;
 
     // Metadata singles at every bit of each copy, then doubles in each copy, one across the wrap
-    end else if (index < 176) begin
-      position = index - 152;
+    end else if (index < SWEEP_META_FIRST + 24) begin
+      position = index - SWEEP_META_FIRST;
       entry.word = 4'(9 + position / 12);
       entry.bit_index = 7'(position % 12);
     end else begin
-      position = index - 176;
+      position = index - SWEEP_META_FIRST - 24;
       entry.word = 4'(9 + position % 2);
       entry.bit_index = position < 2 ? 7'd11 : 7'((3 * tile + position) % 11);
       entry.double_error = 1'b1;
