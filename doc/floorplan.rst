@@ -72,31 +72,31 @@ its pins on its left edge on M4, so the orientation decides which side they face
      - pins face
    * - ``g_sram[0]``
      - 0.108
-     - 25.38
+     - 25.92
      - MY
      - the south channel, east
    * - ``g_sram[1]``
      - 22.896
-     - 25.38
+     - 25.92
      - R0
      - the south channel, west
    * - ``g_sram[2]``
      - 39.636
-     - 25.38
+     - 25.92
      - MY
      - the east logic column
    * - ``g_sram[3]``
      - 17.496
-     - 134.73
+     - 133.92
      - MY
      - the north channel, east
    * - ``g_sram[4]``
      - 40.284
-     - 134.73
+     - 133.92
      - R0
      - the north channel, west
 
-The bands are 25.38 um (south), 25.35 um (middle) and 25.27 um (north) tall. In the south row, ``g_sram[0]`` stands against
+The bands are 25.38 um (south), 24.0 um (middle) and 25.62 um (north) tall. Every SRAM stands on a multiple of 2.16 um in y, the least common multiple of the row height and the M4 pitch, because the SRAM pins stand on every M4 track of the macro and must meet the block's M4 tracks. In the south row, ``g_sram[0]`` stands against
 the west edge of the core so that the east logic column is 18.05 um wide: the registered read lane (``rd_out`` lane 3) leaves on the
 east edge with the tightest budget of the tile and needs its registers beside its pins, while the write lane that enters
 on the west edge has 315 ps from its pin to its register and can cross the SRAM on M6. The north row is centred, with
@@ -107,7 +107,7 @@ Reorder unit
 
 The reorder unit has one band of 61 um for each output, output 0 north. In each band, RAM A (beat 0) faces the west column
 of 28.08 um, which holds the input registers beside the ``rx`` pins. RAM B (beat 1) stands back to back with RAM A and faces
-east across a 6.048 um channel, and RAM C stands beyond that channel, level with the top of RAM B, facing the egress logic
+east across a 6.048 um channel, and RAM C stands beyond that channel, level with the top of RAM B (within the 2.16 um grid), facing the egress logic
 in the east column (28.46 um). The RAMs are centred in their band, which leaves 7 um of logic above and below each pair.
 
 .. list-table::
@@ -122,22 +122,22 @@ in the east column (28.46 um). The RAMs are centred in their band, which leaves 
      - 183 to 244
      - 28.080, 190.08, R0
      - 61.344, 190.08, MY
-     - 100.656, 230.85, MY
+     - 100.656, 231.12, MY
    * - 1
      - 122 to 183
-     - 28.080, 129.06, R0
-     - 61.344, 129.06, MY
-     - 100.656, 169.83, MY
+     - 28.080, 129.60, R0
+     - 61.344, 129.60, MY
+     - 100.656, 170.64, MY
    * - 2
      - 61 to 122
-     - 28.080, 68.04, R0
-     - 61.344, 68.04, MY
-     - 100.656, 108.81, MY
+     - 28.080, 69.12, R0
+     - 61.344, 69.12, MY
+     - 100.656, 108.00, MY
    * - 3
      - 0 to 61
-     - 28.080, 7.02, R0
-     - 61.344, 7.02, MY
-     - 100.656, 47.79, MY
+     - 28.080, 6.48, R0
+     - 61.344, 6.48, MY
+     - 100.656, 47.52, MY
 
 Pins
 ----
@@ -147,8 +147,8 @@ the west and east edges, bottom to top: write lanes 0 to 3, then read lanes 0 to
 lane. A tile's ``wr_in[4b+l]`` and ``wr_out[3b+l-1]`` therefore stand at the same height, as do ``rd_in[3b+m]`` and
 ``rd_out[4b+m]``, and the next tile takes each lane one slot lower, so a feedthrough jogs by one slot in the 8 um channel.
 The reorder unit's ``rx[4b+o]`` takes read slot o of bit b, so the second crossbar only rotates the four read pins of each
-bit. The 2,312 slots are spread evenly over the 244 um, each on the nearest free track above its share. Slots at the
-heights of the tile's SRAM rows (25.38 to 109.38 um and 134.73 to 218.73 um) use M6, the only east-west layer over an SRAM,
+bit. The 2,312 slots are spread evenly over the 243 um of the core (a pin on the die's bottom track could not be reached by the router), each on the nearest free track above its share. Slots at the
+heights of the tile's SRAM rows (25.92 to 109.92 um and 133.92 to 217.92 um) use M6, the only east-west layer over an SRAM,
 and the others use M4. Both partitions build the same table (``flow/scripts/lanes.tcl``).
 
 .. list-table::

@@ -29,7 +29,7 @@ export FLOW_SCAN_FREE = 1
 
 # Floorplan
 # The tile's SRAM rows set the layer of the lane pins in both partitions.
-export TILE_ROW_Y = 25.38 134.73
+export TILE_ROW_Y = 25.92 133.92
 export TILE_ROW_HEIGHT = 84.0
 export LANE_M6_MARGIN_UM = 0.25
 export CHANNEL_UM = 6.0
@@ -72,7 +72,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	-sink_clustering_max_diameter 30 -sink_clustering_levels 2 -balance_levels \
 	-buf_list "$(CTS_BUF_LIST)"
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 

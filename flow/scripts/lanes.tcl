@@ -3,7 +3,7 @@
 # Lane buses cross the tiles from west to east. Each bit group b of the lane buses owns eight
 # slots, bottom to top: write lanes 0 to 3, then read lanes 0 to 3. A pin takes the slot of its
 # lane, so a feedthrough leaves at the height where it entered, and the next partition takes
-# it one slot lower. Slots over the tile's SRAM rows, and within LANE_M6_MARGIN_UM of them,
+# it one slot lower. The slots spread over the core's height. Slots over the tile's SRAM rows, and within LANE_M6_MARGIN_UM of them,
 # use M6, the only east-west layer there, and the others M4. Both partitions build the same
 # table, so the crossbars stay local.
 
@@ -17,7 +17,14 @@ proc free_tracks {layer_name} {
   set block [ord::get_db_block]
   set layer [[ord::get_db_tech] findLayer $layer_name]
   set grid [$block findTrackGrid $layer]
-  set heights [lsort -integer -unique [$grid getGridY]]
+  # Keep to the core's height: a pin on the die's bottom track had no way in (DRT-0255)
+  set core [$block getCoreArea]
+  set heights {}
+  foreach y [lsort -integer -unique [$grid getGridY]] {
+    if {$y >= [$core yMin] && $y <= [$core yMax]} {
+      lappend heights $y
+    }
+  }
   if {$layer_name ne "M6"} {
     return $heights
   }
@@ -42,8 +49,8 @@ proc free_tracks {layer_name} {
 # Return {layer y} for every slot, with y in DBU
 proc lane_slot_table {} {
   set block [ord::get_db_block]
-  set die [$block getDieArea]
-  set height [expr {[$die yMax] - [$die yMin]}]
+  set core [$block getCoreArea]
+  set height [expr {[$core yMax] - [$core yMin]}]
   set count [expr {$::lane_bits * $::lane_slots_per_bit}]
   set spans {}
   set margin [um $::env(LANE_M6_MARGIN_UM)]
@@ -54,10 +61,10 @@ proc lane_slot_table {} {
   set tracks(M6) [free_tracks M6]
   set next(M4) 0
   set next(M6) 0
-  set last [$die yMin]
+  set last [$core yMin]
   set table {}
   for {set slot 0} {$slot < $count} {incr slot} {
-    set target [expr {[$die yMin] + ($slot + 0.5) * $height / $count}]
+    set target [expr {[$core yMin] + ($slot + 0.5) * $height / $count}]
     set layer M4
     foreach span $spans {
       if {$target >= [lindex $span 0] && $target <= [lindex $span 1]} {

@@ -38,9 +38,11 @@ proc snap_up {value step} {
 }
 
 # Place a macro by its lower-left corner in um and fix it
-proc put_macro {inst x y orientation} {
-  set x [snap $x 0.054]
-  set y [snap $y 0.27]
+# The default grid is a site in x, and in y the least common multiple of the row height and the
+# M4 pitch (2.16 um), so that the SRAMs' M4 pins, which stand on every M4 track, stay on track.
+proc put_macro {inst x y orientation {x_step 0.054} {y_step 2.16}} {
+  set x [snap $x $x_step]
+  set y [snap $y $y_step]
   puts [format "Placing %s (%s) at %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] $x $y $orientation]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -1,59 +1,80 @@
 # Timing repair after the clock tree
 
-# Hang each SRAM on the nearest leaf of its clock's register tree
-# The leaves are the nets, reached through clock buffers only, that clock at least one flop.
-proc register_tree_leaves {root} {
-  set leaves {}
+# Hang each SRAM on its clock's tree
+# The SRAMs need 50 ps of hold on every input. Each one goes on the net of its clock's ungated
+# tree, within 50 um of its clock pin, whose arrival comes nearest to 60 ps before the earliest
+# register leaf there, so that its inputs need few hold buffers. Its inputs have the cycle less
+# a short path, and its read data gains the same time.
+proc register_tree_nets {root} {
+  set nets {}
   set pending [list [[ord::get_db_block] findNet $root]]
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
-    set clocks_flops 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} {
         continue
       }
-      set master [[$iterm getInst] getMaster]
-      if {[string match BUF* [$master getName]]} {
-        # Dummy loads of the tree drive nothing
-        set output [[[$iterm getInst] findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
-        set clocks_flops 1
-      }
-    }
-    if {$clocks_flops} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root
-  lassign [$iterm getAvgXY] found x y
-  set best ""
-  set best_distance 1e12
-  foreach net [register_tree_leaves $root] {
-    foreach driver [$net getITerms] {
-      if {[$driver getIoType] ne "OUTPUT"} {
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
         continue
       }
-      set location [[$driver getInst] getLocation]
-      set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
-      if {$distance < $best_distance} {
-        set best_distance $distance
-        set best $net
+      # Dummy loads of the tree drive nothing
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend nets [list $output $inst]
+        lappend pending $output
       }
     }
   }
-  if {$best eq ""} {
-    utl::error FLW 1 "No register tree leaf of $root for [[$iterm getInst] getName]"
+  return $nets
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+estimate_parasitics -placement
+foreach entry $::sram_clock_pins {
+  lassign $entry iterm root
+  set name [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found x y
+
+  # Read the arrival on each tree net near the clock pin
+  set nearby {}
+  set earliest_leaf 1e12
+  foreach candidate [register_tree_nets $root] {
+    lassign $candidate net driver
+    lassign [$driver getLocation] dx dy
+    if {abs($dx - $x) + abs($dy - $y) > 50 * $dbu} {
+      continue
+    }
+    set arrival [get_property [get_pins [$driver getName]/Y] arrival_max_rise]
+    lappend nearby [list $net $arrival]
+    foreach sink [$net getITerms] {
+      set master [[$sink getInst] getMaster]
+      if {[$sink getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+        set earliest_leaf [expr {min($earliest_leaf, $arrival)}]
+        break
+      }
+    }
+  }
+  if {[llength $nearby] == 0} {
+    utl::error FLW 1 "No tree net of $root within 50 um of $name"
+  }
+
+  # Take the net nearest to the target arrival
+  set target [expr {$earliest_leaf - 60.0}]
+  set best ""
+  set best_error 1e12
+  foreach candidate $nearby {
+    lassign $candidate net arrival
+    if {abs($arrival - $target) < $best_error} {
+      set best_error [expr {abs($arrival - $target)}]
+      set best $net
+      set best_arrival $arrival
+    }
   }
   $iterm connect $best
-  puts "[[$iterm getInst] getName]/clk on [$best getName], [format %.1f [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]] um away"
+  puts [format "%s/clk on %s at %.1f ps, earliest leaf nearby %.1f ps" $name [$best getName] $best_arrival $earliest_leaf]
 }
 
 # Read the tree before repair
