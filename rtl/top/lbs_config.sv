@@ -391,10 +391,22 @@ module lbs_config
     end
   end
 
+  // Keep a reset copy for the injection pulses
+  //
+  // The pulse registers are placed beside the partitions, far from the rest of the unit, so they take their own copy
+  // of the reset stage instead of a branch of its wide tree. The copy equals reset_n, so keep stops synthesis from
+  // merging the two.
+  logic pulse_reset_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    pulse_reset_n <= rst_n;
+  end
+
   // Send one arm or disarm pulse to the chosen tile or reorder output
   always_ff @(posedge clk) begin
     for (int n = 0; n < PORTS; n++) begin
-      if (!reset_n) begin
+      if (!pulse_reset_n) begin
         tile_inject_arm[n] <= 1'b0;
         tile_inject_disarm[n] <= 1'b0;
         reorder_inject_arm[n] <= 1'b0;
