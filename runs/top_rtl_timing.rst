@@ -1,0 +1,178 @@
+Top RTL: registered lane selects and a bank swap in the ingress pools
+=====================================================================
+
+Level ``lbs_slice``, placement at 943 ps, SS corner, ideal clocks, flow settings of 51296f1 in the flow variant
+``rtl``. The placed RTL is 0866710. The figures before it come from the top's placed database of 51296f1 on RTL f7b6c09.
+
+Cause
+-----
+
+On the placed database of 51296f1, 1,455 endpoints failed setup. Grouped by start and end point, they fall into these
+causes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - endpoints
+     - worst (ps)
+     - TNS (ns)
+   * - ingress phase register through the pool-entry select and the first crossbar to the west station
+     - 1,145
+     - -155.8
+     - -103.4
+   * - configuration decode in the execute cycle, into ``response_data``
+     - 34
+     - -136.6
+     - -3.4
+   * - configuration decode into the injection pulses, the queue limit and the injection fields
+     - 35
+     - -117.4
+     - -1.9
+   * - queue limit through the limit compare and the choice to the stamp and flow state
+     - 124
+     - -41.0
+     - -2.1
+   * - event counters: 32-bit all-ones check into the counter's clock gate, and the 32-bit increment
+     - 11
+     - -40.5
+     - -0.2
+   * - ``ig<p>_valid`` and ``ig<p>_last`` to the event and passed-over count registers
+     - 14
+     - -30.6
+     - -0.2
+   * - ``scan_en`` to the scan enables of the pool flops
+     - 88
+     - -14.2
+     - -0.8
+   * - partition pins (``u_reorder/scan_out`` to ``scan_out``, ``eg0_ready`` to ``u_reorder/eg_ready``)
+     - 4
+     - -30.4
+     - -0.1
+
+The worst path left ``u_ingress3.u_slot.phase`` through 500 ps of buffered wire, fanned out to 35 loads of the
+send-first and send-second select, and then went through seven gates of the entry select and the rotation. The
+rotation's own select (``slot + phase`` in ``u_xbar_in``) was decoded in the same cycle. The configuration registers
+were pulled apart by their loads in the west region, the east strip and the partitions, so each decode in the execute
+cycle sat between about 450 ps of wire and a far register.
+
+Fix
+---
+
+Every select of the lane is now a register loaded a cycle ahead. Each pool entry has one select register per data
+bank and one for its sideband, and the stamp field of the second beat is a register too. The first crossbar's
+rotation is a one-hot register per station and per quarter of the lane bits (64 registers, each driving about 73
+select inputs). These copies are equal, so they are kept apart by a ``(* keep *)`` attribute on their process. The
+array is packed, since synthesis turns an unpacked one into a memory and drops the attribute. The synthesized
+netlist holds all 64.
+
+The ingress compares the target tile's occupancies (pairwise) and the queue limit in the cycle before the choice,
+against the limit that the register will hold in the choice cycle (``queue_limit_next`` from the configuration
+unit), so a write still acts from the cycle after it. The passed-over count is cleared while its entry is empty
+instead of when the cell completes, which takes the link pins out of it. The configuration unit decodes a request
+in the cycle in which it takes it (result, one-hot read source, counter select, injection pulses), so the execute
+cycle only selects. Each counter is two halves of 16 bits with a registered all-ones flag per half. No cycle behaviour
+at the ports changes: the unit benches, the latency testbench (6 to 7, 5, 4 and 2 cycles) and the slice bench (1000,
+1000, 966, 1000, desc 2) give the figures of f7b6c09.
+
+Size
+----
+
+The clock gate of an entry's first-beat bank opens on the write entry alone, so that bank needed a load enable to
+hold its beat through idle cycles. Now the two data banks of an entry take turns. The bank named by ``first_bank``
+takes every beat while no cell is open, and the other bank takes every beat while the cell is open, so the last beat
+that it takes is the second beat. A new first beat in an open cell (a framing error) lands in the other bank, and the
+banks swap. Both clock gates open on registered state, and neither bank has a hold path. Only the 32 sideband bits
+keep their load enable. This meets the specification: idle cycles between the beats, a cut cell, a lone last beat,
+reset in mid-cell and a configuration request read from a waiting entry all behave as before, and the benches above
+pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - standard cells at synthesis
+     - without buffers
+     - run
+   * - f7b6c09
+     - 55,622
+     - 51,905
+     - flow synthesis, base and early variants
+   * - 11a2901 with the old first-beat bank (hold path, no swap)
+     - 52,023
+     - 48,564
+     - flow synthesis with partition stubs, ``build/rtl_top/flow_hold``
+   * - 11a2901
+     - 42,854
+     - 39,933
+     - flow synthesis with partition stubs, ``build/rtl_top/flow_new``
+   * - 0866710
+     - 42,921
+     - 40,001
+     - flow synthesis with partition views, variant ``rtl``
+
+The bank swap alone removes 9,169 cells. The top is now under the size bar of 1.5 x 34,000 (51,000 cells without
+buffers).
+
+Placement
+---------
+
+Global placement ran with the partition views of 13:05 (written from the placed partitions). The partitions' own
+rebuild then removed those views, so resizing and legalisation ran with the partitions as black boxes, known only by
+their placed outlines. The figures below are therefore read the same way on both databases: the partitions are
+black boxes, and paths to and from their pins are not timed. With views, the database of 51296f1 had 18 further
+failing endpoints: four at partition pins, and 14 more scan enables, since the partitions' pins add load to
+``scan_en``.
+
+The setup repair before legalisation reached zero:
+
+::
+
+    [INFO RSZ-0094] Found 515 endpoints with setup violations.
+        0* | ... | -259.509 |    -3997.4 |   -17432.7 |    515 | u_config.response_data\[48\]$_DFFE_PP_/D
+     final | ... |    0.311 |        0.0 |        0.0 |      0 | u_egress_merge.eg_data\[126\]$_SDFFCE_PP0P_/D
+
+After legalisation five endpoints fail, all from the configuration unit's reset register to the injection pulses:
+
+::
+
+    worst slack max -48.5
+    tns max -150.8
+         2     -48.5        -77.9  u_config.reset_n$_DFF_P_/QN -> u_config.tile_inject_arm[*]$_SDFF_PN0_/D
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before (51296f1 on f7b6c09)
+     - after (variant ``rtl`` on 0866710)
+   * - WNS at SS (ps)
+     - -155.8
+     - -48.5
+   * - TNS (ps)
+     - -111,611
+     - -151
+   * - failing endpoints
+     - 1,437
+     - 5
+   * - hold at FF (ps)
+     - +3.5
+     - -0.0 (``desc_in`` to descriptor stage 1)
+   * - placed standard cells
+     - 69,623
+     - 57,533
+   * - SLVT share of placed cells
+     - 5.4%
+     - 7.0%
+
+The reset register of the configuration unit drives the whole unit, and the pulse registers are placed beside the
+partitions. In 11a2901 the pulse registers take their own kept copy of the reset stage. That change has not been
+placed.
+
+Not checked
+-----------
+
+- The Makefile's ``make place-lbs_slice FLOW_VARIANT=rtl`` passes the variant on to the partitions' placement and
+  would rebuild both partitions in that variant, so the run called the flow's make for the top directly.
+- 11a2901 is not placed, and no run after this one has timed paths at the partition pins with views.
+- The top was not taken past placement (no global-route trial, no clock tree), and the mutants were not run.
