@@ -399,6 +399,34 @@ module tb_lbs_ingress;
     repeat (8) @(negedge clk);
     check(!request_valid[1] && seen[1] == 1, "bit 2 is an ordinary bit on port 1");
 
+    // Idle cycles inside and between cells, with the data lines changing while valid is low
+    $display("ingress: idle cycles with changing data");
+    do_reset();
+    clear_seen();
+    for (int i = 0; i < 12; i++) begin
+      send_beat(1, 1'b0, {224'(20 + i), 32'hC0DE_0000 | 32'(20 + i)}, {29'(20 + i), 1'b0, 2'(i % 4)});
+      repeat (i % 4) begin
+        ig_data[1] = {8{32'($urandom)}};
+        ig_side[1] = 32'($urandom);
+        @(negedge clk);
+      end
+      if (i % 3 == 2) begin
+        send_beat(1, 1'b0, {8{32'($urandom)}}, 32'($urandom));
+        send_beat(1, 1'b0, {224'(20 + i), 32'hC0DE_0000 | 32'(20 + i)}, {29'(20 + i), 1'b0, 2'(i % 4)});
+      end
+      send_beat(1, 1'b1, ~{224'(20 + i), 32'hC0DE_0000 | 32'(20 + i)}, 32'($urandom));
+      repeat (i % 3) begin
+        ig_data[1] = {8{32'($urandom)}};
+        @(negedge clk);
+      end
+    end
+    repeat (20) @(negedge clk);
+    check(seen[1] == 12, $sformatf("twelve cells through idle cycles and cut cells, %0d seen", seen[1]));
+    check(framing_count[1] == 8, $sformatf("eight cut cells, %0d framing errors", framing_count[1]));
+    for (int i = 0; i < seen[1]; i++) begin
+      check(seen_tag[1][i] == 20 + i && seen_dest[1][i] == i % 4, $sformatf("cell %0d kept its first beat and sideband", i));
+    end
+
     // Reset in mid-cell, then a transfer in the first ready cycle
     $display("ingress: reset mid-cell");
     clear_seen();
