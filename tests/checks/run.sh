@@ -6,7 +6,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 out=build/checks/bad_inputs
 mkdir -p "$out"
 status=0
-groups="${*:-scan}"
+groups="${*:-scan timing}"
 
 # Run a check that must fail, and look for its message
 expect_fail() {
@@ -60,6 +60,25 @@ expect_fail scan_cut "is cut after" \
 # Scan shift: no netlist
 expect_fail scan_missing "netlist of lbs_tile is missing" \
     python3 flow/checks/scan_shift.py --level lbs_tile --netlist "lbs_tile=$out/absent.v" --out "$out/scan_missing"
+
+fi
+
+# Flat timing: a partition's parasitics missing
+# Every input is named, so the test runs on the last written placed views while a level is being rebuilt.
+if [[ " $groups " == *" timing "* ]]; then
+placed=build/checks/timing/placed
+for level in lbs_slice lbs_tile lbs_reorder; do
+    export "FLAT_NETLIST_$level=$placed/$level.v" "FLAT_SPEF_$level=$placed/$level.spef"
+done
+expect_fail timing_missing "FAIL flat_timing: .*absent.spef is missing" \
+    env FLAT_SPEF_lbs_reorder="$out/absent.spef" FLAT_REPORTS="$out/timing_missing" \
+    flow/checks/flat_timing.sh --corner SS --source placed
+
+# Flat timing: the reorder unit's parasitics cut short after 2,000 nets
+awk '/^\*D_NET/ { nets++ } nets <= 2000' "$placed/lbs_reorder.spef" > "$out/reorder_short.spef"
+expect_fail timing_short_spef "drivers have no parasitics" \
+    env FLAT_SPEF_lbs_reorder="$out/reorder_short.spef" FLAT_REPORTS="$out/timing_short_spef" \
+    flow/checks/flat_timing.sh --corner FF --source placed
 
 fi
 
