@@ -6,7 +6,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 out=build/checks/bad_inputs
 mkdir -p "$out"
 status=0
-groups="${*:-scan timing}"
+groups="${*:-scan timing targets}"
 
 # Run a check that must fail, and look for its message
 expect_fail() {
@@ -80,6 +80,21 @@ expect_fail timing_short_spef "drivers have no parasitics" \
     env FLAT_SPEF_lbs_reorder="$out/reorder_short.spef" FLAT_REPORTS="$out/timing_short_spef" \
     flow/checks/flat_timing.sh --corner FF --source placed
 
+fi
+
+# Targets: an ingress latency over its bound
+if [[ " $groups " == *" targets "* ]]; then
+sed -e '0,/^     - 7$/s//     - 9/' tests/latency/results.rst > "$out/latency_over.rst"
+expect_fail latency_over "latency ingress .* FAIL" \
+    python3 flow/checks/targets.py --only latency --latency "$out/latency_over.rst" --out "$out/targets"
+
+# Targets: no latency results
+expect_fail latency_missing "latency results: .* is missing" \
+    python3 flow/checks/targets.py --only latency --latency "$out/absent.rst" --out "$out/targets"
+
+# Targets: no clock tree database
+expect_fail clock_missing "lbs_tile clock tree: .*absent.odb is missing" \
+    python3 flow/checks/targets.py --only clocks --corner SS --db "lbs_tile:clock=$out/absent.odb" --out "$out/targets"
 fi
 
 if [ $status -eq 0 ]; then
