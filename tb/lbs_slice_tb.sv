@@ -2009,28 +2009,37 @@ module lbs_slice_tb;
     drain("framing under traffic", 3000);
     read_counters();
 
-    // Carry a counter into its upper half, reading FRAMING3 at 0xFFFF, 0x1_0000 and 0x1_0005
-    $display("phase framing counter past 16 bits");
-    framing_burst(3, 32'h0000_FFFF);
-    framing_burst(3, 32'h0001_0000);
-    framing_burst(3, 32'h0001_0005);
+    // Carry every framing counter into its upper half, reading each at 0xFFFF, 0x1_0000 and 0x1_0005
+    $display("phase framing counters past 16 bits");
+    framing_burst(32'h0000_FFFF);
+    framing_burst(32'h0001_0000);
+    framing_burst(32'h0001_0005);
     read_counters();
   endtask
 
-  // Drive lone last beats on one port, one per cycle, until its framing count reaches a value, then read that count
-  task automatic framing_burst(int port, int target);
+  // Drive lone last beats on every port, one per cycle, until each framing count reaches a value, then read the counts
+  function automatic int framing_planned(int port);
+    return framing_seen[port] + send_q[port].size() + int'(drive_state[port] != DRIVE_IDLE);
+  endfunction
+
+  task automatic framing_burst(int target);
     item_t item;
+    bit behind;
     item.data = '0;
     item.side = '0;
     item.side_last = '0;
     item.kind = KIND_LAST_ONLY;
     item.gap_before = 8'd0;
     item.gap_between = 8'd0;
-    while (framing_seen[port] + send_q[port].size() + int'(drive_state[port] != DRIVE_IDLE) < target) begin
-      while (send_q[port].size() < 4 &&
-             framing_seen[port] + send_q[port].size() + int'(drive_state[port] != DRIVE_IDLE) < target) begin
-        item.data[31:0] = 32'(framing_seen[port] + send_q[port].size());
-        send_q[port].push_back(item);
+    behind = 1'b1;
+    while (behind) begin
+      behind = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        while (send_q[p].size() < 4 && framing_planned(p) < target) begin
+          item.data[31:0] = 32'(framing_planned(p));
+          send_q[p].push_back(item);
+        end
+        behind |= framing_planned(p) < target;
       end
       tick(1);
     end
@@ -2038,12 +2047,14 @@ module lbs_slice_tb;
       tick(1);
     end
     tick(8);
-    if (framing_seen[port] != target) begin
-      fail($sformatf("framing burst: ingress %0d counted %0d framing errors at the pins, expected %0d", port, framing_seen[port],
-                     target));
+    for (int p = 0; p < PORTS; p++) begin
+      if (framing_seen[p] != target) begin
+        fail($sformatf("framing burst: ingress %0d counted %0d framing errors at the pins, expected %0d", p, framing_seen[p],
+                       target));
+      end
+      config_call(OP_READ, ADDR_FRAMING + 16'(p), random_word());
+      $display("cycle %0d: FRAMING%0d reads 0x%08h", cycle, p, last_value);
     end
-    config_call(OP_READ, ADDR_FRAMING + 16'(port), random_word());
-    $display("cycle %0d: FRAMING%0d reads 0x%08h", cycle, port, last_value);
   endtask
 
   // Cases that the protocol models hand to the testbench, as far as the ports show them
