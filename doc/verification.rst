@@ -261,7 +261,8 @@ Known gaps
 ----------
 
 - A counter stopping at 0xFFFF_FFFF needs 2\ :sup:`32` events and is not tested. The error counters (``CORRECTED``,
-  ``UNCORRECTED``, ``FATAL``, ``PARITY``) reach only a few hundred counts, because each event needs its own injection.
+  ``UNCORRECTED``, ``FATAL``, ``PARITY``) reach at most about 640 counts in a run (``FATAL`` one), because each event needs
+  its own injection.
 - The stop of the passed-over count at 16 is not checked, as described above.
 - A write to ``INJECT`` with bit 0 clear is tested only where it names the place of the armed injection. The interface says
   that such a write disarms a waiting injection without naming the place, the reference model disarms whatever waits, and
