@@ -283,8 +283,10 @@ is sent. Cells already sent are not affected, so a queue can stay above a lowere
 Error injection
 ~~~~~~~~~~~~~~~
 
-A write to ``INJECT`` with bit 0 set arms one injection, which damages the next cell stored at the chosen place. A write with
-bit 0 clear disarms a waiting injection.
+A write to ``INJECT`` with bit 0 set arms one injection, which damages the next cell stored at the chosen place. Each place
+(each tile and each reorder output) holds at most one armed injection, and a new one replaces the one waiting there. A write
+with bit 0 clear disarms the injection waiting at the place that it names, and injections waiting elsewhere stay armed. Bit 0
+reads 1 while any armed injection waits.
 
 .. list-table::
    :header-rows: 1

@@ -29,10 +29,9 @@ proc free_tracks {layer_name} {
     return $heights
   }
 
-  # Keep M6 pins clear of the supply straps, which are also pins
-  set core [$block getCoreArea]
-  set half [expr {[$layer getWidth] / 2 + [$layer getSpacing]}]
+  # Keep M6 pins clear of the supply straps, which are also pins, at the wide-metal spacing
   set width [um $::env(PDN_M6_WIDTH)]
+  set half [expr {[$layer getWidth] / 2 + [$layer getSpacing $width [um 10]]}]
   set pair [expr {2 * $width + [um $::env(PDN_M6_SPACING)]}]
   set pitch [um $::env(PDN_M6_PITCH)]
   set first [expr {[$core yMin] + [um $::env(PDN_M6_OFFSET)] - $width / 2}]

@@ -138,7 +138,7 @@ class Slice:
         self.config_free_cycle = 0
         self.response = None
         self.inject_register = 0
-        self.inject_armed = None
+        self.inject_waiting = {}
         self.status = 0
         self.corrected = [0] * PORTS
         self.uncorrected = [0] * PORTS
@@ -338,10 +338,10 @@ class Slice:
         queue = self.voq[tile][cell.dest]
         if len(queue) >= self.parameters.voq_cells:
             raise AssertionError(f"VOQ {cell.dest} of tile {tile} overflows in cycle {n}")
-        armed = self.inject_armed
-        if armed and not armed["reorder"] and armed["number"] == tile and armed["cycle"] < n:
+        armed = self.inject_waiting.get((False, tile))
+        if armed and armed["cycle"] < n:
             cell.damages.append((armed["word"], armed["bit"], armed["double"]))
-            self.inject_armed = None
+            del self.inject_waiting[(False, tile)]
         if tile in self.extra_damage:
             cell.damages.extend(self.extra_damage.pop(tile))
         queue.append(cell)
@@ -376,10 +376,10 @@ class Slice:
         key = (cell.port, cell.seq % self.parameters.window)
         if key in self.buffer[output]:
             raise AssertionError(f"reorder slot {key} of output {output} taken in cycle {n}")
-        armed = self.inject_armed
-        if armed and armed["reorder"] and armed["number"] == output and armed["cycle"] < n:
+        armed = self.inject_waiting.get((True, output))
+        if armed and armed["cycle"] < n:
             cell.parity_bad = True
-            self.inject_armed = None
+            del self.inject_waiting[(True, output)]
         self.buffer[output][key] = cell
 
     def release(self, output, n):
@@ -486,17 +486,24 @@ class Slice:
             return c.STATUS_DONE
         if address == c.REG_INJECT:
             fields = inject_fields(value)
+            place = (fields["reorder"], fields["number"])
             if not fields["arm"]:
-                self.inject_armed = None
+                self.inject_waiting.pop(place, None)
                 self.inject_register = value & INJECT_MASK
                 return c.STATUS_DONE
             if not inject_valid(fields):
                 return c.STATUS_BAD_VALUE
             fields["cycle"] = n
-            self.inject_armed = fields
+            self.inject_waiting.pop(place, None)
+            self.inject_waiting[place] = fields
             self.inject_register = value & INJECT_MASK
             return c.STATUS_DONE
         return c.STATUS_READ_ONLY
+
+    @property
+    def inject_armed(self):
+        """The injection armed last among those still waiting, or None."""
+        return next(reversed(self.inject_waiting.values()), None)
 
     def register(self, address):
         if address == c.REG_ID:
@@ -508,7 +515,7 @@ class Slice:
         if address == c.REG_STATUS:
             return self.status
         if address == c.REG_INJECT:
-            return (self.inject_register & ~1) | int(self.inject_armed is not None)
+            return (self.inject_register & ~1) | int(bool(self.inject_waiting))
         banks = (
             (c.REG_CORRECTED, self.corrected),
             (c.REG_UNCORRECTED, self.uncorrected),

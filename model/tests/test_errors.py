@@ -141,9 +141,19 @@ def test_injection_waits_for_its_place():
 
 def test_disarmed_injection_damages_nothing():
     value = c.inject_value("tile", TILE, 3, 7, double=True)
-    model = make({0: requests((c.OP_WRITE, c.REG_INJECT, value), (c.OP_WRITE, c.REG_INJECT, 0))})
+    disarm = c.inject_value("tile", TILE, 0, 0, arm=False)
+    model = make({0: requests((c.OP_WRITE, c.REG_INJECT, value), (c.OP_WRITE, c.REG_INJECT, disarm))})
     model.run(40)
     model.sources[PORT].beats.extend(cells(PORT, [OUTPUT] * 12, time=model.cycle))
     assert model.finish()
     assert all(out.err == 0 for out in model.egress[OUTPUT])
+
+
+def test_disarm_elsewhere_keeps_injection():
+    value = c.inject_value("tile", TILE, 3, 7, double=True)
+    disarm = c.inject_value("tile", (TILE + 1) % 4, 0, 0, arm=False)
+    model = make({0: requests((c.OP_WRITE, c.REG_INJECT, value), (c.OP_WRITE, c.REG_INJECT, disarm))})
+    model.run(40)
+    assert model.inject_armed is not None
+    assert model.register(c.REG_INJECT) & 1
     assert model.uncorrected == [0, 0, 0, 0]
