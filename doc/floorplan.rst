@@ -263,8 +263,11 @@ strips. Its rows keep 0.54 um (ten sites) clear of the partitions at the sides a
 pieces down to 5 um are kept, with a tap at each end. So the crossbar channel has rows 10.9 um wide and the east strip rows
 5.5 um wide. The 8 um channels between the tiles carry only the lane jogs and have a hard blockage, so they have no rows.
 
-The crossbar channel is 11.988 um wide: the reorder unit's x is rounded down to a site from tile 3's east edge plus 12 um,
-and the core is 529.956 um wide, a whole number of sites.
+Every partition has pins on its own M4, M5 and M6 tracks, so each one stands on a grid that holds the site, the row and
+every one of these track pitches: 0.432 um in x and 8.64 um in y. The partitions stand at y = 8.64 um, which leaves a south
+strip of 8.64 um and a north strip of 12.36 um. The tiles stand at x = 45.792, 128.736, 211.68 and 294.624 um, 8.424 um
+apart, and the reorder unit at x = 381.024 um, rounded down to the grid from tile 3's east edge plus 12 um, so the crossbar
+channel is 11.88 um wide and the east strip 5.12 um. The core is 529.956 um wide, a whole number of sites.
 
 The crossbar's inputs are tile 3's ``rd_out`` pins on the west side of its channel and its outputs the reorder unit's
 ``rx`` pins on the east side, so the placer pulls it into the channel's rows without a region. A region (``dbRegion``
