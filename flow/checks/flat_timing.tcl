@@ -55,15 +55,18 @@ if {[catch {link_design lbs_slice} error]} {
 }
 
 # Read each level's parasitics, the partitions' under their instances
-puts "flat_timing: lbs_slice parasitics [need $::env(FLAT_SPEF_lbs_slice)]"
-read_spef $::env(FLAT_SPEF_lbs_slice)
-foreach {instance level} $partitions {
-  if {[get_cells -quiet $instance] eq ""} {
-    stop "the top has no instance $instance"
+proc read_parasitics {partitions} {
+  puts "flat_timing: lbs_slice parasitics [need $::env(FLAT_SPEF_lbs_slice)]"
+  read_spef $::env(FLAT_SPEF_lbs_slice)
+  foreach {instance level} $partitions {
+    if {[get_cells -quiet $instance] eq ""} {
+      stop "the top has no instance $instance"
+    }
+    puts "flat_timing: $instance parasitics [need $::env(FLAT_SPEF_$level)]"
+    read_spef -path $instance $::env(FLAT_SPEF_$level)
   }
-  puts "flat_timing: $instance parasitics [need $::env(FLAT_SPEF_$level)]"
-  read_spef -path $instance $::env(FLAT_SPEF_$level)
 }
+read_parasitics $partitions
 
 # Read the top's functional constraints
 # Clocks are propagated once the netlists hold a clock tree, as at sign-off.
@@ -72,6 +75,12 @@ read_sdc [need $::env(FLAT_SDC)]
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+
+# Read the parasitics again after timing once
+# OpenSTA times the port loads that the constraints set after the parasitics wrongly until they are read
+# again, and a second read before any timing adds to the first (a tile net of 19 fF read as 38 fF).
+sta::worst_slack_cmd max
+read_parasitics $partitions
 
 # Derate the SRAMs as the partitions' constraints do, since those are not read here
 # Their views are typical only.
@@ -136,7 +145,7 @@ foreach {instance level} $partitions {
     set to [get_full_name [$end pin]]
     puts [format "%-10s %-6s %12.1f  %s to %s" $instance $check [sta::time_sta_ui [$end slack]] $from $to]
     report_checks -through $boundary -path_delay $side -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-      >> $reports/${instance}_$check.rpt
+      > $reports/${instance}_$check.rpt
   }
 }
 
