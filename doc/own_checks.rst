@@ -1,0 +1,168 @@
+Own checks
+==========
+
+Sign-off judges each level alone. Three scripts of the project cover what it leaves out: the scan shift through every chain,
+flat timing of the slice across its partitions, and the targets of the specification that sign-off does not measure. Each
+prints its progress, ends with a line that starts with ``PASS`` or ``FAIL``, and exits with 1 on a miss or on an input that
+it can't read. ``tests/checks/run.sh`` feeds each script bad inputs and expects it to fail.
+
+Scan shift
+----------
+
+``flow/checks/scan_shift.py`` simulates scan shift on a level's netlist: the tile's and the reorder unit's own, and the top
+flat over the four tiles and the reorder unit. It first traces every chain from its ``scan_in`` port through the ``SI`` pins
+of the ``SDFH`` flops, port buffers, hold buffers and inverters to its ``scan_out`` port, and fails on a chain that is cut,
+branches, ends on the wrong port or inverts, on a scan flop that is on no chain and on any flop without scan. It then builds
+the cell models from the kit's Liberty with yosys ``read_liberty`` (the clock gates' models are written by the script, since
+``read_liberty`` can't model a statetable), simulates the netlist with Verilator with ``scan_en`` high and shifts a random
+pattern into every ``scan_in`` at once. Each ``scan_out`` must repeat its ``scan_in`` exactly the traced chain length later,
+for every bit from the first that can arrive. The chain lengths are printed in a table.
+
+You run it on sign-off's final netlists (``build/signoff/<level>/layout/final.v``) or on netlists written from
+``3_place.odb``::
+
+   python3 flow/checks/scan_shift.py --level lbs_tile
+   python3 flow/checks/scan_shift.py --level lbs_slice --source placed
+
+``--netlist MODULE=PATH`` replaces one netlist. Build files go to ``build/checks/scan/<level>/``. The top flat takes about
+six minutes, most of it in the Verilator build.
+
+Flat timing
+-----------
+
+``flow/checks/flat_timing.sh`` times the slice flat at one corner in one OpenSTA session (``flow/checks/flat_timing.tcl``).
+It reads the three levels' netlists, links ``lbs_slice`` over the partitions' netlists, reads the top's parasitics and each
+partition's under its instance (``read_spef -path`` for ``u_tile0`` to ``u_tile3`` and ``u_reorder``), then the top's
+``constraints/lbs_slice/func.sdc`` with ``scan_en`` held low. The SRAMs get the 10% derates of the partitions' own
+constraints, which are not read. Clocks are propagated when the netlists hold a clock tree. The script reports setup and hold
+WNS and TNS and the worst path through each partition's boundary, and fails when a driver lacks parasitics, when setup misses
+at SS or when hold misses at either corner. OpenSTA is used rather than openroad, because openroad flattens the hierarchy
+that ``read_spef -path`` needs.
+
+::
+
+   flow/checks/flat_timing.sh --corner SS
+   flow/checks/flat_timing.sh --corner FF --source placed
+
+The default inputs are sign-off's ``layout/final.v`` and ``parasitics/<corner>.spef`` of each level. With
+``--source placed`` the wrapper writes each level's netlist and estimated parasitics from ``3_place.odb`` and keeps the clock
+ideal. Those estimates only exercise the script before the levels are routed. Reports go to
+``build/checks/timing/<source>/<corner>/``. One corner of the placed slice takes about two minutes.
+
+Targets
+-------
+
+``flow/checks/targets.py`` checks the targets that sign-off does not measure. Each figure comes from an openroad session on the
+level's database.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - target
+     - measured on
+     - limit
+   * - starting utilisation of each partition
+     - standard-cell area over the core area less the SRAMs, on ``2_1_floorplan.odb``
+     - 47% for the tile and 52% for the reorder unit, within 5 points
+   * - SLVT share of each level
+     - cells and cell area of the level's own cells, on its newest database
+     - at most 25% of each
+   * - clock skew of each level
+     - ``report_clock_skew`` at SS and FF without the uncertainty, on the newest clock tree database
+     - 5% of the period (47 ps)
+   * - insertion delay of each level
+     - minimum, mean and maximum clock latency of the registers, as the constraints measure it
+     - reported
+   * - registers of each partition against the top's
+     - partition clock pin arrival at the top plus the partition's mean, against the top's mean
+     - 5% of the period (47 ps)
+   * - latency bounds
+     - ``tests/latency/results.rst``
+     - ingress to SRAM write 8 cycles, SRAM read to reorder write 10, release to credit 5, descriptor exactly 2, and no RTL
+       commit since the results were written
+
+A clock tree database (``6_final``, ``5_route``, ``4_cts`` or ``4_1_cts``) counts only if it is newer than the level's
+``3_place.odb``. The SRAMs are clocked early on purpose, so the skew includes them. Parasitics come from sign-off's SPEF on
+``6_final.odb`` and are otherwise estimated from placement with clock wires on M5, as the flow does.
+
+::
+
+   python3 flow/checks/targets.py
+   python3 flow/checks/targets.py --only clocks --corner SS
+
+Bad inputs
+----------
+
+``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing`` and ``targets``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - input
+     - expected failure
+   * - tile netlist with one scan flop's ``SE`` tied low
+     - the chain's bits come out wrong in simulation, although the trace passes
+   * - tile netlist with one scan flop's ``SI`` tied low
+     - the chain is cut after the flop before it
+   * - no netlist
+     - the netlist is missing
+   * - no SPEF for the reorder unit
+     - the SPEF is missing
+   * - reorder SPEF cut after 2,000 nets
+     - drivers without parasitics
+   * - latency results with an ingress latency of 9 cycles
+     - the ingress bound of 8 is missed
+   * - no latency results, no clock tree database
+     - the input is missing
+
+Last results
+------------
+
+These were run before any level was routed, so no final netlist or extracted SPEF existed yet. Every level was being rebuilt
+during the day, so each row names the databases it read by the time the flow wrote them. The flat timing runs read placed
+netlists with estimated parasitics and ideal clocks, which tests the script and says little about the routed slice.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 46 26
+
+   * - check
+     - result
+     - inputs
+   * - scan shift, tile
+     - pass: 2 chains of 835 and 836 flops
+     - ``3_place`` of 15:44, and ``4_cts`` of 15:46 (15,408 cells with the hold buffers)
+   * - scan shift, reorder unit
+     - pass: 4 chains of 2,659 and 2,660 flops
+     - ``3_place`` of 15:52
+   * - scan shift, top flat
+     - pass: 16 chains, 30,142 flops, the top's own four of 3,205 flops each
+     - ``3_place`` of 13:45 (top, 69,623 cells) and 12:46 (partitions)
+   * - flat timing, SS
+     - fail: setup WNS -155.8 ps, TNS -113.5 ns, hold WNS +17.9 ps. Across the boundaries, -48.2 ps into ``u_reorder``
+       (from ``eg0_ready``) and -13.7 ps into ``u_tile0`` (from ``u_config.inject_double``)
+     - ``3_place`` of 13:45 (top), partitions' placement as of 15:33
+   * - flat timing, FF
+     - fail: hold WNS -6.8 ps, on the reorder unit's RAM A inputs before hold repair. Paths across the boundaries hold by
+       32.4 ps or more
+     - as for SS
+   * - targets
+     - fail: 10 of 22 items, listed below
+     - tile ``2_1_floorplan`` and ``4_cts`` of 15:46, reorder unit ``2_1_floorplan`` and ``3_place`` of 15:52, no top database
+   * - bad inputs
+     - pass: all 8 cases fail as they must, and the unbroken tile netlist passes
+     - the last placed netlists and views above
+
+The targets that failed are these:
+
+* The starting utilisations, 13.3% for the tile (1,464 of 11,033 um2) and 29.4% for the reorder unit (6,498 of 22,105 um2).
+  The outlines were derived with the SRAM area counted as used area, which gives 48.6% and 56.1% placed.
+* The tile's skew on ``4_cts``: 248 ps for setup and 202 ps for hold at SS, 157 and 119 ps at FF. Its registers' clock
+  latency runs from 288 to 405 ps at SS (mean 318 ps), and the SRAM clock pins arrive at about 165 ps.
+* The latency results, written for commit ``1fa8eb2``, with three RTL commits since.
+* The reorder unit's and the top's clock trees, and the top's SLVT share, whose databases were being rebuilt.
+
+SLVT stands at 12.6% of the tile's cells (11.7% of its area) and 4.5% of the reorder unit's (3.4%), and at 6.0% of the top's
+cells on its previous placement.
