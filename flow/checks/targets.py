@@ -194,7 +194,7 @@ def pairs(words):
 
 def check_areas(result, out_dir, sources):
     for level in LEVELS:
-        # Take the starting utilisation from the floorplan, before taps, scan and repair buffers
+        # Take the starting utilisation from the floorplan, before taps and repair buffers
         if level in UTILISATION:
             db = sources.get((level, "floorplan"), database(level, "2_1_floorplan"))
             if not os.path.exists(db):
@@ -210,7 +210,7 @@ def check_areas(result, out_dir, sources):
                     target = UTILISATION[level]
                     result.add(f"{level} starting utilisation (2_1_floorplan)",
                                f"{utilisation:.1f}% ({area['cell_um2']:.0f} of {free:.0f} um2)",
-                               f"{target:g} +- {UTILISATION_BAND:g}%",
+                               f"{target:g}% +- {UTILISATION_BAND:g}",
                                abs(utilisation - target) <= UTILISATION_BAND)
 
         # Take the share of SLVT and the utilisation of the latest stage
