@@ -237,10 +237,15 @@ def check_areas(result, out_dir, sources):
 
 
 def latest_stage(level):
-    for stage in ["6_final", "5_route", "4_cts", "3_place"]:
-        if os.path.exists(database(level, stage)):
+    # A later stage older than the placement is from an earlier run
+    placed = database(level, "3_place")
+    if not os.path.exists(placed):
+        return None
+    for stage in ["6_final", "5_route", "4_cts"]:
+        db = database(level, stage)
+        if os.path.exists(db) and os.path.getmtime(db) >= os.path.getmtime(placed):
             return stage
-    return None
+    return "3_place"
 
 
 def clock_stage(level):
