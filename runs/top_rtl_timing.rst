@@ -165,14 +165,27 @@ After legalisation five endpoints fail, all from the configuration unit's reset 
      - 5.4%
      - 7.0%
 
+Of the 1,824 endpoints within 100 ps of failing, no path has more than 13 logic levels (buffers and inverters not
+counted), and only one has both more than 12 levels and a fan-out above 8 (``u_ingress1.limit_open`` to
+``next_seq``, 13 levels, fan-out 13, slack +96 ps).
+
 The reset register of the configuration unit drives the whole unit, and the pulse registers are placed beside the
-partitions. In 11a2901 the pulse registers take their own kept copy of the reset stage. That change has not been
-placed.
+partitions. In 11a2901 the pulse registers take their own kept copy of the reset stage.
+
+A second run (variant ``rtl2``) placed 11a2901 with the floorplan of 500f4de, which had landed meanwhile, and the
+partition views from the routed partitions at global placement. Those views were also removed before resizing, so
+resizing and legalisation again ran with black boxes. Before legalisation one endpoint failed, at -16.2 ps
+(``u_config.counter_q`` to ``response_data``). Legalisation, with a maximum displacement of 124 um as in every top run,
+took it to -854.2 ps and 43 endpoints. The worst path is ``eg2_ready`` to ``u_egress_station``, whose AND gate now
+drives 0.5 ns of wire with a 706 ps slew, and the capture of a configuration request from ``u_ingress0`` fails by
+135 ps. These paths passed before legalisation, so that run says more about the legalisation than about the RTL, but
+it shows that the configuration unit's placement between the west region and the east strip stays fragile.
 
 Not checked
 -----------
 
 - The Makefile's ``make place-lbs_slice FLOW_VARIANT=rtl`` passes the variant on to the partitions' placement and
   would rebuild both partitions in that variant, so the run called the flow's make for the top directly.
-- 11a2901 is not placed, and no run after this one has timed paths at the partition pins with views.
+- 11a2901 is placed only in the ``rtl2`` run above, on a different floorplan, and no run has timed the paths at the
+  partition pins with views after global placement.
 - The top was not taken past placement (no global-route trial, no clock tree), and the mutants were not run.
