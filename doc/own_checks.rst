@@ -133,10 +133,10 @@ netlists with estimated parasitics and ideal clocks, which tests the script and 
      - inputs
    * - scan shift, tile
      - pass: 2 chains of 835 and 836 flops
-     - ``3_place`` of 15:44, and ``4_cts`` of 15:46 (15,408 cells with the hold buffers)
+     - ``3_place`` of 16:30, and ``4_cts`` of 16:33 (15,649 cells with the hold buffers)
    * - scan shift, reorder unit
      - pass: 4 chains of 2,659 and 2,660 flops
-     - ``3_place`` of 15:52
+     - ``3_place`` of 16:36
    * - scan shift, top flat
      - pass: 16 chains, 30,142 flops, the top's own four of 3,205 flops each
      - ``3_place`` of 13:45 (top, 69,623 cells) and 12:46 (partitions)
@@ -150,7 +150,7 @@ netlists with estimated parasitics and ideal clocks, which tests the script and 
      - as for SS
    * - targets
      - fail: 10 of 22 items, listed below
-     - tile ``2_1_floorplan`` and ``4_cts`` of 15:46, reorder unit ``2_1_floorplan`` and ``3_place`` of 15:52, no top database
+     - tile ``2_1_floorplan`` and ``4_cts`` of 16:33, reorder unit ``2_1_floorplan`` and ``3_place`` of 16:36, no top database
    * - bad inputs
      - pass: all 8 cases fail as they must, and the unbroken tile netlist passes
      - the last placed netlists and views above
@@ -159,10 +159,11 @@ The targets that failed are these:
 
 * The starting utilisations, 13.3% for the tile (1,464 of 11,033 um2) and 29.4% for the reorder unit (6,498 of 22,105 um2).
   The outlines were derived with the SRAM area counted as used area, which gives 48.6% and 56.1% placed.
-* The tile's skew on ``4_cts``: 248 ps for setup and 202 ps for hold at SS, 157 and 119 ps at FF. Its registers' clock
-  latency runs from 288 to 405 ps at SS (mean 318 ps), and the SRAM clock pins arrive at about 165 ps.
+* The tile's skew on ``4_cts``: 273 ps for setup and 211 ps for hold at SS, 172 and 128 ps at FF. The worst pairs end on a
+  clock gate's clock pin (134 ps at SS) or an SRAM's. The registers' clock latency runs from 284 to 425 ps at SS (mean
+  314 ps) and from 159 to 271 ps at FF (mean 181 ps).
 * The latency results, written for commit ``1fa8eb2``, with three RTL commits since.
 * The reorder unit's and the top's clock trees, and the top's SLVT share, whose databases were being rebuilt.
 
-SLVT stands at 12.6% of the tile's cells (11.7% of its area) and 4.5% of the reorder unit's (3.4%), and at 6.0% of the top's
+SLVT stands at 12.7% of the tile's cells (12.3% of its area) and 4.5% of the reorder unit's (3.4%), and at 6.0% of the top's
 cells on its previous placement.
