@@ -149,8 +149,9 @@ netlists with estimated parasitics and ideal clocks, which tests the script and 
        32.4 ps or more
      - as for SS
    * - targets
-     - fail: 10 of 22 items, listed below
-     - tile ``2_1_floorplan`` and ``4_cts`` of 16:33, reorder unit ``2_1_floorplan`` and ``3_place`` of 16:36, no top database
+     - fail: 13 of 27 items, listed below
+     - tile ``2_1_floorplan`` and ``4_cts`` of 16:33, reorder unit ``2_1_floorplan``, ``3_place`` of 16:36 and ``4_cts``
+       of 17:04, no top database
    * - bad inputs
      - pass: all 8 cases fail as they must, and the unbroken tile netlist passes
      - the last placed netlists and views above
@@ -162,8 +163,10 @@ The targets that failed are these:
 * The tile's skew on ``4_cts``: 273 ps for setup and 211 ps for hold at SS, 172 and 128 ps at FF. The worst pairs end on a
   clock gate's clock pin (134 ps at SS) or an SRAM's. The registers' clock latency runs from 284 to 425 ps at SS (mean
   314 ps) and from 159 to 271 ps at FF (mean 181 ps).
+* The reorder unit's skew on ``4_cts``: 338 ps for setup and 268 ps for hold at SS, 205 and 181 ps at FF. Its registers'
+  clock latency runs from 414 to 614 ps at SS (mean 500 ps) and from 241 to 386 ps at FF (mean 292 ps).
 * The latency results, written for commit ``1fa8eb2``, with three RTL commits since.
-* The reorder unit's and the top's clock trees, and the top's SLVT share, whose databases were being rebuilt.
+* The top's clock tree and SLVT share, whose databases were being rebuilt.
 
 SLVT stands at 12.7% of the tile's cells (12.3% of its area) and 4.5% of the reorder unit's (3.4%), and at 6.0% of the top's
 cells on its previous placement.
