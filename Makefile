@@ -41,11 +41,12 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
 # Views of a partition for the top, one corner a session
-# flow/scripts/abstract_views.tcl writes them from the routed partition, or from a placed one
-# with ideal clocks (ABSTRACT_SOURCE=3_place) to start the top early. Neither keeps the driving cells.
+# flow/scripts/abstract_views.tcl writes them from the routed partition, or to start the top early
+# from one with its tree (ABSTRACT_SOURCE=4_cts) or a placed one with ideal clocks (3_place).
+# None keeps the driving cells.
 ABSTRACT_SOURCE ?= 6_final
 VIEW_CORNERS := slow typical fast
-abstract_stage = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),finish,place)
+abstract_stage = $(if $(filter 6_final,$(ABSTRACT_SOURCE)),finish,$(if $(filter 4_cts,$(ABSTRACT_SOURCE)),cts,place))
 .PHONY: $(addprefix abstract-,$(PARTITIONS))
 $(addprefix abstract-,$(PARTITIONS)): abstract-%:
 	$(MAKE) --no-print-directory $(abstract_stage)-$*

@@ -54,6 +54,7 @@ export SHORT_ROW_UM = 5.0
 # so the top keeps only the repair before legalisation.
 export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL =
+export POST_RESIZE_TCL = $(LEVEL_DIR)/resize_done.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 12
 

@@ -28,9 +28,13 @@ puts "Views SDC: $dropped set_driving_cell lines dropped"
 load_design $stage.odb ${stage}_views.sdc
 set view $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$corner.lib
 
-if {$stage eq "6_final"} {
-  # Time the routed partition on its extracted parasitics and its built tree
-  read_spef $::env(RESULTS_DIR)/6_final.spef
+if {$stage ne "3_place"} {
+  # Time the partition on its built tree, with extracted parasitics once it is routed
+  if {$stage eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+  } else {
+    estimate_parasitics -placement
+  }
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -scene $corner $view
