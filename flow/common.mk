@@ -76,5 +76,8 @@ export HOLD_SLACK_MARGIN = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/plain_names.tcl
+
 # Global routing
 export FASTROUTE_TCL = $(FLOW_DIR)/scripts/fastroute.tcl

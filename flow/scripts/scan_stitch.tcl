@@ -59,7 +59,7 @@ proc chain_start {block name} {
       return [output_net $block [$iterm getInst] Y]
     }
   }
-  set buffer [port_buffer $block "${name}_buffer" [$bterm getBBox]]
+  set buffer [port_buffer $block "[string map {[ _ ] {}} $name]_buffer" [$bterm getBBox]]
   [$buffer findITerm A] connect $net
   return [output_net $block $buffer Y]
 }
@@ -77,9 +77,9 @@ proc chain_end {block name} {
   if {$driver eq ""} {
     $bterm disconnect
     remove_idle_ties $net
-    set net [odb::dbNet_create $block "${name}_port"]
+    set net [odb::dbNet_create $block "[string map {[ _ ] {}} $name]_port"]
     $bterm connect $net
-    set driver [port_buffer $block "${name}_buffer" [$bterm getBBox]]
+    set driver [port_buffer $block "[string map {[ _ ] {}} $name]_buffer" [$bterm getBBox]]
     [$driver findITerm Y] connect $net
   }
   set input [$driver findITerm A]
