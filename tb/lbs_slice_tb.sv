@@ -114,6 +114,15 @@ module lbs_slice_tb;
   longint watchdog_cycle = 20000;
   bit keep_going = 1'b0;
 
+  // Hold the design's assertions off until the first reset has acted
+  // A gate-level run starts from random register values, which the design's checks would judge.
+  initial begin
+    $assertoff;
+    wait (reset_count > 0);
+    repeat (8) @(posedge clk);
+    $asserton;
+  end
+
   function automatic void fail(string message);
     failures++;
     $display("ERROR cycle %0d: %s", cycle, message);
