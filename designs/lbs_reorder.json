@@ -69,7 +69,18 @@
   "seconds": 40,
   "timescale": "1ns/1ps",
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=random",
+   "+test=periodic",
+   "+test=single",
+   "+test=holds",
+   "+test=errors",
+   "+test=config",
+   "+test=reset",
+   "+test=framing",
+   "+test=gaps",
+   "+test=protocol",
+   "+test=desc"
   ],
   "instance": "dut.u_reorder"
  },

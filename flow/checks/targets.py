@@ -204,12 +204,13 @@ def check_areas(result, out_dir, sources):
                 if error:
                     result.missing(f"{level} starting utilisation", error)
                 else:
+                    # The plan sizes each outline from its cells and SRAMs together
                     area = pairs(lines["area"][0])
-                    free = area["core_um2"] - area["macro_um2"]
-                    utilisation = 100.0 * area["cell_um2"] / free
+                    used = area["cell_um2"] + area["macro_um2"]
+                    utilisation = 100.0 * used / area["core_um2"]
                     target = UTILISATION[level]
                     result.add(f"{level} starting utilisation (2_1_floorplan)",
-                               f"{utilisation:.1f}% ({area['cell_um2']:.0f} of {free:.0f} um2)",
+                               f"{utilisation:.1f}% ({used:.0f} of {area['core_um2']:.0f} um2)",
                                f"{target:g}% +- {UTILISATION_BAND:g}",
                                abs(utilisation - target) <= UTILISATION_BAND)
 
@@ -232,8 +233,8 @@ def check_areas(result, out_dir, sources):
         result.add(f"{level} SLVT area ({name})", f"{area_share:.1f}% ({area['slvt_um2']:.0f} of {area['cell_um2']:.0f} um2)",
                    f"<= {SLVT_LIMIT:g}%", area_share <= SLVT_LIMIT)
         if level in UTILISATION:
-            free = area["core_um2"] - area["macro_um2"]
-            result.rows.append((f"{level} utilisation ({name})", f"{100.0 * area['cell_um2'] / free:.1f}%", "reported", "-"))
+            used = area["cell_um2"] + area["macro_um2"]
+            result.rows.append((f"{level} utilisation ({name})", f"{100.0 * used / area['core_um2']:.1f}%", "reported", "-"))
 
 
 def latest_stage(level):
