@@ -63,7 +63,7 @@ level's database.
      - measured on
      - limit
    * - starting utilisation of each partition
-     - standard-cell area over the core area less the SRAMs, on ``2_1_floorplan.odb``
+     - standard-cell and SRAM area over the core area, on ``2_1_floorplan.odb``, as the outlines were derived
      - 47% for the tile and 52% for the reorder unit, within 5 points
    * - SLVT share of each level
      - cells and cell area of the level's own cells, on its newest database
@@ -170,3 +170,110 @@ The targets that failed are these:
 
 SLVT stands at 12.7% of the tile's cells (12.3% of its area) and 4.5% of the reorder unit's (3.4%), and at 6.0% of the top's
 cells on its previous placement.
+
+Four-state simulation
+---------------------
+
+``flow/checks/four_state.py`` simulates the whole slice with Icarus Verilog from power-up through reset and checks that no
+control output is unknown (X or Z) once reset has acted. Icarus can't read ``lbs_pkg``, whose constants are unpacked arrays,
+so the script simulates the synthesized netlists instead: the top's ``1_2_yosys.v``, in which the partitions are black boxes,
+with the tile's and the reorder unit's own ``1_2_yosys.v``. Every register in them starts unknown, as in silicon.
+
+The cell models are built from the kit's Liberty with yosys ``read_liberty`` and ``write_verilog``, as for the scan shift. The
+clock gate is written by the script as a latch that takes ``ENA | SE`` while ``CLK`` is low, with ``GCLK`` the latch ANDed with
+``CLK``. Icarus reads the SRAM models in ``rtl/macros`` as they are, so no copy of them is kept.
+
+The testbench ``tests/four_state/lbs_slice_four_state_tb.sv`` runs the clock at 943 ps and holds every input idle: each
+``ig<p>_valid`` and ``ig<p>_last`` low with zero data and sideband, each ``eg<p>_ready`` high, ``scan_en`` low with zero
+``scan_in``, and ``desc_in`` zero. ``rst_n`` is low for the first 10 rising edges (cycles 0 to 9) and high for the next 50.
+The outputs of each cycle are recorded 400 ps after its rising edge. From the fifth cycle after the first edge with ``rst_n``
+high (cycle 15) to the last (cycle 59), every bit of these outputs must be 0 or 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - output
+     - bits
+     - note
+   * - ``ig0_ready`` to ``ig3_ready``
+     - 4
+     -
+   * - ``eg<p>_valid``, ``eg<p>_last``, ``eg<p>_err``
+     - 12
+     - all four egress ports
+   * - ``eg0_config``
+     - 1
+     -
+   * - ``desc_out``
+     - 512
+     - the bus has no valid bit, so every bit is checked
+   * - ``scan_out``
+     - 16
+     - tied low before scan stitching
+
+Each unknown output is listed with the cycles in which it is unknown, and the bits of a bus that fail in the same cycles are
+listed together. The clock gate model also reports every rising edge at which its enable is unknown. A gate with an unknown
+enable in a checked cycle fails the run too, because the flop models take a rise from 0 to X as a clock edge and would then
+load known values that the silicon need not load.
+
+::
+
+   python3 flow/checks/four_state.py
+   python3 flow/checks/four_state.py --netlist lbs_tile=build/signoff/lbs_tile/layout/final.v
+
+``--netlist MODULE=PATH`` replaces one level's netlist and ``--settle`` moves the first checked cycle. Build files go to
+``build/checks/four_state/``, with the recorded outputs in ``outputs.log``. A run takes about 40 seconds, of which about 20
+are spent compiling.
+
+``bash tests/checks/run.sh four_state`` runs the unbroken netlists and these bad inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - input
+     - expected failure
+   * - top netlist in which ``u_egress_merge.eg_config`` has lost its reset (the reset pin of the gate that feeds its D
+       input is tied to its value out of reset)
+     - ``eg0_config`` is unknown in cycles 15 to 59, since the register only loads with a cell
+   * - top netlist in which the enable pin of the clock gate ``u_config.g_counter[0].u_gate.u_icg`` is left open
+     - that gate's enable is unknown in cycles 15 to 59, although every output stays known
+   * - no reorder netlist
+     - the netlist is missing
+
+The last run read the top's netlist of 17:35 and the partitions' of 12:38 and 12:39 (117,920 cells flat, 376 clock gates).
+It passed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - result
+   * - control output bits checked in cycles 15 to 59
+     - 545, all known
+   * - first cycle from which every control output stays known
+     - 3, while ``rst_n`` is still low
+   * - last cycle with a clock gate enable unknown
+     - 3
+   * - bad inputs
+     - all three fail as they must, and the unbroken netlists pass
+
+The same run with the tile's stitched netlist from sign-off (``build/signoff/lbs_tile/layout/final.v`` of 17:46, given with
+``--netlist``) fails. Chain 1 of every tile ends on ``u_read.payload[13]``, a data register without reset that loads only
+with a cell read from the SRAMs, so ``scan_out[1]``, ``scan_out[3]``, ``scan_out[5]`` and ``scan_out[7]`` are unknown in
+cycles 15 to 59. Chain 0 ends on ``u_input.first_data[3]``, which has no reset either but loads the idle write lane in every
+slot, so it is known. Until the stitching ends each chain on a flop that is known after reset, the check fails on the final
+netlists.
+
+The run has these limits:
+
+* The inputs stay idle, so it shows that reset reaches every register that the control outputs see while no cell moves.
+  Registers that only a cell reaches, such as the pool data, are not exercised.
+* ``scan_out`` is tied low in the synthesized netlists, because the chains are stitched later in the flow, so its check is
+  trivial there. On a stitched netlist the last flop of each chain drives its ``scan_out``, and that flop may have no reset.
+* The SRAM models take an unknown chip enable as no access. Every SRAM's enable is unknown in cycles 0 to 3 and low from
+  then on, and the SRAM outputs and contents start unknown anyway, so this hides nothing here. With traffic it could.
+* The gate models come from Liberty functions, which can turn a known result unknown (an XOR of an unknown with itself,
+  for example). Such pessimism can only add misses, and none were reported.

@@ -6,7 +6,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 out=build/checks/bad_inputs
 mkdir -p "$out"
 status=0
-groups="${*:-scan timing targets}"
+groups="${*:-scan timing targets four_state}"
 
 # Run a check that must fail, and look for its message
 expect_fail() {
@@ -104,6 +104,76 @@ expect_fail latency_missing "latency results: .* is missing" \
 # Targets: no clock tree database
 expect_fail clock_missing "lbs_tile clock tree: .*absent.odb is missing" \
     python3 flow/checks/targets.py --only clocks --corner SS --db "lbs_tile:clock=$out/absent.odb" --out "$out/targets"
+fi
+
+# Four-state simulation: the unbroken synthesized netlists
+if [[ " $groups " == *" four_state "* ]]; then
+top=build/lbs_slice/results/asap7/lbs_slice/base/1_2_yosys.v
+echo "good input: $top"
+if python3 flow/checks/four_state.py --out "$out/four_state_good" > "$out/four_state_good.log" 2>&1; then
+    echo "pass four_state_good: $(tail -n 1 "$out/four_state_good.log")"
+else
+    echo "FAIL the unbroken netlists fail too, see $out/four_state_good.log"
+    status=1
+fi
+
+# Four-state simulation: one reset-driven register of the top loses its reset
+# The gate that feeds the flop's D input takes the reset from a reset stage through buffers and inverters, and that pin
+# is tied to its value out of reset.
+if python3 - u_egress_merge.eg_config "$top" "$out/four_state_no_reset.v" <<'PYTHON'
+import re
+import sys
+
+register, source, target = sys.argv[1:]
+text = open(source).read()
+cells = {}
+drivers = {}
+for match in re.finditer(r"^  (\w+) (\\\S+ |\w+) \((.*?)\n  \);", text, re.M | re.S):
+    name = match.group(2).strip()
+    pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
+    cells[name] = (match.group(1), pins, match)
+    for pin in ("Y", "QN"):
+        if pin in pins:
+            drivers[pins[pin]] = name
+flops = [name for name, (master, _, _) in cells.items()
+         if master.startswith("DFF") and name.startswith(f"\\{register}$_SDFF")]
+if len(flops) != 1:
+    sys.exit(f"found {len(flops)} reset flops named {register}")
+gate = drivers[cells[flops[0]][1]["D"]]
+master, pins, match = cells[gate]
+for pin, net in pins.items():
+    if pin == "Y":
+        continue
+    inversions = 0
+    while net in drivers and re.match(r"(BUF|INV)", cells[drivers[net]][0]):
+        inversions += cells[drivers[net]][0].startswith("INV")
+        net = cells[drivers[net]][1]["A"]
+    origin = drivers.get(net)
+    if origin and cells[origin][0].startswith("DFF") and "reset" in origin:
+        # The reset stage holds rst_n, so its QN is low out of reset
+        tie = "1'b1" if inversions % 2 else "1'b0"
+        body = re.sub(rf"\.{pin}\([^()]*\)", f".{pin}({tie})", match.group(3), count=1)
+        open(target, "w").write(text[:match.start(3)] + body + text[match.end(3):])
+        print(f"{flops[0]}: reset from {origin} removed at {master} {gate}, pin {pin} tied to {tie}")
+        sys.exit(0)
+sys.exit(f"no reset stage found at the gate that feeds {flops[0]}")
+PYTHON
+then
+    expect_fail four_state_no_reset "^eg0_config +1 +x" \
+        python3 flow/checks/four_state.py --netlist "lbs_slice=$out/four_state_no_reset.v" --out "$out/four_state_no_reset"
+else
+    echo "FAIL four_state_no_reset: the reset of u_egress_merge.eg_config was not found in $top"
+    status=1
+fi
+
+# Four-state simulation: one clock gate of the top with its enable pin open
+sed -e 's/\.ENA(\\u_config\.g_counter\[0\]\.u_gate\.enable )/.ENA()/' "$top" > "$out/four_state_open_enable.v"
+expect_fail four_state_open_enable "clock gate u_config.g_counter.0..u_gate.u_icg has an unknown enable" \
+    python3 flow/checks/four_state.py --netlist "lbs_slice=$out/four_state_open_enable.v" --out "$out/four_state_open_enable"
+
+# Four-state simulation: no reorder netlist
+expect_fail four_state_missing "netlist of lbs_reorder is missing" \
+    python3 flow/checks/four_state.py --netlist "lbs_reorder=$out/absent.v" --out "$out/four_state_missing"
 fi
 
 if [ $status -eq 0 ]; then
