@@ -156,15 +156,18 @@ signoff: signoff-lbs_slice
 # Own checks: scan shift, flat timing and the targets that sign-off does not measure
 # They read sign-off's final netlists and parasitics (CHECK_SOURCE=placed: the placed databases).
 CHECK_SOURCE ?= final
-.PHONY: check-scan check-flat-timing check-targets check-own test-checks
+.PHONY: check-scan check-flat-timing check-targets check-four-state check-own test-checks
 check-scan:
 	status=0; for level in $(LEVELS); do python3 flow/checks/scan_shift.py --level $$level --source $(CHECK_SOURCE) || status=1; done; exit $$status
 check-flat-timing:
 	status=0; for corner in SS FF; do flow/checks/flat_timing.sh --corner $$corner --source $(CHECK_SOURCE) || status=1; done; exit $$status
 check-targets:
 	python3 flow/checks/targets.py
+check-four-state:
+	python3 flow/checks/four_state.py
 check-own:
-	status=0; $(MAKE) check-scan || status=1; $(MAKE) check-flat-timing || status=1; $(MAKE) check-targets || status=1; exit $$status
+	status=0; $(MAKE) check-scan || status=1; $(MAKE) check-flat-timing || status=1; $(MAKE) check-targets || status=1; \
+		$(MAKE) check-four-state || status=1; exit $$status
 
 # The own checks' bad-input tests, outside CI since they need the placed databases
 test-checks:
