@@ -1,5 +1,10 @@
 name,figure,value
 lbs_tile,bench_cycles,4260
+lbs_tile,bench_desc_latency_cycles,2
+lbs_tile,bench_lone_cell_latency_cycles,23
+lbs_tile,bench_periodic_throughput_permille,1000
+lbs_tile,bench_random_throughput_permille,966
+lbs_tile,bench_single_flow_permille,1000
 lbs_tile,bench_throughput_permille,1000
 lbs_tile,bench_window_end_ns,3792
 lbs_tile,bench_window_start_ns,1906
