@@ -55,6 +55,9 @@ export SHORT_ROW_UM = 5.0
 export PLACE_DENSITY = 0.50
 export POST_DETAIL_PLACE_TCL =
 export POST_RESIZE_TCL = $(LEVEL_DIR)/resize_done.tcl
+# Repair the worst 5% of the failing endpoints only: the full repair at the top ran for over 20 minutes
+# without converging, on paths that cross the die in one cycle.
+export TNS_END_PERCENT = 5
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 12
 

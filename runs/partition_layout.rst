@@ -1,0 +1,91 @@
+Partition layout: routing grid, SRAM clocks and the first tile sign-off
+=====================================================================
+
+Level ``lbs_tile``, clock tree, routing and GDS at 943 ps, flow 7a94e4c to f43dc82 on RTL 0866710 (the tile's RTL has not
+changed since f7b6c09). The reorder unit followed the same steps with the same scripts.
+
+Routing
+-------
+
+The first detailed route of the tile stopped with DRT-0255 (no path to a pin) on 12 pins of ``g_sram[0]``. The SRAMs stood at
+y = 25.38 and 134.73 um, multiples of the row height but not of the M4 pitch (48 nm), and a ``fakeram_256x128`` has its pins on
+M4 at the macro's own track offsets, so every pin was 12 nm off the block's tracks. The reorder unit's ``fakeram7`` SRAMs have a
+pin on every M4 track, where no off-track access exists. SRAMs now stand on a multiple of 2.16 um in y (the least common
+multiple of the row height and the M4 pitch), and the partitions on a grid of 0.432 x 8.64 um at the top, which holds every
+track pitch on which they have pins.
+
+The second route stopped with DRT-0255 on ``wr_in[0]``, whose lane slot had taken the die's lowest M4 track, 0.012 um above the
+die edge and below the first row. Lane slots now spread over the core's height. The third route stalled at 55 M6 spacing
+markers beside the supply straps: the lane pins on M6 kept the straps' base spacing of 32 nm, while a 288 nm strap needs
+72 nm. The slot table now keeps the wide-metal spacing, and the fourth route finished with no marker.
+
+SRAM clocks
+-----------
+
+The SRAMs are taken off the clock net before the tree and joined to it after. Hung on the nearest register leaf, the reorder
+unit's RAM A was clocked at 666 ps at SS while the input registers that write it were clocked at 416 ps, and its inputs
+missed hold by 203 ps at FF (7,494 endpoints). The post-tree script now tries the five tree nets near each SRAM's clock pin
+whose arrival comes nearest to 40 ps before the earliest register that launches into the SRAM, and keeps the best. On the same
+tree the worst SRAM input hold went from -165.7 to -4.1 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile run
+     - SRAM clock
+     - hold margin (ps)
+     - hold buffers after the tree
+     - setup WNS after the tree (ps)
+   * - f00b06e
+     - nearest register leaf
+     - 15
+     - 3,685
+     - -24.3
+   * - 500f4de
+     - 60 ps before the earliest leaf nearby
+     - 8
+     - 1,205
+     - -14.1
+   * - 7a94e4c
+     - 40 ps before the earliest launching register
+     - 8
+     - 2,567
+     - -45.9
+
+The last row is the committed flow. In the tile, the north SRAMs found no tree net near them earlier than 389 ps against
+launching registers at 317 ps, so their inputs still take hold buffers. Hanging an SRAM on an upper tree net also loads that
+net with the wire to the SRAM, which slows its other sinks: the tile's clock slew reaches 214 ps at TT on the 120 pins below
+one such net. A buffer of its own beside each SRAM would keep both apart; that is not yet done.
+
+Tile sign-off
+-------------
+
+``signoff run signoff/lbs_tile.toml`` on flow 1c01341 (with the bench running every run of the slice testbench): 23 checks
+pass, among them DRC (no marker beyond the stock ones), LVS, routing (no router violation), gate simulation (24 runs) and
+mutants (93.3% of 30, 70% of 20 in control). Four fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - figure
+     - cause
+   * - ``slack``
+     - setup -103.2 ps at SS (94 endpoints), output setup -20.6 ps, hold -6.2 ps at FF (5 endpoints)
+     - hold buffers on the configuration inputs (``inject_word`` to ``u_inject``), whose budget starts at the mean clock
+       arrival; feedthrough lanes; the write lane's first-beat registers clocked late
+   * - ``clocks``
+     - port registers up to 127 ps from the mean arrival (limit 47 ps); clock slew 214 ps at TT (limit 60 ps)
+     - the gated branches are balanced coarsely, and the SRAM wires on upper tree nets
+   * - ``electrical``
+     - 10 pins over the 320 ps slew limit at SS
+     - not yet read
+   * - ``ir``
+     - 15.6% on VDD, 11.9% on VSS (limit 0.5%)
+     - the rows beside the SRAM rows (y 20 to 30 um and 110 to 120 um) reach the M6 straps only along their M1 and M2
+       rails, since the core's M5 straps stop at y = 112.03 um, above the first three rails over the SRAM halo (read in the
+       routed database)
+
+Two earlier runs failed gate simulation and parasitics: the testbench judged the design's own assertions from random
+register values at time 0 (now held off until the first reset has acted), and the scan stitching named its port buffers
+with bare brackets, which no timer matched to the extracted parasitics (now plain names).
