@@ -29,6 +29,13 @@ proc save_views {prefix} {
   save_image -resolution $resolution ${prefix}_power.png
   puts "Saved ${prefix}_power.png"
 
+  # Show the signal and clock wiring
+  gui::set_display_controls "Nets/*" visible true
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
+  save_image -resolution $resolution ${prefix}_wiring.png
+  puts "Saved ${prefix}_wiring.png"
+
   # Show the estimated routing demand and the cell density
   gui::set_display_controls "Nets/*" visible false
   gui::set_display_controls "Shape Types/Routing/*" visible false
