@@ -1,10 +1,14 @@
 Runs
 ====
 
-Each row is one flow run of a level at 943 ps, judged at the SS corner with 5% derates and ideal clocks, since no level has
-a clock tree yet. Hold is the flow's own figure before the tree (SS for the partitions, FF for the top). Overflow is that of a
-global-route trial on the placed database. No run has reached detailed routing, so there is no DRC count. Area is the
-standard-cell area without the SRAMs. A record of each run that decided something is in this folder.
+The tables list the flow runs of each level, and a record of each run that decided something is in this folder.
+
+Placement runs
+--------------
+
+Each row of this table is one flow run of a level through placement at 943 ps, judged at the SS corner with 5% derates and
+ideal clocks. Hold is the flow's own figure before the tree (SS for the partitions, FF for the top). Overflow is that of a
+global-route trial on the placed database. Area is the standard-cell area without the SRAMs.
 
 .. list-table::
    :header-rows: 1
@@ -92,11 +96,45 @@ standard-cell area without the SRAMs. A record of each run that decided somethin
      - not run
      - 9,581
 
-The last three rows are the current ones, on RTL f7b6c09. Their reports are ``build/<level>/reports/3_place_summary.txt``
-(``make report-<level>``).
+These rows are on RTL f7b6c09 (the top from 0866710 on is in ``top_rtl_timing.rst``). Their reports are
+``build/<level>/reports/3_place_summary.txt`` (``make report-<level>``).
+
+Layout runs
+-----------
+
+Each row is a level taken past placement, with the SRAMs on the routing grid and the clock trees of the committed flow. The
+figures of a routed level are those of its ``signoff run`` (setup at SS, hold at FF, extracted parasitics, propagated clocks);
+those of an unrouted level are the flow's own at its last stage. DRC counts the markers beyond the kit's stock ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 9 11 9 9 9 15
+
+   * - level
+     - flow
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - ``lbs_tile``
+     - 1c01341
+     - GDS, sign-off
+     - -103.2
+     - -4,218
+     - -6.2
+     - 0
+     - 0
+     - 1,978.5
+LAYOUT_ROWS
 
 Records
 -------
+
+- ``partition_layout.rst``: the routing grid of the SRAMs and lanes, the SRAM clocks and the tile's first sign-off.
+- ``top_rtl_timing.rst``: the top's registered lane selects and the bank swap in the ingress pools.
 
 - ``tile_place_feedthroughs.rst``: the registered read lane and the feedthrough detours over the west SRAM.
 - ``reorder_place_pins.rst``: injection and event pins moved into their output's band.

@@ -2,15 +2,17 @@ include = ["signoff/lbs_slice.limits.toml", "signoff/lbs_slice_bumps.toml", "sig
 
 design = "design.json"
 
-# The partitions' views: "routed" for sign-off, "stubs" for the early checks before they exist
+# The partitions' views: "routed" for sign-off, "stubs" for the early checks before they exist.
+# The variant names the flow variant of the top's results.
 [vars]
 partitions = "routed"
+variant = "base"
 
 # Flow results
 [files]
-synth = "build/lbs_slice/results/asap7/lbs_slice/base/1_2_yosys.v"
-odb = "build/lbs_slice/results/asap7/lbs_slice/base/6_final.odb"
-gds = "build/lbs_slice/results/asap7/lbs_slice/base/6_final.gds"
+synth = "build/lbs_slice/results/asap7/lbs_slice/$variant/1_2_yosys.v"
+odb = "build/lbs_slice/results/asap7/lbs_slice/$variant/6_final.odb"
+gds = "build/lbs_slice/results/asap7/lbs_slice/$variant/6_final.gds"
 
 [[inserted]]
 hold = { scan_en = 0 }

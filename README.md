@@ -7,60 +7,83 @@ and are put back in order per flow by a reorder unit before they leave on the ea
 The top `lbs_slice` holds four tile partitions (`lbs_tile`, five 256x128 SRAMs each) and one reorder partition (`lbs_reorder`,
 twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
-![Placed slice: four tiles, the reorder unit east of them, the top's logic in the west region, strips and channels](doc/images/lbs_slice_place.png)
+![Routed tile: five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
 
-The design is **not signed off**. This revision is the trial netlist: full-size RTL and testbench, constraints by mode, and every
-level through global placement on a floorplan designed from the data flow. Routing, GDS and the full sign-off runs are the next
-work, and every open item is listed under "What is open".
+The design is **not signed off**. This revision is the first full pass: the tile is routed, streamed to GDS and run through the
+whole sign-off in both modes, and the reorder unit and the top follow (see "Layout status"). Every miss is in `signoff/pending`
+with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
 
-Figures at placement are estimates: clocks are ideal at every level, no level is routed, and the SRAM views are typical only.
+Figures that rest on the SRAMs' views are estimates, since those views are typical only.
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock | 943 ps (`func`), 10 ns (`shift`) | both modes constrained at every level; `signoff run --early` passes on every level | CI, `make early` |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | placed WNS: tile +2.5 ps, reorder +4.1 ps, top **-155.8 ps** (TNS -112 ns) | `runs/README.rst`, flow 9e27c1f and 51296f1 on RTL f7b6c09 |
-| hold at SS and FF | slack >= 0 | not judged yet: no clock tree | |
-| SLVT share | at most 25% per level | tile 12.3%, reorder 4.1%, top 5.4% of placed cells | `make report-LEVEL` |
-| starting utilization | tile 47%, reorder 52% | outlines set at 47% and 52% from the first synthesis; placed 48.6% and 56.5% | `doc/floorplan.rst` |
-| channels between partitions | at most 12 um | 8 um between tiles, 11.988 um for the second crossbar | `make check-floorplan` |
+| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on the routed tile | `signoff run signoff/lbs_tile.toml`, flow 1c01341 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | routed tile **-103.2 ps** (94 endpoints); top placed -312 ps before legalisation | tile sign-off; `runs/README.rst` |
+| hold at SS and FF | slack >= 0 | routed tile **-6.2 ps** at FF (5 endpoints) | tile sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile **127 ps** | tile sign-off, check `clocks` |
+| SLVT share | at most 25% per level | see `doc/own_checks.rst` | `make check-targets` |
+| starting utilization | tile 47%, reorder 52% | outlines set from the first synthesis at 47% and 52% | `doc/floorplan.rst`, `make check-targets` |
+| channels between partitions | at most 12 um | 8.424 um between tiles, 11.88 um for the second crossbar | `doc/floorplan.rst` |
 | throughput, uniform traffic | four cells every two cycles (goal 990 permille) | 1000 permille; periodic 1000, random destinations 966 | bench `workload`, `periodic`, `random` |
 | ingress port to SRAM write | at most 8 cycles | 6 to 7 | `tests/latency/results.rst` |
 | SRAM read to resequencing write | at most 10 cycles | 5 | `tests/latency/results.rst` |
 | release to ingress credit | at most 5 cycles | 4 | `tests/latency/results.rst` |
 | descriptor bus | exactly 2 cycles | 2 | bench `desc`, latency testbench |
-| testbench mutants | 85% of 30, 70% of 20 in control | 93.3% (28 of 30), 85% (17 of 20) | `make mutants` on 108d618 |
-| static IR drop | at most 3% per rail (2.5% top, 0.5% per partition) | not run | |
-| DRC, LVS, routing, GDS | clean | not run | |
+| coverage | 90% of lines and branches | 100% of lines (745) and branches (295), no exclusion | `make coverage` on 7bb4f9d |
+| testbench mutants | 85% of 30, 70% of 20 in control | slice 90% and 75% (on 0866710); tile 93.3% and 70% | `make mutants`; tile sign-off |
+| static IR drop | 2.5% top, 0.5% per partition | tile **15.6%** (VDD) | tile sign-off, check `ir` |
+| DRC, LVS, routing | clean | tile clean | tile sign-off |
+
+## Layout status
+
+| level | reached | sign-off |
+|---|---|---|
+| `lbs_tile` | GDS | full run in both modes: 23 checks pass, `slack`, `clocks`, `electrical` and `ir` fail |
+| `lbs_reorder` | LAYOUT_REORDER | SIGNOFF_REORDER |
+| `lbs_slice` | LAYOUT_TOP | SIGNOFF_TOP |
+
+`runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
+the routing grid, the SRAM clocks and the tile's sign-off.
 
 ## Sizes
 
-The reorder window `WINDOW` is 16. Each level's cells at synthesis, from `make cells-LEVEL` on RTL f7b6c09:
+The reorder window `WINDOW` is 16. Each level's cells at synthesis, from `make cells-LEVEL`:
 
-| level | instances | cells at synthesis | of which flops | estimate | SRAMs |
-|---|---|---|---|---|---|
-| `lbs_tile` | 4 | 9,339 | 1,671 | 18,000 | 5 x `fakeram_256x128` each |
-| `lbs_reorder` | 1 | 37,678 | 10,638 | 20,000 | 8 x `fakeram7_64x256`, 4 x `fakeram7_64x28` |
-| `lbs_slice` (own logic) | 1 | 55,622 | 12,820 | 17,000 | none |
-| slice | | 130,656 | | 109,000 | 32 |
+| level | instances | cells at synthesis | of which flops | estimate | SRAMs | RTL |
+|---|---|---|---|---|---|---|
+| `lbs_tile` | 4 | 9,339 | 1,671 | 18,000 | 5 x `fakeram_256x128` each | f7b6c09 |
+| `lbs_reorder` | 1 | 37,678 | 10,638 | 20,000 | 8 x `fakeram7_64x256`, 4 x `fakeram7_64x28` | f7b6c09 |
+| `lbs_slice` (own logic) | 1 | 42,854 | 13,051 | 17,000 | none | 287ba23 |
+| slice | | 117,888 | | 109,000 | 32 | |
 
 The estimates of the specification are corrected by these counts. The tile needs less logic than estimated. The reorder unit's
-two-cell egress buffer per output and its flop store, and the top's pools of four cells per port with the hold logic of their
-first-beat banks, need more. A window of 12, the smallest that the architects accept, would bring the slice nearer 109,000
-(the reorder unit's generic cells fall by 11%), but with it a two-input hot spot on one output reached only 54 cells in 64
-slots in the `protocol` run of the bench built with that window, so the window stays at 16.
+two-cell egress buffer per output and its flop store, and the top's pools of four cells per port with their registered lane
+selects, need more. A window of 12, the smallest that the architects accept, would bring the slice nearer 109,000 (the reorder
+unit's generic cells fall by 11%), but with it a two-input hot spot on one output reached only 54 cells in 64 slots in the
+`protocol` run of the bench built with that window, so the window stays at 16.
 
 ## What is open
 
-- The top misses setup at placement by 155.8 ps. The worst paths run from each port's phase and slot registers through the
-  pool-entry select to the west station (`runs/top_place_legalisation.rst`). Descriptor stage 1, the credit station and the
-  configuration registers are not yet held where the floorplan puts them.
-- The top's synthesized netlist is over the size bar of its limits (51,905 cells without buffers, against 1.5 x 34,000).
-- Clock trees, routing, GDS, the top's M8 and M9 mesh with its bump feeds, IR drop, the full `signoff run` of every level, flat
-  timing, scan shift simulation, the four-state Icarus run of the slice, gate simulation and coverage are the next work.
-- Mutant survivors that no short test reaches: counter saturation at 0xFFFF_FFFF, the ingress passed-over counter's reset and
-  one of its increments; the check passes with them. Misses are listed in `signoff/pending`.
+- **Top timing.** The top placed at -312 ps at SS before legalisation on flow 72d189b, with ideal clocks. The worst paths
+  run from the configuration unit in the west region to the reorder unit's injection pins and from the egress ready pins to
+  the egress station, across the die in one cycle; they need a pipeline station in the strips (RTL) or a placement of the
+  configuration unit nearer its loads. Repair puts buffers over the partitions, which the flow now moves into the strips
+  (`flow/lbs_slice/off_partitions.tcl`).
+- **Tile sign-off misses** (`signoff/pending`, `runs/partition_layout.rst`): setup -103.2 ps on the configuration inputs
+  behind hold buffers, output setup -20.6 ps on the feedthrough lanes, hold -6.2 ps at FF; port registers up to 127 ps from
+  the mean clock arrival and 214 ps clock slew at TT; 10 pins over the slew limit; IR drop 15.6%, because the core's M5
+  straps stop short of the rows beside the SRAM halo.
+- **Clock trees.** The gated branches are balanced coarsely, and an SRAM hung on an upper tree net loads it with its wire.
+  Each SRAM needs a clock buffer of its own beside it.
+- **Scan.** Each chain of a tile ends on a data register without reset, so `scan_out` is unknown after reset in the
+  four-state run on the final netlist; the stitching should end each chain on a reset register.
+- **Not run yet:** flat timing on the routed levels (it needs the top's final netlist), the top's full sign-off, and the
+  RTL freeze. The runs above still call for RTL changes at the top, so no freeze commit is named and the outlines stay
+  those of the first synthesis (tile 74.52 x 244 um, reorder 143.856 x 244 um, die 530 x 265 um).
+- Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves, the reorder arbiter's
+  reset value and the west station's clock-gate test enable (`doc/verification.rst`).
 
 ## Using this repository
 
@@ -74,8 +97,10 @@ level. Other targets:
 
 | target | what it does |
 |---|---|
-| `make synth-LEVEL`, `make place-LEVEL` | runs the flow of one level (`lbs_tile`, `lbs_reorder`, `lbs_slice`) into `build/LEVEL/` |
-| `make place` | every level through global placement, partitions first |
+| `make synth-LEVEL` ... `make finish-LEVEL` | runs the flow of one level (`lbs_tile`, `lbs_reorder`, `lbs_slice`) into `build/LEVEL/` |
+| `make abstract-LEVEL` | a partition's LEF and its Liberty views (slow, typical, fast), one corner a session |
+| `make signoff` | every level from a clean checkout to GDS, `signoff run` on each (partitions first), then the own checks |
+| `make check-own` | scan shift, flat timing at SS and FF, the four-state run and the targets that sign-off does not measure |
 | `make bench`, `make mutants`, `make coverage` | the slice testbench through `signoff` |
 | `make latency` | the latency testbench; writes `tests/latency/results.rst` |
 | `make model` | the Murphi models (outside CI) |
@@ -83,8 +108,9 @@ level. Other targets:
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the placed databases |
 
 The project needs the installed `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also
-needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5, Python 3
-with pytest, and Rumur (Debian package `rumur`) for `make model`. `build/` holds every result and is not committed.
+needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
+Icarus Verilog, KLayout, Python 3 with pytest, and Rumur (Debian package `rumur`) for `make model`. `build/` holds every result
+and is not committed.
 
 ## Documents
 
@@ -92,5 +118,7 @@ with pytest, and Rumur (Debian package `rumur`) for `make model`. `build/` holds
 - `doc/interface.rst`: ports, link protocol, configuration cells, registers and the contract between the levels.
 - `doc/floorplan.rst` and `doc/bus_plan.rst`: outlines, macro places, pins, tracks, the power grid and the partition budgets.
 - `doc/design_review.rst`: the review of the plan and its cases, each with its test or run.
+- `doc/verification.rst`: the testbench runs, coverage and mutants.
+- `doc/own_checks.rst`: the project's own checks and their last results.
 - `doc/model_checking.rst` and `doc/reference_model.rst`: the Murphi models and the Python reference model.
 - `runs/README.rst`: the table of flow runs and a record of each run that decided something.
