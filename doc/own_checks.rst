@@ -120,9 +120,8 @@ Bad inputs
 Last results
 ------------
 
-These were run before any level was routed, so no final netlist or extracted SPEF existed yet. Every level was being rebuilt
-during the day, so each row names the databases it read by the time the flow wrote them. The flat timing runs read placed
-netlists with estimated parasitics and ideal clocks, which tests the script and says little about the routed slice.
+Only the tile has been routed and signed off so far, so the flat timing of the routed slice has not run yet. The rows name
+the databases they read.
 
 .. list-table::
    :header-rows: 1
@@ -132,44 +131,40 @@ netlists with estimated parasitics and ideal clocks, which tests the script and 
      - result
      - inputs
    * - scan shift, tile
-     - pass: 2 chains of 835 and 836 flops
-     - ``3_place`` of 16:30, and ``4_cts`` of 16:33 (15,649 cells with the hold buffers)
+     - pass: 2 chains of 835 and 836 flops shift 1,036 cycles
+     - sign-off's final netlist of the routed tile (flow 1c01341)
    * - scan shift, reorder unit
      - pass: 4 chains of 2,659 and 2,660 flops
-     - ``3_place`` of 16:36
+     - placed netlist (flow 500f4de)
    * - scan shift, top flat
      - pass: 16 chains, 30,142 flops, the top's own four of 3,205 flops each
-     - ``3_place`` of 13:45 (top, 69,623 cells) and 12:46 (partitions)
-   * - flat timing, SS
-     - fail: setup WNS -155.8 ps, TNS -113.5 ns, hold WNS +17.9 ps. Across the boundaries, -48.2 ps into ``u_reorder``
-       (from ``eg0_ready``) and -13.7 ps into ``u_tile0`` (from ``u_config.inject_double``)
-     - ``3_place`` of 13:45 (top), partitions' placement as of 15:33
-   * - flat timing, FF
-     - fail: hold WNS -6.8 ps, on the reorder unit's RAM A inputs before hold repair. Paths across the boundaries hold by
-       32.4 ps or more
-     - as for SS
+     - placed netlists of flow 51296f1
+   * - flat timing, SS and FF
+     - not run on the routed slice; on the placed netlists of flow 51296f1 with ideal clocks, setup WNS -155.8 ps at SS and
+       hold WNS -6.8 ps at FF, which only exercised the script
+     - placed netlists with estimated parasitics
    * - targets
-     - fail: 13 of 27 items, listed below
-     - tile ``2_1_floorplan`` and ``4_cts`` of 16:33, reorder unit ``2_1_floorplan``, ``3_place`` of 16:36 and ``4_cts``
-       of 17:04, no top database
+     - fail: 11 of 27 items, listed below
+     - tile ``2_1_floorplan`` and ``6_final``, reorder unit ``2_1_floorplan`` and ``4_cts``, no top clock tree
+   * - four-state simulation
+     - pass on the synthesized netlists: 545 control output bits known from cycle 3; fail on the tile's final netlist,
+       where ``scan_out`` of chain 1 stays unknown
+     - ``1_2_yosys.v`` of each level; sign-off's final netlist of the tile
    * - bad inputs
-     - pass: all 8 cases fail as they must, and the unbroken tile netlist passes
-     - the last placed netlists and views above
+     - pass: every case fails as it must, and the unbroken tile netlist passes
+     - the placed netlists and views above
 
 The targets that failed are these:
 
-* The starting utilisations, 13.3% for the tile (1,464 of 11,033 um2) and 29.4% for the reorder unit (6,498 of 22,105 um2).
-  The outlines were derived with the SRAM area counted as used area, which gives 48.6% and 56.1% placed.
-* The tile's skew on ``4_cts``: 273 ps for setup and 211 ps for hold at SS, 172 and 128 ps at FF. The worst pairs end on a
-  clock gate's clock pin (134 ps at SS) or an SRAM's. The registers' clock latency runs from 284 to 425 ps at SS (mean
-  314 ps) and from 159 to 271 ps at FF (mean 181 ps).
-* The reorder unit's skew on ``4_cts``: 338 ps for setup and 268 ps for hold at SS, 205 and 181 ps at FF. Its registers'
-  clock latency runs from 414 to 614 ps at SS (mean 500 ps) and from 241 to 386 ps at FF (mean 292 ps).
-* The latency results, written for commit ``1fa8eb2``, with three RTL commits since.
-* The top's clock tree and SLVT share, whose databases were being rebuilt.
+* The tile's skew on ``6_final``: 264 ps for setup and 191 ps for hold at SS, 170 and 153 ps at FF, with the registers'
+  clock latency from 284 to 447 ps at SS (mean 320 ps). The worst pairs end on a clock gate's or an SRAM's clock pin.
+* The reorder unit's skew on ``4_cts``: 338 ps for setup and 268 ps for hold at SS, 205 and 181 ps at FF, with its registers'
+  clock latency from 414 to 614 ps at SS (mean 500 ps).
+* The latency results, whose table was then older than the RTL (it has since been written again on the current RTL).
+* The top's clock tree and SLVT share, which had no database yet.
 
-SLVT stands at 12.7% of the tile's cells (12.3% of its area) and 4.5% of the reorder unit's (3.4%), and at 6.0% of the top's
-cells on its previous placement.
+The starting utilisations pass: 47.0% for the tile and 55.3% for the reorder unit, cells and SRAMs over the core. SLVT stands at
+11.9% of the tile's cells and area, and 4.6% of the reorder unit's cells (4.1% of its area).
 
 Four-state simulation
 ---------------------
