@@ -135,7 +135,7 @@ the databases they read.
      - sign-off's final netlist of the routed tile (flow 1c01341)
    * - scan shift, reorder unit
      - pass: 4 chains of 2,659 and 2,660 flops
-     - placed netlist (flow 500f4de)
+     - placed netlist from before the lane pins' M6 spacing change of c1c50de
    * - scan shift, top flat
      - pass: 16 chains, 30,142 flops, the top's own four of 3,205 flops each
      - placed netlists of flow 51296f1
