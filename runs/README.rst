@@ -128,13 +128,44 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - 0
      - 1,978.5
-LAYOUT_ROWS
+   * - ``lbs_reorder``
+     - 72d189b
+     - detailed routing (stopped by the session's end in its second pass, 13,877 markers after the first)
+     - -39.2 (tree)
+     - -12,089 (tree)
+     - -112.3 (tree, scan inputs)
+     - 0
+     - not read
+     - 7,804 (tree)
+   * - ``lbs_slice``
+     - 72d189b
+     - clock tree, stopped in global routing
+     - -846.4 (tree)
+     - -1,230,575 (tree)
+     - -246.8 (tree, scan inputs; 23,150 hold buffers)
+     - not read
+     - not run
+     - not read
+   * - ``lbs_slice``
+     - 72d189b, trial variant
+     - global routing without timing repair
+     - not read
+     - not read
+     - not repaired
+     - TRIAL_OVERFLOW
+     - not run
+     - not read
+
+The reorder unit's and the top's figures marked "tree" are the flow's own after the clock tree and its repair, with
+placement parasitics. The top's trial variant (``FLOW_VARIANT=trial``, ``flow/lbs_slice/resize_moves.tcl``, no setup or
+hold repair) tests only whether the top routes.
 
 Records
 -------
 
 - ``partition_layout.rst``: the routing grid of the SRAMs and lanes, the SRAM clocks and the tile's first sign-off.
 - ``top_rtl_timing.rst``: the top's registered lane selects and the bank swap in the ingress pools.
+- ``top_clock_tree.rst``: the top's cells moved off the partitions, its configuration paths and its 1.4 ns clock tree.
 
 - ``tile_place_feedthroughs.rst``: the registered read lane and the feedthrough detours over the west SRAM.
 - ``reorder_place_pins.rst``: injection and event pins moved into their output's band.

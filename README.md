@@ -9,8 +9,9 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
 ![Routed tile: five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
 
-The design is **not signed off**. This revision is the first full pass: the tile is routed, streamed to GDS and run through the
-whole sign-off in both modes, and the reorder unit and the top follow (see "Layout status"). Every miss is in `signoff/pending`
+The design is **not signed off**. This revision is the first full pass, not yet complete: the tile is routed, streamed to GDS
+and run through the whole sign-off in both modes, the reorder unit is in detailed routing and the top has its first clock tree
+(see "Layout status"). Every miss is in `signoff/pending`
 with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
@@ -41,8 +42,8 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | level | reached | sign-off |
 |---|---|---|
 | `lbs_tile` | GDS | full run in both modes: 23 checks pass, `slack`, `clocks`, `electrical` and `ir` fail |
-| `lbs_reorder` | LAYOUT_REORDER | SIGNOFF_REORDER |
-| `lbs_slice` | LAYOUT_TOP | SIGNOFF_TOP |
+| `lbs_reorder` | clock tree (setup -39.2 ps, hold -112.3 ps on scan inputs, flow figures); detailed routing still running at the end of this pass | not run |
+| `lbs_slice` | clock tree with 1.4 ns of insertion (setup -846 ps, flow figures), stopped in global routing (`runs/top_clock_tree.rst`) | `size` passes (42,854 cells); full run not yet possible |
 
 `runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
 the routing grid, the SRAM clocks and the tile's sign-off.
@@ -55,7 +56,7 @@ The reorder window `WINDOW` is 16. Each level's cells at synthesis, from `make c
 |---|---|---|---|---|---|---|
 | `lbs_tile` | 4 | 9,339 | 1,671 | 18,000 | 5 x `fakeram_256x128` each | f7b6c09 |
 | `lbs_reorder` | 1 | 37,678 | 10,638 | 20,000 | 8 x `fakeram7_64x256`, 4 x `fakeram7_64x28` | f7b6c09 |
-| `lbs_slice` (own logic) | 1 | 42,854 | 13,051 | 17,000 | none | 287ba23 |
+| `lbs_slice` (own logic) | 1 | 42,854 | 13,051 | 17,000 | none | 11a2901 |
 | slice | | 117,888 | | 109,000 | 32 | |
 
 The estimates of the specification are corrected by these counts. The tile needs less logic than estimated. The reorder unit's
