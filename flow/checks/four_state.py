@@ -9,6 +9,9 @@ import subprocess
 import sys
 import time
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import liberty_models  # noqa: E402
+
 PROJECT_DIR = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 LIB_DIR = os.path.join(FLOW_HOME, "platforms", "asap7", "lib", "NLDM")
@@ -56,28 +59,8 @@ def instances(path):
 
 # Cell models of the kit, from its Liberty
 def cell_models(out_dir):
-    path = os.path.join(out_dir, "asap7_cells.v")
-    if os.path.exists(path) and os.path.getmtime(path) > os.path.getmtime(__file__):
-        return path
-    libraries = []
-    for vt in ("L", "R", "SL"):
-        for group in ("AO", "INVBUF", "OA", "SEQ", "SIMPLE"):
-            stamp = "220123" if group == "SEQ" else "220122" if group == "INVBUF" else "211120"
-            suffix = "" if group == "SEQ" else ".gz"
-            library = os.path.join(LIB_DIR, f"asap7sc7p5t_{group}_{vt}VT_SS_nldm_{stamp}.lib{suffix}")
-            if not os.path.exists(library):
-                fail(f"Liberty file {library} is missing")
-            libraries.append(library)
-    script = os.path.join(out_dir, "cells.ys")
-    with open(script, "w") as stream:
-        # Without -lib the flops become registers that start unknown, which is what this simulation needs
-        for library in libraries:
-            stream.write(f"read_liberty -ignore_miss_func {library}\n")
-        stream.write(f"write_verilog -noattr {path}.new\n")
-    print("four_state: building the cell models from the kit's Liberty")
-    run(["yosys", "-q", "-s", script], os.path.join(out_dir, "cells.log"))
-    os.replace(f"{path}.new", path)
-    return path
+    print("four_state: cell models from the kit's Liberty")
+    return liberty_models.cell_models(out_dir, LIB_DIR, run, fail)
 
 
 def clock_gate_models(masters, out_dir):
