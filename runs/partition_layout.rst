@@ -89,3 +89,7 @@ mutants (93.3% of 30, 70% of 20 in control). Four fail:
 Two earlier runs failed gate simulation and parasitics: the testbench judged the design's own assertions from random
 register values at time 0 (now held off until the first reset has acted), and the scan stitching named its port buffers
 with bare brackets, which no timer matched to the extracted parasitics (now plain names).
+
+After this run the SRAM grid's halo, where the core straps stop, was cut to the rows' own keep-out (1.08 um above and below
+each SRAM instead of 2 um). On the tile's floorplan the M5 straps then reach down to y = 111.22 um, the first rail above the
+south SRAM row; placement, routing and sign-off have not been run on it yet.
