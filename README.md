@@ -24,8 +24,8 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | routed tile **-103.2 ps** (94 endpoints); top placed -312 ps before legalisation | tile sign-off; `runs/README.rst` |
 | hold at SS and FF | slack >= 0 | routed tile **-6.2 ps** at FF (5 endpoints) | tile sign-off |
 | clock skew at the ports | within 47 ps of the mean arrival | tile **127 ps** | tile sign-off, check `clocks` |
-| SLVT share | at most 25% per level | see `doc/own_checks.rst` | `make check-targets` |
-| starting utilization | tile 47%, reorder 52% | outlines set from the first synthesis at 47% and 52% | `doc/floorplan.rst`, `make check-targets` |
+| SLVT share | at most 25% per level | tile 11.9% (routed), reorder unit 4.6% (tree); top not measured in this pass | `make check-targets` (`doc/own_checks.rst`) |
+| starting utilization | tile 47%, reorder 52% | 47.0% and 55.3% (cells and SRAMs over the core, at the floorplan) | `make check-targets` |
 | channels between partitions | at most 12 um | 8.424 um between tiles, 11.88 um for the second crossbar | `doc/floorplan.rst` |
 | throughput, uniform traffic | four cells every two cycles (goal 990 permille) | 1000 permille; periodic 1000, random destinations 966 | bench `workload`, `periodic`, `random` |
 | ingress port to SRAM write | at most 8 cycles | 6 to 7 | `tests/latency/results.rst` |
