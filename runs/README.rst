@@ -152,13 +152,15 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - not read
      - not read
      - not repaired
-     - TRIAL_OVERFLOW
+     - not cleared in 30 passes
      - not run
      - not read
 
 The reorder unit's and the top's figures marked "tree" are the flow's own after the clock tree and its repair, with
 placement parasitics. The top's trial variant (``FLOW_VARIANT=trial``, ``flow/lbs_slice/resize_moves.tcl``, no setup or
-hold repair) tests only whether the top routes.
+hold repair) tests only whether the top routes. Its global route still overflowed after 30 passes (an overflow of 39,451 in
+the 20,000 worst cells of the last report), most of it over the reorder unit and the east strip, where east-west nets such as
+``eg0_data`` have no track: over a partition the top has only M7, which runs north-south, since M8 and M9 carry power.
 
 Records
 -------

@@ -49,3 +49,8 @@ top's registers sit at the partitions' insertion (about 420 ps inside a tile, 65
 whole-die H-tree's. The scan chains of the top should be stitched by clock branch as well as by location. The configuration
 unit needs a register stage between its request and the decode, or a placement beside ingress 0, before the top can meet
 the placement target.
+
+A layout trial of the same placement without timing repair (``FLOW_VARIANT=trial``) did not clear its global-route overflow
+in 30 passes. The overflow lies over the reorder unit and in the east strip, on east-west nets such as ``eg0_data``: over a
+partition the top has only M7, which runs north-south, so an east-west top net must keep to the strips. The egress merge and
+the configuration unit must stand where their nets need not cross a partition east to west.

@@ -76,6 +76,9 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   behind hold buffers, output setup -20.6 ps on the feedthrough lanes, hold -6.2 ps at FF; port registers up to 127 ps from
   the mean clock arrival and 214 ps clock slew at TT; 10 pins over the slew limit; IR drop 15.6%, because the core's M5
   straps stopped short of the rows beside the SRAM halo (the grid now reaches them, commit 5d79b4f, not yet signed off).
+- **Top routing.** A layout trial of the placed top without timing repair did not clear its global-route overflow: over a
+  partition the top has only M7, which runs north-south, so east-west nets such as `eg0_data` must keep to the strips, and
+  the egress merge and the configuration unit must be placed so that their nets need not cross a partition.
 - **Clock trees.** The gated branches are balanced coarsely, and an SRAM hung on an upper tree net loads it with its wire.
   Each SRAM needs a clock buffer of its own beside it.
 - **Scan.** Each chain of a tile ends on a data register without reset, so `scan_out` is unknown after reset in the
