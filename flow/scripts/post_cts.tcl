@@ -5,6 +5,9 @@
 # tree, near its clock pin, whose arrival at the SRAM comes nearest to 40 ps before the earliest
 # register that launches its inputs, so that its inputs need few hold buffers. Its inputs then
 # have the cycle less a short path, and its read data gains the same time.
+# Each SRAM has a clock buffer of its own beside the tree net's driver, which drives the wire to
+# the SRAM: hung on the net directly, that wire (up to 60 um) slowed the slew at the net's
+# registers to 214 ps at TT in the tile's first sign-off (limit 60 ps).
 proc register_tree_nets {root} {
   set nets {}
   set pending [list [[ord::get_db_block] findNet $root]]
@@ -16,7 +19,7 @@ proc register_tree_nets {root} {
         continue
       }
       set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match sram_clock_buffer_* [$inst getName]]} {
         continue
       }
       # Dummy loads of the tree drive nothing
@@ -61,11 +64,24 @@ proc pin_arrival {name} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set ::sram_clock_count 0
+if {$buffer_master eq "NULL"} {
+  utl::error FLW 1 "No cell BUFx12_ASAP7_75t_L for the SRAM clock buffers"
+}
 estimate_parasitics -placement
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
   set name [[$iterm getInst] getName]
   lassign [$iterm getAvgXY] found x y
+
+  # The SRAM's own clock buffer
+  set buffer [odb::dbInst_create $block $buffer_master "sram_clock_buffer_[incr ::sram_clock_count]"]
+  set buffer_net [odb::dbNet_create $block "sram_clock_$::sram_clock_count"]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  set buffer_input [$buffer findITerm A]
 
   # Find the earliest launching register, from every eighth input
   set earliest 1e12
@@ -91,31 +107,37 @@ foreach entry $::sram_clock_pins {
   foreach candidate [register_tree_nets $root] {
     lassign $candidate net driver
     lassign [$driver getLocation] dx dy
-    if {abs($dx - $x) + abs($dy - $y) > 60 * $dbu} {
+    if {abs($dx - $x) + abs($dy - $y) > 100 * $dbu} {
       continue
     }
-    set arrival [pin_arrival [$driver getName]/Y]
-    lappend nearby [list $net [expr {abs($arrival - $target)}]]
+    # The buffer and its wire add about 40 ps
+    set arrival [expr {[pin_arrival [$driver getName]/Y] + 40.0}]
+    lappend nearby [list $net [expr {abs($arrival - $target)}] $driver]
   }
   if {[llength $nearby] == 0} {
-    utl::error FLW 1 "No tree net of $root within 60 um of $name"
+    utl::error FLW 1 "No tree net of $root within 100 um of $name"
   }
   set best ""
   set best_error 1e12
-  foreach candidate [lrange [lsort -real -index 1 $nearby] 0 4] {
-    set net [lindex $candidate 0]
-    $iterm connect $net
+  foreach candidate [lrange [lsort -real -index 1 $nearby] 0 7] {
+    lassign $candidate net distance driver
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    $buffer_input connect $net
     estimate_parasitics -placement
     set arrival [pin_arrival $name/clk]
-    $iterm disconnect
+    $buffer_input disconnect
     if {abs($arrival - $target) < $best_error} {
       set best_error [expr {abs($arrival - $target)}]
       set best $net
+      set best_driver $driver
       set best_arrival $arrival
     }
   }
-  $iterm connect $best
-  puts [format "%s/clk on %s at %.1f ps, earliest launch %.1f ps" $name [$best getName] $best_arrival $earliest]
+  $buffer setLocation {*}[$best_driver getLocation]
+  $buffer_input connect $best
+  puts [format "%s/clk by %s on %s at %.1f ps, earliest launch %.1f ps" $name [$buffer getName] [$best getName] \
+    $best_arrival $earliest]
 }
 estimate_parasitics -placement
 
