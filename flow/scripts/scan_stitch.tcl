@@ -137,16 +137,21 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [serpentine [lrange $column $half end] $band 0]]
   set insts [lmap flop $order {lindex $flop 2}]
 
-  # End on no synchroniser's first stage: bring the last other flop to the end
+  # End on a register that reset clears, so that scan_out is known after reset, and on no
+  # synchroniser's first stage: bring the last such flop to the end. Synthesis names the
+  # registers with a synchronous reset after their cell ($_SDFF_, $_SDFFE_, $_SDFFCE_).
   set pattern $::env(SCAN_SYNC_PATTERN)
-  if {[string match $pattern [[lindex $insts end] getName]]} {
-    set index [llength $insts]
-    while {[incr index -1] >= 0 && [string match $pattern [[lindex $insts $index] getName]]} {}
-    if {$index < 0} {
-      utl::error FLW 731 "Scan chain $chain holds only synchroniser flops."
+  set index [llength $insts]
+  while {[incr index -1] >= 0} {
+    set name [[lindex $insts $index] getName]
+    if {[string match {*$_SDFF*} $name] && ![string match $pattern $name]} {
+      break
     }
-    set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
   }
+  if {$index < 0} {
+    utl::error FLW 731 "Scan chain $chain holds no register with a reset outside the synchronisers."
+  }
+  set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
 
   set port [expr {$::env(SCAN_FIRST_CHAIN) + $chain}]
   set previous [chain_start $block "scan_in\[$port\]"]
