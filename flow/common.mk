@@ -64,6 +64,11 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/scripts/repair_placed.tcl
 export SCAN_SYNC_PATTERN = *sync*
 export SCAN_FIRST_CHAIN = 0
 
+# Repair
+# Sign-off reads 17 pins over the 320 ps slew limit at SS where the flow's estimate had none,
+# so repair aims 20% under it.
+export SLEW_MARGIN = 20
+
 # Clock tree and timing repair
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 # Clusters of 20 sinks within 30 um, clustered on two levels, with the gated branches kept at
@@ -72,6 +77,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 	-sink_clustering_max_diameter 30 -sink_clustering_levels 2 -balance_levels \
 	-buf_list "$(CTS_BUF_LIST)"
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
+export CLOCK_PORT = clk
+export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_SLACK_MARGIN = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -38,6 +38,34 @@ if {$stage ne "3_place"} {
   set_propagated_clock [all_clocks]
   set_clock_latency -source 0 [all_clocks]
   write_timing_model -scene $corner $view
+
+  # The mean clock arrival at the registers, which the top balances its own registers to
+  # (lbs_slice/clock_balance.tcl): registers only, without clock gates and SRAMs
+  if {$corner eq "slow"} {
+    set sum 0.0
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set master [$inst getMaster]
+      if {![$master isSequential] || [string match ICG* [$master getName]] || [$master getType] ne "CORE"} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
+        continue
+      }
+      set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+      incr count
+    }
+    if {$count == 0} {
+      utl::error FLW 721 "No clocked register to take the mean clock arrival from."
+    }
+    set file [open $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_clock.txt w]
+    puts $file [format "mean_register_clock_arrival_ps %.1f" [expr {$sum / $count}]]
+    puts $file "registers $count"
+    puts $file "source $stage, corner $corner"
+    close $file
+    puts [format "Mean clock arrival at %d registers: %.1f ps at SS" $count [expr {$sum / $count}]]
+  }
 } else {
   # Write a placed partition's model with ideal clocks and no source latency
   estimate_parasitics -placement

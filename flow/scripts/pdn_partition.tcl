@@ -22,12 +22,14 @@ add_pdn_connect -grid core -layers {M5 M6}
 
 # SRAM grid
 # The SRAM supplies are M4 bars across each macro, joined by M5 straps to the M6 straps above.
-# The halo, where the core straps stop, is the rows' own keep-out: with 2 um above and below,
-# the rows next to each SRAM row had no M5 strap and dropped 15.6% along their rails.
+# The halo, where the core straps stop, lies one row inside the rows' own keep-out. With 2 um
+# above and below, the rows next to each SRAM row had no M5 strap and dropped 15.6% along their
+# rails; with the straps ending exactly on the keep-out's edge, the rail there got no via and
+# VSS dropped 3.8%.
 set masters [lsort -unique [lmap inst [find_macros] {[$inst getMaster] getName}]]
 puts "SRAM grid over $masters"
 set halo_x $::env(MACRO_ROWS_HALO_X)
-set halo_y $::env(MACRO_ROWS_HALO_Y)
+set halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - 0.27}]
 define_pdn_grid -name sram -macro -cells $masters -voltage_domains CORE \
   -halo [list $halo_x $halo_y $halo_x $halo_y]
 add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(PDN_M5_SPACING) \

@@ -1,5 +1,19 @@
 # Timing repair after the clock tree
 
+# Balance the clock gates' branches and the free registers' tree
+# The tree builder balances the gated branches against the free registers coarsely: the tile's
+# first sign-off read 127 ps between its port registers and their mean arrival (limit 47 ps).
+# The top balances its own taps before this script (lbs_slice/clock_balance.tcl).
+if {![info exists ::clock_balanced]} {
+  source $::env(FLOW_DIR)/scripts/clock_balance.tcl
+  set taps [gate_taps]
+  set free [free_tap [[ord::get_db_block] findNet $::env(CLOCK_PORT)] $::env(CLOCK_PORT)]
+  if {$free ne ""} {
+    lappend taps $free
+  }
+  balance_clock_taps $taps
+}
+
 # Hang each SRAM on its clock's tree
 # The SRAMs need 50 ps of hold on every input. Each one goes on the net of its clock's ungated
 # tree, near its clock pin, whose arrival at the SRAM comes nearest to 40 ps before the earliest
