@@ -27,11 +27,15 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_slow.lib)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_fast.lib)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call PARTITION_VIEWS,_typical.lib)
 export ADDITIONAL_GDS = $(foreach block,lbs_tile lbs_reorder,$(PROJECT_DIR)/build/$(block)/results/asap7/$(block)/base/6_final.gds)
+# Each partition's mean clock arrival at its registers, written with its slow view
+export CLOCK_PARTITION_FILES = $(call PARTITION_VIEWS,_clock.txt)
 endif
 
 # Outline
 # The west region, four tiles with 8 um channels, the second crossbar's channel, the
-# reorder unit and the east strip, between 10 um strips north and south.
+# reorder unit and the east strip, between 10 um strips north and south. The second crossbar's
+# channel is 8 um, so that the east strip keeps rows (9 um): at 12 um the strip was 5 um, had no
+# rows, and legalisation moved its egress cells up to 124 um.
 export DIE_AREA = 0 0 530.0 265.0
 export CORE_AREA = 0 0.54 529.956 264.6
 export MAX_ROUTING_LAYER = M7
@@ -39,7 +43,7 @@ export PARTITION_ORIGIN_Y = 8.64
 export WEST_REGION_UM = 46.0
 export TILE_WIDTH_UM = 74.52
 export TILE_CHANNEL_UM = 8.0
-export CROSSBAR_CHANNEL_UM = 12.0
+export CROSSBAR_CHANNEL_UM = 8.0
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 
@@ -66,3 +70,17 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export PDN_M7_PITCH = 10.8
 export PDN_M8_PITCH = 21.6
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
+
+# Clock trunk
+# A trunk along the south strip with a tap buffer for each partition's clock pin and a root for
+# each region of the top's registers (clock_trunk.tcl); the tree builder builds below the region
+# roots and the clock gates only. After the tree, early taps are delayed to the latest one, with
+# each partition counted with its own mean insertion behind its pin, from the file written
+# with its slow view (clock_balance.tcl).
+export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
+export CLOCK_TRUNK_STEP_UM = 85
+export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
+export POST_CTS_TCL = $(LEVEL_DIR)/clock_balance.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
+	-sink_clustering_max_diameter 30 -sink_clustering_levels 2 \
+	-buf_list "$(CTS_BUF_LIST)"
