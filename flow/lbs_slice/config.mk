@@ -64,6 +64,8 @@ export POST_RESIZE_TCL = $(LEVEL_DIR)/resize_done.tcl
 export TNS_END_PERCENT = 5
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 12
+# The chains take a lockup latch where they pass from one clock region to the next.
+export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_L
 
 # Power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

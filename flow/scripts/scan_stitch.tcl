@@ -126,16 +126,67 @@ proc output_net {block inst pin} {
   return [$iterm getNet]
 }
 
+# The clock region of a flop at the top: the west region, the strips and the channel between
+# the partitions, as the clock trunk splits them (lbs_slice/clock_trunk.tcl)
+set ::partition_box {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "BLOCK"} {
+    set box [$inst getBBox]
+    if {$::partition_box eq ""} {
+      set ::partition_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+      lassign $::partition_box x0 y0 x1 y1
+      set ::partition_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+        [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
+    }
+  }
+}
+proc clock_region {flop} {
+  if {$::partition_box eq ""} {
+    return core
+  }
+  lassign $flop x y
+  lassign $::partition_box x0 y0 x1 y1
+  if {$y < $y0} {
+    return south
+  } elseif {$y > $y1} {
+    return north
+  } elseif {$x < $x0} {
+    return west
+  } elseif {$x > $x1} {
+    return east
+  }
+  return channel
+}
+
 # Stitch each chain
+# At the top, each chain runs through one clock region after another, and a lockup latch on
+# the clock of the last flop of a region holds its data for half a cycle into the next region.
+set lockup [expr {[info exists ::env(SCAN_LOCKUP_LATCH)] ? [[ord::get_db] findMaster $::env(SCAN_LOCKUP_LATCH)] : ""}]
+set lockups 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
   set column [lrange $flops $first $last]
-  set half [expr {[llength $column] / 2}]
-  set order [concat \
-    [serpentine [lrange $column 0 [expr {$half - 1}]] $band 1] \
-    [serpentine [lrange $column $half end] $band 0]]
+  set regions {}
+  foreach flop $column {
+    dict lappend regions [clock_region $flop] $flop
+  }
+  set order {}
+  foreach region {south west channel east north core} {
+    if {![dict exists $regions $region]} {
+      continue
+    }
+    set part [dict get $regions $region]
+    set half [expr {[llength $part] / 2}]
+    lappend order {*}[serpentine [lrange $part 0 [expr {$half - 1}]] $band 1] \
+      {*}[serpentine [lrange $part $half end] $band 0]
+  }
   set insts [lmap flop $order {lindex $flop 2}]
+  set region_of {}
+  foreach flop $order {
+    dict set region_of [lindex $flop 2] [clock_region $flop]
+  }
 
   # End on a register that reset clears, so that scan_out is known after reset, and on no
   # synchroniser's first stage: bring the last such flop to the end. Synthesis names the
@@ -155,9 +206,22 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 
   set port [expr {$::env(SCAN_FIRST_CHAIN) + $chain}]
   set previous [chain_start $block "scan_in\[$port\]"]
+  set region ""
+  set last_inst ""
   foreach inst $insts {
+    set here [dict get $region_of $inst]
+    if {$lockup ne "" && $last_inst ne "" && $here ne $region} {
+      set latch [odb::dbInst_create $block $lockup "scan_lockup_[incr lockups]"]
+      [$latch findITerm D] connect $previous
+      [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
+      set previous [output_net $block $latch Q]
+      $latch setLocation {*}[$last_inst getLocation]
+      $latch setPlacementStatus PLACED
+    }
     [$inst findITerm SI] connect $previous
     set previous [output_net $block $inst QN]
+    set region $here
+    set last_inst $inst
   }
 
   # Invert once more after an odd count
@@ -175,3 +239,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $end connect $previous
   puts "Scan chain $port: [llength $insts] flops, [[lindex $insts 0] getName] to [$tail getName]"
 }
+puts "Scan lockup latches: $lockups"
