@@ -130,7 +130,7 @@ proc output_net {block inst pin} {
 # the partitions, as the clock trunk splits them (lbs_slice/clock_trunk.tcl)
 set ::partition_box {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] eq "BLOCK"} {
+  if {[info exists ::env(SCAN_LOCKUP_LATCH)] && [[$inst getMaster] getType] eq "BLOCK"} {
     set box [$inst getBBox]
     if {$::partition_box eq ""} {
       set ::partition_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
