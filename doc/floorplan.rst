@@ -53,7 +53,7 @@ same way when W changes. The core, where the rows stand, is inset by 0.54 um at 
 The rows run from y = 0.54 to 243.54 um (900 rows of 0.27 um).
 
 With these outlines the top's plan keeps its shape: the west region (46 um), four tiles 8 um apart, the second crossbar's
-channel (12 um), the reorder unit and the east strip (6 um) add up to 530 um, and the die is 530 x 265 um.
+channel (8 um), the reorder unit and the east strip (9 um) add up to 530 um, and the die is 530 x 265 um.
 
 Tile
 ----
@@ -260,14 +260,16 @@ Top level
 
 The top's own cells stand in the west region, the second crossbar's channel, the east strip and the north and south
 strips. Its rows keep 0.54 um (ten sites) clear of the partitions at the sides and 1.08 um above and below them, and row
-pieces down to 5 um are kept, with a tap at each end. So the crossbar channel has rows 10.9 um wide and the east strip rows
-5.5 um wide. The 8 um channels between the tiles carry only the lane jogs and have a hard blockage, so they have no rows.
+pieces down to 5 um are kept, with a tap at each end. So the crossbar channel has rows 6.9 um wide and the east strip rows
+8.4 um wide. The 8 um channels between the tiles carry only the lane jogs and have a hard blockage, so they have no rows.
+With a 12 um crossbar channel the east strip was 5.1 um wide and kept no row, so the placer put the egress registers and
+port buffers over the reorder unit and legalisation moved them up to 124 um; with 8 um the largest move was 4.7 um.
 
 Every partition has pins on its own M4, M5 and M6 tracks, so each one stands on a grid that holds the site, the row and
 every one of these track pitches: 0.432 um in x and 8.64 um in y. The partitions stand at y = 8.64 um, which leaves a south
 strip of 8.64 um and a north strip of 12.36 um. The tiles stand at x = 45.792, 128.736, 211.68 and 294.624 um, 8.424 um
-apart, and the reorder unit at x = 381.024 um, rounded down to the grid from tile 3's east edge plus 12 um, so the crossbar
-channel is 11.88 um wide and the east strip 5.12 um. The core is 529.956 um wide, a whole number of sites.
+apart, and the reorder unit at x = 377.136 um, rounded down to the grid from tile 3's east edge plus 8 um, so the crossbar
+channel is 7.99 um wide and the east strip 8.96 um. The core is 529.956 um wide, a whole number of sites.
 
 The crossbar's inputs are tile 3's ``rd_out`` pins on the west side of its channel and its outputs the reorder unit's
 ``rx`` pins on the east side, so the placer pulls it into the channel's rows without a region. A region (``dbRegion``
