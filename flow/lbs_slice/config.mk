@@ -74,13 +74,14 @@ export PDN_M8_PITCH = 21.6
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl
 
 # Clock trunk
-# A trunk along the south strip with a tap buffer for each partition's clock pin and a root for
-# each region of the top's registers (clock_trunk.tcl); the tree builder builds below the region
-# roots and the clock gates only. After the tree, early taps are delayed to the latest one, with
+# A trunk along the south strip, two spines and a trunk along the north strip, with a tap buffer
+# for each partition's clock pin and a root for each region of the top's registers
+# (clock_trunk.tcl); the tree builder builds below the region roots and the clock gates only. After the tree, early taps are delayed to the latest one, with
 # each partition counted with its own mean insertion behind its pin, from the file written
 # with its slow view (clock_balance.tcl).
 export CLOCK_TRUNK_BUFFER = BUFx12_ASAP7_75t_L
 export CLOCK_TRUNK_STEP_UM = 85
+export CLOCK_REGION_UM = 110
 export PRE_CTS_TCL = $(LEVEL_DIR)/clock_trunk.tcl
 export POST_CTS_TCL = $(LEVEL_DIR)/clock_balance.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 \
