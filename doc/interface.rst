@@ -160,7 +160,8 @@ Configuration requests are cells on ingress port 0 with sideband bit 2 set. Thei
 ``eg0_config`` high and sideband 0x0000_0004. The slice handles one request at a time. While a response waits for egress port 0,
 further configuration cells are held at ingress port 0, and data cells behind them in the pool can still leave. A waiting response
 is sent at the next slot boundary ahead of the next cell of reorder output 0. A data cell whose first beat has been sent on egress
-port 0 is completed first.
+port 0 is completed first. Without other traffic on egress port 0, the first beat of a response is offered 7 or 8 cycles after
+the last beat of its request is taken on ingress port 0, depending on the slot phase.
 
 Request and response cells use the first beat only. The second beat of a request is ignored, and that of a response carries zeros.
 
@@ -286,7 +287,8 @@ Error injection
 A write to ``INJECT`` with bit 0 set arms one injection, which damages the next cell stored at the chosen place. Each place
 (each tile and each reorder output) holds at most one armed injection, and a new one replaces the one waiting there. A write
 with bit 0 clear disarms the injection waiting at the place that it names, and injections waiting elsewhere stay armed. Bit 0
-reads 1 while any armed injection waits.
+reads 1 while any armed injection waits. The arm or disarm reaches its place before the first beat of the write's response is
+offered on egress port 0.
 
 .. list-table::
    :header-rows: 1

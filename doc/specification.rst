@@ -158,6 +158,30 @@ cells at port 0 until the egress 0 merge returns its response credit, and the me
 boundary ahead of reorder output 0. A held flow can still block its port once the pool is full of its cells, for example while its
 egress is stalled, and configuration cells behind it then wait too.
 
+The configuration unit is placed between ingress port 0, the egress 0 merge and the injection pins on the south edges of the
+partitions, so it is a pipeline of four register stages and no decode sits on those long wires. The edges are counted from the one
+that takes a request.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - edge
+     - step
+   * - 0
+     - The request register takes the request from ingress port 0. ``request_ready`` is its empty flag, so it stays low until the
+       response credit returns.
+   * - 1
+     - The decode registers take the status, the read source, the counter select and the injection pulses of the request.
+   * - 2
+     - The request executes. The queue limit or ``INJECT`` is written, and the selected register or counter value is registered.
+   * - 3
+     - ``response_data`` is formed and offered to the egress 0 merge. The injection pulses and their word and bit leave an
+       output stage of their own, so an arm reaches its tile or reorder output with its own word and bit.
+
+The ingress ports read a new queue limit a cycle ahead (``queue_limit_next``), so it acts from the cycle after edge 2, before the
+response is offered.
+
 Memories and code words
 -----------------------
 

@@ -189,3 +189,133 @@ Not checked
 - 11a2901 is placed only in the ``rtl2`` run above, on a different floorplan, and no run has timed the paths at the
   partition pins with views after global placement.
 - The top was not taken past placement (no global-route trial, no clock tree), and the mutants were not run.
+
+Configuration unit stages
+-------------------------
+
+Cause
+~~~~~
+
+The top placed with the east strip widened (flow variant ``trial2``, placement with ideal clocks at SS, 5% derate and 28 ps
+uncertainty) failed only in the configuration unit. ``u_config`` sits between ingress port 0 in the north-west, the injection
+pins on the south edges of the tiles and the reorder unit, and the egress 0 merge in the north-east, so each of its
+single-cycle steps crossed one of those distances. From ``3_detailed_place.rpt`` of that run:
+
+::
+
+    tns max -6210.23
+    wns max -158.84
+    Startpoint: u_config.busy$_SDFFE_PN0P_
+    Endpoint: u_config.value[3]$_DFFE_PP_
+         3    3.83   22.61   42.78   42.78 v u_config.busy$_SDFFE_PN0P_/QN (SDFHx4_ASAP7_75t_SL)
+                     407.09  134.83  731.86 ^ place13587/A (BUFx6f_ASAP7_75t_SL)
+                     406.74  134.73  963.23 v place13403/A (BUFx6f_ASAP7_75t_SL)
+
+The worst endpoints by group, from ``find_timing_paths`` on the same database:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 48 40
+
+   * - slack (ps)
+     - path
+     - cause
+   * - -158.8
+     - ``busy`` to ``value[3]``
+     - capture enable from ``busy`` and ``request_valid`` across the long request wires
+   * - -133.7
+     - ``busy`` to ``opcode``, ``address``, and the decode registers (``tile_arm_q`` and the others)
+     - the same enable
+   * - -152.8
+     - ``inject_bit[5]`` to ``u_tile3/inject_bit[5]``
+     - one register drives the pins of all four tiles and the reorder unit
+   * - -107.3
+     - ``inject_word[1]`` to ``u_reorder/inject_word[1]``
+     - the same
+   * - -57.1
+     - ``g_counter[0].high_q[6]`` to ``response_data[54]``
+     - 28 counters of 32 bits selected in the cycle that loads ``response_data``
+   * - -53.9
+     - ``u_ingress0.g_entry[1].side_q[2]`` to ``reorder_disarm_q[2]``
+     - request decoded from ``request_data`` after the long wire from ingress port 0
+
+Fix
+~~~
+
+The unit now works in four register stages, counted from the edge that takes a request. A request register takes the request
+from ingress port 0, and ``request_ready`` is its empty flag, so ``request_valid`` reaches a single flop and the load enable of
+the register comes from that flop alone. The decode registers load from the request register in the next cycle. The request
+executes one cycle later, which writes the queue limit or ``INJECT`` and registers the selected register or counter value
+(``result_value_q``). ``response_data`` is formed from that register in the following cycle. The arm and disarm pulses and
+the injection word, bit and double flag pass through one more register stage on their way to the partitions, all with the same
+delay, so an arm still comes with its own word and bit. The output stage of the pulses keeps its own reset copy, and the word and
+bit registers have no reset. The ports of the unit and the register map are unchanged.
+
+A response is therefore offered two cycles later than before, and the injection pulses reach the partitions in the same cycle
+as the response, as before. A queue-limit write acts on the ingress ports from the cycle after it executes, still before its
+response.
+
+Results
+~~~~~~~
+
+The RTL before the change is that of 930f53b. Cell counts come from the flow's synthesis of the top with partition stubs
+(variant ``early``, ``build/rtl_config/flow`` and ``build/rtl_config/flow_base``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - before
+     - after
+     - run
+   * - unit benches of the top
+     - pass
+     - pass
+     - ``make unit-top``
+   * - latency (ingress, read, credit, descriptor)
+     - 6 to 7, 5, 4, 2
+     - 6 to 7, 5, 4, 2
+     - ``make latency``
+   * - slice bench (workload, periodic, random, single, desc)
+     - 1000, 1000, 966, 1000, 2
+     - 1000, 1000, 966, 1000, 2
+     - ``signoff run ... --only lock,design,bench``
+   * - longest response wait with egress 0 saturated (cycles)
+     - 7
+     - 9
+     - slice bench, run ``config``
+   * - response of an idle slice after the request's last beat (cycles)
+     - 5 or 6
+     - 7 or 8
+     - ``tb_lbs_slice_smoke``
+   * - standard cells at synthesis
+     - 42,854
+     - 43,022
+     - flow synthesis, variant ``early``
+   * - flops at synthesis
+     - 13,051
+     - 13,113
+     - the same
+   * - mutants caught (30 over all modules, 20 in control logic)
+     - 90%, 75%
+     - 90%, 70%
+     - ``signoff run ... --only mutants``
+
+``tb_lbs_config`` now checks the edges from a take to the response (3) and to the queue-limit write (2), that every accepted
+``INJECT`` write gives exactly one pulse in the response's cycle with the written word, bit and double flag, and that a second
+request offered with new data behind the first waits for the credit while the first is answered from the request register.
+
+The mutant figures before are those of the last run on the earlier RTL, which was not repeated. The check passes (bars 85% and
+70%). Five of the six control survivors are in the event counters of ``lbs_config`` (lines 85 to 101, unchanged here), whose
+upper halves and all-ones flags the slice bench never reaches, and one is in the passed-over count of ``lbs_ingress``. No survivor
+is in the new stages.
+
+Not checked
+~~~~~~~~~~~
+
+- The top was not placed again with this RTL, so the figures of the cause above are not yet followed by placed ones.
+- The injection word and bit still go out as one register per bit to all five partitions. If their pins still fail after
+  placement, a copy per partition is the next step.
+- The bus plan still lists the configuration and injection bus with one cycle, and the reference model still executes a request
+  one cycle after it is taken. Neither is checked against the RTL's cycle timing by any bench.

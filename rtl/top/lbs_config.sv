@@ -117,59 +117,59 @@ module lbs_config
     end
   end
 
-  // Take one request at a time
-  logic        busy;
+  // Take one request at a time into the request register
+  //
+  // The register follows request_data while it is empty and holds the request from the cycle that takes it until the
+  // response credit returns. Only request_full gates it, so request_valid reaches one flop across the long request wires.
+  logic        request_full;
+  logic        request_taken;
   logic        execute;
-  logic        capture;
-  logic [7:0]  opcode;
-  logic [7:0]  tag;
-  logic [15:0] address;
-  logic [31:0] value;
+  logic        respond;
+  logic [63:0] request;
 
-  assign request_ready = ~busy;
-  assign capture = request_valid & ~busy;
+  assign request_ready = ~request_full;
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      opcode <= request_data[7:0];
-      tag <= request_data[15:8];
-      address <= request_data[31:16];
-      value <= request_data[63:32];
+    if (!request_full) begin
+      request <= request_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      busy <= 1'b0;
+      request_full <= 1'b0;
+      request_taken <= 1'b0;
       execute <= 1'b0;
+      respond <= 1'b0;
     end else begin
-      execute <= capture;
-      if (capture) begin
-        busy <= 1'b1;
+      request_taken <= request_valid & ~request_full;
+      execute <= request_taken;
+      respond <= execute;
+      if (!request_full) begin
+        request_full <= request_valid;
       end else if (response_credit) begin
-        busy <= 1'b0;
+        request_full <= 1'b0;
       end
     end
   end
 
-  // Decode the request as it is taken
-  //
-  // The request is decoded from request_data in the cycle in which it is taken, and the execute cycle only selects and
-  // writes. This keeps the decode off the long wires from these registers to the egress 0 merge and the partitions.
-  logic [7:0]  request_opcode;
-  logic [15:0] request_address;
-  logic [31:0] request_value;
+  // Split the request into its fields
+  logic [7:0]  opcode;
+  logic [7:0]  tag;
+  logic [15:0] address;
+  logic [31:0] value;
   logic        request_place;
   logic [3:0]  request_word;
   logic [6:0]  request_bit;
   logic        inject_value_ok;
 
-  assign request_opcode = request_data[7:0];
-  assign request_address = request_data[31:16];
-  assign request_value = request_data[63:32];
-  assign request_place = request_value[2];
-  assign request_word = request_value[11:8];
-  assign request_bit = request_value[22:16];
+  assign opcode = request[7:0];
+  assign tag = request[15:8];
+  assign address = request[31:16];
+  assign value = request[63:32];
+  assign request_place = value[2];
+  assign request_word = value[11:8];
+  assign request_bit = value[22:16];
 
   // Check a write to INJECT against the word and bit ranges
   always_comb begin
@@ -193,14 +193,14 @@ module lbs_config
   always_comb begin
     is_counter = 1'b1;
     counter_hit = '0;
-    case (request_address[15:2])
-      REG_CORRECTED[15:2]: counter_hit[0*PORTS + 32'(request_address[1:0])] = 1'b1;
-      REG_UNCORRECTED[15:2]: counter_hit[1*PORTS + 32'(request_address[1:0])] = 1'b1;
-      REG_FATAL[15:2]: counter_hit[2*PORTS + 32'(request_address[1:0])] = 1'b1;
-      REG_PARITY[15:2]: counter_hit[3*PORTS + 32'(request_address[1:0])] = 1'b1;
-      REG_FRAMING[15:2]: counter_hit[4*PORTS + 32'(request_address[1:0])] = 1'b1;
-      REG_CELLS_IN[15:2]: counter_hit[5*PORTS + 32'(request_address[1:0])] = 1'b1;
-      REG_CELLS_OUT[15:2]: counter_hit[6*PORTS + 32'(request_address[1:0])] = 1'b1;
+    case (address[15:2])
+      REG_CORRECTED[15:2]: counter_hit[0*PORTS + 32'(address[1:0])] = 1'b1;
+      REG_UNCORRECTED[15:2]: counter_hit[1*PORTS + 32'(address[1:0])] = 1'b1;
+      REG_FATAL[15:2]: counter_hit[2*PORTS + 32'(address[1:0])] = 1'b1;
+      REG_PARITY[15:2]: counter_hit[3*PORTS + 32'(address[1:0])] = 1'b1;
+      REG_FRAMING[15:2]: counter_hit[4*PORTS + 32'(address[1:0])] = 1'b1;
+      REG_CELLS_IN[15:2]: counter_hit[5*PORTS + 32'(address[1:0])] = 1'b1;
+      REG_CELLS_OUT[15:2]: counter_hit[6*PORTS + 32'(address[1:0])] = 1'b1;
       default: is_counter = 1'b0;
     endcase
   end
@@ -232,7 +232,7 @@ module lbs_config
     writable = 1'b0;
     write_ok = 1'b0;
     read_source = '0;
-    case (request_address)
+    case (address)
       REG_ID: begin
         read_source[READ_ID] = 1'b1;
       end
@@ -242,7 +242,7 @@ module lbs_config
       REG_QUEUE_LIMIT: begin
         read_source[READ_LIMIT] = 1'b1;
         writable = 1'b1;
-        write_ok = (request_value >= 32'd1) & (request_value <= 32'(VOQ_CELLS));
+        write_ok = (value >= 32'd1) & (value <= 32'(VOQ_CELLS));
       end
       REG_STATUS: begin
         read_source[READ_STATUS] = 1'b1;
@@ -263,11 +263,11 @@ module lbs_config
     limit_write = 1'b0;
     inject_write = 1'b0;
     source = '0;
-    if (request_opcode != OP_READ && request_opcode != OP_WRITE) begin
+    if (opcode != OP_READ && opcode != OP_WRITE) begin
       result = STATUS_BAD_OPCODE;
     end else if (!known) begin
       result = STATUS_BAD_ADDRESS;
-    end else if (request_opcode == OP_READ) begin
+    end else if (opcode == OP_READ) begin
       result = STATUS_DONE;
       source = read_source;
     end else if (!writable) begin
@@ -276,14 +276,17 @@ module lbs_config
       result = STATUS_BAD_VALUE;
     end else begin
       result = STATUS_DONE;
-      limit_write = request_address == REG_QUEUE_LIMIT;
-      inject_write = request_address == REG_INJECT;
+      limit_write = address == REG_QUEUE_LIMIT;
+      inject_write = address == REG_INJECT;
       source[WROTE_LIMIT] = limit_write;
       source[WROTE_INJECT] = inject_write;
     end
   end
 
-  // Register the decoded request beside the captured fields
+  // Register the decoded request
+  //
+  // The request register is stable from the cycle after it takes a request, so these registers load in every cycle
+  // and are read only in the execute cycle.
   logic [7:0]          result_q;
   logic [SOURCES-1:0]  source_q;
   logic [COUNTERS-1:0] counter_q;
@@ -295,30 +298,32 @@ module lbs_config
   logic [PORTS-1:0]    reorder_disarm_q;
 
   always_ff @(posedge clk) begin
-    if (capture) begin
-      result_q <= result;
-      source_q <= source;
-      counter_q <= counter_hit;
-      limit_write_q <= limit_write;
-      inject_write_q <= inject_write;
-      for (int n = 0; n < PORTS; n++) begin
-        tile_arm_q[n] <= inject_write & request_value[0] & ~request_place & (request_value[4:3] == 2'(n));
-        tile_disarm_q[n] <= inject_write & ~request_value[0] & ~request_place & (request_value[4:3] == 2'(n));
-        reorder_arm_q[n] <= inject_write & request_value[0] & request_place & (request_value[4:3] == 2'(n));
-        reorder_disarm_q[n] <= inject_write & ~request_value[0] & request_place & (request_value[4:3] == 2'(n));
-      end
+    result_q <= result;
+    source_q <= source;
+    counter_q <= counter_hit;
+    limit_write_q <= limit_write;
+    inject_write_q <= inject_write;
+    for (int n = 0; n < PORTS; n++) begin
+      tile_arm_q[n] <= inject_write & value[0] & ~request_place & (value[4:3] == 2'(n));
+      tile_disarm_q[n] <= inject_write & ~value[0] & ~request_place & (value[4:3] == 2'(n));
+      reorder_arm_q[n] <= inject_write & value[0] & request_place & (value[4:3] == 2'(n));
+      reorder_disarm_q[n] <= inject_write & ~value[0] & request_place & (value[4:3] == 2'(n));
     end
   end
 
   // Select the response value in the execute cycle
-  logic        inject_place;
-  logic [1:0]  inject_number;
+  logic        injection_double;
+  logic        injection_place;
+  logic [1:0]  injection_number;
+  logic [3:0]  injection_word;
+  logic [6:0]  injection_bit;
   logic [31:0] inject_value;
   logic [31:0] counter_value;
   logic [31:0] written_inject;
   logic [31:0] result_value;
+  logic [31:0] result_value_q;
 
-  assign inject_value = {9'd0, inject_bit, 4'd0, inject_word, 3'd0, inject_number, inject_place, inject_double, |pending};
+  assign inject_value = {9'd0, injection_bit, 4'd0, injection_word, 3'd0, injection_number, injection_place, injection_double, |pending};
   assign written_inject = {9'd0, value[22:16], 4'd0, value[11:8], 3'd0, value[4:3], value[2], value[1:0]};
 
   always_comb begin
@@ -340,11 +345,15 @@ module lbs_config
     result_value = result_value | ({32{source_q[WROTE_INJECT]}} & written_inject);
   end
 
-  // Hold the response until the merge returns its credit
+  always_ff @(posedge clk) begin
+    result_value_q <= result_value;
+  end
+
+  // Form the response a cycle later and hold it until the merge returns its credit
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       response_valid <= 1'b0;
-    end else if (execute) begin
+    end else if (respond) begin
       response_valid <= 1'b1;
     end else if (response_credit) begin
       response_valid <= 1'b0;
@@ -352,8 +361,8 @@ module lbs_config
   end
 
   always_ff @(posedge clk) begin
-    if (execute) begin
-      response_data <= {result_q, result_value, address, tag, opcode};
+    if (respond) begin
+      response_data <= {result_q, result_value_q, address, tag, opcode};
     end
   end
 
@@ -361,21 +370,21 @@ module lbs_config
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       queue_limit <= LIMIT_RESET;
-      inject_double <= 1'b0;
-      inject_place <= 1'b0;
-      inject_number <= '0;
-      inject_word <= '0;
-      inject_bit <= '0;
+      injection_double <= 1'b0;
+      injection_place <= 1'b0;
+      injection_number <= '0;
+      injection_word <= '0;
+      injection_bit <= '0;
     end else if (execute) begin
       if (limit_write_q) begin
         queue_limit <= OCC_BITS'(value);
       end
       if (inject_write_q) begin
-        inject_double <= value[1];
-        inject_place <= value[2];
-        inject_number <= value[4:3];
-        inject_word <= value[11:8];
-        inject_bit <= value[22:16];
+        injection_double <= value[1];
+        injection_place <= value[2];
+        injection_number <= value[4:3];
+        injection_word <= value[11:8];
+        injection_bit <= value[22:16];
       end
     end
   end
@@ -391,11 +400,31 @@ module lbs_config
     end
   end
 
-  // Keep a reset copy for the injection pulses
+  // Make one arm or disarm pulse for the chosen tile or reorder output
+  logic [PORTS-1:0] tile_arm_pulse;
+  logic [PORTS-1:0] tile_disarm_pulse;
+  logic [PORTS-1:0] reorder_arm_pulse;
+  logic [PORTS-1:0] reorder_disarm_pulse;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      tile_arm_pulse <= '0;
+      tile_disarm_pulse <= '0;
+      reorder_arm_pulse <= '0;
+      reorder_disarm_pulse <= '0;
+    end else begin
+      tile_arm_pulse <= {PORTS{execute}} & tile_arm_q;
+      tile_disarm_pulse <= {PORTS{execute}} & tile_disarm_q;
+      reorder_arm_pulse <= {PORTS{execute}} & reorder_arm_q;
+      reorder_disarm_pulse <= {PORTS{execute}} & reorder_disarm_q;
+    end
+  end
+
+  // Keep a reset copy for the output stage
   //
-  // The pulse registers are placed beside the partitions, far from the rest of the unit, so they take their own copy
-  // of the reset stage instead of a branch of its wide tree. The copy equals reset_n, so keep stops synthesis from
-  // merging the two.
+  // The output stage is placed beside the partitions, far from the rest of the unit, so it takes its own copy of the
+  // reset stage instead of a branch of its wide tree. The copy equals reset_n, so keep stops synthesis from merging
+  // the two.
   logic pulse_reset_n;
 
   (* keep *)
@@ -403,21 +432,28 @@ module lbs_config
     pulse_reset_n <= rst_n;
   end
 
-  // Send one arm or disarm pulse to the chosen tile or reorder output
+  // Drive the partitions through one more register stage
+  //
+  // The pulses and the word and bit take the same stage, so that an arm still comes with its own word and bit. The
+  // word and bit need no reset, because every pulse is cleared while the partitions are in reset.
   always_ff @(posedge clk) begin
-    for (int n = 0; n < PORTS; n++) begin
-      if (!pulse_reset_n) begin
-        tile_inject_arm[n] <= 1'b0;
-        tile_inject_disarm[n] <= 1'b0;
-        reorder_inject_arm[n] <= 1'b0;
-        reorder_inject_disarm[n] <= 1'b0;
-      end else begin
-        tile_inject_arm[n] <= execute & tile_arm_q[n];
-        tile_inject_disarm[n] <= execute & tile_disarm_q[n];
-        reorder_inject_arm[n] <= execute & reorder_arm_q[n];
-        reorder_inject_disarm[n] <= execute & reorder_disarm_q[n];
-      end
+    if (!pulse_reset_n) begin
+      tile_inject_arm <= '0;
+      tile_inject_disarm <= '0;
+      reorder_inject_arm <= '0;
+      reorder_inject_disarm <= '0;
+    end else begin
+      tile_inject_arm <= tile_arm_pulse;
+      tile_inject_disarm <= tile_disarm_pulse;
+      reorder_inject_arm <= reorder_arm_pulse;
+      reorder_inject_disarm <= reorder_disarm_pulse;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    inject_double <= injection_double;
+    inject_word <= injection_word;
+    inject_bit <= injection_bit;
   end
 
 endmodule

@@ -2,6 +2,10 @@
 module tb_lbs_config;
   import lbs_pkg::*;
 
+  // Edges from the take of a request to its response and to its register write
+  localparam int RESPONSE_EDGES = 3;
+  localparam int LIMIT_EDGES = 2;
+
   logic clk = 1'b0;
   logic rst_n = 1'b0;
   int   errors = 0;
@@ -83,6 +87,45 @@ module tb_lbs_config;
     reorder_disarms |= reorder_inject_disarm;
   end
 
+  // Time each request from the edge that takes it
+  int         edges = 0;
+  int         take_edge = -1;
+  int         response_edge = -1;
+  int         limit_edge = -1;
+  int         pulse_edge = -1;
+  int         pulse_cycles = 0;
+  logic [3:0] pulse_word;
+  logic [6:0] pulse_bit;
+  logic       pulse_double;
+  logic       response_before = 1'b0;
+  logic [OCC_BITS-1:0] limit_before;
+  logic       pulse_any;
+
+  assign pulse_any = |{tile_inject_arm, tile_inject_disarm, reorder_inject_arm, reorder_inject_disarm};
+
+  // Sample at the rising edge, before the unit's registers change
+  always @(posedge clk) begin
+    edges++;
+    if (request_valid && request_ready) begin
+      take_edge = edges;
+    end
+    if (response_valid && !response_before) begin
+      response_edge = edges - 1;
+    end
+    if (rst_n && queue_limit != limit_before) begin
+      limit_edge = edges - 1;
+    end
+    if (pulse_any) begin
+      pulse_edge = edges - 1;
+      pulse_cycles++;
+      pulse_word = inject_word;
+      pulse_bit = inject_bit;
+      pulse_double = inject_double;
+    end
+    response_before = response_valid;
+    limit_before = queue_limit;
+  end
+
   // Check that the limit of the next cycle always becomes the limit
   logic [OCC_BITS-1:0] limit_ahead;
   bit                  limit_watch = 1'b0;
@@ -115,12 +158,16 @@ module tb_lbs_config;
   // Send one request, wait for its response, return the credit
   task automatic access(input logic [7:0] opcode, input logic [15:0] address, input logic [31:0] value,
                         input logic [7:0] status, input logic [31:0] expect_value);
-    logic [7:0] tag;
+    logic [7:0]          tag;
+    logic [OCC_BITS-1:0] queue_limit_before;
     tag = 8'($urandom);
+    queue_limit_before = queue_limit;
     tile_arms = '0;
     tile_disarms = '0;
     reorder_arms = '0;
     reorder_disarms = '0;
+    pulse_cycles = 0;
+    limit_edge = -1;
     request_valid = 1'b1;
     request_data = {value, address, tag, opcode};
     while (!request_ready) begin
@@ -137,11 +184,70 @@ module tb_lbs_config;
     check(response_data[71:64] == status, $sformatf("address %h status %0d, expected %0d", address, response_data[71:64], status));
     check(response_data[63:32] == expect_value, $sformatf("address %h value %h, expected %h", address, response_data[63:32], expect_value));
     repeat (3) @(negedge clk);
+    check(response_edge - take_edge == RESPONSE_EDGES,
+          $sformatf("address %h answered %0d edges after it was taken, expected %0d", address, response_edge - take_edge, RESPONSE_EDGES));
+    if (opcode == OP_WRITE && address == REG_INJECT && status == STATUS_DONE) begin
+      check(pulse_cycles == 1 && pulse_edge == response_edge,
+            $sformatf("one injection pulse with the response, %0d seen, %0d edges after the take", pulse_cycles, pulse_edge - take_edge));
+      check(pulse_word == value[11:8] && pulse_bit == value[22:16] && pulse_double == value[1],
+            $sformatf("pulse carries word %0d bit %0d double %0d of its own write", pulse_word, pulse_bit, pulse_double));
+    end else begin
+      check(pulse_cycles == 0, "no injection pulse");
+    end
+    if (opcode == OP_WRITE && address == REG_QUEUE_LIMIT && status == STATUS_DONE && value != 32'(queue_limit_before)) begin
+      check(limit_edge - take_edge == LIMIT_EDGES,
+            $sformatf("limit written %0d edges after the take, expected %0d", limit_edge - take_edge, LIMIT_EDGES));
+    end
     response_credit = 1'b1;
     @(negedge clk);
     response_credit = 1'b0;
     @(negedge clk);
     check(!response_valid && request_ready, "credit frees the unit");
+  endtask
+
+  // Offer a second request behind the first, changing request_data as soon as the first is taken
+  task automatic held_request();
+    logic [63:0] first;
+    logic [63:0] second;
+    first = {32'h1234_5678, REG_WINDOW, 8'hA5, OP_READ};
+    second = {32'd5, REG_QUEUE_LIMIT, 8'h5A, OP_WRITE};
+    request_valid = 1'b1;
+    request_data = first;
+    while (!request_ready) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    request_data = second;
+    check(!request_ready, "request register full after the take");
+    while (!response_valid) begin
+      check(!request_ready, "second request waits while the first executes");
+      @(negedge clk);
+    end
+    check(response_data == {STATUS_DONE, 32'(WINDOW), REG_WINDOW, 8'hA5, OP_READ},
+          $sformatf("response of the held request, got %h", response_data));
+    check(queue_limit == 7'd64, "second request not executed while the first waits");
+    repeat (5) begin
+      check(!request_ready && response_valid, "second request waits for the credit");
+      @(negedge clk);
+    end
+    response_credit = 1'b1;
+    @(negedge clk);
+    response_credit = 1'b0;
+    check(request_ready && !response_valid, "credit frees the request register");
+    @(negedge clk);
+    request_valid = 1'b0;
+    check(!request_ready, "second request taken in the first cycle after the credit");
+    while (!response_valid) begin
+      @(negedge clk);
+    end
+    check(response_data == {STATUS_DONE, 32'd5, REG_QUEUE_LIMIT, 8'h5A, OP_WRITE},
+          $sformatf("response of the second request, got %h", response_data));
+    check(queue_limit == 7'd5, "second request executed");
+    response_credit = 1'b1;
+    @(negedge clk);
+    response_credit = 1'b0;
+    @(negedge clk);
+    access(OP_WRITE, REG_QUEUE_LIMIT, 64, STATUS_DONE, 64);
   endtask
 
   initial begin
@@ -186,6 +292,9 @@ module tb_lbs_config;
     repeat (2) @(negedge clk);
     access(OP_READ, REG_INJECT, 0, STATUS_DONE, 32'h0000_080D);
     reorder_inject_pending = '0;
+
+    $display("config: request register");
+    held_request();
 
     $display("config: counters and status");
     for (int i = 0; i < 3; i++) begin

@@ -230,6 +230,28 @@ module tb_lbs_slice_smoke;
 
 
 
+  // Time each configuration request from its last beat at ingress 0 to the first beat of its response
+  localparam int RESPONSE_CYCLES = 7;
+
+  bit config_open = 1'b0;
+  int response_cycles [2];
+  int request_cycle = -1;
+  int response_cycle = -1;
+
+  always @(posedge clk) begin
+    if (ig_valid[0] && ig_ready[0]) begin
+      if (!ig_last[0]) begin
+        config_open = ig_side[0][2];
+      end else if (config_open) begin
+        request_cycle = cycle;
+        config_open = 1'b0;
+      end
+    end
+    if (eg_valid[0] && eg0_config && !eg_last[0] && response_cycle < request_cycle) begin
+      response_cycle = cycle;
+    end
+  end
+
   int sent;
   int left;
   int ports_done;
@@ -425,12 +447,24 @@ module tb_lbs_slice_smoke;
     while (responses == 1 && cycle < 100000) begin
       @(negedge clk);
     end
+    $display("slice: response of an idle slice offered %0d cycles after the request's last beat", response_cycle - request_cycle);
+    response_cycles[0] = response_cycle - request_cycle;
     check(last_response[71:64] == STATUS_DONE && last_response[15:8] == 8'h5A, "response status and tag");
     check(last_response[63:32] == 32'(8 * CELLS_PER_FLOW), $sformatf("CELLS_IN2 reads %0d", last_response[63:32]));
-    send_cell(0, {448'd0, 32'd0, REG_CELLS_OUT + 16'd0, 8'h5B, OP_READ}, 32'h4);
+    // Shift the second request's last beat by one cycle, so that the two responses meet both slot phases
+    send_beat(0, 1'b0, {192'd0, 32'd0, REG_CELLS_OUT + 16'd0, 8'h5B, OP_READ}, 32'h4);
+    @(negedge clk);
+    send_beat(0, 1'b1, 256'd0, 32'h0);
     while (responses == 2 && cycle < 100000) begin
       @(negedge clk);
     end
+    $display("slice: response of an idle slice offered %0d cycles after the request's last beat", response_cycle - request_cycle);
+    response_cycles[1] = response_cycle - request_cycle;
+    check(response_cycles[0] >= RESPONSE_CYCLES && response_cycles[0] <= RESPONSE_CYCLES + 1
+          && response_cycles[1] >= RESPONSE_CYCLES && response_cycles[1] <= RESPONSE_CYCLES + 1
+          && response_cycles[0] != response_cycles[1],
+          $sformatf("responses offered after %0d and %0d cycles, expected %0d and %0d", response_cycles[0], response_cycles[1],
+                    RESPONSE_CYCLES, RESPONSE_CYCLES + 1));
     check(last_response[63:32] == 32'(8 * CELLS_PER_FLOW), $sformatf("CELLS_OUT0 reads %0d", last_response[63:32]));
 
     if (errors == 0) begin
