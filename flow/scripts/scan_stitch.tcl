@@ -164,10 +164,56 @@ proc clock_region {flop} {
 # the clock of the last flop of a region holds its data for half a cycle into the next region.
 set lockup [expr {[info exists ::env(SCAN_LOCKUP_LATCH)] ? [[ord::get_db] findMaster $::env(SCAN_LOCKUP_LATCH)] : ""}]
 set lockups 0
+
+# Split the flops into columns, and give a column without a register that reset clears the
+# nearest such register of another column
+proc resettable {flop} {
+  set name [[lindex $flop 2] getName]
+  return [expr {[string match {*$_SDFF*} $name] && ![string match $::env(SCAN_SYNC_PATTERN) $name]}]
+}
+set columns {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
-  set column [lrange $flops $first $last]
+  lappend columns [lrange $flops $first $last]
+}
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set column [lindex $columns $chain]
+  set found 0
+  foreach flop $column {
+    if {[resettable $flop]} {
+      set found 1
+      break
+    }
+  }
+  if {$found} {
+    continue
+  }
+  set cx [expr {([lindex $column 0 0] + [lindex $column end 0]) / 2}]
+  set best ""
+  for {set donor 0} {$donor < $chains} {incr donor} {
+    if {$donor == $chain} {
+      continue
+    }
+    set index 0
+    foreach flop [lindex $columns $donor] {
+      if {[resettable $flop] && ($best eq "" || abs([lindex $flop 0] - $cx) < [lindex $best 0])} {
+        set best [list [expr {abs([lindex $flop 0] - $cx)}] $donor $index $flop]
+      }
+      incr index
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 731 "No register that reset clears outside the synchronisers for scan chain $chain."
+  }
+  lassign $best distance donor index flop
+  lset columns $donor [lreplace [lindex $columns $donor] $index $index]
+  lset columns $chain [concat $column [list $flop]]
+  puts "Scan chain $chain takes [[lindex $flop 2] getName] to end on"
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set column [lindex $columns $chain]
   set regions {}
   foreach flop $column {
     dict lappend regions [clock_region $flop] $flop
