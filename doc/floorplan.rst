@@ -52,8 +52,12 @@ same way when W changes. The core, where the rows stand, is inset by 0.54 um at 
 (two sites) at the west and east edges, so no supply rail touches the outline, and the only supply pins are the M6 straps.
 The rows run from y = 0.54 to 243.54 um (900 rows of 0.27 um).
 
-With these outlines the top's plan keeps its shape: the west region (46 um), four tiles 8 um apart, the second crossbar's
-channel (8 um), the reorder unit and the east strip (9 um) add up to 530 um, and the die is 530 x 265 um.
+With these outlines the top's plan keeps its shape: the west region (66 um), four tiles 8 um apart, the second crossbar's
+channel (8 um), the reorder unit and the east strip (9 um) add up to 550 um, and the die is 550 x 275 um. At 530 x 265 um
+(a 46 um west region and a 12 um north strip), global routing of the top did not clear its overflow: over a partition the
+top has only M7, which runs north-south, so every east-west net must keep to the strips, and the north strip could not
+carry them over the tiles (about 500 nets crossing tile 3, 170 of them the configuration unit's). The north strip is now
+22 um and the west region 66 um, which keeps the 2:1 shape.
 
 Tile
 ----
@@ -267,9 +271,9 @@ port buffers over the reorder unit and legalisation moved them up to 124 um; wit
 
 Every partition has pins on its own M4, M5 and M6 tracks, so each one stands on a grid that holds the site, the row and
 every one of these track pitches: 0.432 um in x and 8.64 um in y. The partitions stand at y = 8.64 um, which leaves a south
-strip of 8.64 um and a north strip of 12.36 um. The tiles stand at x = 45.792, 128.736, 211.68 and 294.624 um, 8.424 um
-apart, and the reorder unit at x = 377.136 um, rounded down to the grid from tile 3's east edge plus 8 um, so the crossbar
-channel is 7.99 um wide and the east strip 8.96 um. The core is 529.956 um wide, a whole number of sites.
+strip of 8.64 um and a north strip of 21.95 um. The tiles stand at x = 65.664, 148.608, 231.552 and 314.496 um, 8.424 um
+apart, and the reorder unit at x = 397.008 um, rounded down to the grid from tile 3's east edge plus 8 um, so the crossbar
+channel is 7.99 um wide and the east strip 9.07 um. The core is 549.936 um wide, a whole number of sites.
 
 The crossbar's inputs are tile 3's ``rd_out`` pins on the west side of its channel and its outputs the reorder unit's
 ``rx`` pins on the east side, so the placer pulls it into the channel's rows without a region. A region (``dbRegion``
@@ -319,7 +323,7 @@ Partition views for the top
 
 The top reads each partition as a block with a Liberty view for each corner and an abstract LEF. Before the partitions
 have a clock tree, ``make abstract-<partition>`` writes the views from the placed partition with
-``flow/scripts/abstract_placed.tcl``, one corner a session. It reads a copy of the placed SDC without ``set_driving_cell``,
+``flow/scripts/abstract_views.tcl``, one corner a session. It reads a copy of the placed SDC without ``set_driving_cell``,
 keeps the clock ideal and sets the clock tree paths of the view to zero. The model writer would otherwise time the clock
 through the clock gates into their unbuffered nets (1.0 ns in the tile and 1.6 ns in the reorder unit) while its arcs are
 ideal, and the top would take that delay off every arc of the block. So at placement every clock is ideal on both levels,
@@ -328,6 +332,32 @@ and the top's registers are balanced to the partitions' insertion delay at the c
 
 CI checks the top's constraints on an early synthesis (``FLOW_VARIANT=early``), in which the partitions are black boxes
 known by the ports of their RTL, so it needs no placed partition.
+
+Clock trees
+-----------
+
+Each partition's tree is built by the flow's tree builder from its clock pin, with leaf clusters of 20 sinks within 30 um.
+The SRAM clock pins are taken off the clock net before the tree and hung on it afterwards (``flow/scripts/pre_cts.tcl``,
+``flow/scripts/post_cts.tcl``). Each SRAM gets a ``BUFx12`` of its own beside the driver of the tree net whose arrival,
+through that buffer, comes nearest to 40 ps before the earliest register that launches into the SRAM. The SRAM's inputs
+then need few hold buffers, and the buffer keeps the SRAM's wire off the tree net: hung directly, that wire slowed the
+clock slew at the net's registers to 214 ps at TT. The tree builder balances the clock gates' branches against the free
+registers coarsely, so after the tree each branch is delayed with ``BUFx4`` cells to the latest one, by the mean arrival
+at its registers (``flow/scripts/clock_balance.tcl``). The slow view's session writes the mean clock arrival at the
+partition's registers to ``<partition>_clock.txt`` beside the views.
+
+The top's trunk is built by hand before the tree (``flow/lbs_slice/clock_trunk.tcl``). The clock enters at the middle of
+the south edge, and ``BUFx12`` trunk buffers stand every 85 um along the south strip, up a spine in the west region and a
+spine in the second crossbar's channel, and along the north strip. Over a partition the top has no rows, so no clock buffer
+may stand there. Each partition's clock pin has a tap buffer of its own on the south trunk. The top's registers are split
+into regions: the west region, the crossbar channel and the east strip in a north and a south half, and the strips in
+pieces of at most 110 um. Each region has a root buffer at the centre of its sinks, fed from the nearest trunk buffer, and
+the tree builder builds trees below the region roots and below the clock gates only. After the tree, the clock gates'
+branches and the regions' free registers are delayed to the latest of them, and then the region roots and the partition
+taps, each partition counted with the mean arrival behind its pin from ``<partition>_clock.txt``
+(``flow/lbs_slice/clock_balance.tcl``). On the trial placement the top's 13,051 registers then came within 748 to 819 ps
+at SS, from estimated parasitics. A single root for the north strip, fed across a partition, had left them 650 to 995 ps
+apart.
 
 Scan chains
 -----------
@@ -338,7 +368,10 @@ split into columns of equal count, west to east, one column to a chain: two in a
 runs from its ``scan_in`` pin up the west half of its column and down the east half to its ``scan_out`` pin. ``SDFHx*`` has
 only QN, so each flop inverts the chain; a chain of odd length ends in an inverter, so that ``scan_out`` repeats
 ``scan_in`` after as many cycles as the chain has flops. The first synthesis gave the tile 835 and 836 flops per chain and
-the reorder unit 2,659 or 2,660.
+the reorder unit 2,659 or 2,660. Each chain ends on a register that reset clears (one that synthesis names after a
+synchronous-reset cell) and that is no synchroniser's first stage, so ``scan_out`` is known after reset. At the top, each
+chain runs through one clock region after another, and where it passes from one region to the next a ``DLLx1`` lockup
+latch, on the clock of the last flop before it, holds the data for half a cycle.
 
 Partition port budgets
 ----------------------

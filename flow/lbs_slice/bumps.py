@@ -8,7 +8,7 @@ import sys
 # Each bump lands on its rail's M9 strap (flow/lbs_slice/pdn.tcl), and a 16 um pad
 # is modelled by five points along the strap under it.
 PITCH_UM = 50.0
-DIE_UM = (530.0, 265.0)
+DIE_UM = (550.0, 275.0)
 PAD_POINTS_UM = (-8.0, -4.0, 0.0, 4.0, 8.0)
 FIRST_UM = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
 

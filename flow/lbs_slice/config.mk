@@ -33,14 +33,17 @@ endif
 
 # Outline
 # The west region, four tiles with 8 um channels, the second crossbar's channel, the
-# reorder unit and the east strip, between 10 um strips north and south. The second crossbar's
+# reorder unit and the east strip, between strips north and south. The die is 550 x 275 um: at
+# 530 x 265 um the north strip (12 um) could not carry the east-west nets over the tiles, and
+# global routing did not clear its overflow; the north strip is now 22 um and the west region
+# 66 um, which keeps the die's 2:1 shape. The second crossbar's
 # channel is 8 um, so that the east strip keeps rows (9 um): at 12 um the strip was 5 um, had no
 # rows, and legalisation moved its egress cells up to 124 um.
-export DIE_AREA = 0 0 530.0 265.0
-export CORE_AREA = 0 0.54 529.956 264.6
+export DIE_AREA = 0 0 550.0 275.0
+export CORE_AREA = 0 0.54 549.936 274.59
 export MAX_ROUTING_LAYER = M7
 export PARTITION_ORIGIN_Y = 8.64
-export WEST_REGION_UM = 46.0
+export WEST_REGION_UM = 66.0
 export TILE_WIDTH_UM = 74.52
 export TILE_CHANNEL_UM = 8.0
 export CROSSBAR_CHANNEL_UM = 8.0
