@@ -49,7 +49,7 @@ a + 7 or a + 8.
      - 2
      - ``egress_delay``
    * - request taken from the pool to register access, then to response offered
-     - 1, 1
+     - 2, 1
      -
 
 With these delays a port's choice sees a tile's occupancy without the cells chosen for that tile in the last four slots, so a
@@ -59,7 +59,7 @@ the first choice that can use its credit, is 24 cycles.
 Running it
 ----------
 
-Run the 73 tests from ``model/``. They take about 10 seconds on one core::
+Run the 76 tests from ``model/``. They take about 10 seconds on one core::
 
     cd model
     python3 -B -m pytest -p no:cacheprovider tests
@@ -159,7 +159,7 @@ Tests
      - window hold, a held flow passed by others while the pool has room, every port blocked once its pool holds cells for a
        stalled egress, queue-limit hold within the limit plus five
    * - ``test_config.py``
-     - reset values, response cells, every kind of refused write with the register unchanged, queue-limit writes, the injection
+     - reset values, response cells, the cycles of a request's execution and response, every kind of refused write with the register unchanged, queue-limit writes, the injection
        register, a stalled egress 0, responses merged with data on egress 0, cell and framing counters, sideband bit 2 on ports 1
        to 3
    * - ``test_errors.py``
@@ -187,8 +187,9 @@ Decisions
 Where the specification leaves a choice, the model takes the following one. A testbench that compares against the model must
 allow for them.
 
-- A request leaves the pool in a choice cycle when the configuration unit is free, is executed in the next cycle and its response is
-  offered from the next slot boundary. The unit is free again two cycles after the response's second beat is taken. While a
+- A request leaves the pool in a choice cycle when the configuration unit is free, is executed two cycles later and its response is
+  offered in the next cycle, which begins a slot. A lone request is therefore answered 4 or 5 cycles after its last beat, where
+  :doc:`interface` gives 7 or 8 for the slice. The unit is free again two cycles after the response's second beat is taken. While a
   response waits, no data cell starts on egress 0 in the second cycle of a slot.
 - Status is checked in this order: opcode (4), address (1), read-only (3), value (2).
 - ``INJECT`` reads back the defined fields of the last accepted write, with bit 0 showing whether the injection still waits. Word

@@ -201,9 +201,9 @@ def plan_top(top_settings, tile, reorder):
 
 def m7_budget(plan, pdn_tcl, tech):
     text = open(pdn_tcl).read()
-    match = re.search(r"-grid partitions -layer M7 -width ([\d.]+) -spacing ([\d.]+) .*-offset ([\d.]+)", text)
+    match = re.search(r"-grid (?:core|partitions) -layer M7 -width ([\d.]+) -spacing ([\d.]+) .*-offset ([\d.]+)", text)
     if not match:
-        raise CheckError(f"no M7 partition straps in {pdn_tcl}")
+        raise CheckError(f"no M7 straps in {pdn_tcl}")
     width, spacing, offset = (float(value) for value in match.groups())
     pitch = plan["m7_pitch"]
     layer = tech.findLayer("M7")
@@ -386,8 +386,10 @@ def write(args):
          f"{reach['credits']:.0f}", "2", "M5 at the reorder unit, M4 and M6 in the south strip",
          "reorder measured, strip planned"],
         ["configuration and injection", f"{configuration} ({shared} shared, {tile_own} per tile, {reorder_own} to the"
-         " reorder unit)", "``u_config`` in the west region along the south strip to each partition",
-         f"{reach['configuration']:.0f}", "1", "M5 at the partitions", "partitions measured, strip planned"],
+         " reorder unit)", "``u_config`` in the west region along the south strip, through its output stage beside the"
+         " partitions, to each partition",
+         f"{reach['configuration']:.0f}", "2 through the output stage", "M5 at the partitions",
+         "partitions measured, strip planned"],
         ["events and pending", f"{events} ({tile_events} per tile, {reorder_events} from the reorder unit,"
          f" {egress_events} from the east strip)", "each partition and ``u_egress_station`` back to ``u_config``",
          f"{reach['configuration']:.0f}", "1, 2 through the station", "M5 at the partitions",

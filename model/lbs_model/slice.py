@@ -459,7 +459,7 @@ class Slice:
             if cell.config and cell.complete_cycle is not None and cell.complete_cycle < n:
                 self.pool[0].remove(cell)
                 self.config_busy = True
-                self.config_job = (n + 1, cell)
+                self.config_job = (n + 2, cell)
                 return
 
     def execute(self, request, n):

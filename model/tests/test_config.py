@@ -31,6 +31,19 @@ def test_response_cells():
     assert model.cells_in[0] == 0 and model.cells_out[0] == 0
 
 
+@pytest.mark.parametrize("time", [0, 1])
+def test_request_timing(time):
+    model = make({0: requests((c.OP_WRITE, c.REG_QUEUE_LIMIT, 9), time=time)})
+    while model.queue_limit == 64:
+        model.step()
+    executed = model.cycle - 1
+    model.run(20)
+    last_beat = time + 1
+    choice = last_beat + 1 if last_beat % 2 == 0 else last_beat + 2
+    assert executed == choice + 2
+    assert model.egress[0][0].first_cycle == choice + 3
+
+
 REFUSED = [
     ((c.OP_WRITE, c.REG_QUEUE_LIMIT, 0), c.STATUS_BAD_VALUE),
     ((c.OP_WRITE, c.REG_QUEUE_LIMIT, 65), c.STATUS_BAD_VALUE),
