@@ -79,6 +79,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CLOCK_PORT = clk
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
+export CLOCK_LEAF_SPAN_UM = 30
 export HOLD_SLACK_MARGIN = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl

@@ -8,6 +8,7 @@
 # <partition>_clock.txt, written with its slow view), are delayed to the latest of those. The
 # taps come from clock_trunk.tcl. Then the common repair (post_cts.tcl).
 
+source $::env(FLOW_DIR)/scripts/clock_leaves.tcl
 source $::env(FLOW_DIR)/scripts/clock_balance.tcl
 set latency {}
 foreach path $::env(CLOCK_PARTITION_FILES) {

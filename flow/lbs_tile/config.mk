@@ -27,3 +27,12 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 # Placement
 export PLACE_DENSITY = 0.40
 export SCAN_CHAINS = 2
+
+# Power grid
+# M5 straps closer than the common 5.4 um: VSS dropped 0.503% (limit 0.5%) beside an SRAM
+# clock buffer between the SRAM rows.
+export PDN_M5_PITCH = 4.32
+
+# Feedthroughs
+# The feedthrough lanes missed their output budget by up to 13 ps with BUFx6f.
+export FEEDTHROUGH_BUFFER = BUFx12f_ASAP7_75t_L

@@ -5,6 +5,7 @@
 # first sign-off read 127 ps between its port registers and their mean arrival (limit 47 ps).
 # The top balances its own taps before this script (lbs_slice/clock_balance.tcl).
 if {![info exists ::clock_balanced]} {
+  source $::env(FLOW_DIR)/scripts/clock_leaves.tcl
   source $::env(FLOW_DIR)/scripts/clock_balance.tcl
   set taps [gate_taps]
   set free [free_tap [[ord::get_db_block] findNet $::env(CLOCK_PORT)] $::env(CLOCK_PORT)]

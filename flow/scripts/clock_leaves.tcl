@@ -1,0 +1,119 @@
+# Clock leaf split after the tree
+#
+# The tree builder's leaf clusters can run along a channel beside the SRAMs or across an SRAM
+# row: in the tile, leaf nets of 20 registers spanned up to 100 um and gave 254 ps of clock slew
+# at TT (limit 60 ps), and the latest port registers. Each leaf net whose registers spread over
+# more than CLOCK_LEAF_SPAN_UM is cut into groups no wider or taller than that, and each group
+# but the first gets a copy of the leaf buffer, fed from the same net, at its centre. Leaf
+# buffers that the tree builder left away from their registers (up to 50 um in the tile) move
+# to them. The tree's dummy loads and any SRAM clock buffer stay on the first buffer.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set span [expr {$::env(CLOCK_LEAF_SPAN_UM) * $dbu}]
+
+# Cut a list of {x y iterm} into runs whose coordinate (index) spans no more than span
+proc cut_runs {sinks index span} {
+  set runs {}
+  set run {}
+  set start ""
+  foreach sink [lsort -integer -index $index $sinks] {
+    set value [lindex $sink $index]
+    if {$start ne "" && $value - $start > $span} {
+      lappend runs $run
+      set run {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $value
+    }
+    lappend run $sink
+  }
+  if {[llength $run] > 0} {
+    lappend runs $run
+  }
+  return $runs
+}
+
+# Find the leaf nets: driven by a buffer, loading registers and dummy loads only
+set leaves {}
+foreach net [$block getNets] {
+  set driver ""
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $inst
+      continue
+    }
+    set output [$inst findITerm Y]
+    if {[regexp {^(BUF|INV)} [$master getName]] && ($output eq "NULL" || [$output getNet] eq "NULL" ||
+        [string match sram_clock_buffer_* [$inst getName]])} {
+      continue
+    }
+    if {[$master getType] ne "CORE" || ![$master isSequential] || [string match ICG* [$master getName]] ||
+        [[$iterm getMTerm] getName] ne "CLK"} {
+      set leaf 0
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  if {!$leaf || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2} {
+    continue
+  }
+  lappend leaves [list $driver $sinks]
+}
+
+# Cut each one, and copy its buffer for every group but the first. A leaf buffer also moves
+# to its registers when it stands away from them.
+set copies 0
+set cut 0
+set moved 0
+foreach leaf $leaves {
+  lassign $leaf driver sinks
+  set groups {}
+  foreach row [cut_runs $sinks 1 $span] {
+    lappend groups {*}[cut_runs $row 0 $span]
+  }
+  set input [[$driver findITerm A] getNet]
+  set index 0
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      incr sx [lindex $sink 0]
+      incr sy [lindex $sink 1]
+    }
+    set x [expr {$sx / [llength $group]}]
+    set y [expr {$sy / [llength $group]}]
+    if {[incr index] == 1} {
+      lassign [$driver getLocation] dx dy
+      if {abs($dx - $x) + abs($dy - $y) > $span / 3} {
+        $driver setLocation $x $y
+        incr moved
+      }
+      continue
+    }
+    set name "[$driver getName]_split_$index"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $out
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  if {[llength $groups] > 1} {
+    incr cut
+  }
+}
+puts "Clock leaves: $cut of [llength $leaves] cut at $::env(CLOCK_LEAF_SPAN_UM) um with $copies buffer copies, $moved buffers moved to their registers"
