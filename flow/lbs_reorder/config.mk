@@ -35,3 +35,6 @@ export REORDER_WEST_COLUMN_UM = 28.08
 # spacing (823) beside the cells, with global routing at 41% on M2 and 38% on M3: keep more
 # of both for pin access.
 export GRT_M2_M3_ADJUSTMENT = 0.45 0.35
+# The repair at global route ran for over 40 minutes at -82 ps on the input lanes without
+# converging, in two runs, so the partition goes to detailed routing with the repair after its tree.
+export SKIP_INCREMENTAL_REPAIR = 1
