@@ -1,0 +1,67 @@
+Top layout: east strip, die and clock trunk
+===========================================
+
+Level ``lbs_slice``, three layout trials on the RTL of 11a2901 with the tile's routed views and the reorder unit's views
+from its tree, before the run that went to GDS (its figures are in ``runs/README.rst``). Every figure is the flow's own, at
+SS with estimated parasitics unless a row says otherwise.
+
+East strip
+----------
+
+The first trial (variant ``trial``, floorplan of 72d189b) did not clear its global-route overflow. Its congestion report put
+the overflow over the reorder unit and the east strip, on east-west nets such as ``eg0_data`` and ``eg1_data``. The east
+strip was 5.1 um wide, and its row pieces (4.5 um once the 0.54 um keep-out was taken) were shorter than the 5 um the top's
+rows keep, so it had no row. The egress registers, the egress 0 merge and the port buffers were placed in the north strip
+and the second crossbar's channel instead, and legalisation moved cells up to 124 um. With the crossbar channel at 8 um
+instead of 12, the east strip is 9 um wide and has rows (variant ``trial2``): legalisation moved no cell more than 4.7 um,
+and setup after the placement repair stood at -164.9 ps, every failing path in the configuration unit.
+
+North strip
+-----------
+
+``trial2`` did not clear its overflow either. After ten passes 18,267 global-route cells overflowed: 21,581 units over the
+partitions, where the top has no east-west layer, 5,949 in the north strip, 123 in the south strip. Counting the nets whose
+pins lie on both sides of a vertical cut, in the north half of the die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cut at x (um)
+     - nets in the north half
+     - of them from the configuration unit
+   * - 90
+     - 228
+     - 11
+   * - 170
+     - 220
+     - 36
+   * - 250
+     - 445
+     - 26
+   * - 330
+     - 497
+     - 170
+
+The north strip was 12 um high, and about 450 tracks of M2, M4 and M6 remain there after the global router's reserve. The
+placer strings the configuration unit out along the north strip, between ingress 0 and the egress 0 merge. A fence for the
+unit's registers in the south of the west region stopped the global placer (GPL-0305, divergence): it counts every fixed
+cell of the die (6,168 um2) against the fence's 1,222 um2, as it did with the crossbar channel's region before. So the die
+grew to 550 x 275 um, which keeps the 2:1 shape: the north strip is 22 um and the west region 66 um.
+
+Clock trunk
+-----------
+
+``trial2`` also tried the hand-built trunk: a south trunk with a tap per partition and one root per region. The north strip
+had one root, fed from the south trunk across a partition, where no buffer can stand: that wire alone took 270 ps, and the
+north strip's registers lay between 650 and 995 ps. After the tree the flow's figures were setup -425 ps and hold
+-197 ps with 15,251 hold buffers, much of it from that spread and from scan chains that crossed regions without a lockup.
+The trunk now climbs two spines, in the west region and in the crossbar channel, to a north trunk, and the strips are cut
+into regions of at most 110 um. On the ``trial2`` placement the top's 13,051 registers then came within 748 to 819 ps
+(5th to 95th percentile 779 to 804 ps), from estimated parasitics.
+
+Not checked
+-----------
+
+- The larger die was not tried on its own before the run that went to GDS, which also took the configuration unit's new
+  stages (9cc3512).
+- The trials' partition views were not those of the partitions' final runs.
