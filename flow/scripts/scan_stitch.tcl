@@ -166,7 +166,7 @@ set lockup [expr {[info exists ::env(SCAN_LOCKUP_LATCH)] ? [[ord::get_db] findMa
 set lockups 0
 
 # Split the flops into columns, and give a column without a register that reset clears the
-# nearest such register of another column
+# nearest such register of another column that has more than one
 proc resettable {flop} {
   set name [[lindex $flop 2] getName]
   return [expr {[string match {*$_SDFF*} $name] && ![string match $::env(SCAN_SYNC_PATTERN) $name]}]
@@ -193,6 +193,13 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set best ""
   for {set donor 0} {$donor < $chains} {incr donor} {
     if {$donor == $chain} {
+      continue
+    }
+    set spare -1
+    foreach flop [lindex $columns $donor] {
+      incr spare [resettable $flop]
+    }
+    if {$spare < 1} {
       continue
     }
     set index 0
