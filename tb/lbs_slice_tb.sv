@@ -1772,8 +1772,8 @@ module lbs_slice_tb;
       tick(n % 7);
     end
     $display("responses left at most %0d cycles after their requests with egress 0 saturated", response_latency_max);
-    // The reference model answers in about ten cycles here: out of the pool at the next choice, executed in the cycle after,
-    // offered at the next slot boundary ahead of any data cell that has not started
+    // The reference model answers in about ten cycles here: out of the pool at the next choice, executed two cycles later,
+    // offered at the slot boundary after that ahead of any data cell that has not started
     if (response_latency_max > 40) begin
       fail($sformatf("a configuration response waited %0d cycles behind the data of egress 0", response_latency_max));
     end
@@ -2018,11 +2018,14 @@ module lbs_slice_tb;
     drain("framing under traffic", 3000);
     read_counters();
 
-    // Carry every framing counter into its upper half, reading each at 0xFFFF, 0x1_0000 and 0x1_0005
+    // Carry every framing counter into its upper half and on to the upper half's first carry
+    // The reads at 0x1_FFFF and 0x2_0000 catch an upper half that stops or wraps at its first carry.
     $display("phase framing counters past 16 bits");
     framing_burst(32'h0000_FFFF);
     framing_burst(32'h0001_0000);
     framing_burst(32'h0001_0005);
+    framing_burst(32'h0001_FFFF);
+    framing_burst(32'h0002_0000);
     read_counters();
   endtask
 
@@ -2288,7 +2291,7 @@ module lbs_slice_tb;
         run_holds();
       end
       "errors": begin
-        watchdog_cycle = 100000;
+        watchdog_cycle = 200000;
         run_errors();
       end
       "config": begin
@@ -2300,7 +2303,7 @@ module lbs_slice_tb;
         run_reset();
       end
       "framing": begin
-        watchdog_cycle = 80000;
+        watchdog_cycle = 160000;
         run_framing();
       end
       "gaps": begin

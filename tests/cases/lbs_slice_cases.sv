@@ -44,7 +44,8 @@ package lbs_slice_cases;
   localparam int SWEEP_SIDE_FIRST = SWEEP_DATA_DOUBLES + SWEEP_DATA_SINGLES;
   localparam int SWEEP_META_FIRST = SWEEP_SIDE_FIRST + 39 + 4;
   localparam int SWEEP_TILE_CASES = SWEEP_META_FIRST + 24 + 4;
-  localparam int SWEEP_REORDER_CASES = 36;
+  localparam int SWEEP_REORDER_ROUND = 36;
+  localparam int SWEEP_REORDER_CASES = 15 * SWEEP_REORDER_ROUND;
 
   function automatic inject_case_t tile_sweep_case(int tile, int index);
     inject_case_t entry;
@@ -95,12 +96,13 @@ package lbs_slice_cases;
     return entry;
   endfunction
 
-  // Injection sweep of one reorder output: every parity bit, single and double, each twice
+  // Injection sweep of one reorder output: every parity bit, single and double, each twice, in 15 rounds
+  // The 540 parity errors take PARITY<o> past 512, so that a counter that loses one of bits 0 to 9 reads wrong.
   function automatic inject_case_t reorder_sweep_case(int output_port, int index);
     inject_case_t entry;
     entry.reorder = 1'b1;
     entry.unit = 2'(output_port);
-    entry.word = 4'(index / 4);
+    entry.word = 4'((index % SWEEP_REORDER_ROUND) / 4);
     entry.bit_index = 7'd0;
     entry.double_error = 1'(index % 2);
     entry.source = 2'd0;
