@@ -162,6 +162,8 @@ proc clock_region {flop} {
 # Stitch each chain
 # At the top, each chain runs through one clock region after another, and a lockup latch on
 # the clock of the last flop of a region holds its data for half a cycle into the next region.
+# The south strip comes last, so that a chain ends near the scan pins on the south edge: ending
+# in the north strip, one chain's last flop missed the scan_out budget by 218 ps.
 set lockup [expr {[info exists ::env(SCAN_LOCKUP_LATCH)] ? [[ord::get_db] findMaster $::env(SCAN_LOCKUP_LATCH)] : ""}]
 set lockups 0
 
@@ -226,7 +228,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     dict lappend regions [clock_region $flop] $flop
   }
   set order {}
-  foreach region {south west channel east north core} {
+  foreach region {west north channel east south core} {
     if {![dict exists $regions $region]} {
       continue
     }
