@@ -57,7 +57,7 @@ You run the testbench through the sign-off command, which builds it with Verilat
 which is ``signoff run signoff/lbs_slice.toml --only lock,design,bench``. You choose a run with ``+test=NAME``. ``+seed=N``
 changes the random traffic (default 1), and ``+keep_going`` reports every failure instead of stopping 30 cycles after the first.
 The uniform runs take ``+warmup=CYCLES`` and ``+window=CYCLES`` (both 2,000 by default). Every run has its own watchdog, and the
-twelve runs take about 7 s of simulation together, most of it in ``errors`` and ``framing``.
+twelve runs take about 8 s of simulation together, 3 s each in ``errors`` and ``framing``.
 
 Runs
 ----
@@ -94,7 +94,8 @@ Figures are from seed 1 (``make bench``, report ``build/signoff/bench/report.jso
      - Eighteen listed injections, then a sweep of every tile and every reorder output. A tile takes 684 injections: data
        doubles over every bit pair, singles at every bit of every data word, every sideband bit and every metadata bit of both
        copies, and doubles across each word's wrap. A reorder output takes every parity word, single and double, armed in
-       both slot phases. Counters and ``STATUS`` are read after each case. Then a disarmed injection in a tile and in the
+       both slot phases, fifteen times over, so that its 540 parity errors carry ``PARITY<o>`` past 512. Counters and
+       ``STATUS`` are read after each case. Then a disarmed injection in a tile and in the
        reorder unit, nine refused ``INJECT`` values, a double error in both metadata copies (the flow stalls, the others go
        on, ``FATAL`` and ``STATUS`` are set) and a reset that clears it.
      -
@@ -113,7 +114,8 @@ Figures are from seed 1 (``make bench``, report ``build/signoff/bench/report.jso
      - Lone first beats, lone last beats, a first beat cut by another after a pause, a configuration cell cut short and a lone
        last beat with sideband 0x4, on every port. ``FRAMING<p>`` must match the errors driven. Then the same among random traffic
        with gaps. Last, lone last beats on every port, one per cycle, until each ``FRAMING<p>`` has been read at 0xFFFF,
-       0x1_0000 and 0x1_0005, which carries the counters into their upper half.
+       0x1_0000, 0x1_0005, 0x1_FFFF and 0x2_0000, which carries the counters into their upper half and then carries the
+       upper half for the first time.
      -
    * - ``gaps``
      - Random traffic with random idle cycles before and between beats, egress ``ready`` high 60% of cycles, a fifth of port 0's
@@ -165,9 +167,8 @@ The mutant check draws 30 mutants over the whole RTL and 20 more in control logi
 
     make mutants
 
-which is ``signoff run signoff/lbs_slice.toml --only mutants`` and takes about 35 minutes on three cores. Commit f9571fe (RTL of
-0866710) gave the figures below. Proved equivalents are replaced and do not count. The later changes, the framing burst on
-every port and a kept copy of the reset stage in ``lbs_config``, were not measured again.
+which is ``signoff run signoff/lbs_slice.toml --only mutants`` and takes about 32 minutes on two cores. The figures below come
+from the testbench of 6a22f68 on the RTL of 9cc3512. Proved equivalents are replaced and do not count.
 
 .. list-table::
    :header-rows: 1
@@ -179,17 +180,17 @@ every port and a kept copy of the reset stage in ``lbs_config``, were not measur
      - equivalent
      - figure (bar)
    * - all
-     - 27
-     - 3
+     - 28
+     - 2
      - 1
-     - 90% (85%)
+     - 93% (85%)
    * - control
-     - 15
-     - 5
+     - 14
+     - 6
      - 4
-     - 75% (70%)
+     - 70% (70%)
 
-Every survivor is either unobservable at the ports or sits in a 32-bit counter beyond what a short run can count to. Each
+Every survivor is either unobservable at the ports or sits in a 32-bit counter beyond what a run can count to. Each
 counter is two 16-bit halves with an all-ones flag per half, and the draw takes one instance out of 28.
 
 .. list-table:: Survivors of the default draw
@@ -204,29 +205,43 @@ counter is two 16-bit halves with an all-ones flag per half, and the draw takes 
      - Not observable. An output receives at most one cell per slot and releases it in the same slot while its egress buffer
        has room, and the buffer is empty after reset, so the first release after a reset has exactly one requester. The
        reset value never decides between inputs.
-   * - 2
-     - ``lbs_config.sv:97``, bit 9 of the lower half of ``PARITY2`` lost in the increment
-     - Needs more than 512 parity errors on output 2. ``errors`` makes 37.
    * - 19
      - ``lbs_clock_gate.sv:9``, test enable inverted at the payload gate of west station 3
      - Not observable. The station payload then loads in every cycle instead of with a valid beat. The tile loads its beat
        banks in every slot and qualifies them with the registered valid bit, so the extra loads reach only the SRAM write data
        while no write takes place.
+   * - 92
+     - ``lbs_ingress.sv:354``, ingress 1, the passed-over count also advances in the cycle in which its cell is chosen
+     - Not observable. The count moves only at the end of the first cycle of a slot, and a chosen cell leaves its entry at
+       that same edge. The extra count lasts for the second cycle of the slot, in which no choice is made, and the next edge
+       clears it because the entry is no longer full. The check's proof did not finish in its time, so it counts as a survivor.
    * - 93
      - ``lbs_config.sv:85``, ``UNCORRECTED0`` stops when its lower half is all ones
      - Needs 65,536 double errors in tile 0.
-   * - 95
+   * - 96
      - ``lbs_config.sv:100``, bit 5 of the upper half of ``CELLS_IN0`` lost in the increment
-     - Needs 2\ :sup:`21` cells on ingress port 0.
+     - Needs 0x21_0000 (2,162,688) cells on ingress port 0.
    * - 103
      - ``lbs_config.sv:101``, the upper all-ones flag of ``PARITY1`` set at the first carry
-     - The counter stops at 0x1_FFFF. Needs more than 131,071 parity errors on output 1.
+     - The counter stops at 0x1_FFFF. Needs 131,072 parity errors on output 1.
    * - 107
      - ``lbs_config.sv:99``, the upper all-ones flag of ``UNCORRECTED3`` inverted
-     - The counter stops at 0x1_FFFF. Needs more than 131,071 double errors in tile 3.
+     - The counter stops at 0x1_FFFF. Needs 131,072 double errors in tile 3.
    * - 111
      - ``lbs_config.sv:91``, bit 5 of the upper half of ``FATAL0`` loaded as 0
      - Needs 2\ :sup:`21` fatal errors, each of which stalls a flow until reset.
+
+The counter survivors can't be reached at the ports within the bench time. An error is counted once per ``INJECT`` write,
+and a write costs about 28 cycles in the tile sweeps, so 65,536 double errors would take some 1.8 million cycles, about 40 s of
+simulation, and 131,072 twice that. Nor can the testbench start a counter close to a carry. The counters are read-only, and
+a write to them is refused with status 3. The sign-off command's design check also fails a testbench that reaches inside the
+design, and its mutant check simulates the slice as one flattened netlist, in which a hierarchical path such as
+``dut.u_config.g_counter[4].high_q`` does not exist. The testbench therefore carries as far as it can the counters that
+traffic can drive: every ``FRAMING<p>`` through 0x2_0000 (one framing error per cycle) and every ``PARITY<o>`` past 512.
+Mutant 2 of this draw (bit 9 of the lower half of ``PARITY2`` lost in the increment), which the earlier testbench let
+survive, now fails ``errors``. Both additions were checked on hand-made copies of the RTL: with mutant 2, ``errors`` fails when ``PARITY2`` reads 0x1D
+instead of 0x21D, and with the upper all-ones flag of ``FRAMING0`` set at its first carry, ``framing`` fails when it reads
+0x1_FFFF instead of 0x2_0000.
 
 A second draw (``--seed 2``) on commit 69527f5, before the top's rework in 0866710 and before this testbench's last
 changes, caught 26 of 30 and 17 of 20. Its survivors led to the data single errors at every bit of every word and to the starvation case on every ingress port.
@@ -261,8 +276,8 @@ Known gaps
 ----------
 
 - A counter stopping at 0xFFFF_FFFF needs 2\ :sup:`32` events and is not tested. The error counters (``CORRECTED``,
-  ``UNCORRECTED``, ``FATAL``, ``PARITY``) reach at most about 640 counts in a run (``FATAL`` one), because each event needs
-  its own injection.
+  ``UNCORRECTED``, ``FATAL``, ``PARITY``) reach at most about 640 counts in a run (``PARITY`` 541, ``FATAL`` one), because each
+  event needs its own injection, and the cell counters about 2,000.
 - The stop of the passed-over count at 16 is not checked, as described above.
 - A write to ``INJECT`` with bit 0 clear is tested only where it names the place of the armed injection. The interface says
   that such a write disarms a waiting injection without naming the place, the reference model disarms whatever waits, and
