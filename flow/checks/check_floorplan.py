@@ -783,6 +783,8 @@ SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
+# A lockup latch passes its D, and the gate that holds scan_out low outside shift passes its A
+SCAN_PASS = {"D": re.compile(r"^DLL"), "A": re.compile(r"^AND2")}
 
 
 def check_scan_flops(design):
@@ -804,7 +806,8 @@ def output_net(inst):
 
 
 def chain_targets(net):
-    # Scan inputs, partition scan_in pins and scan_out ports that a net reaches through buffers and inverters
+    # Scan inputs, partition scan_in pins and scan_out ports that a net reaches through buffers, inverters,
+    # lockup latches and the scan_out gates
     targets = []
     stack = [(net, 0)]
     seen = set()
@@ -827,6 +830,8 @@ def chain_targets(net):
             elif master.isBlock() and bus_of(pin)[0] == "scan_in":
                 targets.append(("partition", (inst, pin), inversions))
             elif BUFFER.match(master.getName()):
+                stack.append((output_net(inst), inversions))
+            elif SCAN_PASS.get(pin) and SCAN_PASS[pin].match(master.getName()):
                 stack.append((output_net(inst), inversions))
             elif INVERTER.match(master.getName()):
                 stack.append((output_net(inst), inversions + 1))

@@ -291,6 +291,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     $inverter setLocation {*}[$tail getLocation]
     $inverter setPlacementStatus PLACED
   }
+
+  # Hold scan_out low while scan_en is low: in functional mode the last flop can carry data
+  # that no reset clears (an SRAM's unwritten word), and a four-state run of the tile read
+  # scan_out unknown after reset.
+  set enable [[$tail findITerm SE] getNet]
+  regexp {_(L|R|SL)$} [[$tail getMaster] getName] -> vt
+  set gate [odb::dbInst_create $block [[ord::get_db] findMaster AND2x2_ASAP7_75t_$vt] "scan_out_gate_$port"]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $enable
+  set previous [output_net $block $gate Y]
+  $gate setLocation {*}[$tail getLocation]
+  $gate setPlacementStatus PLACED
   $end connect $previous
   puts "Scan chain $port: [llength $insts] flops, [[lindex $insts 0] getName] to [$tail getName]"
 }
