@@ -93,3 +93,77 @@ with bare brackets, which no timer matched to the extracted parasitics (now plai
 After this run the SRAM grid's halo, where the core straps stop, was cut to the rows' own keep-out (1.08 um above and below
 each SRAM instead of 2 um). On the tile's floorplan the M5 straps then reach down to y = 111.22 um, the first rail above the
 south SRAM row; placement, routing and sign-off have not been run on it yet.
+
+Second and third tile runs
+--------------------------
+
+Three more tile runs, each from the floorplan to a full ``signoff run signoff/lbs_tile.toml``, in both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow 1c01341
+     - flow 3b2fecd
+     - flow 9c35b8f
+     - flow 29880d4
+   * - change
+     - (first sign-off)
+     - SRAM clock buffers, straps to the keep-out
+     - branch balance, straps one row into the keep-out, 20% slew margin
+     - clock leaves cut at 30 um, M5 straps at 4.32 um, ``BUFx12f`` feedthroughs
+   * - setup at SS (ps)
+     - -103.2
+     - -32.2
+     - -25.3
+     - -27.5
+   * - output setup at SS (ps)
+     - -20.6
+     - -16.0
+     - -13.4
+     - -16.7
+   * - hold at FF (ps)
+     - -6.2
+     - -12.5
+     - +0.8
+     - -19.8
+   * - port registers from the mean arrival (ps, limit 47)
+     - 127
+     - 83
+     - 133
+     - 80.7
+   * - clock slew at TT (ps, limit 60)
+     - 214
+     - 128
+     - 254
+     - 51.1
+   * - pins over the 320 ps slew limit
+     - 10
+     - 17
+     - 0
+     - 3
+   * - IR drop, VDD / VSS (limit 0.5%)
+     - 15.6% / 11.9%
+     - 0.41% / 3.82%
+     - under 0.5% / 0.503%
+     - under 0.5% on both
+   * - checks that fail
+     - slack, clocks, electrical, ir
+     - slack, clocks, electrical, ir
+     - slack, clocks, ir
+     - slack, clocks, electrical
+
+The SRAM clock buffer took the SRAM wires off the tree nets. The VSS rail on the edge of the keep-out had no via to the M5
+straps while they ended exactly on it (3.82%); one row into the keep-out, and then at a 4.32 um pitch, the drop fell under
+the limit. The 254 ps of clock slew in the third run came from leaf nets whose 20 registers ran along a channel beside the
+SRAMs over up to 100 um, and from leaf buffers that the tree builder had left up to 50 um from their registers; cutting the
+leaves at 30 um and moving those buffers (``flow/scripts/clock_leaves.tcl``) brought it to 51.1 ps. The port registers of
+the write lane (``u_input.first_data``) still sit up to 81 ps after the mean arrival, inside their own gated branch, and
+their input paths carry hold buffers that cost the setup slack above. The feedthrough lanes miss their output budget by
+up to 17 ps with ``BUFx12f`` as with ``BUFx6f``, so the drive is not the cause; the budget left for the wire across the
+tile is.
+
+In the last run, the scan shift simulation passes on the final netlist (2 chains, 1,671 flops). The four-state run fails on
+``scan_out[1]``, ``[3]``, ``[5]`` and ``[7]``: the tile's second chain ends on ``u_read.event_corrected``, which reset clears
+but which then takes the ECC result of unwritten SRAM words. The flow since holds each ``scan_out`` low while ``scan_en`` is
+low (commit after 29880d4); the tile has not been run again with it.
