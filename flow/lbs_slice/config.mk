@@ -97,4 +97,5 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # on to detailed routing with them. The repair after global routing is left out in this pass: its
 # figure then was -216.7 ps on scan_out, with scan enable timed at speed in the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
