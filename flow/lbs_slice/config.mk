@@ -98,4 +98,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # figure then was -216.7 ps on scan_out, with scan enable timed at speed in the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
 export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
+# The kit has no antenna diode, so antenna repair finds nothing to insert; after a route with
+# overflow it left the global routes unreadable for parasitic estimation (EST-0005).
+export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
