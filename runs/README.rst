@@ -156,6 +156,43 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - not run
      - not read
 
+   * - ``lbs_tile``
+     - 3b2fecd
+     - GDS, sign-off
+     - -32.2
+     - not read
+     - -12.5
+     - 0
+     - 0
+     - 1,846.2
+   * - ``lbs_tile``
+     - 9c35b8f
+     - GDS, sign-off
+     - -25.3
+     - not read
+     - +0.8
+     - 0
+     - 0
+     - 1,846.2
+   * - ``lbs_tile``
+     - 29880d4
+     - GDS, sign-off
+     - -27.5
+     - -106
+     - -19.8
+     - 0
+     - 0
+     - 2,054.7
+   * - ``lbs_reorder``
+     - 9b89450
+     - GDS, sign-off (no repair after global routing)
+     - -114.6
+     - -29,030
+     - -101.7 (-118.6 at SS)
+     - 0
+     - 0
+     - 8,089.8
+
 The reorder unit's and the top's figures marked "tree" are the flow's own after the clock tree and its repair, with
 placement parasitics. The top's trial variant (``FLOW_VARIANT=trial``, ``flow/lbs_slice/resize_moves.tcl``, no setup or
 hold repair) tests only whether the top routes. Its global route still overflowed after 30 passes (an overflow of 39,451 in
