@@ -9,10 +9,9 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
 ![Routed tile: five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
 
-The design is **not signed off**. This revision is the first full pass, not yet complete: the tile is routed, streamed to GDS
-and run through the whole sign-off in both modes, the reorder unit is in detailed routing and the top has its first clock tree
-(see "Layout status"). Every miss is in `signoff/pending`
-with its figure, and every open item is listed under "What is open".
+The design is **not signed off**. This revision completes most of the first full pass: the tile and the reorder unit are
+routed, streamed to GDS and run through the whole sign-off in both modes, and the top is in detailed routing on the larger die
+(see "Layout status"). Every miss is in `signoff/pending` with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
 
@@ -20,33 +19,37 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on the routed tile | `signoff run signoff/lbs_tile.toml`, flow 1c01341 |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | routed tile **-103.2 ps** (94 endpoints); top placed -312 ps before legalisation | tile sign-off; `runs/README.rst` |
-| hold at SS and FF | slack >= 0 | routed tile **-6.2 ps** at FF (5 endpoints) | tile sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile **127 ps** | tile sign-off, check `clocks` |
-| SLVT share | at most 25% per level | tile 11.9% (routed), reorder unit 4.6% (tree); top not measured in this pass | `make check-targets` (`doc/own_checks.rst`) |
+| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on both routed partitions | `signoff run`, tile flow 29880d4, reorder flow 9b89450 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-27.5 ps** (17 endpoints), reorder unit **-114.6 ps** (1,088); top placed at -228 ps | sign-off; top flow log |
+| hold at SS and FF | slack >= 0 | tile **-19.8 ps** at FF (51 endpoints); reorder unit **-118.6 ps** at SS on its `rx` inputs | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile **80.7 ps**, reorder unit **91.4 ps** | sign-off, check `clocks` |
+| clock slew | at most 60 ps at TT | tile 51.1 ps; reorder unit **111.7 ps** (5 pins) | sign-off, check `clocks` |
+| SLVT share | at most 25% per level | tile 13.9% of cells (11.2% of area), reorder unit 4.1%, top 7.2% after its tree | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | 47.0% and 55.3% (cells and SRAMs over the core, at the floorplan) | `make check-targets` |
-| channels between partitions | at most 12 um | 8.424 um between tiles, 11.88 um for the second crossbar | `doc/floorplan.rst` |
+| channels between partitions | at most 12 um | 8.424 um between tiles, 7.99 um for the second crossbar | `doc/floorplan.rst` |
 | throughput, uniform traffic | four cells every two cycles (goal 990 permille) | 1000 permille; periodic 1000, random destinations 966 | bench `workload`, `periodic`, `random` |
 | ingress port to SRAM write | at most 8 cycles | 6 to 7 | `tests/latency/results.rst` |
 | SRAM read to resequencing write | at most 10 cycles | 5 | `tests/latency/results.rst` |
 | release to ingress credit | at most 5 cycles | 4 | `tests/latency/results.rst` |
 | descriptor bus | exactly 2 cycles | 2 | bench `desc`, latency testbench |
-| coverage | 90% of lines and branches | 100% of lines (745) and branches (295), no exclusion | `make coverage` on 7bb4f9d |
-| testbench mutants | 85% of 30, 70% of 20 in control | slice 90% and 75% (on 0866710); tile 93.3% and 70% | `make mutants`; tile sign-off |
-| static IR drop | 2.5% top, 0.5% per partition | tile **15.6%** (VDD) | tile sign-off, check `ir` |
-| DRC, LVS, routing | clean | tile clean | tile sign-off |
+| coverage | 90% of lines and branches | 100% of lines (745) and branches (295), no exclusion | `make coverage` on 7bb4f9d; the coverage check passes in both partitions' sign-off runs |
+| testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 6a22f68); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
+| static IR drop | 2.5% top, 0.5% per partition | tile within 0.5% on both rails; reorder unit **1.08%** (VDD) | sign-off, check `ir` |
+| DRC, LVS, routing | clean | tile and reorder unit clean | sign-off |
+| power | (figure only) | tile 45.7 mW, reorder unit 92.5 mW at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
 | level | reached | sign-off |
 |---|---|---|
-| `lbs_tile` | GDS | full run in both modes: 23 checks pass, `slack`, `clocks`, `electrical` and `ir` fail |
-| `lbs_reorder` | clock tree (setup -39.2 ps, hold -112.3 ps on scan inputs, flow figures); detailed routing still running at the end of this pass | not run |
-| `lbs_slice` | clock tree with 1.4 ns of insertion (setup -846 ps, flow figures), stopped in global routing (`runs/top_clock_tree.rst`) | `size` passes (42,854 cells); full run not yet possible |
+| `lbs_tile` | GDS (flow 29880d4) | full run in both modes: 23 checks pass; `slack`, `clocks` and `electrical` (3 pins at 329 ps) fail |
+| `lbs_reorder` | GDS (flow 9b89450) | full run in both modes: 23 checks pass; `slack`, `clocks`, `electrical` (44 pins) and `ir` fail |
+| `lbs_slice` | detailed routing on the 550 x 275 um die, with the hand-built clock trunk (flow of this revision) | `size` passes; the full run waits for the GDS |
+
+![Routed reorder unit: three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
 `runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
-the routing grid, the SRAM clocks and the tile's sign-off.
+the partitions' routing grid, SRAM clocks and sign-off runs, and `runs/top_layout.rst` the top's floorplan and clock trunk.
 
 ## Sizes
 
@@ -56,8 +59,8 @@ The reorder window `WINDOW` is 16. Each level's cells at synthesis, from `make c
 |---|---|---|---|---|---|---|
 | `lbs_tile` | 4 | 9,339 | 1,671 | 18,000 | 5 x `fakeram_256x128` each | f7b6c09 |
 | `lbs_reorder` | 1 | 37,678 | 10,638 | 20,000 | 8 x `fakeram7_64x256`, 4 x `fakeram7_64x28` | f7b6c09 |
-| `lbs_slice` (own logic) | 1 | 42,854 | 13,051 | 17,000 | none | 11a2901 |
-| slice | | 117,888 | | 109,000 | 32 | |
+| `lbs_slice` (own logic) | 1 | 43,022 | 13,113 | 17,000 | none | 9cc3512 |
+| slice | | 118,056 | | 109,000 | 32 | |
 
 The estimates of the specification are corrected by these counts. The tile needs less logic than estimated. The reorder unit's
 two-cell egress buffer per output and its flop store, and the top's pools of four cells per port with their registered lane
@@ -67,27 +70,29 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
 
 ## What is open
 
-- **Top timing.** The top placed at -312 ps at SS before legalisation on flow 72d189b, with ideal clocks. The worst paths
-  run from the configuration unit in the west region to the reorder unit's injection pins and from the egress ready pins to
-  the egress station, across the die in one cycle; they need a pipeline station in the strips (RTL) or a placement of the
-  configuration unit nearer its loads. Repair puts buffers over the partitions, which the flow now moves into the strips
-  (`flow/lbs_slice/off_partitions.tcl`).
-- **Tile sign-off misses** (`signoff/pending`, `runs/partition_layout.rst`): setup -103.2 ps on the configuration inputs
-  behind hold buffers, output setup -20.6 ps on the feedthrough lanes, hold -6.2 ps at FF; port registers up to 127 ps from
-  the mean clock arrival and 214 ps clock slew at TT; 10 pins over the slew limit; IR drop 15.6%, because the core's M5
-  straps stopped short of the rows beside the SRAM halo (the grid now reaches them, commit 5d79b4f, not yet signed off).
-- **Top routing.** A layout trial of the placed top without timing repair did not clear its global-route overflow: over a
-  partition the top has only M7, which runs north-south, so east-west nets such as `eg0_data` must keep to the strips, and
-  the egress merge and the configuration unit must be placed so that their nets need not cross a partition.
-- **Clock trees.** The gated branches are balanced coarsely, and an SRAM hung on an upper tree net loads it with its wire.
-  Each SRAM needs a clock buffer of its own beside it.
-- **Scan.** Each chain of a tile ends on a data register without reset, so `scan_out` is unknown after reset in the
-  four-state run on the final netlist; the stitching should end each chain on a reset register.
-- **Not run yet:** flat timing on the routed levels (it needs the top's final netlist), the top's full sign-off, and the
-  RTL freeze. The runs above still call for RTL changes at the top, so no freeze commit is named and the outlines stay
-  those of the first synthesis (tile 74.52 x 244 um, reorder 143.856 x 244 um, die 530 x 265 um).
-- Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves, the reorder arbiter's
-  reset value and the west station's clock-gate test enable (`doc/verification.rst`).
+- **Top layout.** The die grew to 550 x 275 um (north strip 22 um, west region 66 um), since the east-west nets over the
+  tiles did not fit a 12 um north strip, and the second crossbar's channel shrank to 8 um so that the east strip has rows
+  (`runs/top_layout.rst`). The top placed at -228 ps at SS (its worst path is `scan_out[15]`, from a chain that ended in the
+  north strip; the stitching now ends chains in the south strip), global routing ends with 2,320 overflowing cells that
+  detailed routing must clear, and the repair after global routing is left out in this pass.
+- **Top clock trunk.** Built by hand (`flow/lbs_slice/clock_trunk.tcl`, `clock_balance.tcl`) and balanced to the partitions'
+  mean insertion behind their pins, so the top's registers sit near 850 ps at SS; the reorder unit's own insertion (626 ps
+  behind its pin) sets that figure, and the flow inserted 13,974 hold buffers at the top.
+- **Partition misses** (`signoff/pending`, `runs/partition_layout.rst`): the write-lane and `rx` input registers sit late in
+  their gated branches (port skew 81 and 91 ps), and their input paths carry hold buffers, which cost setup; the reorder unit's
+  hold misses on its `rx` inputs (-118.6 ps); its tree predates the leaf cut that fixed the tile's clock slew, and its M5
+  straps are still at 5.4 um (IR 1.08%).
+- **Scan.** Each `scan_out` is now held low while `scan_en` is low (the tile's second chains read unknown after reset in the
+  four-state run); the partitions' GDS predate that change and the lockup latches of the top's chains.
+- **Not run yet:** the top's full sign-off, flat timing on the routed levels (it needs the top's final netlist), and the RTL
+  freeze. The top's runs still call for RTL and floorplan changes, so no freeze commit is named. The outlines are tile
+  74.52 x 244 um, reorder 143.856 x 244 um and die 550 x 275 um; the reorder unit's starting utilization (55.3%) is over its
+  52% target, which a freeze would correct by widening it to about 153 um.
+- Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves (65,536 events or more), and
+  one equivalent mutant in the ingress pool (`doc/verification.rst`).
+- The reference model executes a configuration request two cycles after taking it, as the RTL does, but starts its response
+  at the same slot boundary as before, 4 or 5 cycles after the request against 7 or 8 in the RTL (`doc/reference_model.rst`);
+  nothing compares the two cycle by cycle.
 
 ## Using this repository
 
