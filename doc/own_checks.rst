@@ -120,8 +120,9 @@ Bad inputs
 Last results
 ------------
 
-Only the tile has been routed and signed off so far, so the flat timing of the routed slice has not run yet. The rows name
-the databases they read.
+The tile and the reorder unit are routed and signed off; the top was in detailed routing when these rows were written, so
+the flat timing of the routed slice and the scan shift of the top's final netlist have not run. The rows name the databases
+they read.
 
 .. list-table::
    :header-rows: 1
@@ -132,39 +133,35 @@ the databases they read.
      - inputs
    * - scan shift, tile
      - pass: 2 chains of 835 and 836 flops shift 1,036 cycles
-     - sign-off's final netlist of the routed tile (flow 1c01341)
+     - sign-off's final netlist of the routed tile (flow 29880d4)
    * - scan shift, reorder unit
-     - pass: 4 chains of 2,659 and 2,660 flops
-     - placed netlist from before the lane pins' M6 spacing change of c1c50de
-   * - scan shift, top flat
-     - pass: 16 chains, 30,142 flops, the top's own four of 3,205 flops each
-     - placed netlists of flow 51296f1
+     - pass: 4 chains of 2,659 and 2,660 flops shift 2,860 cycles
+     - sign-off's final netlist of the routed reorder unit (flow 9b89450)
    * - flat timing, SS and FF
-     - not run on the routed slice; on the placed netlists of flow 51296f1 with ideal clocks, setup WNS -155.8 ps at SS and
-       hold WNS -6.8 ps at FF, which only exercised the script
-     - placed netlists with estimated parasitics
+     - not run on the routed slice (no top GDS yet)
+     - none
    * - targets
-     - fail: 11 of 27 items, listed below
-     - tile ``2_1_floorplan`` and ``6_final``, reorder unit ``2_1_floorplan`` and ``4_cts``, no top clock tree
+     - fail: 14 of 43 items, listed below
+     - tile and reorder unit ``2_1_floorplan`` and ``6_final``, top ``4_cts``
    * - four-state simulation
-     - pass on the synthesized netlists: 545 control output bits known from cycle 3; fail on the tile's final netlist,
-       where ``scan_out`` of chain 1 stays unknown
-     - ``1_2_yosys.v`` of each level; sign-off's final netlist of the tile
-   * - bad inputs
-     - pass: every case fails as it must, and the unbroken tile netlist passes
-     - the placed netlists and views above
+     - fail: ``scan_out[1]``, ``[3]``, ``[5]`` and ``[7]`` stay unknown from cycle 15 to 59; the other 541 control output
+       bits are known
+     - the top's ``1_2_yosys.v`` with sign-off's final netlists of both partitions
+
+The four-state failure comes from the tile's second chain, which ends on ``u_read.event_corrected``: reset clears it, but it
+then takes the ECC result of SRAM words that were never written. The flow now holds each ``scan_out`` low while
+``scan_en`` is low, and the tile has not been run again with it.
 
 The targets that failed are these:
 
-* The tile's skew on ``6_final``: 264 ps for setup and 191 ps for hold at SS, 170 and 153 ps at FF, with the registers'
-  clock latency from 284 to 447 ps at SS (mean 320 ps). The worst pairs end on a clock gate's or an SRAM's clock pin.
-* The reorder unit's skew on ``4_cts``: 338 ps for setup and 268 ps for hold at SS, 205 and 181 ps at FF, with its registers'
-  clock latency from 414 to 614 ps at SS (mean 500 ps).
-* The latency results, whose table was then older than the RTL (it has since been written again on the current RTL).
-* The top's clock tree and SLVT share, which had no database yet.
+* The skew on the final databases: the tile 190 ps for setup and 168 ps for hold at SS (registers' clock latency 296 to
+  423 ps, mean 342 ps), the reorder unit 319 and 221 ps. The worst pairs end on a clock gate's or an SRAM's clock pin.
+* The top's skew on its tree, 679 and 684 ps at SS, which counts the partitions' pins and the trunk's own gates.
+* The reorder unit's registers against the top's at SS: -50.1 ps (limit 47 ps); the tiles' lie within +32 ps.
+* The latency results, whose table was older than the configuration unit's new stages (it has since been written again).
 
 The starting utilisations pass: 47.0% for the tile and 55.3% for the reorder unit, cells and SRAMs over the core. SLVT stands at
-11.9% of the tile's cells and area, and 4.6% of the reorder unit's cells (4.1% of its area).
+13.9% of the tile's cells (11.2% of its area), 4.1% of the reorder unit's cells and 7.2% of the top's after its tree.
 
 Four-state simulation
 ---------------------
