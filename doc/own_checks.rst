@@ -156,7 +156,9 @@ The targets that failed are these:
 
 * The skew on the final databases: the tile 190 ps for setup and 168 ps for hold at SS (registers' clock latency 296 to
   423 ps, mean 342 ps), the reorder unit 319 and 221 ps. The worst pairs end on a clock gate's or an SRAM's clock pin.
-* The top's skew on its tree before routing, 679 and 684 ps at SS; its cause has not been read yet.
+* The top's skew on its tree before routing, 679 and 684 ps at SS. The top's registers themselves lie within 769 to 930 ps
+  (mean 798 ps), so the figure comes from pairs that end on the partitions' clock pins, which the trunk reaches early by
+  design; the script does not yet leave those pins out.
 * The reorder unit's registers against the top's at SS: -50.1 ps (limit 47 ps); the tiles' lie within +32 ps.
 * The latency results, whose table was older than the configuration unit's new stages (it has since been written again).
 
