@@ -59,6 +59,34 @@ The trunk now climbs two spines, in the west region and in the crossbar channel,
 into regions of at most 110 um. On the ``trial2`` placement the top's 13,051 registers then came within 748 to 819 ps
 (5th to 95th percentile 779 to 804 ps), from estimated parasitics.
 
+Run to detailed routing
+-----------------------
+
+The run of the flow at c6ed54e through the clock tree and e68ab9c from global routing on (RTL 9cc3512, tile views from the routed tile, reorder unit views from its tree,
+``ABSTRACT_SOURCE=4_cts``, mean clock arrival behind its pin 625.8 ps) went on the 550 x 275 um die:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figures (flow's own, SS)
+   * - placement
+     - setup -228.4 ps, TNS -7.3 ns after repair; largest legalisation move 4.1 um; worst path ``u_egress_merge.eg_data[244]``
+       to ``scan_out[15]`` (-218 ps), a chain that ended in the north strip, then the configuration unit's reset copy into
+       its counters (-48 ps)
+   * - clock tree
+     - trunk taps within 833 to 857 ps after balancing; registers 769 to 930 ps (mean 798 ps); 13,974 hold buffers, hold
+       -40.9 ps and setup -216.7 ps after repair, TNS -109 ns, most of it scan enable timed at speed in the flow
+   * - global routing
+     - 10,402 overflowing cells after 5 passes, 75 in the 2D route after 20 (around the descriptor pins on the south edge),
+       2,320 after layer assignment (2,174 on M6); let through with ``-allow_congestion``
+   * - detailed routing
+     - 29,096 markers after the first pass (25 minutes on 6 threads); the second pass reached 30% in 12 minutes at 21,195
+
+The second pass would not have ended before the session had to land, so that run was stopped, and a copy of its global
+route (variant ``dirty``) was routed with one pass only (``DETAILED_ROUTE_END_ITERATION=0``), to get a GDS to run the
+sign-off's layout and timing checks on. That variant is not the committed flow, and its layout has the markers of one pass.
+
 Not checked
 -----------
 
