@@ -4,13 +4,14 @@
 import sys
 
 # Bump sites
-# Each rail has a bump every 50 um in both directions, VSS offset by half a pitch from VDD.
+# Each rail has a bump every 50 um in both directions, VSS offset by half a pitch from VDD. The
+# columns stand on the M9 straps' centres: VSS from x = 24.2 um, VDD from 49.2 um.
 # Each bump lands on its rail's M9 strap (flow/lbs_slice/pdn.tcl), and a 16 um pad
 # is modelled by five points along the strap under it.
 PITCH_UM = 50.0
 DIE_UM = (550.0, 275.0)
 PAD_POINTS_UM = (-8.0, -4.0, 0.0, 4.0, 8.0)
-FIRST_UM = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+FIRST_UM = {"VDD": (49.2, 25.0), "VSS": (24.2, 50.0)}
 
 
 def sites(net):
