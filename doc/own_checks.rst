@@ -120,9 +120,8 @@ Bad inputs
 Last results
 ------------
 
-The tile and the reorder unit are routed and signed off; the top was in detailed routing when these rows were written, so
-the flat timing of the routed slice and the scan shift of the top's final netlist have not run. The rows name the databases
-they read.
+The tile and the reorder unit are routed and signed off. The top has a GDS only from a variant with one detailed-routing
+pass, and its scan shift has not run. The rows name the databases they read.
 
 .. list-table::
    :header-rows: 1
@@ -138,8 +137,12 @@ they read.
      - pass: 4 chains of 2,659 and 2,660 flops shift 2,860 cycles
      - sign-off's final netlist of the routed reorder unit (flow 9b89450)
    * - flat timing, SS and FF
-     - not run on the routed slice (no top GDS yet)
-     - none
+     - fail: setup WNS -611.7 ps and hold WNS -88.4 ps at SS; setup -488.9 ps and hold -73.5 ps at FF. Across the
+       partition pins the worst setup paths run from the configuration unit's shared injection word and bit to the
+       partitions (-116 to -300 ps at SS), and the worst hold path from the reorder unit's egress registers to the egress 0
+       merge (-39.6 ps at SS, -43.0 ps at FF); 784 of the top's drivers had no parasitics or only some
+     - sign-off's final netlists and SPEF of both partitions (flows 29880d4, 9b89450) and of the top's one-pass routed
+       variant (flow e68ab9c)
    * - targets
      - fail: 14 of 43 items, listed below
      - tile and reorder unit ``2_1_floorplan`` and ``6_final``, top ``4_cts``

@@ -10,8 +10,8 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 ![Routed tile: five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
 
 The design is **not signed off**. This revision completes most of the first full pass: the tile and the reorder unit are
-routed, streamed to GDS and run through the whole sign-off in both modes, and the top is in detailed routing on the larger die
-(see "Layout status"). Every miss is in `signoff/pending` with its figure, and every open item is listed under "What is open".
+routed, streamed to GDS and run through the whole sign-off in both modes. The top reached a GDS on the larger die only in a
+variant with one detailed-routing pass, on which the sign-off's layout and timing checks ran (see "Layout status"). Every miss is in `signoff/pending` with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
 
@@ -20,10 +20,10 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | target | specification | result | from |
 |---|---|---|---|
 | clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on both routed partitions | `signoff run`, tile flow 29880d4, reorder flow 9b89450 |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-27.5 ps** (17 endpoints), reorder unit **-114.6 ps** (1,088); top placed at -228 ps | sign-off; top flow log |
-| hold at SS and FF | slack >= 0 | tile **-19.8 ps** at FF (51 endpoints); reorder unit **-118.6 ps** at SS on its `rx` inputs | sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile **80.7 ps**, reorder unit **91.4 ps** | sign-off, check `clocks` |
-| clock slew | at most 60 ps at TT | tile 51.1 ps; reorder unit **111.7 ps** (5 pins) | sign-off, check `clocks` |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-27.5 ps** (17 endpoints), reorder unit **-114.6 ps** (1,088), top **-629.4 ps** (one-pass route) | sign-off |
+| hold at SS and FF | slack >= 0 | tile **-19.8 ps** at FF (51 endpoints); reorder unit **-118.6 ps** at SS on its `rx` inputs; top **-73.3 ps** | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile **80.7 ps**, reorder unit **91.4 ps**, top **62 ps** | sign-off, check `clocks` |
+| clock slew | at most 60 ps at TT | tile 51.1 ps; reorder unit **111.7 ps** (5 pins); top 41.9 ps | sign-off, check `clocks` |
 | SLVT share | at most 25% per level | tile 13.9% of cells (11.2% of area), reorder unit 4.1%, top 7.2% after its tree | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | 47.0% and 55.3% (cells and SRAMs over the core, at the floorplan) | `make check-targets` |
 | channels between partitions | at most 12 um | 8.424 um between tiles, 7.99 um for the second crossbar | `doc/floorplan.rst` |
@@ -34,9 +34,9 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | descriptor bus | exactly 2 cycles | 2 | bench `desc`, latency testbench |
 | coverage | 90% of lines and branches | 100% of lines (745) and branches (295), no exclusion | `make coverage` on 7bb4f9d; the coverage check passes in both partitions' sign-off runs |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 6a22f68); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
-| static IR drop | 2.5% top, 0.5% per partition | tile within 0.5% on both rails; reorder unit **1.08%** (VDD) | sign-off, check `ir` |
-| DRC, LVS, routing | clean | tile and reorder unit clean | sign-off |
-| power | (figure only) | tile 45.7 mW, reorder unit 92.5 mW at TT, estimates | sign-off, check `power` |
+| static IR drop | 2.5% top, 0.5% per partition | tile within 0.5% on both rails; reorder unit **1.08%** (VDD); top **4.34%** (VDD, one-pass route) | sign-off, check `ir` |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top not clean (one routing pass), DRC and LVS not run on it | sign-off |
+| power | (figure only) | tile 45.7 mW, reorder unit 92.5 mW, slice 324 mW with the partitions' own figures, at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
@@ -44,9 +44,11 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 |---|---|---|
 | `lbs_tile` | GDS (flow 29880d4) | full run in both modes: 23 checks pass; `slack`, `clocks` and `electrical` (3 pins at 329 ps) fail |
 | `lbs_reorder` | GDS (flow 9b89450) | full run in both modes: 23 checks pass; `slack`, `clocks`, `electrical` (44 pins) and `ir` fail |
-| `lbs_slice` | detailed routing on the 550 x 275 um die, with the hand-built clock trunk (flow of this revision) | `size` passes; the full run waits for the GDS |
+| `lbs_slice` | GDS of a variant with one detailed-routing pass (flow e68ab9c, 29,096 markers); the full route would not end within the session | layout and timing checks only: 11 pass (size, placement, structure, grid, parasitics, power, corners, sdc, constrained, exceptions, lock); `slack`, `routing`, `electrical`, `clocks`, `ir` and `macros` fail; function checks, DRC and LVS not run on the top |
 
 ![Routed reorder unit: three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
+
+![Top after one detailed-routing pass: west region, four tiles, the second crossbar's channel, the reorder unit and the strips](doc/images/lbs_slice_route.png)
 
 `runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
 the partitions' routing grid, SRAM clocks and sign-off runs, and `runs/top_layout.rst` the top's floorplan and clock trunk.
@@ -72,9 +74,13 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
 
 - **Top layout.** The die grew to 550 x 275 um (north strip 22 um, west region 66 um), since the east-west nets over the
   tiles did not fit a 12 um north strip, and the second crossbar's channel shrank to 8 um so that the east strip has rows
-  (`runs/top_layout.rst`). The top placed at -228 ps at SS (its worst path is `scan_out[15]`, from a chain that ended in the
-  north strip; the stitching now ends chains in the south strip), global routing ends with 2,320 overflowing cells that
-  detailed routing must clear, and the repair after global routing is left out in this pass.
+  (`runs/top_layout.rst`). The top placed at -228 ps at SS, global routing ends with 2,320 overflowing cells, and detailed
+  routing left 29,096 markers after its first pass; its second pass ran at about 40 minutes on 6 threads, so the full route
+  did not fit the session. The one-pass variant misses setup by 629 ps on the descriptor inputs (long wires that the
+  one-pass route and the skipped repair left with up to 2 ns of slew), and `scan_out[15]` by 185 ps (a chain that ended in
+  the north strip; the stitching now ends chains in the south strip). Flat timing on it misses setup by 612 ps and hold by
+  88 ps at SS; across the partition pins the configuration unit's shared injection word and bit miss by up to 300 ps, so
+  they need a register copy per partition (`doc/own_checks.rst`).
 - **Top clock trunk.** Built by hand (`flow/lbs_slice/clock_trunk.tcl`, `clock_balance.tcl`) and balanced to the partitions'
   mean insertion behind their pins, so the top's registers sit near 850 ps at SS; the reorder unit's own insertion (626 ps
   behind its pin) sets that figure, and the flow inserted 13,974 hold buffers at the top.
@@ -84,8 +90,8 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   straps are still at 5.4 um (IR 1.08%).
 - **Scan.** Each `scan_out` is now held low while `scan_en` is low (the tile's second chains read unknown after reset in the
   four-state run); the partitions' GDS predate that change and the lockup latches of the top's chains.
-- **Not run yet:** the top's full sign-off, flat timing on the routed levels (it needs the top's final netlist), and the RTL
-  freeze. The top's runs still call for RTL and floorplan changes, so no freeze commit is named. The outlines are tile
+- **Not run yet:** the top's full sign-off (its function checks, DRC and LVS), a top route to the end, the scan shift of the
+  top's final netlist, and the RTL freeze. The top's runs still call for RTL and floorplan changes, so no freeze commit is named. The outlines are tile
   74.52 x 244 um, reorder 143.856 x 244 um and die 550 x 275 um; the reorder unit's starting utilization (55.3%) is over its
   52% target, which a freeze would correct by widening it to about 153 um.
 - Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves (65,536 events or more), and
