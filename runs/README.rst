@@ -192,6 +192,15 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - 0
      - 8,089.8
+   * - ``lbs_slice``
+     - e68ab9c, one detailed-routing pass (variant ``dirty``)
+     - GDS, sign-off's layout and timing checks only
+     - -629.4
+     - -142,600
+     - -57.6 (-73.3 at SS)
+     - 2,320 let through
+     - not run (29,096 router markers)
+     - 10,051.5
 
 The reorder unit's and the top's figures marked "tree" are the flow's own after the clock tree and its repair, with
 placement parasitics. The top's trial variant (``FLOW_VARIANT=trial``, ``flow/lbs_slice/resize_moves.tcl``, no setup or

@@ -87,6 +87,16 @@ The second pass would not have ended before the session had to land, so that run
 route (variant ``dirty``) was routed with one pass only (``DETAILED_ROUTE_END_ITERATION=0``), to get a GDS to run the
 sign-off's layout and timing checks on. That variant is not the committed flow, and its layout has the markers of one pass.
 
+The one-pass variant's layout and timing checks (``signoff run signoff/lbs_slice.toml -D variant=dirty --only ...``, with
+the function checks, DRC and LVS left out) passed size, placement, structure (the seven lockup latches listed), grid,
+parasitics, power (324 mW at TT with the partitions' own figures, an estimate), corners, sdc, constrained and exceptions.
+They failed slack (setup -629.4 ps at SS, from ``desc_in`` to the first descriptor stage through long wires with up to
+2 ns of slew; ``scan_out[15]`` -185.5 ps; hold -73.3 ps), routing, electrical (762 pins over the slew limit), clocks (port
+registers up to 62 ps from the mean; clock slew 41.9 ps passes) and macros (the reorder unit's LEF was written again from its
+routed database after the top was built on the one from its tree). Its first IR run stopped because the bump points stood
+off the M9 straps (the generator took the rails in the wrong order); with the points on the straps' centres the drop was
+4.34% on VDD and 3.72% on VSS, limit 2.5%.
+
 Not checked
 -----------
 
