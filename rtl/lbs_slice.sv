@@ -223,9 +223,11 @@ module lbs_slice
   logic [PORTS-1:0] tile_inject_arm;
   logic [PORTS-1:0] tile_inject_disarm;
   logic [PORTS-1:0] tile_inject_pending;
-  logic             inject_double;
-  logic [3:0]       inject_word;
-  logic [6:0]       inject_bit;
+  logic [PORTS-1:0]      tile_inject_double;
+  logic [PORTS-1:0][3:0] tile_inject_word;
+  logic [PORTS-1:0][6:0] tile_inject_bit;
+  logic                  reorder_inject_double;
+  logic [3:0]            reorder_inject_word;
   logic [PORTS-1:0] event_corrected;
   logic [PORTS-1:0] event_uncorrected;
   logic [PORTS-1:0] event_fatal;
@@ -240,10 +242,10 @@ module lbs_slice
     .rd_out            (rd_out[0]),
     .occupancy         (occupancy[0*OCC_WIDTH +: OCC_WIDTH]),
     .inject_arm        (tile_inject_arm[0]),
-    .inject_double     (inject_double),
+    .inject_double     (tile_inject_double[0]),
     .inject_disarm     (tile_inject_disarm[0]),
-    .inject_word       (inject_word),
-    .inject_bit        (inject_bit),
+    .inject_word       (tile_inject_word[0]),
+    .inject_bit        (tile_inject_bit[0]),
     .inject_pending    (tile_inject_pending[0]),
     .event_corrected   (event_corrected[0]),
     .event_uncorrected (event_uncorrected[0]),
@@ -263,10 +265,10 @@ module lbs_slice
     .rd_out            (rd_out[1]),
     .occupancy         (occupancy[1*OCC_WIDTH +: OCC_WIDTH]),
     .inject_arm        (tile_inject_arm[1]),
-    .inject_double     (inject_double),
+    .inject_double     (tile_inject_double[1]),
     .inject_disarm     (tile_inject_disarm[1]),
-    .inject_word       (inject_word),
-    .inject_bit        (inject_bit),
+    .inject_word       (tile_inject_word[1]),
+    .inject_bit        (tile_inject_bit[1]),
     .inject_pending    (tile_inject_pending[1]),
     .event_corrected   (event_corrected[1]),
     .event_uncorrected (event_uncorrected[1]),
@@ -286,10 +288,10 @@ module lbs_slice
     .rd_out            (rd_out[2]),
     .occupancy         (occupancy[2*OCC_WIDTH +: OCC_WIDTH]),
     .inject_arm        (tile_inject_arm[2]),
-    .inject_double     (inject_double),
+    .inject_double     (tile_inject_double[2]),
     .inject_disarm     (tile_inject_disarm[2]),
-    .inject_word       (inject_word),
-    .inject_bit        (inject_bit),
+    .inject_word       (tile_inject_word[2]),
+    .inject_bit        (tile_inject_bit[2]),
     .inject_pending    (tile_inject_pending[2]),
     .event_corrected   (event_corrected[2]),
     .event_uncorrected (event_uncorrected[2]),
@@ -309,10 +311,10 @@ module lbs_slice
     .rd_out            (rd_out[3]),
     .occupancy         (occupancy[3*OCC_WIDTH +: OCC_WIDTH]),
     .inject_arm        (tile_inject_arm[3]),
-    .inject_double     (inject_double),
+    .inject_double     (tile_inject_double[3]),
     .inject_disarm     (tile_inject_disarm[3]),
-    .inject_word       (inject_word),
-    .inject_bit        (inject_bit),
+    .inject_word       (tile_inject_word[3]),
+    .inject_bit        (tile_inject_bit[3]),
     .inject_pending    (tile_inject_pending[3]),
     .event_corrected   (event_corrected[3]),
     .event_uncorrected (event_uncorrected[3]),
@@ -358,8 +360,8 @@ module lbs_slice
     .credit_port    (credit_port),
     .inject_arm     (reorder_inject_arm),
     .inject_disarm  (reorder_inject_disarm),
-    .inject_word    (inject_word),
-    .inject_double  (inject_double),
+    .inject_word    (reorder_inject_word),
+    .inject_double  (reorder_inject_double),
     .inject_pending (reorder_inject_pending),
     .event_parity   (event_parity),
     .scan_en        (scan_en),
@@ -447,9 +449,11 @@ module lbs_slice
     .reorder_inject_arm     (reorder_inject_arm),
     .reorder_inject_disarm  (reorder_inject_disarm),
     .reorder_inject_pending (reorder_inject_pending),
-    .inject_double          (inject_double),
-    .inject_word            (inject_word),
-    .inject_bit             (inject_bit),
+    .tile_inject_double     (tile_inject_double),
+    .tile_inject_word       (tile_inject_word),
+    .tile_inject_bit        (tile_inject_bit),
+    .reorder_inject_double  (reorder_inject_double),
+    .reorder_inject_word    (reorder_inject_word),
     .event_corrected        (event_corrected),
     .event_uncorrected      (event_uncorrected),
     .event_fatal            (event_fatal),

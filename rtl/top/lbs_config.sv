@@ -27,9 +27,11 @@ module lbs_config
   output logic [PORTS-1:0]    reorder_inject_arm,
   output logic [PORTS-1:0]    reorder_inject_disarm,
   input  logic [PORTS-1:0]    reorder_inject_pending,
-  output logic                inject_double,
-  output logic [3:0]          inject_word,
-  output logic [6:0]          inject_bit,
+  output logic [PORTS-1:0]          tile_inject_double,
+  output logic [PORTS-1:0][3:0]     tile_inject_word,
+  output logic [PORTS-1:0][6:0]     tile_inject_bit,
+  output logic                      reorder_inject_double,
+  output logic [3:0]                reorder_inject_word,
 
   // Event pulses
   input  logic [PORTS-1:0]    event_corrected,
@@ -450,10 +452,22 @@ module lbs_config
     end
   end
 
+  // Each partition takes its own copy of the word and bit, so that each copy can stand on the way to its partition:
+  // from one register for all five, the reorder unit's inputs missed by 300 ps in flat timing. The copies are equal,
+  // so keep stops synthesis from merging them.
+  (* keep *)
   always_ff @(posedge clk) begin
-    inject_double <= injection_double;
-    inject_word <= injection_word;
-    inject_bit <= injection_bit;
+    for (int n = 0; n < PORTS; n++) begin
+      tile_inject_double[n] <= injection_double;
+      tile_inject_word[n] <= injection_word;
+      tile_inject_bit[n] <= injection_bit;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reorder_inject_double <= injection_double;
+    reorder_inject_word <= injection_word;
   end
 
 endmodule

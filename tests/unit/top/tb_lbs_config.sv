@@ -26,9 +26,14 @@ module tb_lbs_config;
   logic [PORTS-1:0]    reorder_inject_arm;
   logic [PORTS-1:0]    reorder_inject_disarm;
   logic [PORTS-1:0]    reorder_inject_pending = '0;
-  logic                inject_double;
-  logic [3:0]          inject_word;
-  logic [6:0]          inject_bit;
+  logic [PORTS-1:0]      tile_inject_double;
+  logic [PORTS-1:0][3:0] tile_inject_word;
+  logic [PORTS-1:0][6:0] tile_inject_bit;
+  logic                  reorder_inject_double;
+  logic [3:0]            reorder_inject_word;
+  logic                  inject_double;
+  logic [3:0]            inject_word;
+  logic [6:0]            inject_bit;
   logic [PORTS-1:0]    event_corrected = '0;
   logic [PORTS-1:0]    event_uncorrected = '0;
   logic [PORTS-1:0]    event_fatal = '0;
@@ -55,9 +60,11 @@ module tb_lbs_config;
     .reorder_inject_arm     (reorder_inject_arm),
     .reorder_inject_disarm  (reorder_inject_disarm),
     .reorder_inject_pending (reorder_inject_pending),
-    .inject_double          (inject_double),
-    .inject_word            (inject_word),
-    .inject_bit             (inject_bit),
+    .tile_inject_double     (tile_inject_double),
+    .tile_inject_word       (tile_inject_word),
+    .tile_inject_bit        (tile_inject_bit),
+    .reorder_inject_double  (reorder_inject_double),
+    .reorder_inject_word    (reorder_inject_word),
     .event_corrected        (event_corrected),
     .event_uncorrected      (event_uncorrected),
     .event_fatal            (event_fatal),
@@ -102,6 +109,23 @@ module tb_lbs_config;
   logic       pulse_any;
 
   assign pulse_any = |{tile_inject_arm, tile_inject_disarm, reorder_inject_arm, reorder_inject_disarm};
+
+  // Each partition has its own copy of the injection fields: tile 0's stands for all, and every
+  // other copy must equal it in every cycle
+  assign inject_double = tile_inject_double[0];
+  assign inject_word = tile_inject_word[0];
+  assign inject_bit = tile_inject_bit[0];
+
+  always @(posedge clk) begin
+    for (int n = 1; n < PORTS; n++) begin
+      if (tile_inject_double[n] !== inject_double || tile_inject_word[n] !== inject_word || tile_inject_bit[n] !== inject_bit) begin
+        check(1'b0, $sformatf("tile %0d's injection copy equals tile 0's", n));
+      end
+    end
+    if (reorder_inject_double !== inject_double || reorder_inject_word !== inject_word) begin
+      check(1'b0, "the reorder unit's injection copy equals tile 0's");
+    end
+  end
 
   // Sample at the rising edge, before the unit's registers change
   always @(posedge clk) begin
