@@ -455,12 +455,22 @@ module lbs_config
   // Each partition takes its own copy of the word and bit, so that each copy can stand on the way to its partition:
   // from one register for all five, the reorder unit's inputs missed by 300 ps in flat timing. The copies are equal,
   // so keep stops synthesis from merging them.
+  // Each copy is one register of all three fields: synthesis merged four separate one-bit copies of the double flag
+  // into one despite keep.
+  logic [PORTS-1:0][11:0] tile_inject_fields;
+
   (* keep *)
   always_ff @(posedge clk) begin
     for (int n = 0; n < PORTS; n++) begin
-      tile_inject_double[n] <= injection_double;
-      tile_inject_word[n] <= injection_word;
-      tile_inject_bit[n] <= injection_bit;
+      tile_inject_fields[n] <= {injection_double, injection_bit, injection_word};
+    end
+  end
+
+  always_comb begin
+    for (int n = 0; n < PORTS; n++) begin
+      tile_inject_double[n] = tile_inject_fields[n][11];
+      tile_inject_bit[n] = tile_inject_fields[n][10:4];
+      tile_inject_word[n] = tile_inject_fields[n][3:0];
     end
   end
 
