@@ -17,9 +17,10 @@ Outlines
 --------
 
 A partition is 244 um tall, the die height of 264 um less the 10 um strips north and south. Its width follows from the
-first synthesis: the SRAM area and the standard-cell area, divided by the starting utilisation of the specification and by
-the height, rounded to whole sites of 0.054 um. The cell area is that of the flat netlist, before the scan flops and
-the placement buffers are added. Placed, the tile stands at 48.6% and the reorder unit at 56.1%.
+synthesis of the RTL freeze: the SRAM area and the standard-cell area, divided by the starting utilisation of the
+specification and by the height, rounded up to whole sites of 0.054 um. The SRAM area is that of the macros' LEF outlines,
+and the cell area that of the partition's synthesised netlist (``synth_stat.txt``), before the scan flops and the placement
+buffers are added.
 
 .. list-table::
    :header-rows: 1
@@ -27,37 +28,37 @@ the placement buffers are added. Placed, the tile stands at 48.6% and the reorde
    * - partition
      - SRAMs
      - SRAM area (um2)
-     - cells at first synthesis
+     - cells at the freeze's synthesis
      - cell area (um2)
      - utilisation
      - outline (um)
    * - ``lbs_tile``
      - 5 x ``fakeram_256x128``
      - 7,022.4
-     - 10,984 (and the 5 SRAMs)
-     - 1,525.3
+     - 9,344 (and the 5 SRAMs)
+     - 1,342.5
      - 47%
-     - 74.52 x 244
+     - 72.954 x 244
    * - ``lbs_reorder``
      - 8 x ``fakeram7_64x256``, 4 x ``fakeram7_64x28``
      - 12,799.9
-     - 35,169 (and the 12 SRAMs)
-     - 5,452.7
+     - 37,690 (and the 12 SRAMs)
+     - 5,722.1
      - 52%
-     - 143.856 x 244
+     - 146.016 x 244
 
-For the tile, (7,022.4 + 1,525.3) / 0.47 / 244 gives 74.53 um. For the reorder unit, (12,799.9 + 5,452.7) / 0.52 / 244 gives
-143.86 um. The reorder unit's cell count follows the window W (16 at first synthesis), and its width is derived again the
-same way when W changes. The core, where the rows stand, is inset by 0.54 um at the north and south edges and by 0.108 um
-(two sites) at the west and east edges, so no supply rail touches the outline, and the only supply pins are the M6 straps.
-The rows run from y = 0.54 to 243.54 um (900 rows of 0.27 um).
+For the tile, (7,022.4 + 1,342.5) / 0.47 / 244 gives 72.94 um. For the reorder unit, (12,799.9 + 5,722.1) / 0.52 / 244 gives
+145.98 um. The first synthesis gave 74.52 and 143.856 um the same way; the tile's logic has shrunk and the reorder unit's
+grown since, and these outlines are those of the RTL freeze (see the README). The core, where the rows stand, is inset by
+0.54 um at the north and south edges and by 0.108 um (two sites) at the west and east edges, so no supply rail touches the
+outline, and the only supply pins are the M6 straps. The rows run from y = 0.54 to 243.54 um (900 rows of 0.27 um).
 
-With these outlines the top's plan keeps its shape: the west region (66 um), four tiles 8 um apart, the second crossbar's
-channel (8 um), the reorder unit and the east strip (9 um) add up to 550 um, and the die is 550 x 275 um. At 530 x 265 um
-(a 46 um west region and a 12 um north strip), global routing of the top did not clear its overflow: over a partition the
-top has only M7, which runs north-south, so every east-west net must keep to the strips, and the north strip could not
-carry them over the tiles (about 500 nets crossing tile 3, 170 of them the configuration unit's). The north strip is now
-22 um and the west region 66 um, which keeps the 2:1 shape.
+With these outlines the top's plan keeps its shape: the west region (70.5 um), four tiles 8.2 um apart, the second
+crossbar's channel (8 um), the reorder unit and the east strip (9 um) add up to 550 um, and the die is 550 x 275 um. At
+530 x 265 um (a 12 um north strip), global routing of the top did not clear its overflow: over a partition the top has only
+M7, which runs north-south, so every east-west net must keep to the strips, and the north strip could not carry them over
+the tiles (about 500 nets crossing tile 3, 170 of them the configuration unit's). The north strip is now 22 um, and the
+west region takes what the 2:1 shape leaves.
 
 Tile
 ----
@@ -90,21 +91,21 @@ its pins on its left edge on M4, so the orientation decides which side they face
      - MY
      - the east logic column
    * - ``g_sram[3]``
-     - 17.496
+     - 16.686
      - 133.92
      - MY
      - the north channel, east
    * - ``g_sram[4]``
-     - 40.284
+     - 39.528
      - 133.92
      - R0
      - the north channel, west
 
 The bands are 25.38 um (south), 24.0 um (middle) and 25.62 um (north) tall. Every SRAM stands on a multiple of 2.16 um in y, the least common multiple of the row height and the M4 pitch, because the SRAM pins stand on every M4 track of the macro and must meet the block's M4 tracks. In the south row, ``g_sram[0]`` stands against
-the west edge of the core so that the east logic column is 18.05 um wide: the registered read lane (``rd_out`` lane 3) leaves on the
+the west edge of the core so that the east logic column is 16.47 um wide: the registered read lane (``rd_out`` lane 3) leaves on the
 east edge with the tightest budget of the tile and needs its registers beside its pins, while the write lane that enters
 on the west edge has 315 ps from its pin to its register and can cross the SRAM on M6. The north row is centred, with
-columns of 17.5 um on both sides. Each channel is 6.048 um wide and holds no cells.
+columns of 16.58 um on both sides. Each channel is 6.048 um wide and holds no cells.
 
 Reorder unit
 ------------

@@ -19,8 +19,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef $(PLATFORM_DIR)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib
 
 # Outline
-export DIE_AREA = 0 0 143.856 244
-export CORE_AREA = 0.108 0.54 143.748 243.54
+# From the netlist of the RTL freeze: (12,799.9 um2 of SRAM + 5,722.1 um2 of cells) / 0.52 / 244 um
+# gives 145.98 um, rounded up to whole sites (doc/floorplan.rst).
+export DIE_AREA = 0 0 146.016 244
+export CORE_AREA = 0.108 0.54 145.908 243.54
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

@@ -33,18 +33,19 @@ endif
 
 # Outline
 # The west region, four tiles with 8 um channels, the second crossbar's channel, the
-# reorder unit and the east strip, between strips north and south. The die is 550 x 275 um: at
-# 530 x 265 um the north strip (12 um) could not carry the east-west nets over the tiles, and
-# global routing did not clear its overflow; the north strip is now 22 um and the west region
-# 66 um, which keeps the die's 2:1 shape. The second crossbar's
-# channel is 8 um, so that the east strip keeps rows (9 um): at 12 um the strip was 5 um, had no
-# rows, and legalisation moved its egress cells up to 124 um.
+# reorder unit and the east strip, between strips north and south. The north strip is 22 um: at
+# 530 x 265 um (a 12 um north strip) it could not carry the east-west nets over the tiles, and
+# global routing did not clear its overflow. The second
+# crossbar's channel is 8 um, so that the east strip keeps rows (9 um): at 12 um the strip was
+# 5 um, had no rows, and legalisation moved its egress cells up to 124 um. With the partitions'
+# outlines of the RTL freeze (tile 72.954 um, reorder unit 146.016 um wide), the west region takes
+# 70.5 um so that the die keeps its 2:1 shape at 550 x 275 um, with the east strip at 9.07 um.
 export DIE_AREA = 0 0 550.0 275.0
 export CORE_AREA = 0 0.54 549.936 274.59
 export MAX_ROUTING_LAYER = M7
 export PARTITION_ORIGIN_Y = 8.64
-export WEST_REGION_UM = 66.0
-export TILE_WIDTH_UM = 74.52
+export WEST_REGION_UM = 70.5
+export TILE_WIDTH_UM = 72.954
 export TILE_CHANNEL_UM = 8.0
 export CROSSBAR_CHANNEL_UM = 8.0
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
@@ -57,6 +58,12 @@ export MACRO_ROWS_HALO_X = 0.54
 export SHORT_ROW_UM = 5.0
 
 # Placement
+# Descriptor stage 1 stands in the north strip's top rows under desc_in, with the inverter that
+# drives the bus across tile 2, and stage 2 in the south strip's bottom rows over desc_out, 14 rows
+# each, fixed (desc_stages.tcl).
+export DESC_STAGE_ROWS = 14
+export DESC_DRIVER = INVx8_ASAP7_75t_R
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/desc_stages.tcl
 # The setup repair after legalisation swings between -62 and -125 ps at the top without converging,
 # so the top keeps only the repair before legalisation.
 export PLACE_DENSITY = 0.50

@@ -18,8 +18,10 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
 # Outline
-export DIE_AREA = 0 0 74.52 244
-export CORE_AREA = 0.108 0.54 74.412 243.54
+# From the netlist of the RTL freeze: (7,022.4 um2 of SRAM + 1,342.5 um2 of cells) / 0.47 / 244 um
+# gives 72.94 um, rounded up to whole sites (doc/floorplan.rst).
+export DIE_AREA = 0 0 72.954 244
+export CORE_AREA = 0.108 0.54 72.846 243.54
 export MAX_ROUTING_LAYER = M6
 export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

@@ -98,4 +98,37 @@ if {$stage ne "3_place"} {
 }
 
 write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+
+# Block every obstructed layer over the whole outline. The bloated obstructions end at the
+# occupied shapes' extent, which moved between the stage with the tree and the routed one
+# (y 243.563 um against the outline's 244), so the top, built on the first, differed from the
+# routed partition's LEF on all twelve layers; over the whole outline the LEF is the same at
+# every stage, and the top routes over a partition on M7 only in either case.
+set lef_file $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+set file [open $lef_file]
+set lines [split [read $file] "\n"]
+close $file
+set die [[ord::get_db_block] getDieArea]
+set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+set outline [format "RECT  %g %g %g %g ;" [expr {[$die xMin] / $dbu}] [expr {[$die yMin] / $dbu}] \
+  [expr {[$die xMax] / $dbu}] [expr {[$die yMax] / $dbu}]]
+set obstructions 0
+set rects 0
+set file [open $lef_file w]
+foreach line $lines {
+  if {[regexp {^\s*OBS\s*$} $line]} {
+    set obstructions 1
+  } elseif {$obstructions && [regexp {^\s*END\s*$} $line]} {
+    set obstructions 0
+  } elseif {$obstructions && [regexp {^(\s*)RECT\s} $line -> indent]} {
+    set line "$indent$outline"
+    incr rects
+  }
+  puts $file $line
+}
+close $file
+if {$rects == 0} {
+  utl::error FLW 722 "No obstruction in $lef_file to widen to the outline."
+}
+puts "LEF obstructions widened to the outline: $rects"
 puts "Wrote $::env(DESIGN_NAME)_$corner.lib and $::env(DESIGN_NAME).lef from $stage"

@@ -1,0 +1,185 @@
+# lbs_slice descriptor stages
+
+# The plan puts descriptor stage 1 in the north strip, under the desc_in pins, and stage 2 in
+# the south strip, over the desc_out pins, with the bus between them crossing tile 2 on M7.
+# Left to itself, the global placer put 90% of stage 1 beside stage 2 in the south strip (one
+# net to the pin and one to stage 2 weigh the same to it): desc_in then crossed the die to stage 1
+# and missed setup by 629 ps, and the 1,024 flops crowded the south strip, whose horizontal
+# tracks overflowed. So each stage's flops are put in a block of rows beside its pins, bit by
+# bit in the pins' order, and fixed there (FIRM).
+#
+# Synthesis joins the stages through an inverter (both flops have only QN). Stage 1's inverter
+# stands beside its flop and drives the bus across tile 2 on M7, where no buffer can stand: it
+# becomes DESC_DRIVER, and the bus nets are dont_touch, since the resizer took about a second for
+# each of them, in every repair, buffering a wire that it could only buffer in the strips.
+source $::env(FLOW_DIR)/scripts/units.tcl
+
+set ::desc_stage_rows $::env(DESC_STAGE_ROWS)
+set ::desc_driver [[ord::get_db] findMaster $::env(DESC_DRIVER)]
+if {$::desc_driver eq "NULL"} {
+  utl::error FLW 765 "No master $::env(DESC_DRIVER)."
+}
+
+# The inverter after a stage 1 flop, which drives the bus to stage 2
+proc bus_driver {flop} {
+  set net [[$flop findITerm QN] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {[llength $loads] != 1 || ![string match INV* [[[lindex $loads 0] getMaster] getName]]} {
+    utl::error FLW 766 "[$flop getName] does not drive one inverter."
+  }
+  set inverter [lindex $loads 0]
+  set bus [[$inverter findITerm Y] getNet]
+  foreach iterm [$bus getITerms] {
+    if {[$iterm isInputSignal] && ![string match "u_desc_stage2.*" [string map {\\ {}} [[$iterm getInst] getName]]]} {
+      utl::error FLW 767 "[$bus getName] reaches [[$iterm getInst] getName], not stage 2 only."
+    }
+  }
+  return $inverter
+}
+
+# Flops of a stage, by bit, and the x of each bit's pin
+proc desc_stage_flops {block stage port} {
+  set by_name {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[string match "u_desc_stage${stage}.q\\\[*" $name]} {
+      dict set by_name $name $inst
+    }
+  }
+  set flops {}
+  for {set bit 0} {$bit < 512} {incr bit} {
+    set name "u_desc_stage${stage}.q\[$bit\]\$_DFF_P_"
+    if {![dict exists $by_name $name]} {
+      utl::error FLW 760 "Descriptor stage $stage has no flop for bit $bit."
+    }
+    set inst [dict get $by_name $name]
+    set bterm [$block findBTerm "${port}\[$bit\]"]
+    if {$bterm eq "NULL"} {
+      utl::error FLW 761 "No pin ${port}\[$bit\]."
+    }
+    set box [$bterm getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] $inst]
+  }
+  return [lsort -integer -index 0 $flops]
+}
+
+# The rows of the strip that lie within y_low and y_high and span x_low to x_high, nearest the
+# pins first
+proc strip_rows {block y_low y_high x_low x_high from_top} {
+  set rows {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $y_low && [$box yMax] <= $y_high && [$box xMin] <= $x_low && [$box xMax] >= $x_high} {
+      lappend rows [list [$box yMin] $row]
+    }
+  }
+  set rows [lsort -integer -index 0 {*}[expr {$from_top ? "-decreasing" : ""}] $rows]
+  return [lmap entry $rows {lindex $entry 1}]
+}
+
+# Whether a box overlaps a placed instance in the same row
+proc spot_taken {taken x_low x_high} {
+  foreach span $taken {
+    lassign $span low high
+    if {$x_low < $high && $x_high > $low} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Put the flops in columns of one flop a row, as many rows as DESC_STAGE_ROWS, spread
+# evenly under the pins' span
+proc place_desc_stage {block stage port rows} {
+  set flops [desc_stage_flops $block $stage $port]
+  set count [llength $flops]
+  set row_count [llength $rows]
+  set columns [expr {int(ceil(double($count) / $row_count))}]
+  set first [lindex $flops 0 0]
+  set last [lindex $flops end 0]
+  set site [[[lindex $rows 0] getSite] getWidth]
+  set flop_width [[[lindex $flops 0 1] getMaster] getWidth]
+  set width $flop_width
+  if {$stage == 1} {
+    set width [expr {$width + [$::desc_driver getWidth]}]
+  }
+  set pitch [expr {double($last - $first) / max(1, $columns - 1)}]
+  if {$pitch < $width + $site} {
+    utl::error FLW 762 "Stage $stage's pins are too close for $columns columns of flops."
+  }
+
+  # Fixed cells already in the rows
+  set taken {}
+  foreach row $rows {
+    dict set taken [[$row getBBox] yMin] {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced]} {
+      set box [$inst getBBox]
+      if {[dict exists $taken [$box yMin]]} {
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+
+  set index 0
+  foreach entry $flops {
+    lassign $entry pin_x inst
+    set column [expr {$index / $row_count}]
+    set row [lindex $rows [expr {$index % $row_count}]]
+    set box [$row getBBox]
+    set x [expr {$first + round($column * $pitch) - $width / 2}]
+    set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+    # Step east a site at a time past any cell in the way
+    while {[spot_taken [dict get $taken [$box yMin]] $x [expr {$x + $width}]]} {
+      incr x $site
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    if {$stage == 1} {
+      set inverter [bus_driver $inst]
+      $inverter swapMaster $::desc_driver
+      $inverter setOrient [$row getOrient]
+      $inverter setLocation [expr {$x + $flop_width}] [$box yMin]
+      $inverter setPlacementStatus FIRM
+      [[$inverter findITerm Y] getNet] setDoNotTouch 1
+    }
+    dict lappend taken [$box yMin] [list $x [expr {$x + $width}]]
+    incr index
+  }
+  puts [format "Descriptor stage %d: %d flops in %d rows and %d columns, %.3f um apart, x %.1f to %.1f um" \
+    $stage $count $row_count $columns [dbu_to_um $pitch] [dbu_to_um $first] [dbu_to_um $last]]
+}
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set partition_low [um $::env(PARTITION_ORIGIN_Y)]
+set partition_high [expr {$partition_low + [um 244]}]
+
+# Stage 1 in the north strip's rows nearest the north edge, stage 2 in the south strip's
+# rows nearest the south edge
+# The rows must hold the pins' span and a flop's width beyond it
+proc pin_span {block port} {
+  set xs {}
+  foreach bterm [$block getBTerms] {
+    if {[string match "${port}\\\[*" [string map {\\ {}} [$bterm getName]]]} {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+    }
+  }
+  set xs [lsort -integer $xs]
+  return [list [expr {[lindex $xs 0] - [um 2]}] [expr {[lindex $xs end] + [um 2]}]]
+}
+set north [strip_rows $block $partition_high [$die yMax] {*}[pin_span $block desc_in] 1]
+set south [strip_rows $block [$die yMin] $partition_low {*}[pin_span $block desc_out] 0]
+if {[llength $north] < $::desc_stage_rows || [llength $south] < $::desc_stage_rows} {
+  utl::error FLW 763 "The strips have [llength $north] and [llength $south] rows over the descriptor pins, not $::desc_stage_rows."
+}
+place_desc_stage $block 1 desc_in [lrange $north 0 [expr {$::desc_stage_rows - 1}]]
+place_desc_stage $block 2 desc_out [lrange $south 0 [expr {$::desc_stage_rows - 1}]]
