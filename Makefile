@@ -76,12 +76,16 @@ run_script = \
 	REPORT_STAGE=$(REPORT_STAGE) openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/scripts/$(2) \
 	2>&1 | grep -v -e STA-1111 -e STA-1140 -e '^read_liberty' | tee $(CURDIR)/build/$(1)/reports/$(REPORT_STAGE)_$(3).txt
 
-.PHONY: $(foreach report,cells report congestion images clean,$(addprefix $(report)-,$(LEVELS)))
+.PHONY: $(foreach report,cells report report-func congestion images clean,$(addprefix $(report)-,$(LEVELS)))
 $(addprefix cells-,$(LEVELS)): cells-%:
 	$(PYTHON_EXE) flow/scripts/cell_count.py build/$*/reports/asap7/$*/base/synth_stat.txt
 
 $(addprefix report-,$(LEVELS)): report-%:
 	$(call run_script,$*,report_stage.tcl,summary)
+
+# Timing of a stage with sign-off's functional mode (scan_en held low), REPORT_STAGE=3_place by default
+$(addprefix report-func-,$(LEVELS)): report-func-%:
+	$(call run_script,$*,report_func.tcl,func)
 
 $(addprefix congestion-,$(LEVELS)): congestion-%:
 	$(call run_script,$*,congestion.tcl,global_route)

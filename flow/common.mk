@@ -80,9 +80,17 @@ export PRE_CTS_TCL = $(FLOW_DIR)/scripts/pre_cts.tcl
 export CLOCK_PORT = clk
 export CLOCK_DELAY_BUFFER = BUFx4_ASAP7_75t_L
 export CLOCK_LEAF_SPAN_UM = 30
+export CLOCK_BRANCH_SPAN_UM = 60
 export HOLD_SLACK_MARGIN = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
+
+# Timing ECO on the routed database, before the filler cells (flow/scripts/eco.tcl)
+export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
+export ECO_ROUNDS = 1
+export ECO_HOLD_MARGIN = 8
+export ECO_MAX_BUFFER_PERCENT = 10
+export ECO_SDC = $(SDC_FILE)
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/scripts/plain_names.tcl

@@ -109,3 +109,5 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
 # overflow it left the global routes unreadable for parasitic estimation (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+# The ECO's incremental global route lets the same overflow through.
+export ECO_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl

@@ -95,13 +95,16 @@ proc spot_taken {taken x_low x_high} {
 
 # Put the flops in columns of one flop a row, as many rows as DESC_STAGE_ROWS, spread
 # evenly under the pins' span
-proc place_desc_stage {block stage port rows} {
+proc place_desc_stage {block stage port rows {columns_of ""}} {
   set flops [desc_stage_flops $block $stage $port]
   set count [llength $flops]
   set row_count [llength $rows]
   set columns [expr {int(ceil(double($count) / $row_count))}]
   set first [lindex $flops 0 0]
   set last [lindex $flops end 0]
+  if {$columns_of ne ""} {
+    lassign $columns_of first last
+  }
   set site [[[lindex $rows 0] getSite] getWidth]
   set flop_width [[[lindex $flops 0 1] getMaster] getWidth]
   set width $flop_width
@@ -155,6 +158,7 @@ proc place_desc_stage {block stage port rows} {
   }
   puts [format "Descriptor stage %d: %d flops in %d rows and %d columns, %.3f um apart, x %.1f to %.1f um" \
     $stage $count $row_count $columns [dbu_to_um $pitch] [dbu_to_um $first] [dbu_to_um $last]]
+  return [list $first $last]
 }
 
 set block [ord::get_db_block]
@@ -176,10 +180,16 @@ proc pin_span {block port} {
   set xs [lsort -integer $xs]
   return [list [expr {[lindex $xs 0] - [um 2]}] [expr {[lindex $xs end] + [um 2]}]]
 }
-set north [strip_rows $block $partition_high [$die yMax] {*}[pin_span $block desc_in] 1]
-set south [strip_rows $block [$die yMin] $partition_low {*}[pin_span $block desc_out] 0]
+lassign [pin_span $block desc_in] in_low in_high
+lassign [pin_span $block desc_out] out_low out_high
+set span [list [expr {min($in_low, $out_low)}] [expr {max($in_high, $out_high)}]]
+set north [strip_rows $block $partition_high [$die yMax] {*}$span 1]
+set south [strip_rows $block [$die yMin] $partition_low {*}$span 0]
 if {[llength $north] < $::desc_stage_rows || [llength $south] < $::desc_stage_rows} {
   utl::error FLW 763 "The strips have [llength $north] and [llength $south] rows over the descriptor pins, not $::desc_stage_rows."
 }
-place_desc_stage $block 1 desc_in [lrange $north 0 [expr {$::desc_stage_rows - 1}]]
-place_desc_stage $block 2 desc_out [lrange $south 0 [expr {$::desc_stage_rows - 1}]]
+# Stage 2 takes stage 1's columns, so that each bit runs straight down tile 2 on M7: with
+# each stage spread under its own pins, every bus net needed a jog of 5 to 7 um, which has no
+# horizontal layer over the partition, and global routing overflowed there on 10,000 cells.
+set columns [place_desc_stage $block 1 desc_in [lrange $north 0 [expr {$::desc_stage_rows - 1}]]]
+place_desc_stage $block 2 desc_out [lrange $south 0 [expr {$::desc_stage_rows - 1}]] $columns

@@ -117,3 +117,84 @@ foreach leaf $leaves {
   }
 }
 puts "Clock leaves: $cut of [llength $leaves] cut at $::env(CLOCK_LEAF_SPAN_UM) um with $copies buffer copies, $moved buffers moved to their registers"
+
+# Branch nets: the same cut one level up. In the tile, a BUFx12 of the write lanes' gated branch
+# drove eight leaf buffers over 167 um, from y = 14 to 159 um, and its far loads read 332 ps of
+# slew at SS (limit 320 ps) and arrived up to 114 ps after the mean. A net of the tree that
+# drives clock buffers only, over more than CLOCK_BRANCH_SPAN_UM, is cut the same way: each
+# group but the first gets a copy of the driver at its centre, fed from the driver's input.
+set branch_span [expr {$::env(CLOCK_BRANCH_SPAN_UM) * $dbu}]
+set branches {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set sinks {}
+  set branch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver $inst
+      continue
+    }
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [string match sram_clock_buffer_* [$inst getName]]} {
+      set branch 0
+      break
+    }
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      # a dummy load of the tree builder
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend sinks [list $x $y $iterm]
+  }
+  # Only the tree builder's own buffers: the top's hand-built trunk (clock_*) keeps its shape
+  if {!$branch || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength $sinks] < 2 ||
+      ![string match clkbuf_* [$driver getName]]} {
+    continue
+  }
+  set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
+  set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
+  if {[lindex $xs end] - [lindex $xs 0] <= $branch_span && [lindex $ys end] - [lindex $ys 0] <= $branch_span} {
+    continue
+  }
+  lappend branches [list $driver $sinks]
+}
+set branch_copies 0
+foreach branch $branches {
+  lassign $branch driver sinks
+  set groups {}
+  foreach row [cut_runs $sinks 1 $branch_span] {
+    lappend groups {*}[cut_runs $row 0 $branch_span]
+  }
+  set input [[$driver findITerm A] getNet]
+  set index 0
+  foreach group [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups] {
+    if {[incr index] == 1} {
+      continue
+    }
+    set sx 0
+    set sy 0
+    foreach sink $group {
+      incr sx [lindex $sink 0]
+      incr sy [lindex $sink 1]
+    }
+    set name "[$driver getName]_branch_$index"
+    set copy [odb::dbInst_create $block [$driver getMaster] $name]
+    set out [odb::dbNet_create $block "${name}_net"]
+    $out setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $out
+    foreach sink $group {
+      set iterm [lindex $sink 2]
+      $iterm disconnect
+      $iterm connect $out
+    }
+    $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
+    $copy setPlacementStatus PLACED
+    incr branch_copies
+  }
+}
+puts "Clock branches: [llength $branches] over $::env(CLOCK_BRANCH_SPAN_UM) um cut with $branch_copies buffer copies"

@@ -1,12 +1,12 @@
 # After global placement
 
-# Free the feedthrough nets for repair, but keep their buffers, which serve the ports.
+# Free the feedthrough buffers' output nets for repair, but keep the buffers, which serve the
+# ports. The input nets stay dont_touch: the resizer cannot buffer a net ahead of a dont_touch
+# load, and stopped global routing's repair on one of them (RSZ-3006, rd_in[198]).
 set count 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[$inst isDoNotTouch] && [[$inst getMaster] getName] eq $::env(FEEDTHROUGH_BUFFER)} {
-    foreach pin {A Y} {
-      [[$inst findITerm $pin] getNet] setDoNotTouch 0
-    }
+    [[$inst findITerm Y] getNet] setDoNotTouch 0
     incr count
   }
 }
