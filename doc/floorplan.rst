@@ -272,9 +272,21 @@ port buffers over the reorder unit and legalisation moved them up to 124 um; wit
 
 Every partition has pins on its own M4, M5 and M6 tracks, so each one stands on a grid that holds the site, the row and
 every one of these track pitches: 0.432 um in x and 8.64 um in y. The partitions stand at y = 8.64 um, which leaves a south
-strip of 8.64 um and a north strip of 21.95 um. The tiles stand at x = 65.664, 148.608, 231.552 and 314.496 um, 8.424 um
-apart, and the reorder unit at x = 397.008 um, rounded down to the grid from tile 3's east edge plus 8 um, so the crossbar
-channel is 7.99 um wide and the east strip 9.07 um. The core is 549.936 um wide, a whole number of sites.
+strip of 8.64 um and a north strip of 21.95 um. With the outlines of the RTL freeze, the tiles stand at x = 70.416,
+151.632, 232.848 and 314.064 um, 8.262 um apart, and the reorder unit at x = 394.848 um, rounded down to the grid from tile
+3's east edge plus 8 um, so the crossbar channel is 7.83 um wide and the east strip 9.07 um. The core is 549.936 um wide, a
+whole number of sites.
+
+The descriptor stages are placed by ``flow/lbs_slice/desc_stages.tcl`` before global placement and stay fixed. Stage 1
+fills the 14 rows of the north strip nearest the north edge under the ``desc_in`` pins (x = 232.0 to 305.6 um), in 37
+columns 2.044 um apart, bit by bit in the pins' order, each flop with the INVx8 that drives its bit of the bus across tile 2.
+Stage 2 fills the 14 rows of the south strip nearest the south edge in the same columns, so that every bus net runs
+straight down over tile 2 on M7, the only layer that the top has there, and needs no jog over the partition. Left to the
+global placer, 90% of stage 1 went to the south strip beside stage 2 (one net to its pin and one to stage 2 weigh the
+same), ``desc_in`` then crossed the die unbuffered, and the one-pass routed top of the previous session missed setup by
+629 ps there. With each stage under its own pins instead of stage 1's columns, each bus net needed a jog of 5 to 7 um,
+and global routing overflowed on 10,572 cells over tile 2. The bus nets are ``dont_touch``: the resizer can buffer them
+only in the strips, and spent about a second on each of the 512 nets in every repair.
 
 The crossbar's inputs are tile 3's ``rd_out`` pins on the west side of its channel and its outputs the reorder unit's
 ``rx`` pins on the east side, so the placer pulls it into the channel's rows without a region. A region (``dbRegion``
