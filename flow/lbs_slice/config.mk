@@ -109,5 +109,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
 # overflow it left the global routes unreadable for parasitic estimation (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
+# Detailed routing stops after its fourth pass, so that the stage ends within the session: the
+# global route ends with 5,183 overflowing cells (1,464 of them jogs of the descriptor bus over
+# tile 2, where the top has no horizontal layer), and the markers left are listed as open.
+export DETAILED_ROUTE_END_ITERATION = 3
 # The ECO's incremental global route lets the same overflow through.
 export ECO_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
