@@ -26,8 +26,9 @@ put_macro [lindex $srams 2] $x2 $south_row MY
 block_channel [expr {$x0 + $sram_width}] $south_row $x1 [expr {$south_row + $sram_height}]
 
 # North row of two, centred, facing a channel between them
-set x3 [expr {($width - $channel) / 2 - $sram_width}]
-set x4 [expr {($width + $channel) / 2}]
+# Both on the site grid, as put_macro places them, so that the channel's blockage meets both SRAMs
+set x3 [snap [expr {($width - $channel) / 2 - $sram_width}] 0.054]
+set x4 [snap [expr {($width + $channel) / 2}] 0.054]
 put_macro [lindex $srams 3] $x3 $north_row MY
 put_macro [lindex $srams 4] $x4 $north_row R0
 block_channel [expr {$x3 + $sram_width}] $north_row $x4 [expr {$north_row + $sram_height}]
