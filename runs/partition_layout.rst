@@ -167,3 +167,73 @@ In the last run, the scan shift simulation passes on the final netlist (2 chains
 ``scan_out[1]``, ``[3]``, ``[5]`` and ``[7]``: the tile's second chain ends on ``u_read.event_corrected``, which reset clears
 but which then takes the ECC result of unwritten SRAM words. The flow since holds each ``scan_out`` low while ``scan_en`` is
 low (commit after 29880d4); the tile has not been run again with it.
+
+Runs at the RTL freeze
+----------------------
+
+Each partition was run again from its floorplan at the outlines of the RTL freeze (tile 72.954 x 244 um, reorder unit
+146.016 x 244 um), with the ``scan_out`` gate, and went through a full ``signoff run`` in both modes (``--record``, so
+``runs/signoff.csv`` holds their figures). The tile ran twice: first on flow f924ff6, then on flow 31b88cb, which cuts clock
+tree nets that drive buffers over more than 60 um and keeps the feedthrough buffers' input nets ``dont_touch``. The reorder
+unit ran on flow f924ff6, with the leaf cut of the previous session; its M5 straps stayed at the common 5.4 um pitch.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - tile, flow f924ff6
+     - tile, flow 31b88cb
+     - reorder unit, flow f924ff6
+   * - setup at SS (ps)
+     - -32.2 (``inject_bit[0]`` to ``u_inject.bit_mask``, 81 endpoints)
+     - -46.0 (``wr_in`` to ``u_input.second_data``, 43)
+     - -101.8 (``eg_ready[0]`` to the egress data registers, 786)
+   * - output setup at SS (ps)
+     - -23.5 (``wr_in`` to ``wr_out`` feedthrough)
+     - -32.9 (``rd_in[198]`` to ``rd_out[264]``, 13)
+     - passes
+   * - hold (ps)
+     - -21.1 at FF (``wr_in`` to ``u_input.first_data``)
+     - -43.6 at FF (``wr_in`` to ``u_input.first_data``, 61), -9.5 at TT
+     - -84.8 at SS, -64.0 at FF (a scan hop from output 0's store to output 2's input register, 1,043 at SS)
+   * - port registers from the mean arrival at SS (ps, limit 47)
+     - 113.7
+     - 125.0 (``u_input.first_data``, 519 ps against 394)
+     - 64.7 (``event_parity``, 35 of 3,424 over)
+   * - clock slew at TT (ps, limit 60)
+     - passes
+     - 33.3
+     - 113.7 on 2 pins (``rst_n_q``)
+   * - pins over the 320 ps slew limit at SS
+     - 4 (clock leaf buffers of the write lanes' gated branch, 331.6 ps)
+     - 3 (367.3 ps)
+     - 35 (``scan_out_0_buffer``, 497.5 ps)
+   * - IR drop (limit 0.5%)
+     - passes
+     - 0.39%
+     - 1.08% (VDD), 1.06% (VSS), at output 2's RAM C
+   * - power at TT (estimate)
+     - 46.0 mW
+     - 46.0 mW
+     - 92.1 mW
+   * - checks that pass
+     - 24
+     - 24
+     - 23 (DRC and LVS among them)
+   * - checks open
+     - slack, clocks, electrical
+     - slack, clocks, electrical
+     - slack, clocks, electrical, ir
+
+The branch cut took the write lanes' gated branch (a BUFx12 driving eight leaf buffers from y = 14 to 159 um) to two
+drivers, and the four clock pins over the slew limit went with it, but the write-lane registers arrived later still after
+the mean (125 ps), and their input paths lost setup. Keeping the feedthrough input nets ``dont_touch`` (the global-route
+repair had stopped on ``rd_in[198]`` with RSZ-3006) left that lane without an input buffer, and its output budget missed by
+33 ps. The top was built on the second tile run's views. The scan shift simulation passes on both final netlists (tile: 2
+chains, 1,671 flops; reorder unit: 4 chains, 10,638 flops), after ``flow/checks/scan_shift.py`` learnt to pass through the
+``scan_out`` gate and the lockup latches. The reorder unit's mean clock arrival at its registers is 544.9 ps at SS on the
+routed database, against 619.1 ps on its tree stage; the top's tree was balanced to the routed figure.
+
+A timing ECO on the routed database (``flow/scripts/eco.tcl``, hold repair on extracted wires) was tried on a copy of the
+tile's routed database: the hold repair ran, but detailed routing after the incremental global route ended with 798,747
+markers and broken nets, so it is off (``ECO_ROUNDS = 0``) and no level has had it.
