@@ -138,7 +138,8 @@ early-lbs_slice: synth-early-lbs_slice
 early: early-lbs_tile early-lbs_reorder early-lbs_slice
 
 # Continuous integration: the README's test command
-test: model-test unit bench mutants latency early check-floorplan
+# Coverage joined it at the RTL freeze (3dc9085).
+test: model-test unit bench mutants coverage latency early check-floorplan
 
 # Sign-off of every level from a clean build: the partitions first, then the top
 # Each level's verdict is kept in build/signoff/<level>.verdict, so that one failing level

@@ -103,3 +103,71 @@ Not checked
 - The larger die was not tried on its own before the run that went to GDS, which also took the configuration unit's new
   stages (9cc3512).
 - The trials' partition views were not those of the partitions' final runs.
+
+Runs at the RTL freeze
+----------------------
+
+RTL 3dc9085 (the freeze: a copy of the injection word, bit and double for each partition), the partitions' outlines of the
+freeze, the west region at 70.5 um so that the die stays 550 x 275 um, and the partitions' views from their routed
+databases (tile flow 31b88cb, reorder unit flow f924ff6; mean clock arrival behind the pin 376.4 and 544.9 ps at SS).
+
+Descriptor stages
+~~~~~~~~~~~~~~~~~
+
+The placement of the previous session had put 90% of descriptor stage 1 in the south strip beside stage 2 (median
+y = 4.9 um), which explains the one-pass layout's -629 ps on ``desc_in``: each input crossed the die before its first
+register, and the 1,024 flops crowded the south strip, whose horizontal tracks overflowed. ``flow/lbs_slice/desc_stages.tcl``
+now fixes both stages beside their pins before global placement (``doc/floorplan.rst``). Three trials (variant ``trial4``,
+not the committed flow) led there:
+
+- Stage 1 under ``desc_in`` and stage 2 under ``desc_out``, each in 12 rows: the resizer took about a second for each net
+  from stage 1 to stage 2 in every repair (``repair_design`` stalled at 53,000 of 56,377 nets, found with its debug output),
+  buffering 250 um wires that it could only buffer in the strips. The inverter that synthesis puts between the stages now
+  stands beside stage 1 as an INVx8 and drives the bus, whose nets are ``dont_touch``; the timing-driven global placement
+  then took 9.5 minutes.
+- With each stage under its own pins, every bus net needed a jog of 5 to 7 um. Global routing found no horizontal layer
+  for it over tile 2 and overflowed on 10,572 cells there. Stage 2 now takes stage 1's columns.
+- With both stages in the same 37 columns, each bus net still jogs by up to about 1 um between the inverter's output pin
+  and stage 2's input pin, and 14 nets share each 2 um column. Global routing of the committed flow ended with 5,183
+  overflowing cells (M6 2,120, M2 1,487, M3 721, M4 658, M7 13); in its last 2D report 1,464 of the 1,597 overflowing cells
+  have no capacity, bus jogs over tile 2 at y = 10 to 20 um, just above the south strip, where stage 2, ``desc_out`` and the
+  trunk leave no horizontal track. M7 carried 3.4% of its capacity: most bus nets left tile 2 for the channels on each side
+  of it. The fix, not made in this session, is to give each bus net its own M7 track from the inverter's pin to stage 2's
+  pin, so that no net jogs in the strips or over the tile.
+
+Placement, functional mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make report-func-lbs_slice`` times the placed top as sign-off's functional mode does (``scan_en`` held low, ideal clocks,
+estimated wires, SS). The flow's own figure (-504 ps on ``scan_out[8]``) times scan enable and ``scan_out`` at the
+functional clock (``FLOW_SCAN_FREE``) and is not a sign-off figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack at SS (ps)
+   * - ``u_reorder`` clock to ``scan_out[8]`` (the partition's chain end through its model, with ideal clocks at the top)
+     - -177.4
+   * - ``scan_lockup_7`` to ``u_desc_stage2.q[0]/SI`` (a scan hop between regions, launched on the falling edge)
+     - -146.4
+   * - ``u_config.pulse_reset_n`` to ``u_config.pending[2]`` (the configuration unit's reset copy, three long wires)
+     - -66.0
+   * - ``eg0_ready`` to ``u_reorder``
+     - -45.1
+   * - TNS
+     - -583.0
+   * - hold at FF (``u_reorder`` to ``u_egress_station``, ideal clocks: the partition's arc is relative to its own tree)
+     - -90.0
+
+Sign-off's functional mode times the paths into SI with ``scan_en`` held low, since the SDFH's setup arcs on SI carry no
+condition: the top's chains cross regions through lockup latches that launch half a cycle early and drive long wires.
+
+Clock tree and global routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk's taps came within 700.9 to 726.4 ps at SS after balancing the top's own branches, and within 753.6 to 777.3 ps
+after balancing the regions and the partitions' taps (each partition counted with its mean arrival behind its pin); the
+repair inserted 14,604 hold buffers and left hold at -47.2 ps in the flow's figures. Global routing took 16 minutes (10 for the route) and ended
+with the 5,183 overflowing cells above, so detailed routing stops after its fourth pass (``DETAILED_ROUTE_END_ITERATION = 3``
+in ``flow/lbs_slice/config.mk``).
