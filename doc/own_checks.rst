@@ -11,7 +11,8 @@ Scan shift
 
 ``flow/checks/scan_shift.py`` simulates scan shift on a level's netlist: the tile's and the reorder unit's own, and the top
 flat over the four tiles and the reorder unit. It first traces every chain from its ``scan_in`` port through the ``SI`` pins
-of the ``SDFH`` flops, port buffers, hold buffers and inverters to its ``scan_out`` port, and fails on a chain that is cut,
+of the ``SDFH`` flops, port buffers, hold buffers, inverters, the lockup latches between the top's clock regions (``D`` to
+``Q``) and the gate that holds ``scan_out`` low outside shift (``A`` to ``Y``) to its ``scan_out`` port, and fails on a chain that is cut,
 branches, ends on the wrong port or inverts, on a scan flop that is on no chain and on any flop without scan. It then builds
 the cell models from the kit's Liberty with yosys ``read_liberty`` (the clock gates' models are written by the script, since
 ``read_liberty`` can't model a statetable), simulates the netlist with Verilator with ``scan_en`` high and shifts a random
@@ -120,8 +121,8 @@ Bad inputs
 Last results
 ------------
 
-The tile and the reorder unit are routed and signed off. The top has a GDS only from a variant with one detailed-routing
-pass, and its scan shift has not run. The rows name the databases they read.
+Every level is routed and signed off at the RTL freeze (tile flow 31b88cb, reorder unit flow f924ff6, top flow 69a417b with
+four detailed-routing passes). The rows name the databases they read.
 
 .. list-table::
    :header-rows: 1
@@ -132,41 +133,44 @@ pass, and its scan shift has not run. The rows name the databases they read.
      - inputs
    * - scan shift, tile
      - pass: 2 chains of 835 and 836 flops shift 1,036 cycles
-     - sign-off's final netlist of the routed tile (flow 29880d4)
+     - sign-off's final netlist of the routed tile
    * - scan shift, reorder unit
      - pass: 4 chains of 2,659 and 2,660 flops shift 2,860 cycles
-     - sign-off's final netlist of the routed reorder unit (flow 9b89450)
-   * - flat timing, SS and FF
-     - fail: setup WNS -611.7 ps and hold WNS -88.4 ps at SS; setup -488.9 ps and hold -73.5 ps at FF. Across the
-       partition pins the worst setup paths run from the configuration unit's shared injection word and bit to the
-       partitions (-116 to -300 ps at SS), and the worst hold path from the reorder unit's egress registers to the egress 0
-       merge (-39.6 ps at SS, -43.0 ps at FF); 784 of the top's drivers had no parasitics or only some
-     - sign-off's final netlists and SPEF of both partitions (flows 29880d4, 9b89450) and of the top's one-pass routed
-       variant (flow e68ab9c)
+     - sign-off's final netlist of the routed reorder unit
+   * - scan shift, top flat
+     - pass: 16 chains of 835 to 3,290 flops (30,476 in all) shift 3,490 cycles, through the lockup latches and the
+       ``scan_out`` gates
+     - sign-off's final netlists of all three levels
+   * - flat timing, SS
+     - fail: setup WNS -691.6 ps (the configuration unit's reset copy), hold WNS -109.1 ps (``desc_in`` to stage 1). Across
+       the partition pins: tile 2's ``event_fatal`` to the configuration unit's event register -499.5 ps, ``eg0_ready``
+       into the reorder unit -193.1 ps, a scan input into tile 3 -167.5 ps; the injection copies now pass; hold from the
+       reorder unit to the egress 0 merge -11.3 ps. 754 of the top's drivers had no parasitics or only some (the
+       unfinished route)
+     - sign-off's final netlists and SPEF of all three levels
+   * - flat timing, FF
+     - fail: setup WNS -365.4 ps, hold WNS -98.5 ps. Across the partition pins: hold from the first crossbar's stations
+       into tile 0's write-lane registers -39.5 ps, from the reorder unit to the egress 0 merge -28.1 ps
+     - as above
    * - targets
-     - fail: 14 of 43 items, listed below
-     - tile and reorder unit ``2_1_floorplan`` and ``6_final``, top ``4_cts``
+     - fail: 18 of 43 items, listed below
+     - every level's ``2_1_floorplan`` and ``6_final``
    * - four-state simulation
-     - fail: ``scan_out[1]``, ``[3]``, ``[5]`` and ``[7]`` stay unknown from cycle 15 to 59; the other 541 control output
-       bits are known
-     - the top's ``1_2_yosys.v`` with sign-off's final netlists of both partitions
-
-The four-state failure comes from the tile's second chain, which ends on ``u_read.event_corrected``: reset clears it, but it
-then takes the ECC result of SRAM words that were never written. The flow now holds each ``scan_out`` low while
-``scan_en`` is low, and the tile has not been run again with it.
+     - pass: all 545 control output bits are known in every cycle from 15 to 59 (from cycle 3 on)
+     - sign-off's final netlists of all three levels
 
 The targets that failed are these:
 
-* The skew on the final databases: the tile 190 ps for setup and 168 ps for hold at SS (registers' clock latency 296 to
-  423 ps, mean 342 ps), the reorder unit 319 and 221 ps. The worst pairs end on a clock gate's or an SRAM's clock pin.
-* The top's skew on its tree before routing, 679 and 684 ps at SS. The top's registers themselves lie within 769 to 930 ps
-  (mean 798 ps), so the figure comes from pairs that end on the partitions' clock pins, which the trunk reaches early by
-  design; the script does not yet leave those pins out.
-* The reorder unit's registers against the top's at SS: -50.1 ps (limit 47 ps); the tiles' lie within +32 ps.
-* The latency results, whose table was older than the configuration unit's new stages (it has since been written again).
+* The skew on the final databases at SS and FF: tile 242.0 and 200.7 ps (setup and hold, SS), reorder unit 276.5 and
+  234.4 ps, top 630.3 and 657.2 ps. The worst pairs end on clock gates' and SRAMs' clock pins, and at the top on the
+  partitions' clock pins, which the trunk reaches early by design; the script does not leave those out.
+* The partitions' registers against the top's at SS: tiles +61.6 to +72.5 ps, reorder unit +56.3 ps (limit 47 ps); at FF all
+  lie within +35 ps.
+* The latency results, older than the freeze's configuration change (written again since, see ``tests/latency``).
 
-The starting utilisations pass: 47.0% for the tile and 55.3% for the reorder unit, cells and SRAMs over the core. SLVT stands at
-13.9% of the tile's cells (11.2% of its area), 4.1% of the reorder unit's cells and 7.2% of the top's after its tree.
+The starting utilisations pass: 48.0% for the tile and 54.5% for the reorder unit, cells (with their scan flops) and SRAMs
+over the core at the floorplan. SLVT stands at 13.1% of the tile's cells (10.8% of its area), 4.1% of the reorder unit's
+(3.7%) and 6.3% of the top's (5.2%).
 
 Four-state simulation
 ---------------------

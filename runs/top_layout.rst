@@ -131,9 +131,11 @@ not the committed flow) led there:
   and stage 2's input pin, and 14 nets share each 2 um column. Global routing of the committed flow ended with 5,183
   overflowing cells (M6 2,120, M2 1,487, M3 721, M4 658, M7 13); in its last 2D report 1,464 of the 1,597 overflowing cells
   have no capacity, bus jogs over tile 2 at y = 10 to 20 um, just above the south strip, where stage 2, ``desc_out`` and the
-  trunk leave no horizontal track. M7 carried 3.4% of its capacity: most bus nets left tile 2 for the channels on each side
-  of it. The fix, not made in this session, is to give each bus net its own M7 track from the inverter's pin to stage 2's
-  pin, so that no net jogs in the strips or over the tile.
+  trunk leave no horizontal track. M7 carried 3.4% of its capacity, and the routed layout shows the bus in the 8 um channels on
+  each side of tile 2, not over it, in this run as in the one-pass layout of the previous session, although the partitions' LEFs block M1 to
+  M6 only and the top's M7 straps take about a tenth of the layer. Why the router keeps M7 off the partitions was not found in this session. Until it is, the bus has the
+  channels' M7 only (about 250 tracks for 512 bits and the lanes' own vertical wires), which is where its overflow
+  comes from; the next step is to find that cause, then to give each bus net its own M7 track from pin to pin.
 
 Placement, functional mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

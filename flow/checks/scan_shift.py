@@ -27,8 +27,8 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL)\w*_ASAP7_75t_(L|R|SL)$")
 BUFFER = re.compile(r"^(BUF|HB\d)\w*_ASAP7_75t_(L|R|SL)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(L|R|SL)$")
 # Cells that the flow's scan stitching adds on the chains (flow/scripts/scan_stitch.tcl)
-SCAN_OUT_GATE = re.compile(r"^\\?scan_out_gate_\d+$")
-LOCKUP = re.compile(r"^\\?scan_lockup_\d+$")
+SCAN_OUT_GATE = re.compile(r"(^|/)\\?scan_out_gate_\d+$")
+LOCKUP = re.compile(r"(^|/)\\?scan_lockup_\d+$")
 CLOCK_GATE = re.compile(r"^ICG\w*_ASAP7_75t_(L|R|SL)$")
 
 # Margin of shift cycles after the longest chain
@@ -234,11 +234,13 @@ def trace_chains(nets, cells, top_module, count):
             kind = "inverter" if INVERTER.match(master) else "buffer"
             loads.setdefault(nets.find(pins["A"]), []).append((kind, name))
             outputs[name] = nets.find(pins["Y"])
-        elif SCAN_OUT_GATE.match(name) and "A" in pins and "Y" in pins:
-            # The AND gate that holds scan_out low outside shift passes A while scan_en is high
-            loads.setdefault(nets.find(pins["A"]), []).append(("buffer", name))
+        elif SCAN_OUT_GATE.search(name) and "A" in pins and "B" in pins and "Y" in pins:
+            # The AND gate that holds scan_out low outside shift passes the chain while scan_en is high.
+            # The resizer may swap its inputs, so the chain can reach either; the other is scan_en.
+            for pin in ("A", "B"):
+                loads.setdefault(nets.find(pins[pin]), []).append(("buffer", name))
             outputs[name] = nets.find(pins["Y"])
-        elif LOCKUP.match(name) and "D" in pins and "Q" in pins:
+        elif LOCKUP.search(name) and "D" in pins and "Q" in pins:
             # A lockup latch between clock regions passes D to Q, a half cycle later
             loads.setdefault(nets.find(pins["D"]), []).append(("buffer", name))
             outputs[name] = nets.find(pins["Q"])
@@ -476,7 +478,7 @@ def main():
     masters = {master for master, _, _ in cells}
     scan_flops = [name for master, name, _ in cells if SCAN_FLOP.match(master)]
     plain_flops = [f"{name} ({master})" for master, name, _ in cells
-                   if PLAIN_FLOP.match(master) and not LOCKUP.match(name)]
+                   if PLAIN_FLOP.match(master) and not LOCKUP.search(name)]
     print(f"scan_shift: {len(cells)} cells, {len(scan_flops)} scan flops, {len(plain_flops)} other flops and latches")
 
     # Trace the chains
