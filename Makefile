@@ -59,8 +59,20 @@ $(addprefix abstract-,$(PARTITIONS)): abstract-%:
 			2>&1 | grep -v -e STA-1111 -e STA-1140 -e '^read_liberty' | tee build/$*/reports/abstract_$$corner.log; \
 	done
 
-# The top reads the partitions as blocks, except in its early synthesis
-$(addsuffix -lbs_slice,$(STAGES)): $(addprefix abstract-,$(PARTITIONS))
+# The top reads the partitions as blocks, except in its early synthesis.
+# ORFS reads the LEFs into the top's 1_synth.odb, and every later stage takes the partitions' abstracts
+# from there, so that database is built again whenever the views' content changes (a top synthesised
+# before its partitions' new views kept a reorder unit 2.16 um narrower than the one in its GDS).
+VIEW_STAMP := build/lbs_slice/partition_views.sha256
+PARTITION_VIEW_FILES = $(foreach block,$(PARTITIONS),$(foreach view,.lef _slow.lib _typical.lib _fast.lib _clock.txt,\
+	build/$(block)/results/asap7/$(block)/base/$(block)$(view)))
+.PHONY: partition-views
+partition-views: $(addprefix abstract-,$(PARTITIONS))
+	mkdir -p build/lbs_slice
+	sha256sum $(PARTITION_VIEW_FILES) > $(VIEW_STAMP).new
+	if cmp -s $(VIEW_STAMP).new $(VIEW_STAMP); then rm $(VIEW_STAMP).new; else \
+		rm -f build/lbs_slice/results/asap7/lbs_slice/base/1_synth.odb; mv $(VIEW_STAMP).new $(VIEW_STAMP); fi
+$(addsuffix -lbs_slice,$(STAGES)): partition-views
 .PHONY: synth-early-lbs_slice
 synth-early-lbs_slice:
 	mkdir -p build/lbs_slice/early

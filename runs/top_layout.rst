@@ -173,3 +173,17 @@ after balancing the regions and the partitions' taps (each partition counted wit
 repair inserted 14,604 hold buffers and left hold at -47.2 ps in the flow's figures. Global routing took 16 minutes (10 for the route) and ended
 with the 5,183 overflowing cells above, so detailed routing stops after its fourth pass (``DETAILED_ROUTE_END_ITERATION = 3``
 in ``flow/lbs_slice/config.mk``).
+
+The reorder unit's abstract in the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's ``macros`` check found 1,211 differences between the reorder unit's LEF and the one the top's layout was made
+with, its size among them: the top's database holds ``lbs_reorder`` at 143.856 um, the outline of the previous session.
+ORFS reads the LEFs into ``1_synth.odb`` at the end of synthesis, and the floorplan takes the masters from that database;
+the top was synthesised in this session (for the freeze's RTL) before the reorder unit's new views existed, so every later
+stage kept the old abstract, although the floorplan ran after the new LEF was written. The tile's abstract was already at
+its new width then. The top's GDS therefore places its wires to the reorder unit's east-edge pins and its east-strip
+cells for a partition 2.16 um narrower than the one merged into the GDS. A build from a clean checkout runs the partitions'
+views before the top's synthesis (the Makefile's order), so it would not repeat this. The Makefile now also keeps a
+checksum of the partitions' views (``partition-views``) and removes the top's ``1_synth.odb`` when it changes, so that an
+incremental build reads the new abstracts too; that rule has not yet run in a build of the top.
