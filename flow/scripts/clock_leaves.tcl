@@ -35,6 +35,31 @@ proc cut_runs {sinks index span} {
   return $runs
 }
 
+# Cut sinks into groups no taller and no wider than span
+proc cut_groups {sinks span} {
+  set groups {}
+  foreach row [cut_runs $sinks 1 $span] {
+    lappend groups {*}[cut_runs $row 0 $span]
+  }
+  return $groups
+}
+
+# A copy of a driver at x y, fed from its input net, that takes over a group of {x y iterm} sinks
+proc copy_driver {block driver name input group x y} {
+  set copy [odb::dbInst_create $block [$driver getMaster] $name]
+  set out [odb::dbNet_create $block "${name}_net"]
+  $out setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $out
+  foreach sink $group {
+    set iterm [lindex $sink 2]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  $copy setLocation $x $y
+  $copy setPlacementStatus PLACED
+}
+
 # Find the leaf nets: driven by a buffer, loading registers and dummy loads only
 set leaves {}
 foreach net [$block getNets] {
@@ -74,10 +99,7 @@ set cut 0
 set moved 0
 foreach leaf $leaves {
   lassign $leaf driver sinks
-  set groups {}
-  foreach row [cut_runs $sinks 1 $span] {
-    lappend groups {*}[cut_runs $row 0 $span]
-  }
+  set groups [cut_groups $sinks $span]
   set input [[$driver findITerm A] getNet]
   set index 0
   foreach group $groups {
@@ -97,19 +119,7 @@ foreach leaf $leaves {
       }
       continue
     }
-    set name "[$driver getName]_split_$index"
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    set out [odb::dbNet_create $block "${name}_net"]
-    $out setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $out
-    foreach sink $group {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $out
-    }
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
+    copy_driver $block $driver "[$driver getName]_split_$index" $input $group $x $y
     incr copies
   }
   if {[llength $groups] > 1} {
@@ -165,13 +175,11 @@ foreach net [$block getNets] {
 set branch_copies 0
 foreach branch $branches {
   lassign $branch driver sinks
-  set groups {}
-  foreach row [cut_runs $sinks 1 $branch_span] {
-    lappend groups {*}[cut_runs $row 0 $branch_span]
-  }
   set input [[$driver findITerm A] getNet]
+  # The largest group stays on the driver
+  set by_size {apply {{a b} {expr {[llength $a] - [llength $b]}}}}
   set index 0
-  foreach group [lsort -decreasing -command {apply {{a b} {expr {[llength $a] - [llength $b]}}}} $groups] {
+  foreach group [lsort -decreasing -command $by_size [cut_groups $sinks $branch_span]] {
     if {[incr index] == 1} {
       continue
     }
@@ -181,19 +189,8 @@ foreach branch $branches {
       incr sx [lindex $sink 0]
       incr sy [lindex $sink 1]
     }
-    set name "[$driver getName]_branch_$index"
-    set copy [odb::dbInst_create $block [$driver getMaster] $name]
-    set out [odb::dbNet_create $block "${name}_net"]
-    $out setSigType CLOCK
-    [$copy findITerm A] connect $input
-    [$copy findITerm Y] connect $out
-    foreach sink $group {
-      set iterm [lindex $sink 2]
-      $iterm disconnect
-      $iterm connect $out
-    }
-    $copy setLocation [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
-    $copy setPlacementStatus PLACED
+    copy_driver $block $driver "[$driver getName]_branch_$index" $input $group \
+      [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]
     incr branch_copies
   }
 }
