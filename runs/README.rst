@@ -201,6 +201,42 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 2,320 let through
      - not run (29,096 router markers)
      - 10,051.5
+   * - ``lbs_tile``
+     - f924ff6, freeze outline
+     - GDS, sign-off
+     - -32.2
+     - -1,250
+     - -21.1
+     - 0
+     - 0
+     - not read
+   * - ``lbs_tile``
+     - 31b88cb, freeze outline
+     - GDS, sign-off
+     - -46.0
+     - -355
+     - -43.6
+     - 0
+     - 0
+     - 2,106.3
+   * - ``lbs_reorder``
+     - f924ff6, freeze outline
+     - GDS, sign-off
+     - -101.8
+     - -18,280
+     - -64.0 (-84.8 at SS)
+     - 0
+     - 0
+     - 8,024.3
+   * - ``lbs_slice``
+     - 69a417b, four detailed-routing passes
+     - GDS after four detailed-routing passes, sign-off
+     - -691.6
+     - -191,800
+     - -109.5 (-118.7 at SS)
+     - 5,183 let through
+     - 868 shorts, 5,916 routing-rule violations (sign-off's routing check)
+     - 9,677 (``make check-targets``)
 
 The reorder unit's and the top's figures marked "tree" are the flow's own after the clock tree and its repair, with
 placement parasitics. The top's trial variant (``FLOW_VARIANT=trial``, ``flow/lbs_slice/resize_moves.tcl``, no setup or

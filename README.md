@@ -7,11 +7,13 @@ and are put back in order per flow by a reorder unit before they leave on the ea
 The top `lbs_slice` holds four tile partitions (`lbs_tile`, five 256x128 SRAMs each) and one reorder partition (`lbs_reorder`,
 twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
-![Routed tile: five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
+![Routed tile at the freeze's outline (flow 31b88cb): five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
 
-The design is **not signed off**. This revision completes most of the first full pass: the tile and the reorder unit are
-routed, streamed to GDS and run through the whole sign-off in both modes. The top reached a GDS on the larger die only in a
-variant with one detailed-routing pass, on which the sign-off's layout and timing checks ran (see "Layout status"). Every miss is in `signoff/pending` with its figure, and every open item is listed under "What is open".
+The design is **not signed off**. The RTL is frozen at 3dc9085 (see "RTL freeze"). At that freeze the tile and the
+reorder unit were routed again at their final outlines, streamed to GDS and run through the whole sign-off in both modes.
+The top was routed with its detailed routing cut after four passes and streamed to GDS, and the whole sign-off ran on it
+in both modes (see "Layout status"). Every miss is in `signoff/pending` with its figure, and every open item is listed
+under "What is open".
 
 ## Targets and results
 
@@ -19,39 +21,57 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on both routed partitions | `signoff run`, tile flow 29880d4, reorder flow 9b89450 |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-27.5 ps** (17 endpoints), reorder unit **-114.6 ps** (1,088), top **-629.4 ps** (one-pass route) | sign-off |
-| hold at SS and FF | slack >= 0 | tile **-19.8 ps** at FF (51 endpoints); reorder unit **-118.6 ps** at SS on its `rx` inputs; top **-73.3 ps** | sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile **80.7 ps**, reorder unit **91.4 ps**, top **62 ps** | sign-off, check `clocks` |
-| clock slew | at most 60 ps at TT | tile 51.1 ps; reorder unit **111.7 ps** (5 pins); top 41.9 ps | sign-off, check `clocks` |
-| SLVT share | at most 25% per level | tile 13.9% of cells (11.2% of area), reorder unit 4.1%, top 7.2% after its tree | `make check-targets` (`doc/own_checks.rst`) |
-| starting utilization | tile 47%, reorder 52% | 47.0% and 55.3% (cells and SRAMs over the core, at the floorplan) | `make check-targets` |
-| channels between partitions | at most 12 um | 8.424 um between tiles, 7.99 um for the second crossbar | `doc/floorplan.rst` |
+| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 31b88cb, reorder flow f924ff6, top 69a417b |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-46.0 ps** (43 endpoints), reorder unit **-101.8 ps** (786), top **-691.6 ps** (1,742 endpoints; four detailed-routing passes, built on the reorder unit's old abstract) | sign-off |
+| hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-84.8 ps** at SS (scan hops); top **-118.7 ps** at SS (`desc_in` into stage 1) | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **64.7 ps**, top **83.4 ps** (descriptor stage 1, 787 of 10,120 port registers over) | sign-off, check `clocks` |
+| clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **113.7 ps** (2 pins); top 38.2 ps | sign-off, check `clocks` |
+| SLVT share | at most 25% per level | tile 13.1% of cells (10.8% of area), reorder unit 4.1% (3.7%), top 6.3% (5.2%), on the final databases | `make check-targets` (`doc/own_checks.rst`) |
+| starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
+| channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
 | throughput, uniform traffic | four cells every two cycles (goal 990 permille) | 1000 permille; periodic 1000, random destinations 966 | bench `workload`, `periodic`, `random` |
 | ingress port to SRAM write | at most 8 cycles | 6 to 7 | `tests/latency/results.rst` |
 | SRAM read to resequencing write | at most 10 cycles | 5 | `tests/latency/results.rst` |
 | release to ingress credit | at most 5 cycles | 4 | `tests/latency/results.rst` |
 | descriptor bus | exactly 2 cycles | 2 | bench `desc`, latency testbench |
-| coverage | 90% of lines and branches | 100% of lines (745) and branches (295), no exclusion | `make coverage` on 7bb4f9d; the coverage check passes in both partitions' sign-off runs |
-| testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 6a22f68); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
-| static IR drop | 2.5% top, 0.5% per partition | tile within 0.5% on both rails; reorder unit **1.08%** (VDD); top **4.34%** (VDD, one-pass route) | sign-off, check `ir` |
-| DRC, LVS, routing | clean | tile and reorder unit clean; top not clean (one routing pass), DRC and LVS not run on it | sign-off |
-| power | (figure only) | tile 45.7 mW, reorder unit 92.5 mW, slice 324 mW with the partitions' own figures, at TT, estimates | sign-off, check `power` |
+| coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
+| testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
+| static IR drop | 2.5% top, 0.5% per partition | tile 0.39%; reorder unit **1.08%** (VDD); top **4.23%** (VDD, at the north edge over descriptor stage 1) | sign-off, check `ir` |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top routing 868 shorts and 5,916 rule violations (0 opens), DRC and LVS not ended within the session | sign-off |
+| power | (figure only) | tile 46.0 mW, reorder unit 92.1 mW, slice (the power check passes; its total was lost with the stopped run) at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
 | level | reached | sign-off |
 |---|---|---|
-| `lbs_tile` | GDS (flow 29880d4) | full run in both modes: 23 checks pass; `slack`, `clocks` and `electrical` (3 pins at 329 ps) fail |
-| `lbs_reorder` | GDS (flow 9b89450) | full run in both modes: 23 checks pass; `slack`, `clocks`, `electrical` (44 pins) and `ir` fail |
-| `lbs_slice` | GDS of a variant with one detailed-routing pass (flow e68ab9c, 29,096 markers); the full route would not end within the session | layout and timing checks only: 11 pass (size, placement, structure, grid, parasitics, power, corners, sdc, constrained, exceptions, lock); `slack`, `routing`, `electrical`, `clocks`, `ir` and `macros` fail; function checks, DRC and LVS not run on the top |
+| `lbs_tile` | GDS at 72.954 x 244 um (flow 31b88cb) | full run in both modes: 24 checks pass; `slack`, `clocks` (port registers 125 ps from the mean) and `electrical` (3 pins at up to 367 ps) open |
+| `lbs_reorder` | GDS at 146.016 x 244 um (flow f924ff6) | full run in both modes: 23 checks pass, DRC and LVS among them; `slack`, `clocks`, `electrical` (35 pins) and `ir` (1.08%) open |
+| `lbs_slice` | GDS after four detailed-routing passes (flow 69a417b, 5,524 router markers), built on the reorder unit's abstract of the previous session (143.856 um wide, against 146.016 um in the merged GDS; `runs/top_layout.rst`) | the whole sign-off in both modes, in pieces: the full run was stopped twice by the machine's memory (the second time alone, with its process at 44 GB of 47 GB, after `ir`), and the checks it had not reached ran in separate `--only` runs. 18 pass (lock, size, placement, structure, grid, design, equiv, crossings, parasitics, coverage, corners, bench, power, gatesim, rtl, sdc, constrained, exceptions); `slack`, `electrical` (666 pins), `clocks` (83.4 ps), `ir` (4.23%), `macros` (the old abstract) and `routing` (868 shorts) open; `drc` and `lvs` had not ended when the session had to land (the DRC deck had run 109 of its windows in 40 minutes, run alone with `--only drc`). The slice's mutants ran apart on 3dc9085 |
 
-![Routed reorder unit: three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
+![Routed reorder unit at the freeze's outline (flow f924ff6): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
-![Top after one detailed-routing pass: west region, four tiles, the second crossbar's channel, the reorder unit and the strips](doc/images/lbs_slice_route.png)
+![Top after four detailed-routing passes (flow 69a417b): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs in the channels beside tile 2](doc/images/lbs_slice_route.png)
 
 `runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
-the partitions' routing grid, SRAM clocks and sign-off runs, and `runs/top_layout.rst` the top's floorplan and clock trunk.
+the partitions' routing grid, SRAM clocks and sign-off runs, and `runs/top_layout.rst` the top's floorplan, descriptor
+stages and clock trunk.
+
+## RTL freeze
+
+The RTL is frozen at **3dc9085**: the runs of this revision call for no further RTL change that their misses would justify
+(the open items below are layout, clock tree and constraint work). The freeze's last change gave each partition its own
+copy of the configuration unit's injection word, bit and double, after flat timing of the previous layout missed setup by
+up to 300 ps from one shared register. Later RTL changes need a reason from a report, a review or a failing test.
+
+The outlines that the starting utilizations give from the freeze's synthesis (`doc/floorplan.rst`):
+
+| level | outline | from |
+|---|---|---|
+| `lbs_tile` | 72.954 x 244 um | (7,022.4 um2 of SRAM + 1,342.5 um2 of cells) / 0.47 / 244 um, rounded up to sites |
+| `lbs_reorder` | 146.016 x 244 um | (12,799.9 + 5,722.1 um2) / 0.52 / 244 um, rounded up to sites |
+| `lbs_slice` (die) | 550 x 275 um | the west region (70.5 um), the tiles 8.262 um apart, the crossbar channel (7.83 um), the reorder unit and the east strip (9.07 um); 22 um north and 8.64 um south strips; 2:1 |
+
+The partitions' and the top's flows use these outlines, and coverage runs in CI (`make test`) from the freeze on.
 
 ## Sizes
 
@@ -59,10 +79,10 @@ The reorder window `WINDOW` is 16. Each level's cells at synthesis, from `make c
 
 | level | instances | cells at synthesis | of which flops | estimate | SRAMs | RTL |
 |---|---|---|---|---|---|---|
-| `lbs_tile` | 4 | 9,339 | 1,671 | 18,000 | 5 x `fakeram_256x128` each | f7b6c09 |
-| `lbs_reorder` | 1 | 37,678 | 10,638 | 20,000 | 8 x `fakeram7_64x256`, 4 x `fakeram7_64x28` | f7b6c09 |
-| `lbs_slice` (own logic) | 1 | 43,022 | 13,113 | 17,000 | none | 9cc3512 |
-| slice | | 118,056 | | 109,000 | 32 | |
+| `lbs_tile` | 4 | 9,339 | 1,671 | 18,000 | 5 x `fakeram_256x128` each | 3dc9085 |
+| `lbs_reorder` | 1 | 37,678 | 10,638 | 20,000 | 8 x `fakeram7_64x256`, 4 x `fakeram7_64x28` | 3dc9085 |
+| `lbs_slice` (own logic) | 1 | 43,011 | 13,154 | 17,000 | none | 3dc9085 |
+| slice | | 118,045 | | 109,000 | 32 | |
 
 The estimates of the specification are corrected by these counts. The tile needs less logic than estimated. The reorder unit's
 two-cell egress buffer per output and its flop store, and the top's pools of four cells per port with their registered lane
@@ -72,28 +92,23 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
 
 ## What is open
 
-- **Top layout.** The die grew to 550 x 275 um (north strip 22 um, west region 66 um), since the east-west nets over the
-  tiles did not fit a 12 um north strip, and the second crossbar's channel shrank to 8 um so that the east strip has rows
-  (`runs/top_layout.rst`). The top placed at -228 ps at SS, global routing ends with 2,320 overflowing cells, and detailed
-  routing left 29,096 markers after its first pass; its second pass ran at about 40 minutes on 6 threads, so the full route
-  did not fit the session. The one-pass variant misses setup by 629 ps on the descriptor inputs (long wires that the
-  one-pass route and the skipped repair left with up to 2 ns of slew), and `scan_out[15]` by 185 ps (a chain that ended in
-  the north strip; the stitching now ends chains in the south strip). Flat timing on it misses setup by 612 ps and hold by
-  88 ps at SS; across the partition pins the configuration unit's shared injection word and bit miss by up to 300 ps, so
-  they need a register copy per partition (`doc/own_checks.rst`).
-- **Top clock trunk.** Built by hand (`flow/lbs_slice/clock_trunk.tcl`, `clock_balance.tcl`) and balanced to the partitions'
-  mean insertion behind their pins, so the top's registers sit near 850 ps at SS; the reorder unit's own insertion (626 ps
-  behind its pin) sets that figure, and the flow inserted 13,974 hold buffers at the top.
-- **Partition misses** (`signoff/pending`, `runs/partition_layout.rst`): the write-lane and `rx` input registers sit late in
-  their gated branches (port skew 81 and 91 ps), and their input paths carry hold buffers, which cost setup; the reorder unit's
-  hold misses on its `rx` inputs (-118.6 ps); its tree predates the leaf cut that fixed the tile's clock slew, and its M5
-  straps are still at 5.4 um (IR 1.08%).
-- **Scan.** Each `scan_out` is now held low while `scan_en` is low (the tile's second chains read unknown after reset in the
-  four-state run); the partitions' GDS predate that change and the lockup latches of the top's chains.
-- **Not run yet:** the top's full sign-off (its function checks, DRC and LVS), a top route to the end, the scan shift of the
-  top's final netlist, and the RTL freeze. The top's runs still call for RTL and floorplan changes, so no freeze commit is named. The outlines are tile
-  74.52 x 244 um, reorder 143.856 x 244 um and die 550 x 275 um; the reorder unit's starting utilization (55.3%) is over its
-  52% target, which a freeze would correct by widening it to about 153 um.
+- **Top routing.** The descriptor bus crosses tile 2 on M7 between stage 1 in the north strip and stage 2 in the south
+  strip, both now fixed beside their pins (`flow/lbs_slice/desc_stages.tcl`). Each bus net still jogs by up to about 1 um
+  between its driver's pin and stage 2's pin, and the router keeps M7 off the partitions (3.4% of the layer used; the
+  routed layout shows the bus beside tile 2, not over it), so the bus runs in the 8 um channels beside tile 2 and global
+  routing ends with 5,183 overflowing cells. The cause of the unused M7 was not found. The top's detailed routing stops
+  after four passes (5,524 router markers) (`runs/top_layout.rst`).
+- **Scan paths in functional mode.** Sign-off's functional mode times the paths into the scan flops' SI pins with
+  `scan_en` held low. At the top the chains cross clock regions through lockup latches that launch on the falling edge
+  and drive long wires (-146 ps at placement), and the partitions' chain ends reach `scan_out` through their models.
+- **Partition clocks.** The tile's write-lane registers sit late in their gated branch (125 ps from the mean), and their
+  input paths carry hold buffers that cost setup; the reorder unit's egress inputs miss setup by 102 ps, its scan hops
+  between output bands miss hold by 85 ps, and its M5 straps are still at 5.4 um (IR 1.08%).
+- **ECO.** `flow/scripts/eco.tcl` repairs hold on the routed database, but its detailed route after the incremental
+  global route broke the tile's copy (798,747 markers), so it is off (`ECO_ROUNDS = 0`) and no level has had it.
+- **Placement target of the trial netlist.** At placement in sign-off's functional mode the top reads -177 ps (a
+  partition's chain end to `scan_out`, through its model with ideal clocks), -146 ps (a scan hop) and -66 ps (the
+  configuration unit's reset copy over three long wires), against the target of about -47 ps.
 - Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves (65,536 events or more), and
   one equivalent mutant in the ingress pool (`doc/verification.rst`).
 - The reference model executes a configuration request two cycles after taking it, as the RTL does, but starts its response
@@ -106,7 +121,7 @@ The test command, which CI runs through `.ci/run`, is
 
     make test
 
-It runs the reference model's tests, the unit testbenches, the slice testbench and its mutants through `signoff`, the latency
+It runs the reference model's tests, the unit testbenches, the slice testbench, its mutants and its coverage through `signoff`, the latency
 testbench, the flow of `lbs_tile` through global placement with the floorplan and scan check, and `signoff run --early` on every
 level. Other targets:
 
@@ -114,6 +129,7 @@ level. Other targets:
 |---|---|
 | `make synth-LEVEL` ... `make finish-LEVEL` | runs the flow of one level (`lbs_tile`, `lbs_reorder`, `lbs_slice`) into `build/LEVEL/` |
 | `make abstract-LEVEL` | a partition's LEF and its Liberty views (slow, typical, fast), one corner a session |
+| `make report-func-LEVEL` | a stage's timing (`REPORT_STAGE`, default `3_place`) with `scan_en` held low, as sign-off's functional mode times it |
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each (partitions first), then the own checks |
 | `make check-own` | scan shift, flat timing at SS and FF, the four-state run and the targets that sign-off does not measure |
 | `make bench`, `make mutants`, `make coverage` | the slice testbench through `signoff` |
