@@ -98,6 +98,11 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   routed layout shows the bus beside tile 2, not over it), so the bus runs in the 8 um channels beside tile 2 and global
   routing ends with 5,183 overflowing cells. The cause of the unused M7 was not found. The top's detailed routing stops
   after four passes (5,524 router markers) (`runs/top_layout.rst`).
+- **Top to rebuild.** The top was built on the reorder unit's abstract of the previous session (143.856 um against
+  146.016 um): ORFS took the masters from the top's `1_synth.odb`, synthesised before the new views existed. Its east-edge
+  wires and east-strip cells do not match the merged reorder unit; the Makefile now rebuilds `1_synth.odb` when the views
+  change. The top's DRC and LVS had not ended at landing, and its full sign-off run does not fit the machine's 47 GB in
+  one process (`signoff/pending`).
 - **Scan paths in functional mode.** Sign-off's functional mode times the paths into the scan flops' SI pins with
   `scan_en` held low. At the top the chains cross clock regions through lockup latches that launch on the falling edge
   and drive long wires (-146 ps at placement), and the partitions' chain ends reach `scan_out` through their models.
