@@ -8,15 +8,15 @@ lbs_reorder,bench_single_flow_permille,1000
 lbs_reorder,bench_throughput_permille,1000
 lbs_reorder,bench_window_end_ns,3792
 lbs_reorder,bench_window_start_ns,1906
-lbs_reorder,cell_area_um2,8024.29
+lbs_reorder,cell_area_um2,8197.01
 lbs_reorder,core_area_um2,35429.4
 lbs_reorder,die_area_um2,35627.9
 lbs_reorder,excepted_endpoints,0
 lbs_reorder,exceptions,2
-lbs_reorder,hold_slack_ns,-0.084823
+lbs_reorder,hold_slack_ns,-0.144782
 lbs_reorder,period_ns,0.943
 lbs_reorder,power_mw,92.1305
-lbs_reorder,setup_slack_ns,-0.101758
+lbs_reorder,setup_slack_ns,-0.05656
 lbs_reorder,synth_cells,37678
 lbs_reorder,timed_endpoints,49990
 lbs_reorder,wire_length_um,635838

@@ -32,6 +32,11 @@ export PLACE_DENSITY = 0.40
 export SCAN_CHAINS = 4
 export REORDER_WEST_COLUMN_UM = 28.08
 
+# Power grid
+# M5 straps closer than the common 5.4 um: VDD dropped 1.08% and VSS 1.06% (limit 0.5%) at output 2's
+# 64x28 SRAM with 5.4 um; the tile's drop fell from 0.503% to 0.39% with the same change.
+export PDN_M5_PITCH = 4.32
+
 # Global routing
 # The first detailed-routing pass left 13,877 markers, most of them M2 shorts (1,573) and M3
 # spacing (823) beside the cells, with global routing at 41% on M2 and 38% on M3: keep more
