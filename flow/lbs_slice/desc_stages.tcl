@@ -136,7 +136,12 @@ proc place_desc_stage {block stage port rows {columns_of ""}} {
     set column [expr {$index / $row_count}]
     set row [lindex $rows [expr {$index % $row_count}]]
     set box [$row getBBox]
-    set x [expr {$first + round($column * $pitch) - $width / 2}]
+    # Each row steps east by a fraction of the column pitch, so that the column's bits stand at
+    # their own x and take their own M7 track across the partition: with a column's 14 bits one
+    # above the other, its nets met in one global-routing cell column (0.57 um, about six M7
+    # tracks free) and global routing took them round through the channels on M3.
+    set stagger [expr {($index % $row_count) * $pitch / $row_count}]
+    set x [expr {$first + round($column * $pitch + $stagger) - $width / 2}]
     set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
     # Step east a site at a time past any cell in the way
     while {[spot_taken [dict get $taken [$box yMin]] $x [expr {$x + $width}]]} {
@@ -192,4 +197,96 @@ if {[llength $north] < $::desc_stage_rows || [llength $south] < $::desc_stage_ro
 # each stage spread under its own pins, every bus net needed a jog of 5 to 7 um, which has no
 # horizontal layer over the partition, and global routing overflowed there on 10,000 cells.
 set columns [place_desc_stage $block 1 desc_in [lrange $north 0 [expr {$::desc_stage_rows - 1}]]]
-place_desc_stage $block 2 desc_out [lrange $south 0 [expr {$::desc_stage_rows - 1}]] $columns
+set south_rows [lrange $south 0 [expr {$::desc_stage_rows - 1}]]
+place_desc_stage $block 2 desc_out $south_rows $columns
+
+# In the same columns each bus net still jogged by up to about 1 um, from the driver's output pin,
+# which stands beside stage 1's flop, to stage 2's data pin. Over the partition the top has no
+# horizontal layer, so global routing put 1,464 of its 1,597 overflowing cells on those jogs just
+# above the south strip, and the bus took the channels beside tile 2 instead of M7 over it. Move
+# each stage 2 flop along its row so that its data pin stands under its driver's pin.
+proc align_stage2 {block rows} {
+  set site [[[lindex $rows 0] getSite] getWidth]
+  set row_y {}
+  foreach row $rows {
+    dict set row_y [[$row getBBox] yMin] [$row getBBox]
+  }
+  # The bus loads, by driver
+  set pairs {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![string match "u_desc_stage1.q\\\[*" $name]} {
+      continue
+    }
+    set driver [[bus_driver $inst] findITerm Y]
+    foreach iterm [[$driver getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend pairs [list $driver $iterm]
+      }
+    }
+  }
+  if {[llength $pairs] != 512} {
+    utl::error FLW 768 "Found [llength $pairs] descriptor bus loads, not 512."
+  }
+  set stage2 {}
+  foreach pair $pairs {
+    dict set stage2 [[lindex $pair 1] getInst] 1
+  }
+  # Cells already in the rows, other than stage 2
+  set taken {}
+  foreach y [dict keys $row_y] {
+    dict set taken $y {}
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst isPlaced] && ![dict exists $stage2 $inst]} {
+      set box [$inst getBBox]
+      if {[dict exists $taken [$box yMin]]} {
+        dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+  set max_jog 0
+  set off_pin 0
+  foreach pair [lsort -command {apply {{a b} {
+      expr {[[[lindex $a 0] getBBox] xMin] - [[[lindex $b 0] getBBox] xMin]}}}} $pairs] {
+    lassign $pair driver load
+    set inst [$load getInst]
+    set box [$inst getBBox]
+    set row [dict get $row_y [$box yMin]]
+    set driver_box [$driver getBBox]
+    set load_box [$load getBBox]
+    set target [expr {([$driver_box xMin] + [$driver_box xMax]) / 2}]
+    set offset [expr {([$load_box xMin] + [$load_box xMax]) / 2 - [$box xMin]}]
+    set x [expr {$target - $offset}]
+    set x [expr {[$row xMin] + round(double($x - [$row xMin]) / $site) * $site}]
+    set width [$box getDX]
+    set placed 0
+    set steps {0}
+    for {set step 1} {$step <= 60} {incr step} {
+      lappend steps $step -$step
+    }
+    foreach step $steps {
+      set candidate [expr {$x + $step * $site}]
+      if {![spot_taken [dict get $taken [$box yMin]] $candidate [expr {$candidate + $width}]]} {
+        set x $candidate
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      utl::error FLW 769 "No free spot for [$inst getName] within 60 sites of its driver's pin."
+    }
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [$box yMin]
+    $inst setPlacementStatus FIRM
+    dict lappend taken [$box yMin] [list $x [expr {$x + $width}]]
+    set jog [expr {abs($x + $offset - $target)}]
+    set max_jog [expr {max($max_jog, $jog)}]
+    if {$jog > $site} {
+      incr off_pin
+    }
+  }
+  puts [format "Descriptor stage 2 aligned under its drivers: %d of 512 bus nets more than a site off, largest jog %.3f um" \
+    $off_pin [dbu_to_um $max_jog]]
+}
+align_stage2 $block $south_rows
