@@ -237,6 +237,24 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 5,183 let through
      - 868 shorts, 5,916 routing-rule violations (sign-off's routing check)
      - 9,677 (``make check-targets``)
+   * - ``lbs_tile``
+     - 58c6bb2, rebuilt on a new machine
+     - GDS, sign-off
+     - -46.0
+     - -355
+     - -43.6
+     - 0
+     - 0
+     - 2,106.3
+   * - ``lbs_reorder``
+     - 620dfe9, M5 straps at 4.32 um
+     - GDS, sign-off
+     - -56.6
+     - -11,040
+     - -122.8 (-144.8 at SS)
+     - 0
+     - 0
+     - 8,197
 
 The reorder unit's and the top's figures marked "tree" are the flow's own after the clock tree and its repair, with
 placement parasitics. The top's trial variant (``FLOW_VARIANT=trial``, ``flow/lbs_slice/resize_moves.tcl``, no setup or

@@ -22,10 +22,10 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | target | specification | result | from |
 |---|---|---|---|
 | clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 31b88cb, reorder flow f924ff6, top 69a417b |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-46.0 ps** (43 endpoints), reorder unit **-101.8 ps** (786), top **-691.6 ps** (1,742 endpoints; four detailed-routing passes, built on the reorder unit's old abstract) | sign-off |
-| hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-84.8 ps** at SS (scan hops); top **-118.7 ps** at SS (`desc_in` into stage 1) | sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **64.7 ps**, top **83.4 ps** (descriptor stage 1, 787 of 10,120 port registers over) | sign-off, check `clocks` |
-| clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **113.7 ps** (2 pins); top 38.2 ps | sign-off, check `clocks` |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-46.0 ps** (43 endpoints), reorder unit **-56.6 ps** (738), top **-691.6 ps** (1,742 endpoints; four detailed-routing passes, built on the reorder unit's old abstract) | sign-off |
+| hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-144.8 ps** at SS (scan hops); top **-118.7 ps** at SS (`desc_in` into stage 1) | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **107.2 ps**, top **83.4 ps** (descriptor stage 1, 787 of 10,120 port registers over) | sign-off, check `clocks` |
+| clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **114.2 ps** (1 pin); top 38.2 ps | sign-off, check `clocks` |
 | SLVT share | at most 25% per level | tile 13.1% of cells (10.8% of area), reorder unit 4.1% (3.7%), top 6.3% (5.2%), on the final databases | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
@@ -38,7 +38,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
 | static IR drop | 2.5% top, 0.5% per partition | tile 0.39%; reorder unit **1.08%** (VDD); top **4.23%** (VDD, at the north edge over descriptor stage 1) | sign-off, check `ir` |
 | DRC, LVS, routing | clean | tile and reorder unit clean; top routing 868 shorts and 5,916 rule violations (0 opens), DRC and LVS not ended within the session | sign-off |
-| power | (figure only) | tile 46.0 mW, reorder unit 92.1 mW, slice (the power check passes; its total was lost with the stopped run) at TT, estimates | sign-off, check `power` |
+| power | (figure only) | tile 46.0 mW, reorder unit 93.7 mW, slice (the power check passes; its total was lost with the stopped run) at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
@@ -92,23 +92,23 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
 
 ## What is open
 
-- **Top routing.** The descriptor bus crosses tile 2 on M7 between stage 1 in the north strip and stage 2 in the south
-  strip, both now fixed beside their pins (`flow/lbs_slice/desc_stages.tcl`). Each bus net still jogs by up to about 1 um
-  between its driver's pin and stage 2's pin, and the router keeps M7 off the partitions (3.4% of the layer used; the
-  routed layout shows the bus beside tile 2, not over it), so the bus runs in the 8 um channels beside tile 2 and global
-  routing ends with 5,183 overflowing cells. The cause of the unused M7 was not found. The top's detailed routing stops
-  after four passes (5,524 router markers) (`runs/top_layout.rst`).
-- **Top to rebuild.** The top was built on the reorder unit's abstract of the previous session (143.856 um against
-  146.016 um): ORFS took the masters from the top's `1_synth.odb`, synthesised before the new views existed. Its east-edge
-  wires and east-strip cells do not match the merged reorder unit; the Makefile now rebuilds `1_synth.odb` when the views
-  change. The top's DRC and LVS had not ended at landing, and its full sign-off run does not fit the machine's 47 GB in
-  one process (`signoff/pending`).
+- **Top routing.** The descriptor bus runs from stage 1 in the north strip to stage 2 in the south strip. Each bit now has
+  its own x, and each stage 2 flop stands under its driver (`flow/lbs_slice/desc_stages.tcl`). In this session's run,
+  which also had the partitions' current views, global routing's overflow fell from 5,183 to 1,887 cells and the detailed
+  router's markers after four passes from 5,524 to 426; the bus jogs that made most of the old overflow are gone. The
+  bus still runs in the 8 um channels beside the tiles, not over tile 2: the global router keeps M7 closed over the
+  partitions because they are BLOCK masters (1,051,947 M7 resources, against 3,663,603 with them typed CORE), although
+  their LEFs obstruct M1 to M6 only. Typing them CORE for global routing opened M7 but broke the access to the lane pins on
+  the partitions' edges (13,703 overflowing cells), so the flow keeps BLOCK masters; the cause inside the router is not
+  found (`runs/top_desc_bus.rst`). The detours make the longest top wires, and the top's worst setup paths run through
+  them.
 - **Scan paths in functional mode.** Sign-off's functional mode times the paths into the scan flops' SI pins with
   `scan_en` held low. At the top the chains cross clock regions through lockup latches that launch on the falling edge
   and drive long wires (-146 ps at placement), and the partitions' chain ends reach `scan_out` through their models.
 - **Partition clocks.** The tile's write-lane registers sit late in their gated branch (125 ps from the mean), and their
-  input paths carry hold buffers that cost setup; the reorder unit's egress inputs miss setup by 102 ps, its scan hops
-  between output bands miss hold by 85 ps, and its M5 straps are still at 5.4 um (IR 1.08%).
+  input paths carry hold buffers that cost setup; the reorder unit's egress inputs miss setup by 57 ps and its scan hops
+  between output bands miss hold by 145 ps. Its IR drop (1.08%) sits at output 2's 64x28 SRAM and did not move when its
+  M5 straps went from 5.4 to 4.32 um.
 - **ECO.** `flow/scripts/eco.tcl` repairs hold on the routed database, but its detailed route after the incremental
   global route broke the tile's copy (798,747 markers), so it is off (`ECO_ROUNDS = 0`) and no level has had it.
 - **Placement target of the trial netlist.** At placement in sign-off's functional mode the top reads -177 ps (a
