@@ -255,6 +255,15 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - 0
      - 8,197
+   * - ``lbs_slice``
+     - d764d21, four detailed-routing passes, on the partitions' current views
+     - GDS, sign-off in four runs
+     - -935.1
+     - -292,300
+     - -90.5 (-92.4 at SS)
+     - 1,887 let through
+     - 426 router markers (69 shorts); 25 deck markers in 5 rules on 308 of 1,540 windows; LVS 14 shorts
+     - 9,749.2
 
 The reorder unit's and the top's figures marked "tree" are the flow's own after the clock tree and its repair, with
 placement parasitics. The top's trial variant (``FLOW_VARIANT=trial``, ``flow/lbs_slice/resize_moves.tcl``, no setup or

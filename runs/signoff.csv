@@ -20,6 +20,17 @@ lbs_reorder,setup_slack_ns,-0.05656
 lbs_reorder,synth_cells,37678
 lbs_reorder,timed_endpoints,49990
 lbs_reorder,wire_length_um,635838
+lbs_slice,cell_area_um2,9749.24
+lbs_slice,core_area_um2,150710
+lbs_slice,die_area_um2,151250
+lbs_slice,excepted_endpoints,0
+lbs_slice,exceptions,2
+lbs_slice,hold_slack_ns,-0.093216
+lbs_slice,period_ns,0.943
+lbs_slice,setup_slack_ns,-0.935109
+lbs_slice,synth_cells,43011
+lbs_slice,timed_endpoints,60984
+lbs_slice,wire_length_um,866728
 lbs_tile,bench_cycles,4284
 lbs_tile,bench_desc_latency_cycles,2
 lbs_tile,bench_lone_cell_latency_cycles,23

@@ -66,3 +66,13 @@ What the layout keeps
   stage 2 flop stands under its driver's output pin: 10 of 512 bus nets are more than a site off it, the largest by 0.70 um
   (``flow/lbs_slice/desc_stages.tcl``). Over the partition this leaves each net one straight M7 track, once the router
   opens M7 there.
+
+The flow run
+------------
+
+The top's flow (d764d21, with the tile of 58c6bb2 and the reorder unit of 620dfe9) ended global routing with 1,887
+overflowing cells (M6 1,856), against 5,183 in the previous layout (69a417b), whose last report had put 1,464 of its
+1,597 overflowing cells on the bus jogs just above the south strip. The cells left are at the south strip beside tile 2
+(x = 225 to 325 um), where the detoured bus nets meet. Detailed routing left 33,777, 4,428, 3,415 and 426 markers after
+its four passes, against 5,524 after the fourth before. Sign-off on this layout is in ``runs/README.rst`` and
+``signoff/pending``.

@@ -9,11 +9,10 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
 ![Routed tile at the freeze's outline (flow 31b88cb): five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
 
-The design is **not signed off**. The RTL is frozen at 3dc9085 (see "RTL freeze"). At that freeze the tile and the
-reorder unit were routed again at their final outlines, streamed to GDS and run through the whole sign-off in both modes.
-The top was routed with its detailed routing cut after four passes and streamed to GDS, and the whole sign-off ran on it
-in both modes (see "Layout status"). Every miss is in `signoff/pending` with its figure, and every open item is listed
-under "What is open".
+The design is **not signed off**. The RTL is frozen at 3dc9085 (see "RTL freeze"). Every level was rebuilt from that
+RTL on the partitions' current views, streamed to GDS and run through the whole sign-off in both modes: the partitions in
+one run each, the top in four runs that this machine's 47 GB allows (see "Layout status"). Every miss is in
+`signoff/pending` with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
 
@@ -21,11 +20,11 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 31b88cb, reorder flow f924ff6, top 69a417b |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-46.0 ps** (43 endpoints), reorder unit **-56.6 ps** (738), top **-691.6 ps** (1,742 endpoints; four detailed-routing passes, built on the reorder unit's old abstract) | sign-off |
-| hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-144.8 ps** at SS (scan hops); top **-118.7 ps** at SS (`desc_in` into stage 1) | sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **107.2 ps**, top **83.4 ps** (descriptor stage 1, 787 of 10,120 port registers over) | sign-off, check `clocks` |
-| clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **114.2 ps** (1 pin); top 38.2 ps | sign-off, check `clocks` |
+| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 58c6bb2, reorder flow 620dfe9, top d764d21 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-46.0 ps** (43 endpoints), reorder unit **-56.6 ps** (738), top **-935.1 ps** (1,761 endpoints: the configuration unit's reset copy over wires that detour round the partitions) | sign-off |
+| hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-144.8 ps** at SS (scan hops); top **-92.4 ps** at SS (`desc_in` into stage 1) | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **107.2 ps**, top **74.9 ps** (the egress merge, 809 of 10,120 port registers over) | sign-off, check `clocks` |
+| clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **114.2 ps** (1 pin); top 55.3 ps | sign-off, check `clocks` |
 | SLVT share | at most 25% per level | tile 13.1% of cells (10.8% of area), reorder unit 4.1% (3.7%), top 6.3% (5.2%), on the final databases | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
@@ -36,21 +35,21 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | descriptor bus | exactly 2 cycles | 2 | bench `desc`, latency testbench |
 | coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
-| static IR drop | 2.5% top, 0.5% per partition | tile 0.39%; reorder unit **1.08%** (VDD); top **4.23%** (VDD, at the north edge over descriptor stage 1) | sign-off, check `ir` |
-| DRC, LVS, routing | clean | tile and reorder unit clean; top routing 868 shorts and 5,916 rule violations (0 opens), DRC and LVS not ended within the session | sign-off |
-| power | (figure only) | tile 46.0 mW, reorder unit 93.7 mW, slice (the power check passes; its total was lost with the stopped run) at TT, estimates | sign-off, check `power` |
+| static IR drop | 2.5% top, 0.5% per partition | tile 0.39%; reorder unit **1.08%** (VDD); top **4.14%** (VDD, at descriptor stage 1 by the north edge; VSS 3.52% over the reorder unit) | sign-off, check `ir` |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top: routing 426 markers (69 shorts), DRC 25 markers in 5 rules on 308 of 1,540 windows, LVS 14 shorts (opens and ports pass) | sign-off |
+| power | (figure only) | tile 46.0 mW, reorder unit 93.7 mW, slice 322.4 mW, at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
 | level | reached | sign-off |
 |---|---|---|
-| `lbs_tile` | GDS at 72.954 x 244 um (flow 31b88cb) | full run in both modes: 24 checks pass; `slack`, `clocks` (port registers 125 ps from the mean) and `electrical` (3 pins at up to 367 ps) open |
-| `lbs_reorder` | GDS at 146.016 x 244 um (flow f924ff6) | full run in both modes: 23 checks pass, DRC and LVS among them; `slack`, `clocks`, `electrical` (35 pins) and `ir` (1.08%) open |
-| `lbs_slice` | GDS after four detailed-routing passes (flow 69a417b, 5,524 router markers), built on the reorder unit's abstract of the previous session (143.856 um wide, against 146.016 um in the merged GDS; `runs/top_layout.rst`) | the whole sign-off in both modes, in pieces: the full run was stopped twice by the machine's memory (the second time alone, with its process at 44 GB of 47 GB, after `ir`), and the checks it had not reached ran in separate `--only` runs. 18 pass (lock, size, placement, structure, grid, design, equiv, crossings, parasitics, coverage, corners, bench, power, gatesim, rtl, sdc, constrained, exceptions); `slack`, `electrical` (666 pins), `clocks` (83.4 ps), `ir` (4.23%), `macros` (the old abstract) and `routing` (868 shorts) open; `drc` and `lvs` had not ended when the session had to land (the DRC deck had run 109 of its windows in 40 minutes, run alone with `--only drc`). The slice's mutants ran apart on 3dc9085 |
+| `lbs_tile` | GDS at 72.954 x 244 um (flow 58c6bb2) | full run in both modes: 25 checks pass, DRC, LVS and IR (0.39%) among them; `slack`, `clocks` (port registers 125 ps from the mean) and `electrical` (3 pins at up to 367 ps) open |
+| `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes: 23 checks pass, DRC and LVS among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
+| `lbs_slice` | GDS after four detailed-routing passes (flow d764d21, 426 router markers), on the partitions' current views | the whole sign-off in both modes, in four runs: the layout and timing checks (14 pass, `macros` among them; `slack`, `routing`, `clocks` and `electrical` open), the function checks (bench, coverage, gatesim, rtl, power and goals pass; `ir` open), `drc` alone (25 markers in 5 rules) and `lvs` alone (14 shorts; opens and ports pass). A first attempt with the layout and function checks in one run was stopped by the machine's memory while `lvs` ran beside it. The slice's mutants ran in the CI dry run of this RTL (a33e4d0), not in these runs |
 
-![Routed reorder unit at the freeze's outline (flow f924ff6): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
+![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
-![Top after four detailed-routing passes (flow 69a417b): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs in the channels beside tile 2](doc/images/lbs_slice_route.png)
+![Top after four detailed-routing passes (flow d764d21): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs in the channels beside the tiles](doc/images/lbs_slice_route.png)
 
 `runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
 the partitions' routing grid, SRAM clocks and sign-off runs, and `runs/top_layout.rst` the top's floorplan, descriptor
@@ -111,9 +110,11 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   M5 straps went from 5.4 to 4.32 um.
 - **ECO.** `flow/scripts/eco.tcl` repairs hold on the routed database, but its detailed route after the incremental
   global route broke the tile's copy (798,747 markers), so it is off (`ECO_ROUNDS = 0`) and no level has had it.
-- **Placement target of the trial netlist.** At placement in sign-off's functional mode the top reads -177 ps (a
-  partition's chain end to `scan_out`, through its model with ideal clocks), -146 ps (a scan hop) and -66 ps (the
-  configuration unit's reset copy over three long wires), against the target of about -47 ps.
+- **Placement target of the trial netlist.** At placement in sign-off's functional mode (`make report-func-lbs_slice` on
+  flow d764d21, the partitions' placed views) the top reads -144.7 ps (a scan hop through a lockup latch into descriptor
+  stage 2), -120.8 ps (the reorder unit's chain end to `scan_out[8]`), -119.4 ps (the reorder unit's credits to the credit
+  station) and -116.7 ps (the configuration unit's reset copy), against the target of about -47 ps. After routing the
+  reset copy's wires detour round the partitions and it misses by 935 ps.
 - Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves (65,536 events or more), and
   one equivalent mutant in the ingress pool (`doc/verification.rst`).
 - The reference model executes a configuration request two cycles after taking it, as the RTL does, but starts its response
