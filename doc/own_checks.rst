@@ -121,8 +121,10 @@ Bad inputs
 Last results
 ------------
 
-Every level is routed and signed off at the RTL freeze (tile flow 31b88cb, reorder unit flow f924ff6, top flow 69a417b with
-four detailed-routing passes). The rows name the databases they read.
+Every level was rebuilt from the RTL freeze on 22 December (tile flow 58c6bb2, reorder unit flow 620dfe9, top flow d764d21
+with four detailed-routing passes) and signed off; ``make check-own`` then ran on sign-off's outputs. Flat timing at SS ran
+again alone, since the first run found the reorder unit's SS parasitics missing while its sign-off ran a second time. The
+rows name the databases they read.
 
 .. list-table::
    :header-rows: 1
@@ -142,15 +144,14 @@ four detailed-routing passes). The rows name the databases they read.
        ``scan_out`` gates
      - sign-off's final netlists of all three levels
    * - flat timing, SS
-     - fail: setup WNS -691.6 ps (the configuration unit's reset copy), hold WNS -109.1 ps (``desc_in`` to stage 1). Across
-       the partition pins: tile 2's ``event_fatal`` to the configuration unit's event register -499.5 ps, ``eg0_ready``
-       into the reorder unit -193.1 ps, a scan input into tile 3 -167.5 ps; the injection copies now pass; hold from the
-       reorder unit to the egress 0 merge -11.3 ps. 754 of the top's drivers had no parasitics or only some (the
+     - fail: setup WNS -935.1 ps (the configuration unit's reset copy), hold WNS -135.9 ps. Across the partition pins:
+       tile 2's ``event_uncorrected`` to the configuration unit's event register -375.7 ps, the reorder unit's credits
+       to the credit station -358.7 ps, tile 3's occupancy into ingress 3 -132.9 ps, tile 0's ``event_fatal`` -65.7 ps;
+       hold across them passes (+3.3 ps at the least). 766 of the top's drivers had no parasitics or only some (the
        unfinished route)
      - sign-off's final netlists and SPEF of all three levels
    * - flat timing, FF
-     - fail: setup WNS -365.4 ps, hold WNS -98.5 ps. Across the partition pins: hold from the first crossbar's stations
-       into tile 0's write-lane registers -39.5 ps, from the reorder unit to the egress 0 merge -28.1 ps
+     - fail: setup WNS -640.9 ps, hold WNS -121.9 ps
      - as above
    * - targets
      - fail: 18 of 43 items, listed below
@@ -161,16 +162,16 @@ four detailed-routing passes). The rows name the databases they read.
 
 The targets that failed are these:
 
-* The skew on the final databases at SS and FF: tile 242.0 and 200.7 ps (setup and hold, SS), reorder unit 276.5 and
-  234.4 ps, top 630.3 and 657.2 ps. The worst pairs end on clock gates' and SRAMs' clock pins, and at the top on the
-  partitions' clock pins, which the trunk reaches early by design; the script does not leave those out.
-* The partitions' registers against the top's at SS: tiles +61.6 to +72.5 ps, reorder unit +56.3 ps (limit 47 ps); at FF all
-  lie within +35 ps.
-* The latency results, older than the freeze's configuration change (written again since, see ``tests/latency``).
+* The skew on the final databases at SS and FF: tile 242.0 and 200.7 ps (setup and hold, SS), reorder unit 356.6 and
+  275.4 ps, top 667.9 and 689.5 ps (at FF: 172.5 and 162.4, 225.8 and 196.2, 413.8 and 430.3 ps). The worst pairs end on
+  clock gates' and SRAMs' clock pins, and at the top on the partitions' clock pins, which the trunk reaches early by
+  design; the script does not leave those out.
+* The partitions' registers against the top's at SS: tiles +88.5 to +105.6 ps, reorder unit +73.1 ps (limit 47 ps); at FF
+  tile 3 +54.0 ps, the others within 47 ps.
 
 The starting utilisations pass: 48.0% for the tile and 54.5% for the reorder unit, cells (with their scan flops) and SRAMs
-over the core at the floorplan. SLVT stands at 13.1% of the tile's cells (10.8% of its area), 4.1% of the reorder unit's
-(3.7%) and 6.3% of the top's (5.2%).
+over the core at the floorplan. SLVT stands at 13.1% of the tile's cells (10.8% of its area), 3.9% of the reorder unit's
+(3.7%) and 6.2% of the top's (5.2%).
 
 Four-state simulation
 ---------------------

@@ -25,7 +25,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-144.8 ps** at SS (scan hops); top **-92.4 ps** at SS (`desc_in` into stage 1) | sign-off |
 | clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **107.2 ps**, top **74.9 ps** (the egress merge, 809 of 10,120 port registers over) | sign-off, check `clocks` |
 | clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **114.2 ps** (1 pin); top 55.3 ps | sign-off, check `clocks` |
-| SLVT share | at most 25% per level | tile 13.1% of cells (10.8% of area), reorder unit 4.1% (3.7%), top 6.3% (5.2%), on the final databases | `make check-targets` (`doc/own_checks.rst`) |
+| SLVT share | at most 25% per level | tile 13.1% of cells (10.8% of area), reorder unit 3.9% (3.7%), top 6.2% (5.2%), on the final databases of this session's build | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
 | throughput, uniform traffic | four cells every two cycles (goal 990 permille) | 1000 permille; periodic 1000, random destinations 966 | bench `workload`, `periodic`, `random` |
@@ -36,6 +36,8 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
 | static IR drop | 2.5% top, 0.5% per partition | tile 0.39%; reorder unit **1.08%** (VDD); top **4.14%** (VDD, at descriptor stage 1 by the north edge; VSS 3.52% over the reorder unit) | sign-off, check `ir` |
+| flat timing across the hierarchy | slack >= 0 | SS: setup **-935.1 ps**, hold **-135.9 ps**; FF: setup **-640.9 ps**, hold **-121.9 ps** (each level's final netlist and SPEF) | `make check-flat-timing` on tile 58c6bb2, reorder unit 620dfe9, top d764d21 |
+| scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,476 flops: all pass | `make check-scan` |
 | DRC, LVS, routing | clean | tile and reorder unit clean; top: routing 426 markers (69 shorts), DRC 25 markers in 5 rules on 308 of 1,540 windows, LVS 14 shorts (opens and ports pass) | sign-off |
 | power | (figure only) | tile 46.0 mW, reorder unit 93.7 mW, slice 322.4 mW, at TT, estimates | sign-off, check `power` |
 
