@@ -46,8 +46,8 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | level | reached | sign-off |
 |---|---|---|
 | `lbs_tile` | GDS at 72.954 x 244 um (flow 58c6bb2) | full run in both modes: 25 checks pass, DRC, LVS and IR (0.39%) among them; `slack`, `clocks` (port registers 125 ps from the mean) and `electrical` (3 pins at up to 367 ps) open |
-| `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes: 23 checks pass, DRC and LVS among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
-| `lbs_slice` | GDS after four detailed-routing passes (flow d764d21, 426 router markers), on the partitions' current views | the whole sign-off in both modes, in four runs: the layout and timing checks (14 pass, `macros` among them; `slack`, `routing`, `clocks` and `electrical` open), the function checks (bench, coverage, gatesim, rtl, power and goals pass; `ir` open), `drc` alone (25 markers in 5 rules) and `lvs` alone (14 shorts; opens and ports pass). A first attempt with the layout and function checks in one run was stopped by the machine's memory while `lvs` ran beside it. The slice's mutants ran in the CI dry run of this RTL (a33e4d0), not in these runs |
+| `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes: 24 checks pass, DRC and LVS among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
+| `lbs_slice` | GDS after four detailed-routing passes (flow d764d21, 426 router markers), on the partitions' current views | the whole sign-off in both modes, in four runs: the layout and timing checks (14 pass, `macros` among them; `slack`, `routing`, `clocks` and `electrical` open), the function checks (bench, coverage, gatesim, rtl, power and goals pass; `ir` open), `drc` alone (25 markers in 5 rules) and `lvs` alone (14 shorts; opens and ports pass). `levels` failed in the first of these runs, since the reorder unit's run then failed its `record` check on figures that had moved; once they were recorded its full run was repeated (OPEN), and `levels` alone is OPEN on the partitions' own rows. A first attempt with the layout and function checks in one run was stopped by the machine's memory while `lvs` ran beside it. The slice's mutants ran in the CI dry run of this RTL (a33e4d0), not in these runs |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
