@@ -783,8 +783,10 @@ SCAN_FLOP = re.compile(r"^SDFH")
 CLOCK_GATE = re.compile(r"^ICG")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
-# A lockup latch passes its D, and the gate that holds scan_out low outside shift passes its A
-SCAN_PASS = {"D": re.compile(r"^DLL"), "A": re.compile(r"^AND2")}
+# A lockup latch passes its D, and the gate that holds scan_out low outside shift passes the chain on
+# either input: the resizer swaps its inputs (on the top's chain 12, the chain came to B and scan_en to A)
+LOCKUP_LATCH = re.compile(r"^DLL")
+SCAN_OUT_GATE = re.compile(r"^scan_out_gate_\d+$")
 
 
 def check_scan_flops(design):
@@ -831,7 +833,9 @@ def chain_targets(net):
                 targets.append(("partition", (inst, pin), inversions))
             elif BUFFER.match(master.getName()):
                 stack.append((output_net(inst), inversions))
-            elif SCAN_PASS.get(pin) and SCAN_PASS[pin].match(master.getName()):
+            elif pin == "D" and LOCKUP_LATCH.match(master.getName()):
+                stack.append((output_net(inst), inversions))
+            elif pin in ("A", "B") and SCAN_OUT_GATE.match(plain(inst.getName())):
                 stack.append((output_net(inst), inversions))
             elif INVERTER.match(master.getName()):
                 stack.append((output_net(inst), inversions + 1))
