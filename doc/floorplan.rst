@@ -383,8 +383,19 @@ only QN, so each flop inverts the chain; a chain of odd length ends in an invert
 ``scan_in`` after as many cycles as the chain has flops. The first synthesis gave the tile 835 and 836 flops per chain and
 the reorder unit 2,659 or 2,660. Each chain ends on a register that reset clears (one that synthesis names after a
 synchronous-reset cell) and that is no synchroniser's first stage, so ``scan_out`` is known after reset. At the top, each
-chain runs through one clock region after another, and where it passes from one region to the next a ``DLLx1`` lockup
-latch, on the clock of the last flop before it, holds the data for half a cycle.
+chain runs through one clock region after another. Where it passes from one region to the next within 50 um
+(``SCAN_LOCKUP_MAX_UM``), a ``DLLx1`` lockup latch on the clock of the last flop before it holds the data for half a
+cycle. A longer hop takes no latch: its wire's delay guards hold against the regions' clock skew, the hold repair after
+the clock tree sees it as any other scan path, and it keeps the whole cycle. With a latch on every region change, hops of
+150 um and more, partly over a partition's edge where no buffer stands, missed setup by 114 to 148 ps at placement. The
+regions' order, and the direction in which each is run, is the one whose costliest hop is cheapest, counting the hops
+from ``scan_in`` and to ``scan_out`` (each has about the same time in functional mode: 470 ps budgets at the ports); a
+hop whose box overlaps a partition by more than 5 um costs four times its length.
+
+The top's scan ports stand on the south edge. The ports of each partition's chains stand straight below the partition's
+own scan pins, in the middle of its south edge (``flow/lbs_slice/scan_pins.tcl``); in one row below the west half, the
+reorder unit's chain ends crossed three tiles to ``scan_out[8]``. ``scan_en`` and the ports of the three west columns'
+chains stand below the west region, and those of the east column's chain below the second crossbar's channel.
 
 Partition port budgets
 ----------------------

@@ -20,7 +20,7 @@ PORTS = 4
 STATIONS = [
     ("u_xbar_in", "write lanes", "west region, beside tile 0's west edge", "west station, the first crossbar's output register"),
     ("u_xbar_out", "read lanes", "second crossbar's channel", "rotation only, no register"),
-    ("u_credit_station", "credits", "south strip, near the middle", "one stage between the reorder unit and the ingress"),
+    ("u_credit_station", "credits", "south strip, at the west region's edge", "one stage between the reorder unit and the ingress"),
     ("u_egress_station", "events", "east strip", "cells sent on ports 1 to 3, counted by the configuration unit"),
     ("u_desc_stage1", "descriptor", "north strip, above tile 2", "first stage of the packet processor's bus"),
     ("u_desc_stage2", "descriptor", "south strip, below tile 2", "second stage"),

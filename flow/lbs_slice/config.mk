@@ -63,7 +63,7 @@ export SHORT_ROW_UM = 5.0
 # each, fixed (desc_stages.tcl).
 export DESC_STAGE_ROWS = 14
 export DESC_DRIVER = INVx8_ASAP7_75t_R
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/desc_stages.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/place_fixed.tcl
 # The setup repair after legalisation swings between -62 and -125 ps at the top without converging,
 # so the top keeps only the repair before legalisation.
 export PLACE_DENSITY = 0.50
@@ -76,6 +76,8 @@ export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 12
 # The chains take a lockup latch where they pass from one clock region to the next.
 export SCAN_LOCKUP_LATCH = DLLx1_ASAP7_75t_L
+# A region change over a longer hop takes no latch (scan_stitch.tcl).
+export SCAN_LOCKUP_MAX_UM = 50
 
 # Power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl

@@ -21,3 +21,4 @@ set x [dbu_to_um [[[lindex [find_instances lbs_tile] end] getBBox] xMax]]
 set x [expr {floor(($x + $::env(CROSSBAR_CHANNEL_UM)) / $x_step + 1e-6) * $x_step}]
 put_macro [lindex [find_instances lbs_reorder] 0] $x $y R0 $x_step $y_step
 source $::env(LEVEL_DIR)/channels.tcl
+source $::env(LEVEL_DIR)/scan_pins.tcl

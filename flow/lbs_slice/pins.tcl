@@ -51,7 +51,14 @@ place_row_pins clk south $middle
 place_row_pins [lrange [bus_bits desc_out 512] 0 255] south [expr {$middle - 1.0 - $half}] 3
 place_row_pins [lrange [bus_bits desc_out 512] 256 511] south [expr {$middle + 1.0 + $half}] 3
 
-# Scan below the west half
-place_row_pins [concat scan_en [bus_bits scan_in 16] [bus_bits scan_out 16]] south [expr {$middle / 2}]
+# Scan enable and the chains of the west region's registers below the west region. The
+# partitions' chains and the east column's chain take their pins once the partitions are placed
+# (scan_pins.tcl).
+set west_chains {}
+set east_chain [expr {$::env(SCAN_FIRST_CHAIN) + $::env(SCAN_CHAINS) - 1}]
+for {set chain $::env(SCAN_FIRST_CHAIN)} {$chain < $east_chain} {incr chain} {
+  lappend west_chains "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_row_pins [concat scan_en $west_chains] south [expr {$::env(WEST_REGION_UM) / 2}]
 
 fix_pins

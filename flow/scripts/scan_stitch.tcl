@@ -5,6 +5,7 @@
 # SCAN_FIRST_CHAIN, and runs from its scan_in up the west half of the column and down the
 # east half to its scan_out, in a serpentine of 2 um bands. SDFH has only QN, so every flop
 # inverts: a chain of odd length ends in an inverter, and scan_out repeats scan_in.
+source $::env(FLOW_DIR)/scripts/units.tcl
 set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set band [expr {2 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
@@ -129,9 +130,11 @@ proc output_net {block inst pin} {
 # The clock region of a flop at the top: the west region, the strips and the channel between
 # the partitions, as the clock trunk splits them (lbs_slice/clock_trunk.tcl)
 set ::partition_box {}
+set ::partition_boxes {}
 foreach inst [$block getInsts] {
   if {[info exists ::env(SCAN_LOCKUP_LATCH)] && [[$inst getMaster] getType] eq "BLOCK"} {
     set box [$inst getBBox]
+    lappend ::partition_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     if {$::partition_box eq ""} {
       set ::partition_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     } else {
@@ -159,13 +162,130 @@ proc clock_region {flop} {
   return channel
 }
 
+# The centre of a port's pin
+proc port_centre {block name} {
+  set box [[$block findBTerm $name] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Distance between two points, or between a point and a flop's centre
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# The cost of a hop: its distance, four times over where the box between its ends overlaps a
+# partition by more than 5 um. No buffer stands over a partition, so such a hop takes a long
+# unbuffered wire: from the bottom of the second crossbar's channel to the east strip, 10 um
+# over the reorder unit's south edge, one took 320 ps and missed setup by 114 ps at placement.
+proc hop_cost {a b} {
+  set cost [distance $a $b]
+  set margin [um 5]
+  set x0 [expr {min([lindex $a 0], [lindex $b 0])}]
+  set x1 [expr {max([lindex $a 0], [lindex $b 0])}]
+  set y0 [expr {min([lindex $a 1], [lindex $b 1])}]
+  set y1 [expr {max([lindex $a 1], [lindex $b 1])}]
+  foreach box $::partition_boxes {
+    lassign $box px0 py0 px1 py1
+    if {$x0 < $px1 - $margin && $x1 > $px0 + $margin && $y0 < $py1 - $margin && $y1 > $py0 + $margin} {
+      return [expr {4 * $cost}]
+    }
+  }
+  return $cost
+}
+
+# The order of a chain's regions, and the direction of each, that makes the costliest hop between
+# regions cheapest, and then their sum (hop_cost). A hop between regions runs from a lockup latch that opens
+# on the falling edge, so it has half a cycle; the hops from scan_in and to scan_out have their
+# ports' budgets, which leave about as much in functional mode. With the regions always in one
+# order and each run the same way, a chain of the east column passed from the east strip's
+# egress registers, by the north edge, to the west end of the south strip, and that hop missed
+# setup by 148 ps at placement.
+proc region_order {parts start finish} {
+  set best ""
+  foreach names [permutations [dict keys $parts]] {
+    set count [llength $names]
+    for {set turn 0} {$turn < (1 << $count)} {incr turn} {
+      set hops {}
+      set here $start
+      set index 0
+      foreach name $names {
+        set part [dict get $parts $name]
+        if {($turn >> $index) & 1} {
+          set first [lindex $part end]
+          set last [lindex $part 0]
+        } else {
+          set first [lindex $part 0]
+          set last [lindex $part end]
+        }
+        lappend hops [hop_cost $here $first]
+        set here $last
+        incr index
+      }
+      lappend hops [hop_cost $here $finish]
+      set cost [list [tcl::mathfunc::max {*}$hops] [tcl::mathop::+ {*}$hops]]
+      if {$best eq "" || [lindex $cost 0] < [lindex $best_cost 0] ||
+          ([lindex $cost 0] == [lindex $best_cost 0] && [lindex $cost 1] < [lindex $best_cost 1])} {
+        set best [list $names $turn]
+        set best_cost $cost
+      }
+    }
+  }
+  lassign $best names turn
+  set order {}
+  set labels {}
+  set index 0
+  foreach name $names {
+    set part [dict get $parts $name]
+    if {($turn >> $index) & 1} {
+      set part [lreverse $part]
+      lappend labels "$name (reversed)"
+    } else {
+      lappend labels $name
+    }
+    lappend order {*}$part
+    incr index
+  }
+  set unit [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  puts [format "Scan regions in the order %s: costliest hop %.1f um, all hops %.1f um" [join $labels ", "] \
+    [expr {[lindex $best_cost 0] / $unit}] [expr {[lindex $best_cost 1] / $unit}]]
+  return $order
+}
+
+proc permutations {items} {
+  if {[llength $items] <= 1} {
+    return [list $items]
+  }
+  set result {}
+  foreach item $items {
+    set rest [lsearch -all -inline -not -exact $items $item]
+    foreach tail [permutations $rest] {
+      lappend result [concat [list $item] $tail]
+    }
+  }
+  return $result
+}
+
 # Stitch each chain
 # At the top, each chain runs through one clock region after another, and a lockup latch on
 # the clock of the last flop of a region holds its data for half a cycle into the next region.
-# The south strip comes last, so that a chain ends near the scan pins on the south edge: ending
-# in the north strip, one chain's last flop missed the scan_out budget by 218 ps.
+# The regions' order and directions come from region_order, which also counts the way from the
+# chain's last flop to scan_out: ending in the north strip, one chain's last flop missed the
+# scan_out budget by 218 ps.
+#
+# A lockup latch halves the time of its hop, since it opens on the falling edge, and it guards
+# hold only where the two regions' clocks may differ by more than a hop's own delay. A hop longer
+# than SCAN_LOCKUP_MAX_UM therefore takes no latch: its wire's delay guards hold, and the hold
+# repair after the tree sees it as any other scan path. Crossing 150 um and more of the strips
+# and the edge of the reorder unit, such half-cycle hops missed setup by 114 to 148 ps at placement.
 set lockup [expr {[info exists ::env(SCAN_LOCKUP_LATCH)] ? [[ord::get_db] findMaster $::env(SCAN_LOCKUP_LATCH)] : ""}]
 set lockups 0
+set long_hops 0
+
+# The centre of an instance
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
 
 # Split the flops into columns, and give a column without a register that reset clears the
 # nearest such register of another column that has more than one
@@ -216,9 +336,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     utl::error FLW 731 "No register that reset clears outside the synchronisers for scan chain $chain."
   }
   lassign $best distance donor index flop
-  lset columns $donor [lreplace [lindex $columns $donor] $index $index]
-  lset columns $chain [concat $column [list $flop]]
-  puts "Scan chain $chain takes [[lindex $flop 2] getName] to end on"
+  # The column gives back its flop nearest the donor's, so that the chains keep their lengths: on
+  # the top, the west column that gave two such registers was four flops shorter than the longest
+  set donor_column [lreplace [lindex $columns $donor] $index $index]
+  set dx [expr {([lindex $donor_column 0 0] + [lindex $donor_column end 0]) / 2}]
+  set back 0
+  for {set i 1} {$i < [llength $column]} {incr i} {
+    if {abs([lindex $column $i 0] - $dx) < abs([lindex $column $back 0] - $dx)} {
+      set back $i
+    }
+  }
+  set given [lindex $column $back]
+  lset columns $donor [lsort -integer -index 0 [concat $donor_column [list $given]]]
+  lset columns $chain [concat [lreplace $column $back $back] [list $flop]]
+  puts "Scan chain $chain takes [[lindex $flop 2] getName] to end on, and gives [[lindex $given 2] getName]"
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -227,15 +358,23 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   foreach flop $column {
     dict lappend regions [clock_region $flop] $flop
   }
-  set order {}
+  set port [expr {$::env(SCAN_FIRST_CHAIN) + $chain}]
+  set parts {}
   foreach region {west north channel east south core} {
     if {![dict exists $regions $region]} {
       continue
     }
     set part [dict get $regions $region]
     set half [expr {[llength $part] / 2}]
-    lappend order {*}[serpentine [lrange $part 0 [expr {$half - 1}]] $band 1] \
-      {*}[serpentine [lrange $part $half end] $band 0]
+    dict set parts $region [concat [serpentine [lrange $part 0 [expr {$half - 1}]] $band 1] \
+      [serpentine [lrange $part $half end] $band 0]]
+  }
+  set order {}
+  if {[dict size $parts] > 1} {
+    set order [region_order $parts [port_centre $block "scan_in\[$port\]"] \
+      [port_centre $block "scan_out\[$port\]"]]
+  } else {
+    set order [lindex $parts 1]
   }
   set insts [lmap flop $order {lindex $flop 2}]
   set region_of {}
@@ -259,13 +398,15 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   set insts [concat [lreplace $insts $index $index] [list [lindex $insts $index]]]
 
-  set port [expr {$::env(SCAN_FIRST_CHAIN) + $chain}]
   set previous [chain_start $block "scan_in\[$port\]"]
   set region ""
   set last_inst ""
   foreach inst $insts {
     set here [dict get $region_of $inst]
-    if {$lockup ne "" && $last_inst ne "" && $here ne $region} {
+    if {$lockup ne "" && $last_inst ne "" && $here ne $region &&
+        [distance [centre $last_inst] [centre $inst]] > [um $::env(SCAN_LOCKUP_MAX_UM)]} {
+      incr long_hops
+    } elseif {$lockup ne "" && $last_inst ne "" && $here ne $region} {
       set latch [odb::dbInst_create $block $lockup "scan_lockup_[incr lockups]"]
       [$latch findITerm D] connect $previous
       [$latch findITerm CLK] connect [[$last_inst findITerm CLK] getNet]
@@ -306,4 +447,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   $end connect $previous
   puts "Scan chain $port: [llength $insts] flops, [[lindex $insts 0] getName] to [$tail getName]"
 }
-puts "Scan lockup latches: $lockups"
+if {$lockup ne ""} {
+  puts "Scan lockup latches: $lockups; region changes over more than $::env(SCAN_LOCKUP_MAX_UM) um without one: $long_hops"
+} else {
+  puts "Scan lockup latches: $lockups"
+}
