@@ -72,6 +72,11 @@ export POST_RESIZE_TCL = $(LEVEL_DIR)/resize_done.tcl
 # Repair the worst 5% of the failing endpoints only: the full repair at the top ran for over 20 minutes
 # without converging, on paths that cross the die in one cycle.
 export TNS_END_PERCENT = 5
+# The second crossbar's slot register selects every read-lane bit's rotation: its buffer trees are
+# rebuilt from the placed loads after global placement (flow/scripts/select_tree.tcl).
+export SELECT_TREE_REGISTERS = u_xbar_out.u_slot.slot*
+export SELECT_TREE_BUFFER = BUFx6f_ASAP7_75t_R
+export SELECT_TREE_LEAF = 32
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 12
 # The chains take a lockup latch where they pass from one clock region to the next.

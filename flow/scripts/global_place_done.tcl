@@ -12,4 +12,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 puts "Feedthroughs: $count nets freed"
 
+# Wide select nets get their buffer trees from the placed loads (the top)
+if {[info exists ::env(SELECT_TREE_REGISTERS)]} {
+  source $::env(FLOW_DIR)/scripts/select_tree.tcl
+}
+
 source $::env(FLOW_DIR)/scripts/scan_stitch.tcl
