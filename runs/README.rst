@@ -95,9 +95,47 @@ global-route trial on the placed database. Area is the standard-cell area withou
      - not run
      - not run
      - 9,581
+   * - ``lbs_tile``
+     - 58c6bb2
+     - placement, functional mode
+     - +3.5
+     - 0
+     - -6.9
+     - not run
+     - not run
+     - not read
+   * - ``lbs_reorder``
+     - 620dfe9
+     - placement, functional mode
+     - +0.7
+     - 0
+     - -7.0
+     - not run
+     - not run
+     - not read
+   * - ``lbs_slice``
+     - d764d21
+     - placement, functional mode
+     - -148.2
+     - -214.0
+     - not judged
+     - not run
+     - not run
+     - not read
+   * - ``lbs_slice``
+     - 4bcd052
+     - placement, functional mode
+     - -19.7
+     - -20.1
+     - not judged (-125.3 with ideal clocks)
+     - not run
+     - not run
+     - not read
 
-These rows are on RTL f7b6c09 (the top from 0866710 on is in ``top_rtl_timing.rst``). Their reports are
-``build/<level>/reports/3_place_summary.txt`` (``make report-<level>``).
+The first rows are on RTL f7b6c09 (the top from 0866710 on is in ``top_rtl_timing.rst``). Their reports are
+``build/<level>/reports/3_place_summary.txt`` (``make report-<level>``). The rows marked "functional mode" are on the
+freeze's RTL (3dc9085), from ``make report-func-<level>`` (sign-off's functional mode, ``scan_en`` held low, hold at FF);
+the top's are in ``top_place_scan_select.rst``.
 
 Layout runs
 -----------
@@ -283,3 +321,5 @@ Records
 - ``top_place_views.rst``: partition views written before the clock tree, and the crossbar channel without rows.
 - ``top_place_legalisation.rst``: the top's setup repair undone by legalisation.
 - ``bench_throughput.rst``: the testbench figures that led to the four-entry pool and a longer warm-up.
+- ``top_place_scan_select.rst``: the top's scan ports, chain hops and lockup latches, its credit station and the second
+  crossbar's select trees, which took the top's placed setup from -148.2 to -19.7 ps.
