@@ -6,6 +6,7 @@
 # (-60.7 ps at placement into the reorder unit's rx pins). Its three flops stand in the
 # middle of the channel, so that the tree spreads both ways.
 source $::env(FLOW_DIR)/scripts/units.tcl
+source $::env(LEVEL_DIR)/partitions.tcl
 
 set block [ord::get_db_block]
 set flops {}
@@ -19,21 +20,7 @@ if {[llength $flops] != 3} {
 }
 
 # The channel between the last tile and the reorder unit
-set west 0
-set east 0
-foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    lbs_tile {
-      set west [expr {max($west, [[$inst getBBox] xMax])}]
-    }
-    lbs_reorder {
-      set east [[$inst getBBox] xMin]
-    }
-  }
-}
-if {$east <= $west} {
-  utl::error FLW 780 "No channel between the tiles and the reorder unit."
-}
+lassign [crossbar_channel $block] west east
 set middle_y [expr {[um $::env(PARTITION_ORIGIN_Y)] + [um 122]}]
 
 # Three rows from the middle up, each flop centred in the channel

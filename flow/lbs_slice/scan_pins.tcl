@@ -7,6 +7,7 @@
 # of 470 ps). The east column's own chain (the last) takes its ports below the second crossbar's
 # channel, in the middle of the flops that it holds in the south strip.
 source $::env(FLOW_DIR)/scripts/lanes.tcl
+source $::env(LEVEL_DIR)/partitions.tcl
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set m5 [[ord::get_db_tech] findLayer M5]
@@ -52,18 +53,7 @@ if {$placed != 24} {
 }
 
 # The east column's chain below the second crossbar's channel
-set last_tile_x 0
-set reorder_x 0
-foreach inst [$block getInsts] {
-  switch [[$inst getMaster] getName] {
-    lbs_tile {
-      set last_tile_x [expr {max($last_tile_x, [[$inst getBBox] xMax])}]
-    }
-    lbs_reorder {
-      set reorder_x [[$inst getBBox] xMin]
-    }
-  }
-}
+lassign [crossbar_channel $block] last_tile_x reorder_x
 set chain [expr {$::env(SCAN_FIRST_CHAIN) + $::env(SCAN_CHAINS) - 1}]
 place_row_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] south [dbu_to_um [expr {($last_tile_x + $reorder_x) / 2}]]
 foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {

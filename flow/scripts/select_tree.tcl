@@ -68,14 +68,8 @@ proc select_build {block net loads name} {
     if {[llength $part] == 0} {
       continue
     }
-    set x 0
-    set y 0
-    foreach point $part {
-      incr x [lindex $point 0]
-      incr y [lindex $point 1]
-    }
     set buffer [odb::dbInst_create $block $::select_buffer "${name}_$group"]
-    $buffer setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+    $buffer setLocation {*}[centroid $part]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set out [odb::dbNet_create $block "${name}_$group"]

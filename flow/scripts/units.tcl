@@ -9,3 +9,14 @@ proc um {value} {
 proc dbu_to_um {value} {
   return [expr {$value / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
 }
+
+# The mean of a list of points, each a list starting with x and y
+proc centroid {points} {
+  set sum_x 0
+  set sum_y 0
+  foreach point $points {
+    incr sum_x [lindex $point 0]
+    incr sum_y [lindex $point 1]
+  }
+  return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
