@@ -294,6 +294,18 @@ with a group of the fan-in of the ``rx`` pins) stopped the global placer with GP
 5,852 um2 of fixed cells in the 2,925 um2 region and a negative utilisation. The flat netlist keeps names only for
 registers, so such a group has to be found by its connections.
 
+Two more groups of registers are fixed before global placement (``flow/lbs_slice/place_fixed.tcl``). The credit station's
+12 flops stand at the west end of the south strip, in its four rows nearest the tiles, ending at the west region's edge
+(``credit_station.tcl``): the credits come west along the strip from the reorder unit's pins in the middle of its south
+edge, and go up the west region to the ingress ports, both in rows that can hold buffers. The plan's first cut puts the
+station near the middle of the strip; from there the way to port 0, at the north end of the west region, would cross the
+tiles, and the placer, left to itself, put the station by port 0, where its inputs came straight over the tiles (-29 ps
+at placement). The second crossbar's three slot flops stand in the middle of its channel (``crossbar_slot.tcl``), and
+after global placement the buffers behind their outputs, which select the rotation of every read-lane bit (about 1,160
+and 2,030 loads), are replaced by trees of four-way nodes built from the placed loads, 32 loads a leaf
+(``flow/scripts/select_tree.tcl``): synthesis's buffers, strung along the channel by the placer, made a chain of seven.
+The figures are in ``runs/top_place_scan_select.rst``.
+
 Placed results
 --------------
 
