@@ -13,14 +13,47 @@ set die [$block getDieArea]
 set m5 [[ord::get_db_tech] findLayer M5]
 set m5_grid [lsort -integer [[$block findTrackGrid $m5] getGridX]]
 
-# The M5 track nearest x
-proc nearest_track {grid x} {
-  set best [lindex $grid 0]
+# The x of every pin already on the south edge
+proc south_pin_xs {block} {
+  set xs {}
+  set bottom [[$block getDieArea] yMin]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[$box yMin] == $bottom} {
+          lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+      }
+    }
+  }
+  return $xs
+}
+set ::south_xs [south_pin_xs $block]
+
+# The M5 track nearest x that stands at least two tracks from every pin on the south edge: the
+# descriptor outputs and the clock take every third track below tile 2, where that tile's scan
+# pins stand, and a port on the same track stopped global routing (GRT-0080)
+proc free_track {grid x pitch} {
+  set best ""
   foreach track $grid {
-    if {abs($track - $x) < abs($best - $x)} {
+    if {$best ne "" && abs($track - $x) >= abs($best - $x)} {
+      continue
+    }
+    set free 1
+    foreach used $::south_xs {
+      if {abs($track - $used) < 2 * $pitch} {
+        set free 0
+        break
+      }
+    }
+    if {$free} {
       set best $track
     }
   }
+  if {$best eq ""} {
+    utl::error FLW 782 "No free M5 track on the south edge."
+  }
+  lappend ::south_xs $best
   return $best
 }
 
@@ -39,7 +72,7 @@ foreach inst [$block getInsts] {
     }
     set bterm [lindex [$net getBTerms] 0]
     set box [$iterm getBBox]
-    set x [nearest_track $m5_grid [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set x [free_track $m5_grid [expr {([$box xMin] + [$box xMax]) / 2}] [$m5 getPitch]]
     place_pin -pin_name [$bterm getName] -layer M5 -location [list [dbu_to_um $x] [dbu_to_um [$die yMin]]] \
       -force_to_die_boundary -placed_status
     foreach bpin [$bterm getBPins] {
@@ -62,3 +95,11 @@ foreach name [list "scan_in\[$chain\]" "scan_out\[$chain\]"] {
   }
 }
 puts "Scan ports: $placed below the partitions' own pins, chain $chain below the second crossbar's channel"
+
+# No two pins on the south edge may share a track
+set xs [lsort -integer [south_pin_xs $block]]
+for {set i 1} {$i < [llength $xs]} {incr i} {
+  if {[lindex $xs $i] - [lindex $xs [expr {$i - 1}]] < [$m5 getPitch]} {
+    utl::error FLW 783 [format "Two pins on the south edge at x %.3f um." [dbu_to_um [lindex $xs $i]]]
+  }
+}
