@@ -123,10 +123,10 @@ global-route trial on the placed database. Area is the standard-cell area withou
      - not run
      - not read
    * - ``lbs_slice``
-     - 4bcd052
+     - 01cb4a3
      - placement, functional mode
-     - -19.7
-     - -20.1
+     - -18.1
+     - -38.2
      - not judged (-125.3 with ideal clocks)
      - not run
      - not run
@@ -322,4 +322,4 @@ Records
 - ``top_place_legalisation.rst``: the top's setup repair undone by legalisation.
 - ``bench_throughput.rst``: the testbench figures that led to the four-entry pool and a longer warm-up.
 - ``top_place_scan_select.rst``: the top's scan ports, chain hops and lockup latches, its credit station and the second
-  crossbar's select trees, which took the top's placed setup from -148.2 to -19.7 ps.
+  crossbar's select trees, which took the top's placed setup from -148.2 to -18.1 ps.

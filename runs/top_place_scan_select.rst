@@ -5,7 +5,10 @@ Level ``lbs_slice`` placed at 943 ps on the RTL of the freeze (3dc9085), with th
 reorder unit flow 620dfe9. Each figure is from ``make report-func-lbs_slice`` on the top's ``3_place.odb``: setup at SS
 in sign-off's functional mode (``scan_en`` held low), ideal clocks, placement parasitics, 5% derates and 28 ps of
 uncertainty. The runs were made one after another in the build folder; only the last one's flow is committed as it ran
-(4bcd052).
+(01cb4a3). In 4bcd052, tile 2's scan ports stood on the descriptor outputs' tracks below that tile, and global routing
+stopped on them (GRT-0080); from 01cb4a3 each scan port keeps two M5 tracks from every other pin on the south edge, and
+the pin script fails at the floorplan on two pins sharing a track (seen to fail on a copy with ``scan_en`` moved onto
+``desc_out[0]``'s track: FLW-0783).
 
 .. list-table::
    :header-rows: 1
@@ -39,10 +42,15 @@ uncertainty. The runs were made one after another in the build folder; only the 
      - -548.2
      - the same select tree
    * - select trees rebuilt from the placed loads (4bcd052)
-     - **-19.7**
-     - **-20.1**
+     - -19.7
+     - -20.1
      - the slot register through three tree levels, the rotation and a long wire into ``rx[638]``; then ``eg0_ready`` into
        the egress 0 merge (-0.4)
+   * - scan ports kept two tracks from every other south-edge pin (01cb4a3, the committed flow)
+     - **-18.1**
+     - **-38.2**
+     - the configuration unit's merged reset stage to its output stage for the reorder unit (``reorder_inject_disarm[3]``)
+       and to the ingress ports' ``limit_open`` (-10.6)
 
 What each change does
 ---------------------
@@ -54,8 +62,8 @@ What each change does
   direction in which each region is run, is the one whose costliest hop is cheapest (``flow/scripts/scan_stitch.tcl``).
   A hop whose box overlaps a partition by more than 5 um costs four times its length, since no buffer stands there.
 - Lockup latches. A latch opens on the falling edge and leaves its hop half a cycle. The hops between regions are 150 um
-  and more here, so a latch now stands only on a hop within 50 um (``SCAN_LOCKUP_MAX_UM``); on this placement none did,
-  and eight region changes run without one. A longer hop's wire delay guards its hold, and the hold repair after the
+  and more here, so a latch now stands only on a hop within 50 um (``SCAN_LOCKUP_MAX_UM``); on the placement of 01cb4a3
+  none did, and six region changes run without one. A longer hop's wire delay guards its hold, and the hold repair after the
   clock tree sees it as any other scan path. Hold on these hops is not read at placement (ideal clocks).
 - Chain lengths. A column without a register that reset clears takes one from another column and now gives back its flop
   nearest that column, so the top's chains are 3,288 and 3,289 flops long (they were 3,286 to 3,290, and the floorplan
