@@ -72,7 +72,9 @@ proc select_build {block net loads name} {
     $buffer setLocation {*}[centroid $part]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set out [odb::dbNet_create $block "${name}_$group"]
+    # The net takes a name of its own: a buffer and a net of one name make the netlist unreadable
+    # (Yosys: "Cannot add cell ... because a signal with the same name was already created")
+    set out [odb::dbNet_create $block "${name}_${group}_out"]
     [$buffer findITerm Y] connect $out
     incr ::select_count
     set depth [expr {max($depth, 1 + [select_build $block $out [lmap point $part {lindex $point 2}] "${name}_$group"])}]
