@@ -90,3 +90,14 @@ Read again on their placed databases with the same report: tile (flow 58c6bb2) +
 Hold at the top at placement reads -125.3 ps at FF, from the reorder unit's ``eg_side`` outputs into the egress 0 merge. The
 top's clock is ideal there, while the reorder unit's view carries its built tree. That figure is not judged before the top's
 tree.
+
+The routed top of 01cb4a3
+-------------------------
+
+The top of 01cb4a3 was taken on through the clock tree, global routing and four detailed-routing passes (80 minutes at
+12 threads): global routing let 1,820 overflowing cells through (1,887 on d764d21), and the detailed router left 503
+markers (426 on d764d21). Its sign-off was stopped after the first checks: in its netlist each select-tree buffer and its
+output net had one name, so Yosys could not read the netlist (``equiv``, ``structure``, ``crossings``, ``gatesim``,
+``rtl`` and ``power`` ended in errors), and the 168 renamed nets had no parasitics. From 82a6b2f the nets are named
+``<buffer>_out``. No sign-off figure of that layout is used anywhere; the top's sign-off figures stay those of d764d21
+until the top is rebuilt.

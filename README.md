@@ -121,6 +121,11 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   the scan changes above, a credit station fixed at the west end of the south strip, and buffer trees for the second
   crossbar's slot register rebuilt from its placed loads (`runs/top_place_scan_select.rst`). The routed figures of this README
   are from flow d764d21 unless a later run is named.
+- **Top on the current flow.** The placement changes above (from e498311) were taken through routing once, on 01cb4a3:
+  1,820 overflowing cells let through global routing and 503 router markers after four passes. Its sign-off stopped at
+  the netlist, where a select-tree buffer and its net shared a name (fixed in 82a6b2f), so the top's sign-off figures in
+  this README are still those of flow d764d21, and the top has to be rebuilt and signed off on the current flow
+  (`runs/top_place_scan_select.rst`).
 - Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves (65,536 events or more), and
   one equivalent mutant in the ingress pool (`doc/verification.rst`).
 - The reference model executes a configuration request two cycles after taking it, as the RTL does, but starts its response
