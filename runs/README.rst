@@ -123,7 +123,7 @@ global-route trial on the placed database. Area is the standard-cell area withou
      - not run
      - not read
    * - ``lbs_slice``
-     - 01cb4a3
+     - 82a6b2f (and 01cb4a3)
      - placement, functional mode
      - -18.1
      - -38.2

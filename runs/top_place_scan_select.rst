@@ -5,7 +5,7 @@ Level ``lbs_slice`` placed at 943 ps on the RTL of the freeze (3dc9085), with th
 reorder unit flow 620dfe9. Each figure is from ``make report-func-lbs_slice`` on the top's ``3_place.odb``: setup at SS
 in sign-off's functional mode (``scan_en`` held low), ideal clocks, placement parasitics, 5% derates and 28 ps of
 uncertainty. The runs were made one after another in the build folder; only the last one's flow is committed as it ran
-(01cb4a3). In 4bcd052, tile 2's scan ports stood on the descriptor outputs' tracks below that tile, and global routing
+(82a6b2f). In 4bcd052, tile 2's scan ports stood on the descriptor outputs' tracks below that tile, and global routing
 stopped on them (GRT-0080); from 01cb4a3 each scan port keeps two M5 tracks from every other pin on the south edge, and
 the pin script fails at the floorplan on two pins sharing a track (seen to fail on a copy with ``scan_en`` moved onto
 ``desc_out[0]``'s track: FLW-0783).
@@ -46,7 +46,8 @@ the pin script fails at the floorplan on two pins sharing a track (seen to fail 
      - -20.1
      - the slot register through three tree levels, the rotation and a long wire into ``rx[638]``; then ``eg0_ready`` into
        the egress 0 merge (-0.4)
-   * - scan ports kept two tracks from every other south-edge pin (01cb4a3, the committed flow)
+   * - scan ports kept two tracks from every other south-edge pin (01cb4a3; repeated on 82a6b2f, whose select-tree
+       nets have names of their own, with the same figures)
      - **-18.1**
      - **-38.2**
      - the configuration unit's merged reset stage to its output stage for the reorder unit (``reorder_inject_disarm[3]``)

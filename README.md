@@ -22,7 +22,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 |---|---|---|---|
 | clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 58c6bb2, reorder flow 620dfe9, top d764d21 |
 | setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-46.0 ps** (43 endpoints), reorder unit **-56.6 ps** (738), top **-935.1 ps** (1,761 endpoints: the configuration unit's reset copy over wires that detour round the partitions) | sign-off |
-| setup at placement, functional mode | within about 5% of the period (-47 ps) | tile +3.5 ps, reorder unit +0.7 ps, top -18.1 ps | `make report-func-LEVEL` on tile 58c6bb2, reorder 620dfe9, top 01cb4a3 |
+| setup at placement, functional mode | within about 5% of the period (-47 ps) | tile +3.5 ps, reorder unit +0.7 ps, top -18.1 ps | `make report-func-LEVEL` on tile 58c6bb2, reorder 620dfe9, top 82a6b2f |
 | hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-144.8 ps** at SS (scan hops); top **-92.4 ps** at SS (`desc_in` into stage 1) | sign-off |
 | clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **107.2 ps**, top **74.9 ps** (the egress merge, 809 of 10,120 port registers over) | sign-off, check `clocks` |
 | clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **114.2 ps** (1 pin); top 55.3 ps | sign-off, check `clocks` |
@@ -117,7 +117,7 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   global route broke the tile's copy (798,747 markers), so it is off (`ECO_ROUNDS = 0`) and no level has had it.
 - **Placement target of the trial netlist: met.** In sign-off's functional mode at placement (`make report-func-LEVEL`,
   SS, ideal clocks) the tile reads +3.5 ps (flow 58c6bb2), the reorder unit +0.7 ps (flow 620dfe9) and the top -18.1 ps
-  (TNS -38.2 ps, flow 01cb4a3), against the target of about -47 ps. The top came from -148.2 ps on flow d764d21 through
+  (TNS -38.2 ps, flow 82a6b2f), against the target of about -47 ps. The top came from -148.2 ps on flow d764d21 through
   the scan changes above, a credit station fixed at the west end of the south strip, and buffer trees for the second
   crossbar's slot register rebuilt from its placed loads (`runs/top_place_scan_select.rst`). The routed figures of this README
   are from flow d764d21 unless a later run is named.
