@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["func"]
 period_ns = 0.943
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the RTL freeze: 52% starting utilization, 146.016 x 244 um
+[[goal]]
+figure = "die_area_um2"
+max = 35628

@@ -79,3 +79,8 @@ min = 990
 figure = "bench_desc_latency_cycles"
 min = 2
 max = 2
+
+# Die at the RTL freeze: 550 x 275 um, from the partitions' outlines, channels and strips
+[[goal]]
+figure = "die_area_um2"
+max = 151250

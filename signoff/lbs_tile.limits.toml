@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["func"]
 period_ns = 0.943
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at the RTL freeze: 47% starting utilization, 72.954 x 244 um
+[[goal]]
+figure = "die_area_um2"
+max = 17801
