@@ -111,14 +111,13 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_si
 # on to detailed routing with them. The repair after global routing is left out in this pass: its
 # figure then was -216.7 ps on scan_out, with scan enable timed at speed in the flow.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 20 -congestion_report_iter_step 5 -verbose -allow_congestion
-export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
+# Global routing runs on copies of the partitions' views without their M6 obstruction, and the
+# top blocks M6 over them itself, so that M7 stays open over the partitions (route_views.tcl).
+export PRE_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/route_views.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_done.tcl
 # The kit has no antenna diode, so antenna repair finds nothing to insert; after a route with
 # overflow it left the global routes unreadable for parasitic estimation (EST-0005).
 export SKIP_ANTENNA_REPAIR = 1
 export SKIP_INCREMENTAL_REPAIR = 1
-# Detailed routing stops after its fourth pass, so that the stage ends within the session: the
-# global route ends with 5,183 overflowing cells (1,464 of them jogs of the descriptor bus over
-# tile 2, where the top has no horizontal layer), and the markers left are listed as open.
-export DETAILED_ROUTE_END_ITERATION = 3
 # The ECO's incremental global route lets the same overflow through.
 export ECO_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
