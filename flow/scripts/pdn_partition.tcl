@@ -27,6 +27,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 # rails; with the straps ending exactly on the keep-out's edge, the rail there got no via and
 # VSS dropped 3.8%.
 set masters [lsort -unique [lmap inst [find_macros] {[$inst getMaster] getName}]]
+set narrow [expr {[info exists ::env(PDN_NARROW_SRAM)] ? $::env(PDN_NARROW_SRAM) : ""}]
+set masters [lsearch -all -inline -not -exact $masters $narrow]
 puts "SRAM grid over $masters"
 set halo_x $::env(MACRO_ROWS_HALO_X)
 set halo_y [expr {$::env(MACRO_ROWS_HALO_Y) - 0.27}]
@@ -36,3 +38,17 @@ add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(
   -pitch $::env(PDN_SRAM_M5_PITCH) -offset $::env(PDN_SRAM_M5_OFFSET)
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# Grid of a short SRAM
+# An SRAM only 6 um tall lies under one M6 strap of each net, and its M4 bars take their current
+# from the few M5 straps that cross them. Those straps stand closer and wider over it, so that each
+# bar has more vias, with two cuts each.
+if {$narrow ne ""} {
+  puts "Short SRAM grid over $narrow"
+  define_pdn_grid -name narrow -macro -cells $narrow -voltage_domains CORE \
+    -halo [list $halo_x $halo_y $halo_x $halo_y]
+  add_pdn_stripe -grid narrow -layer M5 -width $::env(PDN_NARROW_SRAM_M5_WIDTH) \
+    -spacing $::env(PDN_M5_SPACING) -pitch $::env(PDN_NARROW_SRAM_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
+  add_pdn_connect -grid narrow -layers {M4 M5}
+  add_pdn_connect -grid narrow -layers {M5 M6}
+}
