@@ -1,7 +1,7 @@
 # Scan chain stitching
 
 # Chains are stitched by location after global placement. The scan flops are split into
-# SCAN_CHAINS columns of equal count, west to east. Column i becomes chain f + i, with f the
+# SCAN_CHAINS columns of equal count, west to east (or rows, see below). Column i becomes chain f + i, with f the
 # SCAN_FIRST_CHAIN, and runs from its scan_in up the west half of the column and down the
 # east half to its scan_out, in a serpentine of 2 um bands. SDFH has only QN, so every flop
 # inverts: a chain of odd length ends in an inverter, and scan_out repeats scan_in.
@@ -293,12 +293,20 @@ proc resettable {flop} {
   set name [[lindex $flop 2] getName]
   return [expr {[string match {*$_SDFF*} $name] && ![string match $::env(SCAN_SYNC_PATTERN) $name]}]
 }
+# With SCAN_CHAIN_SPLIT = rows, the flops are split into rows of equal count instead, north to
+# south, and each row is then taken west to east like a column. In the reorder unit a row is an
+# output's band, so that no hop runs between the clock branches of two outputs.
+set split [expr {[info exists ::env(SCAN_CHAIN_SPLIT)] ? $::env(SCAN_CHAIN_SPLIT) : "columns"}]
+if {$split eq "rows"} {
+  set flops [lsort -integer -decreasing -index 1 $flops]
+}
 set columns {}
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last [expr {($chain + 1) * $total / $chains - 1}]
-  lappend columns [lrange $flops $first $last]
+  lappend columns [lsort -integer -index 0 [lrange $flops $first $last]]
 }
+puts "Scan chains split into $chains $split"
 for {set chain 0} {$chain < $chains} {incr chain} {
   set column [lindex $columns $chain]
   set found 0
