@@ -15,6 +15,11 @@ if {![info exists ::clock_balanced]} {
   balance_clock_taps $taps
 }
 
+# Bring the free leaves to the mean (the reorder unit)
+if {[info exists ::env(CLOCK_FREE_LEAF_SKEW_PS)]} {
+  source $::env(FLOW_DIR)/scripts/clock_free_leaves.tcl
+}
+
 # Hang each SRAM on its clock's tree
 # The SRAMs need 50 ps of hold on every input. Each one goes on the net of its clock's ungated
 # tree, near its clock pin, whose arrival at the SRAM comes nearest to 40 ps before the earliest
