@@ -88,7 +88,7 @@ run_script = \
 	REPORT_STAGE=$(REPORT_STAGE) openroad -no_init -exit -threads $(NUM_CORES) $(CURDIR)/flow/scripts/$(2) \
 	2>&1 | grep -v -e STA-1111 -e STA-1140 -e '^read_liberty' | tee $(CURDIR)/build/$(1)/reports/$(REPORT_STAGE)_$(3).txt
 
-.PHONY: $(foreach report,cells report report-func congestion images clean,$(addprefix $(report)-,$(LEVELS)))
+.PHONY: $(foreach report,cells report report-func congestion images ir-map clean,$(addprefix $(report)-,$(LEVELS)))
 $(addprefix cells-,$(LEVELS)): cells-%:
 	$(PYTHON_EXE) flow/scripts/cell_count.py build/$*/reports/asap7/$*/base/synth_stat.txt
 
@@ -106,6 +106,15 @@ $(addprefix images-,$(LEVELS)): images-%:
 	mkdir -p build/$*/images
 	IMAGE_DB=build/$*/results/asap7/$*/base/$(REPORT_STAGE).odb IMAGE_PREFIX=build/$*/images/$(REPORT_STAGE) \
 		QT_QPA_PLATFORM=offscreen openroad -no_init -exit -threads $(NUM_CORES) flow/scripts/images.tcl
+
+# Static IR drop map from the voltages of a sign-off run (IR_DIR), drawn red at IR_LIMIT percent
+IR_LIMIT ?= 0.5
+$(addprefix ir-map-,$(LEVELS)): ir-map-%:
+	$(call orfs,$*,vars)
+	mkdir -p build/$*/images
+	ir=$(or $(IR_DIR),$(SIGNOFF_OUT)/$*/ir); source $(call level_vars,$*) && set -- $$DIE_AREA && \
+		$(PYTHON_EXE) flow/scripts/ir_map.py --power $$ir/VDD.voltage.csv --ground $$ir/VSS.voltage.csv \
+		--width $$3 --height $$4 --limit $(IR_LIMIT) build/$*/images/ir_drop.png
 
 $(addprefix clean-,$(LEVELS)): clean-%:
 	rm -rf build/$*
