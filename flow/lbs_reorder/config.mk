@@ -28,25 +28,14 @@ export FOOTPRINT_TCL = $(LEVEL_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 
 # Placement
-# One scan chain for each output's band, north to south.
 export PLACE_DENSITY = 0.40
 export SCAN_CHAINS = 4
-export SCAN_CHAIN_SPLIT = rows
 export REORDER_WEST_COLUMN_UM = 28.08
 
 # Power grid
-# The 64x28 SRAMs took their current through five M5 straps of each net, one via of two cuts on
-# each of their eight M4 bars, and dropped 1.08% (limit 0.5%) whatever the core straps' pitch.
-# Over them the straps are 0.216 um wide at a 1.08 um pitch: 14 of each net, with two cuts a via.
+# M5 straps closer than the common 5.4 um: VDD dropped 1.08% and VSS 1.06% (limit 0.5%) at output 2's
+# 64x28 SRAM with 5.4 um; the tile's drop fell from 0.503% to 0.39% with the same change.
 export PDN_M5_PITCH = 4.32
-export PDN_NARROW_SRAM = fakeram7_64x28
-export PDN_NARROW_SRAM_M5_WIDTH = 0.216
-export PDN_NARROW_SRAM_M5_PITCH = 1.08
-
-# Clock tree
-export CLOCK_FREE_LEAF_SKEW_PS = 25
-export CLOCK_FREE_LEAF_BUFFER = BUFx8_ASAP7_75t_L
-export CLOCK_FREE_LEAF_REACH_UM = 100
 
 # Global routing
 # The first detailed-routing pass left 13,877 markers, most of them M2 shorts (1,573) and M3
