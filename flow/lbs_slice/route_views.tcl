@@ -14,6 +14,7 @@ set ::route_view_blockages {}
 set ::route_view_swaps {}
 
 # Write each partition's LEF without its M6 obstruction
+# The copies stay out of the results folder, where the GDS merge would read them as a second set of masters.
 foreach lef $::env(ADDITIONAL_LEFS) {
   set name [file rootname [file tail $lef]]
   if {$name ni {lbs_tile lbs_reorder}} {
@@ -26,7 +27,8 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   if {$dropped != 1} {
     utl::error FLW 790 "$lef has no single M6 obstruction to leave out of its routing view."
   }
-  set route_lef $::env(RESULTS_DIR)/${name}_route.lef
+  file mkdir $::env(OBJECTS_DIR)/route_views
+  set route_lef $::env(OBJECTS_DIR)/route_views/${name}_route.lef
   set file [open $route_lef w]
   puts -nonewline $file $copy
   close $file
