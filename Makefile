@@ -40,6 +40,14 @@ $(stage)-$(1):
 endef
 $(foreach level,$(LEVELS),$(eval $(call level_stages,$(level))))
 
+# Timing ECO on a level's routed database
+# flow/scripts/eco.tcl runs in the filler step on 5_2_route.odb, which it leaves as it is, so the
+# target can be run again; the steps after it are run again to the GDS. ECO_ROUNDS on the command
+# line sets the rounds (default one), and a level's config.mk sets them for its own flow.
+.PHONY: $(addprefix eco-,$(LEVELS))
+$(addprefix eco-,$(LEVELS)): eco-%:
+	$(call orfs,$*,do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds ECO_ROUNDS=$(or $(ECO_ROUNDS),1))
+
 # Views of a partition for the top, one corner a session
 # flow/scripts/abstract_views.tcl writes them from the routed partition, or to start the top early
 # from one with its tree (ABSTRACT_SOURCE=4_cts) or a placed one with ideal clocks (3_place).

@@ -86,13 +86,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/scripts/post_cts.tcl
 
 # Timing ECO on the routed database, before the filler cells (flow/scripts/eco.tcl)
-# Off: on a copy of the tile's routed database the hold repair ran, but the detailed route after
-# the incremental global route left 798,747 markers and broken nets (checkConnectivity), so the
-# ECO is not part of the flow until its routing step is mended.
+# Off by default. A level sets ECO_ROUNDS in its config.mk to take the ECO in its flow, and
+# make eco-LEVEL runs it on a level's routed database.
 export PRE_FILLCELL_TCL = $(FLOW_DIR)/scripts/eco.tcl
 export ECO_ROUNDS = 0
 export ECO_HOLD_MARGIN = 8
 export ECO_MAX_BUFFER_PERCENT = 10
+export ECO_MAX_ITERATIONS = 300
+export ECO_SETUP_SEQUENCE = sizeup
 export ECO_SDC = $(SDC_FILE)
 
 # Final report
