@@ -13,8 +13,8 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 # Extract the routed wires and annotate every corner with them
-# Extraction runs on a copy of the database in a session of its own: in this session it reorders
-# the wires, and the detailed router then read them wrongly (over 300,000 markers in its first pass).
+# Extraction runs on a copy of the database in a session of its own: after an extraction in this
+# session the detailed router read the wires wrongly (over 300,000 markers in its first pass).
 proc eco_parasitics {spef} {
   set copy [file rootname $spef].odb
   write_db $copy
