@@ -32,32 +32,73 @@ outline, by a short script over the guides that the router wrote (kept outside t
 One net's guides (``desc_middle[27]``) run from x = 234 um in the north strip west to the channel between tiles 0 and 1
 (x = 144 um), down that channel on M3 and back east along the south strip on M4: the router used no M7 over any partition.
 
-Why M7 over the partitions is closed
+Why M7 over the partitions was closed
 ------------------------------------
 
-The global router's resource table gives each layer's tracks summed over its cells. With the partitions as BLOCK masters
-(as their LEFs declare them), M7 had 1,051,947 resources, about a quarter of the die's, the same share as M2 to M6, which
-the partitions' LEFs obstruct: the router kept M7 closed over the partitions too, although no obstruction, pin or supply
-shape of theirs is on M7 (the top's M7 straps take about a tenth of the layer). A trial in which only one net was routed
-gave the same table with each of these changes to the loaded database:
+The global router's resource table gives each layer's tracks summed over its cells. The trials below loaded the top with
+its tree (flow 01cb4a3, whose placement and tree equal those of 82a6b2f) and ran one global route with every layer
+adjustment at zero, so that the table shows the tracks that the router takes as free.
 
 .. list-table::
    :header-rows: 1
 
    * - change for the trial
      - M7 resources
-   * - none (BLOCK masters)
+   * - none (partitions as BLOCK masters, M2 to M7)
      - 1,051,947
    * - partitions typed CORE
      - 3,663,603
-   * - top layer M8 instead of M7
-     - M7 2,148,055, M8 2,792,076
+   * - routing range up to M8
+     - 2,148,055
+   * - routing range up to M9
+     - 2,148,055
+   * - routing range up to M8, the top's M7 straps removed
+     - 2,452,416
+   * - partitions' LEFs without their M6 obstruction, range up to M8
+     - 3,663,603
+   * - partitions' LEFs without their M6 obstruction, the top's own M6 blockage over each partition, M2 to M7
+     - 3,663,603
 
-With the partitions typed CORE for a whole global route, the bus ran over tile 2 on M7 (90,476 um of its guides there),
-but the router then took the lane pins on the partitions' edges as cell pins inside the outline and overflowed there
-(13,703 in all, 8,854 on M6, at x = 221 to 224 um and 314 to 320 um beside tile 2's neighbours, on ``rd_in`` and
-``wr_in``). The flow therefore keeps the BLOCK masters, and the bus keeps the channels. The cause in the router was not
-found; it is listed under "What is open" in the README.
+The M6 obstruction of a BLOCK master closes the layer above it in the global router: all of M7 over the partitions when M7
+is the last layer of the range, and 58% of it when the range goes on to M8. A blockage of the top's own on M6 over the
+same area closes M6 only. Neither the partitions' supply pins on M6 nor the top's M7 straps account for it.
+
+The fix
+-------
+
+Global routing now runs on copies of the partitions' views without their M6 obstruction, and the top places an M6
+blockage over each partition in their place (``flow/lbs_slice/route_views.tcl``). The blockage leaves 0.57 um free at each
+edge, one global-routing cell, so that the lane pins there (0.07 um deep on M6) keep their access. After global routing the
+partitions get their own views back and the blockages are removed (``flow/lbs_slice/global_route_done.tcl``), so that
+detailed routing, the GDS and sign-off see the real LEFs. The routing range stays M2 to M7.
+
+Each row below is the flow's own global-routing stage (pin access, clock nets first, 20 congestion passes) on the same
+placed top with its tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - global routing
+     - overflow (all layers)
+     - bus bits in one M7 run over tile 2
+   * - real views, M2 to M7 (01cb4a3's flow run)
+     - 1,820
+     - 0
+   * - real views, M2 to M8 with M8's capacity at zero
+     - 2,682 (2,548 on M6)
+     - 29 with over 200 um of M7 over tile 2
+   * - routing views and the top's M6 blockage, M2 to M7 (9777c37)
+     - 0
+     - 348 of 512
+   * - the same, with M3, M5 and M7 in the channels beside tile 2 derated by 0.8
+     - 4,039
+     - not read
+
+With the range up to M8 the bus ran partly over tile 1 and went down to M6 over the partitions, where it has no tracks.
+With the routing views, 348 bits run straight over tile 2 on M7. The other 164, the bits nearest tile 2's west and east
+edges, run down the 8 um channels beside it (85 on M3, 59 on M5, 20 on M7 over the channel), a few um from their
+straight line. Derating the channels to push them over the tile made the channels' own nets overflow, so the flow keeps
+the channels as they are.
 
 What the layout keeps
 ---------------------
@@ -76,3 +117,40 @@ overflowing cells (M6 1,856), against 5,183 in the previous layout (69a417b), wh
 (x = 225 to 325 um), where the detoured bus nets meet. Detailed routing left 33,777, 4,428, 3,415 and 426 markers after
 its four passes, against 5,524 after the fourth before. Sign-off on this layout is in ``runs/README.rst`` and
 ``signoff/pending``.
+
+The flow run on the routing views
+---------------------------------
+
+The top of flow e7ecca2 (placement and tree as in 82a6b2f, with the tile of 58c6bb2 and the reorder unit of 620dfe9) was
+routed from its tree on 10 threads. Global routing ended with no overflow. Detailed routing ran to convergence without
+an end pass: 25,704 markers after its first pass, 4,001 after the second and none after the third, in 65 minutes at a
+peak of 26.9 GB. An earlier start of the same stage was stopped by the machine's memory during its first pass, while two
+other detailed routes ran beside it.
+
+The routed bus, read from the final DEF (``desc_middle`` nets, a run on M7 counted when it is over 100 um long):
+
+.. list-table::
+   :header-rows: 1
+
+   * - where the bit runs
+     - bits
+   * - on M7 over tile 2
+     - 348
+   * - on M7 over the channels beside tile 2
+     - 20
+   * - on M3 and M5 down the channels beside tile 2
+     - 144
+
+Of the 368 bits on M7, about 115 run within a site of their pin's x, 202 within 1 um and 246 within 5 um; the farthest
+runs 33 um from it. The M7 straps of the top (0.544 um pairs every 10.8 um) stand across the bus's span, so a bit whose
+x falls under a strap pair takes the nearest free track, and the bits beside tile 2's edges take the channels. The
+specification's aim, every bit on M7 within a site of its straight line, is therefore not met.
+
+Sign-off of this layout (``runs/README.rst``, ``signoff/pending``) passes the routing check (no marker). LVS reads 8
+shorts, all between neighbouring lane pins on partition edges (``rx[729]`` to ``rx[730]``, ``rd_in[1050]`` to
+``rd_in[1051]``, ``rd_in[1938]`` to ``wr_in[2586]`` and five more), against 14 on d764d21; their cause was not traced.
+The slew misses fell from 1,138 pins (worst 2.30 ns) to 943 (worst 1.25 ns), still at descriptor stage 2's inputs, where
+the bus nets carry no buffer.
+
+Not done in this run: the bus is not pre-routed, the M7 straps were not moved off the bus's tracks, and the M7 tracks were
+not assigned one to a bit.

@@ -12,9 +12,3 @@ lef = "build/lbs_reorder/results/asap7/lbs_reorder/base/lbs_reorder.lef"
 gds = "build/lbs_reorder/results/asap7/lbs_reorder/base/6_final.gds"
 lib = { slow = "build/lbs_reorder/results/asap7/lbs_reorder/base/lbs_reorder_slow.lib", typical = "build/lbs_reorder/results/asap7/lbs_reorder/base/lbs_reorder_typical.lib", fast = "build/lbs_reorder/results/asap7/lbs_reorder/base/lbs_reorder_fast.lib" }
 
-
-# Scan lockup latches, where a top chain passes from one clock region to the next
-[[allow]]
-what = "latch"
-names = ["scan_lockup_*"]
-reason = "lockup latches of the top's scan chains; they pass data only with scan_en high"
