@@ -302,6 +302,42 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 1,887 let through
      - 426 router markers (69 shorts); 25 deck markers in 5 rules on 308 of 1,540 windows; LVS 14 shorts
      - 9,749.2
+   * - ``lbs_slice``
+     - e7ecca2, routed to convergence on the partitions' views of 58c6bb2 and 620dfe9
+     - GDS, sign-off in pieces
+     - -221.2
+     - -65,650
+     - -58.6 (-82.7 at SS)
+     - 0
+     - no router marker; DRC TOPDRC; LVS 8 shorts
+     - 9,748.0
+   * - ``lbs_tile``
+     - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)
+     - GDS, sign-off
+     - -14.5 (-11.7 to registers)
+     - -139
+     - -2.8
+     - 0
+     - 0
+     - 2,184.8
+   * - ``lbs_tile``
+     - d1723c5, the ECO stage on a copy of 58c6bb2's routed tile
+     - GDS, sign-off of routing, slack, drc, placement, grid and lvs
+     - -32.9 (output; registers pass)
+     - not read
+     - -43.3
+     - 0
+     - 0
+     - not read
+   * - ``lbs_reorder``
+     - caca821 (trial, in ``reorder_closure.rst``; main keeps 620dfe9's settings)
+     - global routing, detailed routing stopped by the machine's memory
+     - -107.0 (tree)
+     - -21,720 (tree)
+     - -48.1 (tree)
+     - 0
+     - not run
+     - not read
 
 The reorder unit's and the top's figures marked "tree" are the flow's own after the clock tree and its repair, with
 placement parasitics. The top's trial variant (``FLOW_VARIANT=trial``, ``flow/lbs_slice/resize_moves.tcl``, no setup or
@@ -323,3 +359,8 @@ Records
 - ``bench_throughput.rst``: the testbench figures that led to the four-entry pool and a longer warm-up.
 - ``top_place_scan_select.rst``: the top's scan ports, chain hops and lockup latches, its credit station and the second
   crossbar's select trees, which took the top's placed setup from -148.2 to -18.1 ps.
+- ``top_desc_bus.rst``: why the global router kept M7 closed over the partitions, the routing views that open it, and the
+  top routed to convergence on them.
+- ``tile_closure.rst``: the tile's write-lane registers beside their clock gates and its feedthrough input buffers.
+- ``reorder_closure.rst``: the reorder unit's grid over its 64x28 SRAMs, its free clock leaves and its scan chains by band.
+- ``eco_stage.rst``: the ECO stage on the routed database, and why the earlier one left 798,747 markers.

@@ -20,12 +20,12 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 58c6bb2, reorder flow 620dfe9, top d764d21 |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-46.0 ps** (43 endpoints), reorder unit **-56.6 ps** (738), top **-935.1 ps** (1,761 endpoints: the configuration unit's reset copy over wires that detour round the partitions) | sign-off |
+| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 58c6bb2, reorder flow 620dfe9, top e7ecca2 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-46.0 ps** (43 endpoints), reorder unit **-56.6 ps** (738), top **-221.2 ps** (1,176 endpoints: the configuration unit's reset copy, one register whose fan-out crosses the die) | sign-off |
 | setup at placement, functional mode | within about 5% of the period (-47 ps) | tile +3.5 ps, reorder unit +0.7 ps, top -18.1 ps | `make report-func-LEVEL` on tile 58c6bb2, reorder 620dfe9, top 82a6b2f |
-| hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-144.8 ps** at SS (scan hops); top **-92.4 ps** at SS (`desc_in` into stage 1) | sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **107.2 ps**, top **74.9 ps** (the egress merge, 809 of 10,120 port registers over) | sign-off, check `clocks` |
-| clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **114.2 ps** (1 pin); top 55.3 ps | sign-off, check `clocks` |
+| hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-144.8 ps** at SS (scan hops); top **-82.7 ps** at SS (`scan_in[15]` into descriptor stage 2's SI) and **-58.6 ps** at FF (scan hops) | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **107.2 ps**, top **77.1 ps** (descriptor stage 2, 513 of 10,119 port registers over; 47.4 ps at TT) | sign-off, check `clocks` |
+| clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **114.2 ps** (1 pin); top 44.6 ps | sign-off, check `clocks` |
 | SLVT share | at most 25% per level | tile 13.1% of cells (10.8% of area), reorder unit 3.9% (3.7%), top 6.2% (5.2%), on the final databases of this session's build | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
@@ -36,11 +36,11 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | descriptor bus | exactly 2 cycles | 2 | bench `desc`, latency testbench |
 | coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
-| static IR drop | 2.5% top, 0.5% per partition | tile 0.39%; reorder unit **1.08%** (VDD); top **4.14%** (VDD, at descriptor stage 1 by the north edge; VSS 3.52% over the reorder unit) | sign-off, check `ir` |
+| static IR drop | 2.5% top, 0.5% per partition | tile 0.39%; reorder unit **1.08%** (VDD); top **2.70%** (VDD, over descriptor stage 1 by the north edge; VSS 2.32%) | sign-off, check `ir` |
 | flat timing across the hierarchy | slack >= 0 | SS: setup **-935.1 ps**, hold **-135.9 ps**; FF: setup **-640.9 ps**, hold **-121.9 ps** (each level's final netlist and SPEF) | `make check-flat-timing` on tile 58c6bb2, reorder unit 620dfe9, top d764d21 |
 | scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,476 flops: all pass | `make check-scan` |
-| DRC, LVS, routing | clean | tile and reorder unit clean; top: routing 426 markers (69 shorts), DRC 25 markers in 5 rules on 308 of 1,540 windows, LVS 14 shorts (opens and ports pass) | sign-off |
-| power | (figure only) | tile 46.0 mW, reorder unit 93.7 mW, slice 322.4 mW, at TT, estimates | sign-off, check `power` |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top: routing clean, LVS 8 shorts between neighbouring lane pins on partition edges (opens and ports pass), DRC TOPDRC | sign-off |
+| power | (figure only) | tile 46.0 mW, reorder unit 93.7 mW, the top's own cells 42.6 mW (partitions not counted), at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
@@ -48,11 +48,13 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 |---|---|---|
 | `lbs_tile` | GDS at 72.954 x 244 um (flow 58c6bb2) | full run in both modes: 25 checks pass, DRC, LVS and IR (0.39%) among them; `slack`, `clocks` (port registers 125 ps from the mean) and `electrical` (3 pins at up to 367 ps) open |
 | `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes: 24 checks pass, DRC and LVS among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
-| `lbs_slice` | GDS after four detailed-routing passes (flow d764d21, 426 router markers), on the partitions' current views | the whole sign-off in both modes, in four runs: the layout and timing checks (14 pass, `macros` among them; `slack`, `routing`, `clocks` and `electrical` open), the function checks (bench, coverage, gatesim, rtl, power and goals pass; `ir` open), `drc` alone (25 markers in 5 rules) and `lvs` alone (14 shorts; opens and ports pass). `levels` failed in the first of these runs, since the reorder unit's run then failed its `record` check on figures that had moved; once they were recorded its full run was repeated (OPEN), and `levels` alone is OPEN on the partitions' own rows. A first attempt with the layout and function checks in one run was stopped by the machine's memory while `lvs` ran beside it. The slice's mutants ran in the CI dry run of this RTL (a33e4d0), not in these runs |
+| `lbs_slice` | GDS routed to convergence, no router marker (flow e7ecca2), on the partitions' views of tile 58c6bb2 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces: the layout and timing checks (13 pass; `slack`, `clocks` and `electrical` open; `structure`, `routing`, `levels` and `goals` failed there on stale rows and the split, see below), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open), `lvs` alone (8 shorts; opens and ports pass) and `drc` alone (TOPDRC) |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
-![Top after four detailed-routing passes (flow d764d21): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs in the channels beside the tiles](doc/images/lbs_slice_route.png)
+![Top routed to convergence (flow e7ecca2): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs on M7 over tile 2](doc/images/lbs_slice_route.png)
+
+![Static IR drop of the top (flow e7ecca2), VDD left and VSS right, red above 2.5%, drawn by `make ir-map-lbs_slice IR_LIMIT=2.5` from the sign-off run's voltages: the peak sits over descriptor stage 1 by the north edge](doc/images/lbs_slice_ir.png)
 
 `runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
 the partitions' routing grid, SRAM clocks and sign-off runs, and `runs/top_layout.rst` the top's floorplan, descriptor
@@ -94,38 +96,48 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
 
 ## What is open
 
-- **Top routing.** The descriptor bus runs from stage 1 in the north strip to stage 2 in the south strip. Each bit now has
-  its own x, and each stage 2 flop stands under its driver (`flow/lbs_slice/desc_stages.tcl`). In this session's run,
-  which also had the partitions' current views, global routing's overflow fell from 5,183 to 1,887 cells and the detailed
-  router's markers after four passes from 5,524 to 426; the bus jogs that made most of the old overflow are gone. The
-  bus still runs in the 8 um channels beside the tiles, not over tile 2: the global router keeps M7 closed over the
-  partitions because they are BLOCK masters (1,051,947 M7 resources, against 3,663,603 with them typed CORE), although
-  their LEFs obstruct M1 to M6 only. Typing them CORE for global routing opened M7 but broke the access to the lane pins on
-  the partitions' edges (13,703 overflowing cells), so the flow keeps BLOCK masters; the cause inside the router is not
-  found (`runs/top_desc_bus.rst`). The detours make the longest top wires, and the top's worst setup paths run through
-  them.
+- **Top routing.** The global router kept M7 closed over the partitions because their LEFs obstruct M6: the layer above a
+  BLOCK master's obstruction is closed to it, all of it when that layer ends the routing range. A blockage of the top's
+  own on M6 does not do that. Global routing now runs on copies of the partitions' views without their M6 obstruction, with
+  the top's M6 blockage over each partition, and detailed routing gets the real views back (`flow/lbs_slice/route_views.tcl`).
+  On flow e7ecca2 global routing ended with no overflow (1,820 before) and detailed routing converged in three passes with
+  no marker; sign-off's routing check passes. 348 of the 512 descriptor bus bits run on M7 over tile 2, 20 on M7 over the
+  channels beside it and 144 down those channels on M3 and M5, and many M7 runs stand off their pins' x, where the top's
+  M7 straps cross the bus. The bus is thus not yet on one straight M7 track a bit, its slew misses remain (943 pins, worst
+  1.25 ns at descriptor stage 2), and LVS reads 8 shorts between neighbouring lane pins on the partitions' edges, whose
+  cause is not traced (`runs/top_desc_bus.rst`).
+- **Top setup and hold.** The worst setup path is the configuration unit's reset copy (`pulse_reset_n`), one register
+  whose fan-out crosses the die through long wire buffers (-221.2 ps at SS, 1,176 endpoints). Its fix is in the RTL, a
+  registered copy for each destination region, and is not made. Hold misses by 82.7 ps at SS (`scan_in[15]` into
+  descriptor stage 2) and 58.6 ps at FF on scan hops, with 2,616 endpoints at FF. The flow's hold repair after the tree
+  inserted 15,141 buffers and stopped, and 3,851 endpoints still missed in functional mode at FF with placement
+  parasitics, many of them scan hops between registers of one unit whose clock gates hang from different region roots
+  (in `u_ingress3`, 490 and 602 ps at FF). The ECO stage below was not run on the top.
 - **Scan paths in functional mode.** Sign-off's functional mode times the paths into the scan flops' SI pins with
   `scan_en` held low. In the layout of flow d764d21 the top's chains crossed clock regions through lockup latches that
   launch on the falling edge and drive long wires (-146 ps at placement). From e498311 a latch stands only on a hop within
   50 um: on the current placement none does, and six region changes run without one, with their hold left to the
   repair after the tree. The partitions' scan ports stand below their own scan pins (`runs/top_place_scan_select.rst`).
-- **Partition clocks.** The tile's write-lane registers sit late in their gated branch (125 ps from the mean), and their
-  input paths carry hold buffers that cost setup; the reorder unit's egress inputs miss setup by 57 ps and its scan hops
-  between output bands miss hold by 145 ps. Its IR drop (1.08%) sits at output 2's 64x28 SRAM and did not move when its
-  M5 straps went from 5.4 to 4.32 um.
-- **ECO.** `flow/scripts/eco.tcl` repairs hold on the routed database, but its detailed route after the incremental
-  global route broke the tile's copy (798,747 markers), so it is off (`ECO_ROUNDS = 0`) and no level has had it.
+- **Partition clocks.** In the tile's trial on flow 36e05aa (`runs/tile_closure.rst`) the write lane's beat registers
+  stand beside their clock gates and each feedthrough that has a row at its west pin gets an input buffer: its port
+  registers came within 38.3 ps of their mean (125.0 ps before), no pin misses the slew limit, and setup reads -11.7 ps
+  (output -14.5 ps) and hold -2.8 ps at FF, but its IR drop rose to 0.58%, since an SRAM clock buffer now hangs on a net
+  67 um from its SRAM. In the reorder unit's trial on flow caca821 (`runs/reorder_closure.rst`) a grid of its own for the
+  64x28 SRAMs is estimated at 0.37% (from 1.08%), and free clock leaves hung at the mean arrival cut the latest register
+  from 816 to 687 ps, but setup at the tree fell to -107.0 ps, and detailed routing was stopped by the machine's memory.
+  The reorder unit's flow on main keeps the settings of 620dfe9; its trial's switches are off.
+- **ECO.** `make eco-LEVEL` runs `flow/scripts/eco.tcl` on a level's routed database, with the parasitics extracted in a
+  session of their own (in the router's session they broke its reading of the wires, the cause of the 798,747 markers) and
+  the unchanged cells locked. On a copy of the tile of 58c6bb2 it routed with no marker and register setup at SS then passed
+  in sign-off (from -46.0 ps); hold at FF stayed at -43.3 ps on input registers clocked late. The detailed route still
+  rewrites the other nets' wires, so each round costs a full detailed route. `ECO_ROUNDS` is 0 in every level, the
+  reorder unit's run of it did not finish, and the top has not had it (`runs/eco_stage.rst`).
 - **Placement target of the trial netlist: met.** In sign-off's functional mode at placement (`make report-func-LEVEL`,
   SS, ideal clocks) the tile reads +3.5 ps (flow 58c6bb2), the reorder unit +0.7 ps (flow 620dfe9) and the top -18.1 ps
   (TNS -38.2 ps, flow 82a6b2f), against the target of about -47 ps. The top came from -148.2 ps on flow d764d21 through
   the scan changes above, a credit station fixed at the west end of the south strip, and buffer trees for the second
-  crossbar's slot register rebuilt from its placed loads (`runs/top_place_scan_select.rst`). The routed figures of this README
-  are from flow d764d21 unless a later run is named.
-- **Top on the current flow.** The placement changes above (from e498311) were taken through routing once, on 01cb4a3:
-  1,820 overflowing cells let through global routing and 503 router markers after four passes. Its sign-off stopped at
-  the netlist, where a select-tree buffer and its net shared a name (fixed in 82a6b2f), so the top's sign-off figures in
-  this README are still those of flow d764d21, and the top has to be rebuilt and signed off on the current flow
-  (`runs/top_place_scan_select.rst`).
+  crossbar's slot register rebuilt from its placed loads (`runs/top_place_scan_select.rst`). The top's routed figures in this README are from
+  flow e7ecca2.
 - Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves (65,536 events or more), and
   one equivalent mutant in the ingress pool (`doc/verification.rst`).
 - The reference model executes a configuration request two cycles after taking it, as the RTL does, but starts its response
