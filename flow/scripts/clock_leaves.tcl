@@ -58,6 +58,25 @@ proc copy_driver {block driver name input group x y} {
   }
   $copy setLocation $x $y
   $copy setPlacementStatus PLACED
+  return $copy
+}
+
+# The clock port's net above a clock net, through buffers and inverters only, or "" below a
+# clock gate or anything else
+proc port_above {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
 }
 
 # Find the leaf nets: driven by a buffer, loading registers and dummy loads only
@@ -195,3 +214,69 @@ foreach branch $branches {
   }
 }
 puts "Clock branches: [llength $branches] over $::env(CLOCK_BRANCH_SPAN_UM) um cut with $branch_copies buffer copies"
+
+# Far groups near the clock port: a group of clock buffers on the free registers' tree that lies
+# within CLOCK_ROOT_BRANCH_UM of the clock port and farther than that from the buffer that drives
+# it takes a copy of that buffer fed from the port, as a tap of its own that clock_balance.tcl
+# delays to the others (or the buffer itself, when all its loads are such a group). In the tile
+# the reset and event registers stand by their pins beside the clock pin, and their branch came
+# down 115 um from the middle band: they arrived 74 ps after the mean.
+set ::clock_root_taps {}
+if {[info exists ::env(CLOCK_ROOT_BRANCH_UM)]} {
+  source $::env(FLOW_DIR)/scripts/units.tcl
+  set far [expr {$::env(CLOCK_ROOT_BRANCH_UM) * $dbu}]
+  set port_box [[lindex [[$block findBTerm $::env(CLOCK_PORT)] getBPins] 0] getBBox]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+  set far_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "OUTPUT"} {
+        set driver $inst
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL" ||
+          [string match sram_clock_buffer_* [$inst getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $x $y $iterm]
+    }
+    if {$driver ne "" && [llength $sinks] > 0 && [string match clkbuf_* [$driver getName]]} {
+      lappend far_nets [list $driver $sinks]
+    }
+  }
+  foreach entry $far_nets {
+    lassign $entry driver sinks
+    set port_net [port_above [[$driver findITerm A] getNet]]
+    if {$port_net eq ""} {
+      continue
+    }
+    lassign [$driver getLocation] driver_x driver_y
+    set groups [cut_groups $sinks $branch_span]
+    set index 0
+    foreach group $groups {
+      lassign [centroid $group] x y
+      if {abs($x - $driver_x) + abs($y - $driver_y) <= $far || abs($x - $port_x) + abs($y - $port_y) > $far} {
+        continue
+      }
+      if {[llength $groups] == 1} {
+        set tap $driver
+        [$driver findITerm A] disconnect
+        [$driver findITerm A] connect $port_net
+        $driver setLocation $x $y
+      } else {
+        set tap [copy_driver $block $driver "[$driver getName]_port_[incr index]" $port_net $group $x $y]
+      }
+      lappend ::clock_root_taps [list [$tap findITerm A] free [$tap getName]]
+    }
+  }
+  puts "Clock branches: [llength $::clock_root_taps] fed from $::env(CLOCK_PORT) beside it"
+}

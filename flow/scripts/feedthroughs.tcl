@@ -11,13 +11,18 @@ set master [[ord::get_db] findMaster $::env(FEEDTHROUGH_BUFFER)]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 
-# Find the rows that end at the east edge, and the fixed cells already in them
+# Find the rows that end at the east edge, and those that start at the west edge, and the fixed
+# cells already in them
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set east_rows {}
+set west_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if {[$box xMax] == [$core xMax]} {
     dict set east_rows [$box yMin] [list $row [$box xMax] {}]
+  }
+  if {[$box xMin] == [$core xMin]} {
+    dict set west_rows [$box yMin] [list $row [$box xMin] {}]
   }
 }
 foreach inst [$block getInsts] {
@@ -27,6 +32,11 @@ foreach inst [$block getInsts] {
       lassign [dict get $east_rows [$box yMin]] row free taken
       lappend taken [list [$box xMin] [$box xMax]]
       dict set east_rows [$box yMin] [list $row $free $taken]
+    }
+    if {[dict exists $west_rows [$box yMin]]} {
+      lassign [dict get $west_rows [$box yMin]] row free taken
+      lappend taken [list [$box xMin] [$box xMax]]
+      dict set west_rows [$box yMin] [list $row $free $taken]
     }
   }
 }
@@ -43,6 +53,39 @@ proc free_spot {row free taken width site_width} {
   }
   return $x
 }
+
+# Return the x of the westernmost free spot for a cell right of free, clear of the fixed cells
+proc west_spot {row free taken width site_width} {
+  set origin [[$row getBBox] xMin]
+  set x [expr {$origin + ($free - $origin + $site_width - 1) / $site_width * $site_width}]
+  foreach span [lsort -integer -increasing -index 0 $taken] {
+    lassign $span left right
+    if {$x < $right && $x + $width > $left} {
+      set x [expr {$origin + ($right - $origin + $site_width - 1) / $site_width * $site_width}]
+    }
+  }
+  return $x
+}
+
+# The row of a pin's centre
+proc pin_row {pin core row_height} {
+  set box [[lindex [$pin getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  return [expr {[$core yMin] + ($y - [$core yMin]) / $row_height * $row_height}]
+}
+
+# An input buffer for a feedthrough whose west pin has a row at the west edge
+# Without it the port's driver alone drives the wire across the partition, and where the router
+# detours that wire the lane misses its budget. Where an SRAM stands against the west edge there
+# is no row, and the lane keeps its one buffer.
+set input_master ""
+if {[info exists ::env(FEEDTHROUGH_INPUT_BUFFER)]} {
+  set input_master [[ord::get_db] findMaster $::env(FEEDTHROUGH_INPUT_BUFFER)]
+  if {$input_master eq "NULL"} {
+    utl::error FLW 720 "No cell $::env(FEEDTHROUGH_INPUT_BUFFER) for the feedthrough input buffers."
+  }
+}
+set inputs 0
 
 # Keep, size and place each feedthrough buffer
 set kept 0
@@ -67,14 +110,32 @@ foreach inst [$block getInsts] {
     continue
   }
   $inst swapMaster $master
+  incr kept
+
+  # Add the input buffer beside the west pin
+  set west_row [pin_row [lindex [$input getBTerms] 0] $core $row_height]
+  if {$input_master ne "" && [dict exists $west_rows $west_row]} {
+    lassign [dict get $west_rows $west_row] row free taken
+    set x [west_spot $row $free $taken [$input_master getWidth] $site_width]
+    set name "feedthrough_input_[incr inputs]"
+    set buffer [odb::dbInst_create $block $input_master $name]
+    set wire [odb::dbNet_create $block "${name}_out"]
+    [$inst findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $wire
+    [$inst findITerm A] connect $wire
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x $west_row
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    $wire setDoNotTouch 1
+    dict set west_rows $west_row [list $row [expr {$x + [$input_master getWidth]}] $taken]
+  }
   $inst setDoNotTouch 1
   $input setDoNotTouch 1
   $output setDoNotTouch 1
-  incr kept
 
-  set pin_box [[lindex [$east_pin getBPins] 0] getBBox]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set row_y [expr {[$core yMin] + ($pin_y - [$core yMin]) / $row_height * $row_height}]
+  set row_y [pin_row $east_pin $core $row_height]
   if {![dict exists $east_rows $row_y]} {
     continue
   }
@@ -87,3 +148,6 @@ foreach inst [$block getInsts] {
   incr fixed
 }
 puts "Feedthroughs: $kept buffers kept as $::env(FEEDTHROUGH_BUFFER), $fixed fixed at the east edge"
+if {$input_master ne ""} {
+  puts "Feedthroughs: $inputs input buffers $::env(FEEDTHROUGH_INPUT_BUFFER) at the west edge"
+}

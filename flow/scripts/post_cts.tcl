@@ -12,6 +12,7 @@ if {![info exists ::clock_balanced]} {
   if {$free ne ""} {
     lappend taps $free
   }
+  lappend taps {*}$::clock_root_taps
   balance_clock_taps $taps
 }
 
