@@ -86,6 +86,12 @@ if {[info exists ::env(FEEDTHROUGH_INPUT_BUFFER)]} {
   }
 }
 set inputs 0
+set supplies {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} {
+    dict set supplies [$net getSigType] $net
+  }
+}
 
 # Keep, size and place each feedthrough buffer
 set kept 0
@@ -124,6 +130,13 @@ foreach inst [$block getInsts] {
     [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $wire
     [$inst findITerm A] connect $wire
+    # Connect its supply pins here: the flow's later global_connect skips dont_touch cells (ODB-0383)
+    foreach pin [$buffer getITerms] {
+      set type [[$pin getMTerm] getSigType]
+      if {[dict exists $supplies $type]} {
+        $pin connect [dict get $supplies $type]
+      }
+    }
     $buffer setOrient [$row getOrient]
     $buffer setLocation $x $west_row
     $buffer setPlacementStatus FIRM
