@@ -4,7 +4,7 @@ Tile closure: write lane registers, port clocks and feedthrough input buffers
 Level ``lbs_tile`` at the freeze's outline (72.954 x 244 um) on RTL 3dc9085, from the sign-off of flow 58c6bb2 (the same
 figures as 31b88cb) to flow 36e05aa. Synthesis and the floorplan were taken from the 58c6bb2 build, since none of their
 inputs has changed since, and the flow was run again from global placement with ``NUM_CORES=3``. Its sign-off is
-``signoff run signoff/lbs_tile.toml -j 3`` in a worktree of this branch. The outline and all 4,103 pins of the LEF are
+``signoff run signoff/lbs_tile.toml -j 3`` on a build of its own. The outline and all 4,103 pins of the LEF are
 unchanged.
 
 Cause
@@ -125,3 +125,8 @@ What is still open
   ``g_sram[2]``, the SRAM that it clocks. The SRAM clock buffers' candidates were not limited to nets near their SRAM.
 - The run in the worktree found no ``../shared/lock``, so ``lock`` was not applicable there. ``clocks`` and
   ``electrical`` pass on every item and fail only on their pending rows, which must be removed.
+
+On main the tile's configuration keeps the settings of 58c6bb2, whose views the top of e7ecca2 was built on, so that the
+tile's and the top's sign-off figures come from one build. The trial's switches (``FEEDTHROUGH_INPUT_BUFFER``,
+``CLOCK_ROOT_BRANCH_UM`` and the write lane's region) are set again when the top is next rebuilt. The trial's routed
+picture is ``doc/images/lbs_tile_trial_route.png``.
