@@ -21,31 +21,6 @@ proc free_arrival {pin} {
   return [get_property [get_pins $pin] arrival_max_rise]
 }
 
-# Return the ungated tree's nets below the clock port, each as {net driver}
-proc ungated_nets {root} {
-  set nets {}
-  set pending [list $root]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {![string match BUF* [[$inst getMaster] getName]]} {
-        continue
-      }
-      set output [[$inst findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend nets [list $output $inst]
-        lappend pending $output
-      }
-    }
-  }
-  return $nets
-}
-
 # Return the register clock pins on a net, and the count of its other loads, dummy loads aside
 proc net_loads {net} {
   set pins {}
@@ -81,7 +56,7 @@ proc mean_arrival {iterms} {
 set root [$block findNet $::env(CLOCK_PORT)]
 set added 0
 set count 0
-foreach entry [ungated_nets $root] {
+foreach entry [register_tree_nets $::env(CLOCK_PORT)] {
   lassign $entry net driver
   lassign [net_loads $net] registers others
   if {[llength $registers] == 0 || $others == 0} {
@@ -127,7 +102,7 @@ set target [mean_arrival $all_registers]
 puts [format "Free clock leaves: mean arrival %.1f ps at SS over %d registers" $target [llength $all_registers]]
 
 # Hang each free leaf that stands far from the mean
-set tree [ungated_nets $root]
+set tree [register_tree_nets $::env(CLOCK_PORT)]
 set moved 0
 set kept 0
 foreach entry $tree {

@@ -16,19 +16,7 @@ if {![info exists ::clock_balanced]} {
   balance_clock_taps $taps
 }
 
-# Bring the free leaves to the mean (the reorder unit)
-if {[info exists ::env(CLOCK_FREE_LEAF_SKEW_PS)]} {
-  source $::env(FLOW_DIR)/scripts/clock_free_leaves.tcl
-}
-
-# Hang each SRAM on its clock's tree
-# The SRAMs need 50 ps of hold on every input. Each one goes on the net of its clock's ungated
-# tree, near its clock pin, whose arrival at the SRAM comes nearest to 40 ps before the earliest
-# register that launches its inputs, so that its inputs need few hold buffers. Its inputs then
-# have the cycle less a short path, and its read data gains the same time.
-# Each SRAM has a clock buffer of its own beside the tree net's driver, which drives the wire to
-# the SRAM: hung on the net directly, that wire (up to 60 um) slowed the slew at the net's
-# registers to 214 ps at TT in the tile's first sign-off (limit 60 ps).
+# Return the ungated tree's nets below a clock net, each as {net driver}
 proc register_tree_nets {root} {
   set nets {}
   set pending [list [[ord::get_db_block] findNet $root]]
@@ -53,6 +41,20 @@ proc register_tree_nets {root} {
   }
   return $nets
 }
+
+# Bring the free leaves to the mean (the reorder unit)
+if {[info exists ::env(CLOCK_FREE_LEAF_SKEW_PS)]} {
+  source $::env(FLOW_DIR)/scripts/clock_free_leaves.tcl
+}
+
+# Hang each SRAM on its clock's tree
+# The SRAMs need 50 ps of hold on every input. Each one goes on the net of its clock's ungated
+# tree, near its clock pin, whose arrival at the SRAM comes nearest to 40 ps before the earliest
+# register that launches its inputs, so that its inputs need few hold buffers. Its inputs then
+# have the cycle less a short path, and its read data gains the same time.
+# Each SRAM has a clock buffer of its own beside the tree net's driver, which drives the wire to
+# the SRAM: hung on the net directly, that wire (up to 60 um) slowed the slew at the net's
+# registers to 214 ps at TT in the tile's first sign-off (limit 60 ps).
 
 # Return the flops that launch into an input pin, through at most a few gates
 proc launching_flops {iterm depth} {
