@@ -286,7 +286,9 @@ global placer, 90% of stage 1 went to the south strip beside stage 2 (one net to
 same), ``desc_in`` then crossed the die unbuffered, and the one-pass routed top of the previous session missed setup by
 629 ps there. With each stage under its own pins instead of stage 1's columns, each bus net needed a jog of 5 to 7 um,
 and global routing overflowed on 10,572 cells over tile 2. The bus nets are ``dont_touch``: the resizer can buffer them
-only in the strips, and spent about a second on each of the 512 nets in every repair.
+only in the strips, and spent about a second on each of the 512 nets in every repair. M7 over the partitions is open to global
+routing only through the routing views of their LEFs (``flow/lbs_slice/route_views.tcl``), and in the layout of flow
+e7ecca2 348 of the 512 bits run on it over tile 2, while the bits nearest tile 2's edges take the channels beside it.
 
 The crossbar's inputs are tile 3's ``rd_out`` pins on the west side of its channel and its outputs the reorder unit's
 ``rx`` pins on the east side, so the placer pulls it into the channel's rows without a region. A region (``dbRegion``

@@ -121,10 +121,9 @@ Bad inputs
 Last results
 ------------
 
-Every level was rebuilt from the RTL freeze on 22 December (tile flow 58c6bb2, reorder unit flow 620dfe9, top flow d764d21
-with four detailed-routing passes) and signed off; ``make check-own`` then ran on sign-off's outputs. Flat timing at SS ran
-again alone, since the first run found the reorder unit's SS parasitics missing while its sign-off ran a second time. The
-rows name the databases they read.
+The partitions were rebuilt from the RTL freeze on 22 December (tile flow 58c6bb2, reorder unit flow 620dfe9) and signed
+off again on 23 December on the same GDS. The top was routed to convergence on flow e7ecca2 on their views and signed off in
+pieces, and ``make check-own`` then ran on sign-off's outputs. The rows name the databases they read.
 
 .. list-table::
    :header-rows: 1
@@ -140,18 +139,18 @@ rows name the databases they read.
      - pass: 4 chains of 2,659 and 2,660 flops shift 2,860 cycles
      - sign-off's final netlist of the routed reorder unit
    * - scan shift, top flat
-     - pass: 16 chains of 835 to 3,290 flops (30,476 in all) shift 3,490 cycles, through the lockup latches and the
-       ``scan_out`` gates
+     - pass: 16 chains of 835 to 3,289 flops (30,476 in all) shift 3,489 cycles, through the ``scan_out``
+       gates (the top has no lockup latch)
      - sign-off's final netlists of all three levels
    * - flat timing, SS
-     - fail: setup WNS -935.1 ps (the configuration unit's reset copy), hold WNS -135.9 ps. Across the partition pins:
-       tile 2's ``event_uncorrected`` to the configuration unit's event register -375.7 ps, the reorder unit's credits
-       to the credit station -358.7 ps, tile 3's occupancy into ingress 3 -132.9 ps, tile 0's ``event_fatal`` -65.7 ps;
-       hold across them passes (+3.3 ps at the least). 766 of the top's drivers had no parasitics or only some (the
-       unfinished route)
+     - fail: setup WNS -221.2 ps (the configuration unit's reset copy), hold WNS -135.9 ps (inside the reorder unit).
+       Across the partition pins: ``eg0_ready`` into the reorder unit's egress registers -133.6 ps, tile 3's occupancy
+       into ingress 0 -95.5 ps, tile 2's occupancy into ingress 3 -42.2 ps, tile 2's scan input hold -33.0 ps. 742 of the
+       drivers have no parasitics or only some; their cause was not traced
      - sign-off's final netlists and SPEF of all three levels
    * - flat timing, FF
-     - fail: setup WNS -640.9 ps, hold WNS -121.9 ps
+     - fail: setup WNS +31.0 ps, hold WNS -121.9 ps. Across the partition pins: the second crossbar's lane into tile 0's
+       write lane -42.2 ps, the tiles' scan inputs -21.9 to -26.4 ps, the reorder unit's scan input -4.5 ps
      - as above
    * - targets
      - fail: 18 of 43 items, listed below
@@ -163,15 +162,15 @@ rows name the databases they read.
 The targets that failed are these:
 
 * The skew on the final databases at SS and FF: tile 242.0 and 200.7 ps (setup and hold, SS), reorder unit 356.6 and
-  275.4 ps, top 667.9 and 689.5 ps (at FF: 172.5 and 162.4, 225.8 and 196.2, 413.8 and 430.3 ps). The worst pairs end on
+  275.4 ps, top 652.2 and 647.2 ps (at FF: 172.5 and 162.4, 225.8 and 196.2, 376.9 and 382.6 ps). The worst pairs end on
   clock gates' and SRAMs' clock pins, and at the top on the partitions' clock pins, which the trunk reaches early by
   design; the script does not leave those out.
-* The partitions' registers against the top's at SS: tiles +88.5 to +105.6 ps, reorder unit +73.1 ps (limit 47 ps); at FF
-  tile 3 +54.0 ps, the others within 47 ps.
+* The partitions' registers against the top's at SS: tiles +83.6 to +108.0 ps, reorder unit +62.7 ps (limit 47 ps); at FF
+  tile 2 +48.5 ps, the others within 47 ps.
 
 The starting utilisations pass: 48.0% for the tile and 54.5% for the reorder unit, cells (with their scan flops) and SRAMs
 over the core at the floorplan. SLVT stands at 13.1% of the tile's cells (10.8% of its area), 3.9% of the reorder unit's
-(3.7%) and 6.2% of the top's (5.2%).
+(3.7%) and 6.3% of the top's (5.1%).
 
 Four-state simulation
 ---------------------
