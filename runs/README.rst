@@ -309,7 +309,7 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - -65,650
      - -58.6 (-82.7 at SS)
      - 0
-     - no router marker; DRC TOPDRC; LVS 8 shorts
+     - no router marker; DRC none on 308 of 1,540 windows; LVS 8 shorts
      - 9,748.0
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)
