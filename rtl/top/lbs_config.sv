@@ -48,6 +48,8 @@ module lbs_config
 
   logic reset_n;
 
+  // Keep the unit's own reset stage apart from the other units' equal ones
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end

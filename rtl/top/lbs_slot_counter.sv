@@ -8,6 +8,10 @@ module lbs_slot_counter (
 );
 
   // Take the last reset stage, as every partition does
+  //
+  // Each unit's copy must stand among its own registers. The copies are equal, so without keep synthesis merged them
+  // with the configuration unit's into one register whose fan-out crossed the die.
+  (* keep *)
   always_ff @(posedge clk) begin
     reset_n <= rst_n;
   end
