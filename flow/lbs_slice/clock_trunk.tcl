@@ -199,6 +199,7 @@ foreach iterm $partition_pins {
 
 # A root at the centre of each region's sinks
 set tree_nets {}
+set ::clock_region_sinks {}
 foreach region [lsort [array names region_sinks]] {
   set sx 0.0
   set sy 0.0
@@ -213,6 +214,7 @@ foreach region [lsort [array names region_sinks]] {
   set tap [trunk_buffer clock_region_$region $x $y]
   foreach iterm $region_sinks($region) {
     $iterm connect [buffer_output $tap]
+    lappend ::clock_region_sinks [list $iterm [[buffer_output $tap] getName]]
   }
   [buffer_input $tap] connect [buffer_output [nearest_trunk $x $y]]
   lappend ::clock_taps [list [buffer_input $tap] free $region]
