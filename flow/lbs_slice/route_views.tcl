@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 set m6 [[ord::get_db_tech] findLayer M6]
 set ::route_view_blockages {}
 set ::route_view_swaps {}
+set ::route_view_libs {}
 
 # Write each partition's LEF without its M6 obstruction
 # The copies stay out of the results folder, where the GDS merge would read them as a second set of masters.
@@ -33,6 +34,7 @@ foreach lef $::env(ADDITIONAL_LEFS) {
   puts -nonewline $file $copy
   close $file
   read_lef -lib $route_lef
+  lappend ::route_view_libs [[ord::get_db] findLib ${name}_route]
 }
 
 # Swap the partitions to the routing views, and block M6 over each but its pins
