@@ -364,3 +364,5 @@ Records
 - ``tile_closure.rst``: the tile's write-lane registers beside their clock gates and its feedthrough input buffers.
 - ``reorder_closure.rst``: the reorder unit's grid over its 64x28 SRAMs, its free clock leaves and its scan chains by band.
 - ``eco_stage.rst``: the ECO stage on the routed database, and why the earlier one left 798,747 markers.
+- ``top_lvs_shorts.rst``: the 8 LVS shorts at the partitions' edges, and the routing views' libraries that detailed
+  routing read in place of the real LEFs.
