@@ -126,7 +126,18 @@ The two hooks were run on a copy of the top's ``4_cts.odb`` without the global r
     Routing views: 5 partitions back on their own views, 2 view libraries dropped
 
 The database written by that session, read back, holds the platform's three libraries and ``lbs_tile`` and
-``lbs_reorder``, and each partition instance has its master with obstructions on M1 to M6. Run on the routed database of
+``lbs_reorder``, and each partition instance has its master with obstructions on M1 to M6.
+
+The flow's own global-routing stage was then run with the fix (``make do-5_1_grt`` on the top's ``4_cts.odb`` of
+e7ecca2, 2 threads, 15.5 minutes, 3.0 GB). Its log ends with the same figures as e7ecca2's and the new line::
+
+    [INFO GRT-0111] Final number of vias: 580578
+    [INFO GRT-0018] Total wirelength: 906485 um
+    [INFO FLW-0009] Clock core_clk slack -295.734
+    Routing views: 5 partitions back on their own views, 2 view libraries dropped
+
+Its ``5_1_grt.odb`` holds no copy library, and the detailed router reads 638 masters from it (``Number of macros: 638``).
+Each partition instance has a master with its M6 obstruction. Run on the routed database of
 e7ecca2, which still holds the copies, the name check fails as it must::
 
     [ERROR FLW-0793] Master lbs_tile is in lbs_tile and lbs_tile_route.
