@@ -8,7 +8,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_STAGE).odb $::env(REPORT_STAGE).sdc
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 read_sdc $::env(SDC_FILE)
+# Estimate the tree's wires as the flow does (pre_cts.tcl): with the platform's clock wire
+# resistance the top's region arrivals spread by 200 ps where the flow's own estimate gave 40.
 if {$::env(REPORT_STAGE) ne "3_place"} {
+  set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
 }
 estimate_parasitics -placement

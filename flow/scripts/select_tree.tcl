@@ -82,6 +82,40 @@ proc select_build {block net loads name} {
   return $depth
 }
 
+# Take the buffers off a net and build its tree from the placed loads, and the same behind each
+# inverter among the loads: behind the slot register's inverter, synthesis's buffers drove 55 and
+# 83 loads over the channel (-98.6 ps at placement on flow 7895e01).
+proc select_rebuild {block root name label} {
+  set loads {}
+  set buffers {}
+  set nets {}
+  select_loads $root loads buffers nets
+  foreach load $loads {
+    $load disconnect
+  }
+  foreach buffer $buffers {
+    odb::dbInst_destroy $buffer
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+  set before $::select_count
+  set depth [select_build $block $root $loads $name]
+  puts [format "Select tree of %s: %d loads, %d synthesis buffers replaced by %d in %d levels" \
+    $label [llength $loads] [llength $buffers] [expr {$::select_count - $before}] [expr {$depth - 1}]]
+  set index 0
+  foreach load $loads {
+    set inst [$load getInst]
+    if {![string match INV* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+      continue
+    }
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && ![$out isDoNotTouch]} {
+      select_rebuild $block $out "${name}_inverted_[incr index]" "$label through [$inst getName]"
+    }
+  }
+}
+
 foreach pattern $::env(SELECT_TREE_REGISTERS) {
   set found 0
   foreach inst [$block getInsts] {
@@ -93,26 +127,8 @@ foreach pattern $::env(SELECT_TREE_REGISTERS) {
       if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
         continue
       }
-      set root [$iterm getNet]
-      set loads {}
-      set buffers {}
-      set nets {}
-      select_loads $root loads buffers nets
-      foreach load $loads {
-        $load disconnect
-      }
-      foreach buffer $buffers {
-        odb::dbInst_destroy $buffer
-      }
-      foreach net $nets {
-        odb::dbNet_destroy $net
-      }
-      set name "select_tree_[incr ::select_trees]"
-      set before $::select_count
-      set depth [select_build $block $root $loads $name]
-      puts [format "Select tree of %s/%s: %d loads, %d synthesis buffers replaced by %d in %d levels" \
-        [string map {\\ {}} [$inst getName]] [[$iterm getMTerm] getName] [llength $loads] [llength $buffers] \
-        [expr {$::select_count - $before}] [expr {$depth - 1}]]
+      select_rebuild $block [$iterm getNet] "select_tree_[incr ::select_trees]" \
+        "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
     }
   }
   if {$found == 0} {
