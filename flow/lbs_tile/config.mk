@@ -28,6 +28,8 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 
 # Placement
 export PLACE_DENSITY = 0.40
+export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_done.tcl
 export SCAN_CHAINS = 2
 
 # Power grid
@@ -38,3 +40,10 @@ export PDN_M5_PITCH = 4.32
 # Feedthroughs
 # The feedthrough lanes missed their output budget by up to 13 ps with BUFx6f.
 export FEEDTHROUGH_BUFFER = BUFx12f_ASAP7_75t_L
+# The port's driver alone drove each lane's wire, and the detours of rd_in[198] missed by 33 ps.
+export FEEDTHROUGH_INPUT_BUFFER = BUFx6f_ASAP7_75t_L
+
+# Clock tree
+# The reset and event registers may stand by their pins beside the clock pin, 115 um below the
+# free tree's branch in the middle band.
+export CLOCK_ROOT_BRANCH_UM = 80
