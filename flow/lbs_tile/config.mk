@@ -47,3 +47,6 @@ export FEEDTHROUGH_INPUT_BUFFER = BUFx6f_ASAP7_75t_L
 # The reset and event registers may stand by their pins beside the clock pin, 115 um below the
 # free tree's branch in the middle band.
 export CLOCK_ROOT_BRANCH_UM = 80
+# Each SRAM clock buffer by its clock pin, on a tree net within 30 um. In the closure trial one
+# stood 67 um north of its SRAM, beside the north row, and VDD dropped 0.58% there.
+export SRAM_CLOCK_REACH_UM = 30

@@ -52,9 +52,10 @@ if {[info exists ::env(CLOCK_FREE_LEAF_SKEW_PS)]} {
 # tree, near its clock pin, whose arrival at the SRAM comes nearest to 40 ps before the earliest
 # register that launches its inputs, so that its inputs need few hold buffers. Its inputs then
 # have the cycle less a short path, and its read data gains the same time.
-# Each SRAM has a clock buffer of its own beside the tree net's driver, which drives the wire to
-# the SRAM: hung on the net directly, that wire (up to 60 um) slowed the slew at the net's
-# registers to 214 ps at TT in the tile's first sign-off (limit 60 ps).
+# Each SRAM has a clock buffer of its own, which drives the wire to the SRAM: hung on the net
+# directly, that wire (up to 60 um) slowed the slew at the net's registers to 214 ps at TT in
+# the tile's first sign-off (limit 60 ps). The buffer stands by the tree net's driver, or by the
+# clock pin where SRAM_CLOCK_REACH_UM limits the nets to those near it.
 
 # Return the flops that launch into an input pin, through at most a few gates
 proc launching_flops {iterm depth} {
@@ -92,6 +93,34 @@ set ::sram_clock_count 0
 if {$buffer_master eq "NULL"} {
   utl::error FLW 1 "No cell BUFx12_ASAP7_75t_L for the SRAM clock buffers"
 }
+# Tree nets within SRAM_CLOCK_REACH_UM of the clock pin, the buffer then by the pin, or else
+# within 100 um, the buffer by the net's driver
+set reach [expr {100 * $dbu}]
+set by_pin [info exists ::env(SRAM_CLOCK_REACH_UM)]
+if {$by_pin} {
+  set reach [expr {round($::env(SRAM_CLOCK_REACH_UM) * $dbu)}]
+}
+
+# Return the y of the nearest row above (or below) a macro's box at x
+proc row_beside {block box x above} {
+  set best ""
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {$x < [$row_box xMin] || $x >= [$row_box xMax]} {
+      continue
+    }
+    if {$above && [$row_box yMin] >= [$box yMax] && ($best eq "" || [$row_box yMin] < $best)} {
+      set best [$row_box yMin]
+    }
+    if {!$above && [$row_box yMax] <= [$box yMin] && ($best eq "" || [$row_box yMin] > $best)} {
+      set best [$row_box yMin]
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 1 "No row [expr {$above ? "above" : "below"}] the macro at [$box xMin] [$box yMin]"
+  }
+  return $best
+}
 estimate_parasitics -placement
 foreach entry $::sram_clock_pins {
   lassign $entry iterm root
@@ -125,12 +154,22 @@ foreach entry $::sram_clock_pins {
   }
   set target [expr {$earliest - 40.0}]
 
+  # Place the buffer by the clock pin, above or below the SRAM
+  # Beside the SRAM the rows end at its keep-out and their rails are fed from one side. In the
+  # tile's closure trial a buffer hung 67 um from its SRAM stood there among the tree's root
+  # buffers, and static IR drop read 0.58% on VDD (limit 0.5%).
+  if {$by_pin} {
+    set box [[$iterm getInst] getBBox]
+    set buffer_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$buffer_master getWidth])}]
+    set buffer_y [row_beside $block $box $buffer_x [expr {[$box yMax] - $y <= $y - [$box yMin]}]]
+  }
+
   # Rank the tree nets near the clock pin by their own arrival, then try the best few
   set nearby {}
   foreach candidate [register_tree_nets $root] {
     lassign $candidate net driver
     lassign [$driver getLocation] dx dy
-    if {abs($dx - $x) + abs($dy - $y) > 100 * $dbu} {
+    if {abs($dx - $x) + abs($dy - $y) > $reach} {
       continue
     }
     # The buffer and its wire add about 40 ps
@@ -138,29 +177,53 @@ foreach entry $::sram_clock_pins {
     lappend nearby [list $net [expr {abs($arrival - $target)}] $driver]
   }
   if {[llength $nearby] == 0} {
-    utl::error FLW 1 "No tree net of $root within 100 um of $name"
+    utl::error FLW 1 "No tree net of $root within [expr {$reach / $dbu}] um of $name"
   }
+  # Near the pin, the latest net that comes early is taken, and delay buffers make up the rest
   set best ""
   set best_error 1e12
   foreach candidate [lrange [lsort -real -index 1 $nearby] 0 7] {
     lassign $candidate net distance driver
-    $buffer setLocation {*}[$driver getLocation]
+    if {$by_pin} {
+      $buffer setLocation $buffer_x $buffer_y
+    } else {
+      $buffer setLocation {*}[$driver getLocation]
+    }
     $buffer setPlacementStatus PLACED
     $buffer_input connect $net
     estimate_parasitics -placement
     set arrival [pin_arrival $name/clk]
     $buffer_input disconnect
-    if {abs($arrival - $target) < $best_error} {
-      set best_error [expr {abs($arrival - $target)}]
+    set error [expr {abs($arrival - $target)}]
+    if {$by_pin && $arrival < $target} {
+      # Count 1 ps for each delay buffer, so that the shorter chain wins
+      set count [expr {floor(($target - $arrival) / $::clock_delay_stage + 0.5)}]
+      set error [expr {abs($target - $arrival - $count * $::clock_delay_stage) + $count}]
+    }
+    if {$error < $best_error} {
+      set best_error $error
       set best $net
       set best_driver $driver
       set best_arrival $arrival
     }
   }
-  $buffer setLocation {*}[$best_driver getLocation]
+  if {!$by_pin} {
+    $buffer setLocation {*}[$best_driver getLocation]
+  }
   $buffer_input connect $best
-  puts [format "%s/clk by %s on %s at %.1f ps, earliest launch %.1f ps" $name [$buffer getName] [$best getName] \
-    $best_arrival $earliest]
+  set delays 0
+  if {$by_pin && $best_arrival < $target} {
+    set delays [expr {int(floor(($target - $best_arrival) / $::clock_delay_stage + 0.5))}]
+  }
+  if {$delays > 0} {
+    delay_tap $buffer_input $delays
+    estimate_parasitics -placement
+    set best_arrival [pin_arrival $name/clk]
+  }
+  lassign [$buffer getLocation] buffer_x buffer_y
+  puts [format "%s/clk by %s at (%.1f, %.1f) um on %s and %d delay buffers at %.1f ps, earliest launch %.1f ps" \
+    $name [$buffer getName] [expr {$buffer_x / double($dbu)}] [expr {$buffer_y / double($dbu)}] [$best getName] \
+    $delays $best_arrival $earliest]
 }
 estimate_parasitics -placement
 
