@@ -30,6 +30,7 @@ export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export PLACE_DENSITY = 0.40
 export PRE_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place.tcl
 export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/global_place_done.tcl
+export POST_RESIZE_TCL = $(LEVEL_DIR)/resize_done.tcl
 export SCAN_CHAINS = 2
 
 # Power grid
@@ -50,3 +51,11 @@ export CLOCK_ROOT_BRANCH_UM = 80
 # Each SRAM clock buffer by its clock pin, on a tree net within 30 um. In the closure trial one
 # stood 67 um north of its SRAM, beside the north row, and VDD dropped 0.58% there.
 export SRAM_CLOCK_REACH_UM = 30
+
+# Global routing
+# Layers by resistance for the most critical fifth of the nets: the router took the detours of
+# some feedthrough lanes through the middle band on M2 and M3, and at global route the worst
+# output lane read -38.4 ps with the stock layer assignment and -6.2 ps with this one.
+export ENABLE_RESISTANCE_AWARE = 1
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+	-critical_nets_percentage 20
