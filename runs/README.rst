@@ -321,6 +321,15 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - 2,184.8
    * - ``lbs_tile``
+     - 192c755 (second closure run, in ``tile_closure.rst``)
+     - GDS, sign-off
+     - -10.9 (output; registers +11.0)
+     - -55.7 (output)
+     - -0.8
+     - 0
+     - 0
+     - 2,205.7
+   * - ``lbs_tile``
      - d1723c5, the ECO stage on a copy of 58c6bb2's routed tile
      - GDS, sign-off of routing, slack, drc, placement, grid and lvs
      - -32.9 (output; registers pass)
@@ -361,6 +370,7 @@ Records
   crossbar's select trees, which took the top's placed setup from -148.2 to -18.1 ps.
 - ``top_desc_bus.rst``: why the global router kept M7 closed over the partitions, the routing views that open it, and the
   top routed to convergence on them.
-- ``tile_closure.rst``: the tile's write-lane registers beside their clock gates and its feedthrough input buffers.
+- ``tile_closure.rst``: the tile's write-lane registers beside their clock gates, its feedthrough input buffers, and its
+  SRAM clock buffers by their pins.
 - ``reorder_closure.rst``: the reorder unit's grid over its 64x28 SRAMs, its free clock leaves and its scan chains by band.
 - ``eco_stage.rst``: the ECO stage on the routed database, and why the earlier one left 798,747 markers.

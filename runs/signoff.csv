@@ -50,15 +50,15 @@ lbs_tile,bench_single_flow_permille,1000
 lbs_tile,bench_throughput_permille,1000
 lbs_tile,bench_window_end_ns,3792
 lbs_tile,bench_window_start_ns,1906
-lbs_tile,cell_area_um2,2106.31
+lbs_tile,cell_area_um2,2205.66
 lbs_tile,core_area_um2,17675.3
 lbs_tile,die_area_um2,17800.8
 lbs_tile,excepted_endpoints,0
 lbs_tile,exceptions,2
-lbs_tile,hold_slack_ns,-0.043593
+lbs_tile,hold_slack_ns,-0.000835
 lbs_tile,period_ns,0.943
 lbs_tile,power_mw,45.9642
-lbs_tile,setup_slack_ns,-0.046018
+lbs_tile,setup_slack_ns,-0.01094
 lbs_tile,synth_cells,9339
 lbs_tile,timed_endpoints,12184
-lbs_tile,wire_length_um,329810
+lbs_tile,wire_length_um,305501

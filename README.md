@@ -7,7 +7,7 @@ and are put back in order per flow by a reorder unit before they leave on the ea
 The top `lbs_slice` holds four tile partitions (`lbs_tile`, five 256x128 SRAMs each) and one reorder partition (`lbs_reorder`,
 twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
-![Routed tile at the freeze's outline (flow 31b88cb): five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
+![Routed tile at the freeze's outline (flow 192c755): five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
 
 The design is **not signed off**. The RTL is frozen at 3dc9085 (see "RTL freeze"). Every level was rebuilt from that
 RTL on the partitions' current views, streamed to GDS and run through the whole sign-off in both modes: the partitions in
@@ -20,12 +20,12 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 58c6bb2, reorder flow 620dfe9, top e7ecca2 |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile **-46.0 ps** (43 endpoints), reorder unit **-56.6 ps** (738), top **-221.2 ps** (1,176 endpoints: the configuration unit's reset copy, one register whose fan-out crosses the die) | sign-off |
+| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 192c755, reorder flow 620dfe9, top e7ecca2 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +11.0 ps to registers and **-10.9 ps** at outputs (10 feedthrough lanes), reorder unit **-56.6 ps** (738), top **-221.2 ps** (1,176 endpoints: the configuration unit's reset copy, one register whose fan-out crosses the die) | sign-off |
 | setup at placement, functional mode | within about 5% of the period (-47 ps) | tile +3.5 ps, reorder unit +0.7 ps, top -18.1 ps | `make report-func-LEVEL` on tile 58c6bb2, reorder 620dfe9, top 82a6b2f |
-| hold at SS and FF | slack >= 0 | tile **-43.6 ps** at FF (61 endpoints); reorder unit **-144.8 ps** at SS (scan hops); top **-82.7 ps** at SS (`scan_in[15]` into descriptor stage 2's SI) and **-58.6 ps** at FF (scan hops) | sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile **125.0 ps**, reorder unit **107.2 ps**, top **77.1 ps** (descriptor stage 2, 513 of 10,119 port registers over; 47.4 ps at TT) | sign-off, check `clocks` |
-| clock slew | at most 60 ps at TT | tile 33.3 ps; reorder unit **114.2 ps** (1 pin); top 44.6 ps | sign-off, check `clocks` |
+| hold at SS and FF | slack >= 0 | tile **-0.8 ps** at FF (1 scan path); reorder unit **-144.8 ps** at SS (scan hops); top **-82.7 ps** at SS (`scan_in[15]` into descriptor stage 2's SI) and **-58.6 ps** at FF (scan hops) | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile 36.7 ps, reorder unit **107.2 ps**, top **77.1 ps** (descriptor stage 2, 513 of 10,119 port registers over; 47.4 ps at TT) | sign-off, check `clocks` |
+| clock slew | at most 60 ps at TT | tile 27.1 ps; reorder unit **114.2 ps** (1 pin); top 44.6 ps | sign-off, check `clocks` |
 | SLVT share | at most 25% per level | tile 13.1% of cells (10.8% of area), reorder unit 3.9% (3.7%), top 6.3% (5.1%), on the final databases (top e7ecca2) | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
@@ -36,17 +36,17 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | descriptor bus | exactly 2 cycles | 2 | bench `desc`, latency testbench |
 | coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
-| static IR drop | 2.5% top, 0.5% per partition | tile 0.39%; reorder unit **1.08%** (VDD); top **2.70%** (VDD, over descriptor stage 1 by the north edge; VSS 2.32%) | sign-off, check `ir` |
+| static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **2.70%** (VDD, over descriptor stage 1 by the north edge; VSS 2.32%) | sign-off, check `ir` |
 | flat timing across the hierarchy | slack >= 0 | SS: setup **-221.2 ps**, hold **-135.9 ps**; FF: setup +31.0 ps, hold **-121.9 ps** (each level's final netlist and SPEF; across the partition pins `eg0_ready` into the reorder unit misses setup by 133.6 ps at SS) | `make check-flat-timing` on tile 58c6bb2, reorder unit 620dfe9, top e7ecca2 |
 | scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,476 flops: all pass | `make check-scan` |
 | DRC, LVS, routing | clean | tile and reorder unit clean; top: routing clean, LVS 8 shorts between neighbouring lane pins on partition edges (opens and ports pass), DRC no marker beyond the stock rules on the 308 of 1,540 windows that the deck ran | sign-off |
-| power | (figure only) | tile 46.0 mW, reorder unit 93.7 mW, the top's own cells 42.6 mW (partitions not counted), at TT, estimates | sign-off, check `power` |
+| power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the top's own cells 42.6 mW (partitions not counted), at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
 | level | reached | sign-off |
 |---|---|---|
-| `lbs_tile` | GDS at 72.954 x 244 um (flow 58c6bb2) | full run in both modes, again on 23 December on the same layout: 26 checks pass, DRC, LVS, IR (0.39%) and the die-area goal among them; `slack`, `clocks` (port registers 125 ps from the mean) and `electrical` (3 pins at up to 367 ps) open |
+| `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written | full run in both modes: 25 checks pass, DRC, LVS and IR (0.40%) among them; `clocks` (port registers within 36.7 ps of the mean) and `electrical` pass every item and failed only on their stale pending rows, now removed; `slack` open (outputs -10.9 ps at SS, hold -0.8 ps at FF). The top and the flat timing in this README were built on the tile of 58c6bb2 |
 | `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes, again on 23 December on the same layout: 25 checks pass, DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
 | `lbs_slice` | GDS routed to convergence, no router marker (flow e7ecca2), on the partitions' views of tile 58c6bb2 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces: the layout and timing checks (`slack`, `clocks` and `electrical` open; `routing` passed its items and failed only on its stale pending row, now dropped; `structure` failed on an allowance for lockup latches that the layout no longer has, now dropped, and passed when run again), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open), `lvs` alone (8 shorts; opens and ports pass), `drc` alone (no marker beyond the stock rules on its 308 windows; it failed only on its stale pending row, now dropped), and `bench`, `size`, `structure`, `levels` and `goals` together once the partitions' runs had judged their current GDS (`levels` OPEN, as the partitions are). Each goal passed in the piece that measures its figure, the die area in the layout piece and the bench goals in the last; no single run measured them all. The partitions' full runs on 23 December: tile OPEN (26 pass; `slack`, `clocks`, `electrical` open), reorder unit OPEN (25 pass; `slack`, `clocks`, `electrical`, `ir` open). The slice's mutants ran in the CI dry run, not in these runs |
 
@@ -118,11 +118,10 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   launch on the falling edge and drive long wires (-146 ps at placement). From e498311 a latch stands only on a hop within
   50 um: on the current placement none does, and six region changes run without one, with their hold left to the
   repair after the tree. The partitions' scan ports stand below their own scan pins (`runs/top_place_scan_select.rst`).
-- **Partition clocks.** In the tile's trial on flow 36e05aa (`runs/tile_closure.rst`) the write lane's beat registers
-  stand beside their clock gates and each feedthrough that has a row at its west pin gets an input buffer: its port
-  registers came within 38.3 ps of their mean (125.0 ps before), no pin misses the slew limit, and setup reads -11.7 ps
-  (output -14.5 ps) and hold -2.8 ps at FF, but its IR drop rose to 0.58%, since an SRAM clock buffer now hangs on a net
-  67 um from its SRAM. In the reorder unit's trial on flow caca821 (`runs/reorder_closure.rst`) a grid of its own for the
+- **Partition clocks.** The tile of flow 192c755 (`runs/tile_closure.rst`) keeps its write lane's beat registers beside
+  their clock gates, an input buffer on each feedthrough that has a row at its west pin, and each SRAM clock buffer by
+  its clock pin: its port registers are within 36.7 ps of their mean, IR drop is 0.40%, register setup passes, and 10
+  feedthrough lanes miss their output budget by up to 10.9 ps, with hold -0.8 ps at FF on one scan path. In the reorder unit's trial on flow caca821 (`runs/reorder_closure.rst`) a grid of its own for the
   64x28 SRAMs is estimated at 0.37% (from 1.08%), and free clock leaves hung at the mean arrival cut the latest register
   from 816 to 687 ps, but setup at the tree fell to -107.0 ps, and detailed routing was stopped by the machine's memory.
   The reorder unit's flow on main keeps the settings of 620dfe9; its trial's switches are off.
