@@ -129,7 +129,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 
 # Verification
 SIGNOFF_OUT := build/signoff
-.PHONY: test model model-test unit unit-tile unit-reorder unit-top bench mutants coverage latency early-lbs_tile early-lbs_reorder early-lbs_slice early
+.PHONY: test model model-test unit unit-tile unit-reorder unit-top bench mutants coverage latency latency-gates early-lbs_tile early-lbs_reorder early-lbs_slice early
 
 # Protocol models, outside CI
 model:
@@ -156,6 +156,12 @@ coverage:
 
 latency:
 	sh tests/latency/run.sh
+
+# Latency testbench on the RTL and on the final netlists, outside CI
+# LATENCY_NETLISTS is a build folder that holds each level's 6_final.v.
+LATENCY_NETLISTS ?= build
+latency-gates:
+	sh tests/latency/run.sh --netlist $(LATENCY_NETLISTS)
 
 # Constraints and taps of each level before routing
 early-lbs_tile: place-lbs_tile

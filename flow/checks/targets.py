@@ -307,29 +307,36 @@ def check_latency(result, path):
         return
     with open(path) as stream:
         text = stream.read()
-    rows = re.findall(r"^\s*\* - (.+)\n\s+- (.+)\n\s+- (\d+)\n\s+- (\d+)\n\s+- (\d+)\n\s+- (.+)\n\s+- (\w+)", text, re.M)
+    # Rows give the RTL's and the gate-level run's least and greatest latency side by side
+    rows = re.findall(r"^\s*\* - (.+)\n\s+- (.+)\n\s+- (\d+)\n\s+- (\d+)\n\s+- (\d+)\n\s+- (.+)\n\s+- (.+)\n\s+- (.+)\n"
+                      r"\s+- (\w+)", text, re.M)
     kinds = {"ingress": r"ingress port", "read": r"tile SRAM read", "credit": r"release to ingress credit",
              "descriptor": r"desc_in"}
     found = {kind: [] for kind in kinds}
-    for path_name, where, cells, low, high, bound, verdict in rows:
+    for path_name, where, cells, low, high, gate_low, gate_high, bound, verdict in rows:
         for kind, pattern in kinds.items():
             if re.search(pattern, path_name):
-                found[kind].append((where, int(low), int(high), verdict))
+                found[kind].append((where, int(low), int(high), gate_low, gate_high, verdict))
     for kind, entries in found.items():
         bound = LATENCY_BOUNDS[kind]
         if not entries:
             result.missing(f"latency {kind}", f"no row in {os.path.relpath(path, PROJECT_DIR)}")
             continue
-        worst = max(high for _, _, high, _ in entries)
-        least = min(low for _, low, _, _ in entries)
+        unrun = [where for where, _, _, gate_low, gate_high, _ in entries
+                 if not gate_low.isdigit() or not gate_high.isdigit()]
+        if unrun:
+            result.missing(f"latency {kind} on the final netlists", f"no gate-level figure for {', '.join(unrun)}")
+            continue
+        worst = max(max(high, int(gate_high)) for _, _, high, _, gate_high, _ in entries)
+        least = min(min(low, int(gate_low)) for _, low, _, gate_low, _, _ in entries)
         if kind == "descriptor":
             passed = least == bound and worst == bound
             limit = f"exactly {bound}"
         else:
             passed = worst <= bound
             limit = f"<= {bound}"
-        passed = passed and all(verdict == "pass" for _, _, _, verdict in entries)
-        result.add(f"latency {kind} ({len(entries)} rows)", f"{least} to {worst} cycles", limit, passed)
+        passed = passed and all(entry[-1] == "pass" for entry in entries)
+        result.add(f"latency {kind} ({len(entries)} rows, RTL and gates)", f"{least} to {worst} cycles", limit, passed)
     verdict = re.search(r"^Result: (\w+)", text, re.M)
     if not verdict or verdict.group(1) != "PASS":
         result.missing("latency run", "the results do not end in Result: PASS")

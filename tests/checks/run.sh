@@ -6,7 +6,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 out=build/checks/bad_inputs
 mkdir -p "$out"
 status=0
-groups="${*:-scan timing targets four_state}"
+groups="${*:-scan timing targets four_state latency}"
 
 # Run a check that must fail, and look for its message
 expect_fail() {
@@ -174,6 +174,51 @@ expect_fail four_state_open_enable "clock gate u_config.g_counter.0..u_gate.u_ic
 # Four-state simulation: no reorder netlist
 expect_fail four_state_missing "netlist of lbs_reorder is missing" \
     python3 flow/checks/four_state.py --netlist "lbs_reorder=$out/absent.v" --out "$out/four_state_missing"
+fi
+
+# Gate-level latency: output 0's release register held low in the reorder unit's final netlist
+# LATENCY_NETLISTS names another build folder with the final netlists, as for make latency-gates.
+if [[ " $groups " == *" latency "* ]]; then
+finals=$(cd "${LATENCY_NETLISTS:-build}" && pwd -P)
+netlists=$out/latency_netlists
+for level in lbs_slice lbs_tile lbs_reorder; do
+    mkdir -p "$netlists/$level/results/asap7/$level/base"
+    ln -sf "$finals/$level/results/asap7/$level/base/6_final.v" "$netlists/$level/results/asap7/$level/base/6_final.v"
+done
+reorder=$netlists/lbs_reorder/results/asap7/lbs_reorder/base/6_final.v
+source=$(readlink "$reorder")
+rm "$reorder"
+python3 - "$source" "$reorder" <<'PYTHON'
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+flop = re.search(r"^ \w+ (\\g_output\[0\]\.u_output\.u_arbiter\.release_valid\$\S+)\s+\(", text, re.M)
+if not flop:
+    sys.exit("no release register of output 0")
+end = text.index(";", flop.end())
+body = re.sub(r"\.D\([^)]*\)", ".D(1'b0)", text[flop.end():end], count=1)
+open(target, "w").write(text[:flop.end()] + body + text[end:])
+print(f"{flop.group(1)}: D tied low")
+PYTHON
+expect_fail latency_release_stuck "FAIL lbs_latency_tb: [0-9]+ errors" \
+    timeout 1800 sh tests/latency/run.sh --netlist "$netlists" --out "$out/latency_release_stuck"
+
+# Gate-level latency: figures one cycle apart from the RTL's, though within the bound
+rtl=$out/latency_release_stuck
+sed -e '0,/cycles=7 bound=8/s//cycles=8 bound=8/' "$rtl/run.log" > "$out/latency_unequal.log"
+expect_fail latency_unequal "FAIL latency table: .* [1-9][0-9]* differences" \
+    python3 tests/latency/report.py --run "$rtl/run.log" --check "$rtl/check.log" --gates-run "$out/latency_unequal.log" \
+    --gates-check "$rtl/check.log" --commit test --out "$out/latency_unequal.rst"
+
+# Gate-level latency: a probe's register missing, and a netlist missing
+sed -e 's/u_arbiter\.release_valid\$/u_arbiter.renamed$/' "$source" > "$reorder"
+expect_fail latency_probe_missing "lbs_reorder has 0 registers named g_output.0..u_output.u_arbiter.release_valid" \
+    python3 tests/latency/gate_level.py --netlists "$netlists" --out "$out/latency_probe_missing"
+rm "$reorder"
+expect_fail latency_netlist_missing "netlist of lbs_reorder is missing" \
+    python3 tests/latency/gate_level.py --netlists "$netlists" --out "$out/latency_netlist_missing"
 fi
 
 if [ $status -eq 0 ]; then

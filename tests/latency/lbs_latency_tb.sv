@@ -90,10 +90,20 @@ module lbs_latency_tb;
     .scan_out   (scan_out)
   );
 
-  // Probes: every tile writes and reads its five SRAMs together, so the first one stands for the tile
+  // Probes
+  // The first SRAM of a tile stands for the tile, since its five SRAMs are written and read together.
   logic [PORTS-1:0] tile_write;
   logic [PORTS-1:0] tile_read;
+  logic [PORTS-1:0] ram_b_write;
+  logic [PORTS-1:0] release_valid;
+  // Outstanding-cell counts, by ingress port and output
+  logic [SEQ_BITS:0] outstanding [PORTS][PORTS];
 
+`ifdef GATE_LEVEL
+  // Map them to the final netlists' macros and registers (tests/latency/gate_level.py writes the file)
+  `include "gate_probes.svh"
+`else
+  // SRAM enables
   assign tile_write[0] = dut.u_tile0.u_memory.g_sram[0].u_sram.chip_enable && dut.u_tile0.u_memory.g_sram[0].u_sram.write_enable;
   assign tile_write[1] = dut.u_tile1.u_memory.g_sram[0].u_sram.chip_enable && dut.u_tile1.u_memory.g_sram[0].u_sram.write_enable;
   assign tile_write[2] = dut.u_tile2.u_memory.g_sram[0].u_sram.chip_enable && dut.u_tile2.u_memory.g_sram[0].u_sram.write_enable;
@@ -103,9 +113,7 @@ module lbs_latency_tb;
   assign tile_read[2] = dut.u_tile2.u_memory.g_sram[0].u_sram.chip_enable && !dut.u_tile2.u_memory.g_sram[0].u_sram.write_enable;
   assign tile_read[3] = dut.u_tile3.u_memory.g_sram[0].u_sram.chip_enable && !dut.u_tile3.u_memory.g_sram[0].u_sram.write_enable;
 
-  logic [PORTS-1:0] ram_b_write;
-  logic [PORTS-1:0] release_valid;
-
+  // RAM B and release
   assign ram_b_write[0] = dut.u_reorder.g_output[0].u_output.u_ram_b.chip_enable && dut.u_reorder.g_output[0].u_output.u_ram_b.write_enable;
   assign ram_b_write[1] = dut.u_reorder.g_output[1].u_output.u_ram_b.chip_enable && dut.u_reorder.g_output[1].u_output.u_ram_b.write_enable;
   assign ram_b_write[2] = dut.u_reorder.g_output[2].u_output.u_ram_b.chip_enable && dut.u_reorder.g_output[2].u_output.u_ram_b.write_enable;
@@ -115,9 +123,7 @@ module lbs_latency_tb;
   assign release_valid[2] = dut.u_reorder.g_output[2].u_output.release_valid;
   assign release_valid[3] = dut.u_reorder.g_output[3].u_output.release_valid;
 
-  // Outstanding-cell counts of every flow, by ingress port and output
-  logic [SEQ_BITS:0] outstanding [PORTS][PORTS];
-
+  // Outstanding-cell counts
   assign outstanding[0][0] = dut.u_ingress0.outstanding[0];
   assign outstanding[0][1] = dut.u_ingress0.outstanding[1];
   assign outstanding[0][2] = dut.u_ingress0.outstanding[2];
@@ -134,6 +140,7 @@ module lbs_latency_tb;
   assign outstanding[3][1] = dut.u_ingress3.outstanding[1];
   assign outstanding[3][2] = dut.u_ingress3.outstanding[2];
   assign outstanding[3][3] = dut.u_ingress3.outstanding[3];
+`endif
 
   // Bounds, from the command line or the specification
   int ingress_bound = 8;
