@@ -207,9 +207,9 @@ expect_fail latency_release_stuck "FAIL lbs_latency_tb: [0-9]+ errors" \
 
 # Gate-level latency: figures one cycle apart from the RTL's, though within the bound
 rtl=$out/latency_release_stuck
-sed -e '0,/cycles=7 bound=8/s//cycles=8 bound=8/' "$rtl/run.log" > "$out/latency_unequal.log"
+sed -e '0,/cycles=7 bound=8/s//cycles=8 bound=8/' "$rtl/run.log" > "$out/latency_unequal_gates.log"
 expect_fail latency_unequal "FAIL latency table: .* [1-9][0-9]* differences" \
-    python3 tests/latency/report.py --run "$rtl/run.log" --check "$rtl/check.log" --gates-run "$out/latency_unequal.log" \
+    python3 tests/latency/report.py --run "$rtl/run.log" --check "$rtl/check.log" --gates-run "$out/latency_unequal_gates.log" \
     --gates-check "$rtl/check.log" --commit test --out "$out/latency_unequal.rst"
 
 # Gate-level latency: a probe's register missing, and a netlist missing
