@@ -80,8 +80,8 @@ level's database.
      - 5% of the period (47 ps)
    * - latency bounds
      - ``tests/latency/results.rst``
-     - ingress to SRAM write 8 cycles, SRAM read to reorder write 10, release to credit 5, descriptor exactly 2, and no RTL
-       commit since the results were written
+     - ingress to SRAM write 8 cycles, SRAM read to reorder write 10, release to credit 5, descriptor exactly 2, each on the
+       RTL and on the final netlists, and no RTL commit since the results were written
 
 A clock tree database (``6_final``, ``5_route``, ``4_cts`` or ``4_1_cts``) counts only if it is newer than the level's
 ``3_place.odb``. The SRAMs are clocked early on purpose, so the skew includes them. Parasitics come from sign-off's SPEF on
@@ -95,7 +95,9 @@ A clock tree database (``6_final``, ``5_route``, ``4_cts`` or ``4_1_cts``) count
 Bad inputs
 ----------
 
-``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing`` and ``targets``.
+``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing``, ``targets``,
+``four_state`` and ``latency``. The ``latency`` group reads the final netlists from ``build/``, or from the build folder that
+``LATENCY_NETLISTS`` names, and takes about five minutes.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +119,12 @@ Bad inputs
      - the ingress bound of 8 is missed
    * - no latency results, no clock tree database
      - the input is missing
+   * - reorder netlist with the D input of output 0's release register tied low
+     - the gate-level latency run fails, while the RTL run passes
+   * - gate-level latency log with one ingress latency a cycle above the RTL's, within the bound
+     - the latency table fails on the difference
+   * - reorder netlist without the release register's name, no reorder netlist
+     - the probe or the netlist is missing
 
 Last results
 ------------

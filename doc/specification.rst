@@ -248,7 +248,8 @@ Counted in clock edges, without contention.
      - 2
      - exactly 2
 
-The latency testbench measures each path on every tile and output (``tests/latency/results.rst``).
+The latency testbench measures each path on every tile and output, on the RTL and on the final netlists
+(``tests/latency/results.rst``).
 
 Clocks, modes and reset
 -----------------------

@@ -130,6 +130,40 @@ Figures are from seed 1 (``make bench``, report ``build/signoff/bench/report.jso
      - The descriptor bus before, across and after a reset.
      - ``desc_latency_cycles`` 2
 
+Latency testbench
+-----------------
+
+The latency bounds are measured inside the design by ``tests/latency/lbs_latency_tb.sv``, which sends every flow alone at
+each cycle of a frame and counts the cycles between SRAM, release and credit events. ``desc_in`` is driven with random words
+in every cycle, and ``desc_out`` must equal them exactly two cycles later. You run it on the RTL with ``make latency``, as CI
+does, and on the RTL and the final netlists together with ``make latency-gates``.
+
+In the gate-level run, the testbench is built on the final netlist of the top, the partitions' final netlists for
+``lbs_tile`` and ``lbs_reorder``, the kit's cell models read from its Liberty, the clock gate and SRAM models of
+``rtl/macros``, and ``lbs_pkg``. It is a zero-delay simulation without SDF, with ``scan_en`` low and the RTL run's clock
+and reset. ``tests/latency/gate_level.py`` maps each probe to what the netlists keep, as shown below, and fails when one is
+not found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - RTL probe
+     - netlist probe
+   * - tile SRAM enables
+     - ``ce_in`` and ``we_in`` of the macro ``u_memory.g_sram[0].u_sram.u_macro`` in each tile
+   * - RAM B enables
+     - ``ce_in`` and ``we_in`` of the macro ``g_output[o].u_output.u_ram_b.u_macro``
+   * - registered release
+     - the register ``g_output[o].u_output.u_arbiter.release_valid``, its QN inverted
+   * - outstanding-cell counts
+     - the six registers ``u_ingress<p>.outstanding[o][bit]`` of each flow, their QN inverted
+
+Yosys appends the register's kind to its name (for example ``$_SDFF_PN0_``), and the kit's scan flops have only QN. Both
+runs must give the same latency for each of the 385 measurements, and each run must fail once more with the ingress bound
+lowered to 6 cycles. ``tests/latency/results.rst`` shows both sets of figures and names the netlists. The gate-level build
+takes about three minutes and 2.4 GB in its largest process, and the run about a second.
+
 Coverage
 --------
 

@@ -30,10 +30,10 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
 | throughput, uniform traffic | four cells every two cycles (goal 990 permille) | 1000 permille; periodic 1000, random destinations 966 | bench `workload`, `periodic`, `random` |
-| ingress port to SRAM write | at most 8 cycles | 6 to 7 | `tests/latency/results.rst` |
-| SRAM read to resequencing write | at most 10 cycles | 5 | `tests/latency/results.rst` |
-| release to ingress credit | at most 5 cycles | 4 | `tests/latency/results.rst` |
-| descriptor bus | exactly 2 cycles | 2 | bench `desc`, latency testbench |
+| ingress port to SRAM write | at most 8 cycles | 6 to 7, equal on the RTL and the final netlists | `tests/latency/results.rst` (`make latency-gates` on e2780e5, which names the netlists) |
+| SRAM read to resequencing write | at most 10 cycles | 5, equal on the RTL and the final netlists | `tests/latency/results.rst` (`make latency-gates` on e2780e5, which names the netlists) |
+| release to ingress credit | at most 5 cycles | 4, equal on the RTL and the final netlists | `tests/latency/results.rst` (`make latency-gates` on e2780e5, which names the netlists) |
+| descriptor bus | exactly 2 cycles | 2, equal on the RTL and the final netlists | bench `desc`, `tests/latency/results.rst` |
 | coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
 | static IR drop | 2.5% top, 0.5% per partition | tile 0.39%; reorder unit **1.08%** (VDD); top **2.70%** (VDD, over descriptor stage 1 by the north edge; VSS 2.32%) | sign-off, check `ir` |
@@ -152,7 +152,18 @@ The test command, which CI runs through `.ci/run`, is
 
 It runs the reference model's tests, the unit testbenches, the slice testbench, its mutants and its coverage through `signoff`, the latency
 testbench, the flow of `lbs_tile` through global placement with the floorplan and scan check, and `signoff run --early` on every
-level. Other targets:
+level.
+
+The latency testbench on the final netlists is not part of `make test`, because CI builds no final netlist and the gate-level
+model takes about three minutes to build. You run it with
+
+    make latency-gates LATENCY_NETLISTS=BUILD_DIR
+
+where `BUILD_DIR` holds `LEVEL/results/asap7/LEVEL/base/6_final.v` for the top and both partitions (default `build`). It
+runs the testbench on the RTL and on those netlists and writes both sets of figures side by side, with each netlist's
+SHA-256, into `tests/latency/results.rst`.
+
+Other targets:
 
 | target | what it does |
 |---|---|
@@ -162,7 +173,8 @@ level. Other targets:
 | `make signoff` | every level from a clean checkout to GDS, `signoff run` on each (partitions first), then the own checks |
 | `make check-own` | scan shift, flat timing at SS and FF, the four-state run and the targets that sign-off does not measure |
 | `make bench`, `make mutants`, `make coverage` | the slice testbench through `signoff` |
-| `make latency` | the latency testbench; writes `tests/latency/results.rst` |
+| `make latency` | the latency testbench on the RTL; writes `build/latency/results.rst` |
+| `make latency-gates` | the latency testbench on the RTL and on the final netlists, outside CI; writes `tests/latency/results.rst` |
 | `make model` | the Murphi models (outside CI) |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the placed databases |
