@@ -214,5 +214,17 @@ check-floorplan: $(addprefix place-,$(CHECK_LEVELS))
 	status=0; for level in $(CHECK_LEVELS); do flow/checks/check_floorplan.sh --level $$level || status=1; done; \
 	bash tests/floorplan/run.sh || status=1; exit $$status
 
+# Flat timing through the port groups of a routed build
+# ROUTED_BUILD names the build folder that holds the routed levels and their sign-off. The flat verdict is
+# check-flat-timing's, so port-timing only needs the port groups of each corner to be written.
+ROUTED_BUILD ?= build
+PORT_TIMING := build/checks/port_timing
+.PHONY: port-timing
+port-timing:
+	for corner in SS FF; do \
+		rm -f $(PORT_TIMING)/$$corner/port_groups.tsv; \
+		FLAT_REPORTS=$(PORT_TIMING)/$$corner flow/checks/flat_timing.sh --corner $$corner --build $(ROUTED_BUILD) --groups || true; \
+		[ -f $(PORT_TIMING)/$$corner/port_groups.tsv ] || { echo "FAIL port timing: no port groups written at $$corner"; exit 1; }; \
+	done
 bus-plan:
 	openroad -no_init -python -exit flow/checks/bus_plan.py

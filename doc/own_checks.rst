@@ -50,6 +50,13 @@ The default inputs are sign-off's ``layout/final.v`` and ``parasitics/<corner>.s
 ideal. Those estimates only exercise the script before the levels are routed. Reports go to
 ``build/checks/timing/<source>/<corner>/``. One corner of the placed slice takes about two minutes.
 
+``--build DIR`` reads the levels from another build folder. With ``--groups`` the session also sources
+``flow/checks/port_groups.tcl`` before its verdict. That script reads the ``-max`` budgets of each partition's functional
+constraints, and writes ``port_groups.tsv`` with the worst setup and hold path through every port group (on the worst
+instance of the partition) and every long bus of the top, the mean clock arrival at each partition's flops, and a JSON
+report of each of those paths under ``port_groups/``. A group whose pins match nothing stops the session.
+``make port-timing`` runs both corners into ``build/checks/port_timing/``, which takes about six minutes a corner.
+
 Targets
 -------
 

@@ -6,11 +6,14 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 
 corner=SS
 source=final
+build=build
 while [ $# -gt 0 ]; do
     case "$1" in
         --corner) corner="$2"; shift 2 ;;
         --source) source="$2"; shift 2 ;;
-        *) echo "usage: $0 [--corner SS|FF] [--source final|placed]"; exit 2 ;;
+        --build) build="$2"; shift 2 ;;
+        --groups) export FLAT_GROUPS=1; shift ;;
+        *) echo "usage: $0 [--corner SS|FF] [--source final|placed] [--build DIR] [--groups]"; exit 2 ;;
     esac
 done
 case "$corner" in
@@ -36,8 +39,8 @@ mkdir -p "$FLAT_REPORTS"
 # Take sign-off's final netlists and extracted parasitics
 if [ "$source" = final ]; then
     for level in $levels; do
-        default "FLAT_NETLIST_$level" "build/signoff/$level/layout/final.v"
-        default "FLAT_SPEF_$level" "build/signoff/$level/parasitics/$corner.spef"
+        default "FLAT_NETLIST_$level" "$build/signoff/$level/layout/final.v"
+        default "FLAT_SPEF_$level" "$build/signoff/$level/parasitics/$corner.spef"
     done
     default FLAT_CLOCK_TREE 1
 fi
@@ -50,7 +53,7 @@ if [ "$source" = placed ]; then
         netlist="FLAT_NETLIST_$level"
         spef="FLAT_SPEF_$level"
         [ -n "${!netlist:-}" ] && [ -n "${!spef:-}" ] && continue
-        odb="build/$level/results/asap7/$level/base/3_place.odb"
+        odb="$build/$level/results/asap7/$level/base/3_place.odb"
         [ -f "$odb" ] || { echo "FAIL flat_timing: $odb is missing"; exit 1; }
         if [ ! "$placed/$level.spef" -nt "$odb" ] || [ ! "$placed/$level.v" -nt "$odb" ]; then
             echo "flat_timing: writing $level.v and $level.spef from $odb"

@@ -149,6 +149,11 @@ foreach {instance level} $partitions {
   }
 }
 
+# Report the worst path through each port group and long bus, when asked
+if {[info exists ::env(FLAT_GROUPS)]} {
+  source [file join [file dirname [info script]] port_groups.tcl]
+}
+
 # Judge the corner: setup at SS, hold at both
 set verdict PASS
 if {$unannotated + $partial > 0} {
