@@ -214,12 +214,14 @@ check-floorplan: $(addprefix place-,$(CHECK_LEVELS))
 	status=0; for level in $(CHECK_LEVELS); do flow/checks/check_floorplan.sh --level $$level || status=1; done; \
 	bash tests/floorplan/run.sh || status=1; exit $$status
 
-# Flat timing through the port groups of a routed build
-# ROUTED_BUILD names the build folder that holds the routed levels and their sign-off. The flat verdict is
-# check-flat-timing's, so port-timing only needs the port groups of each corner to be written.
+# Bus plan and partition budgets, from a routed build and its flat timing through the port groups
+# ROUTED_BUILD names the build folder that holds the routed levels and their sign-off, and ROUTED_RUN the flow commits
+# that built it, which both documents print. The flat verdict is check-flat-timing's, so port-timing only needs the
+# port groups of each corner to be written.
 ROUTED_BUILD ?= build
+ROUTED_RUN ?=
 PORT_TIMING := build/checks/port_timing
-.PHONY: port-timing
+.PHONY: port-timing partition-budgets
 port-timing:
 	for corner in SS FF; do \
 		rm -f $(PORT_TIMING)/$$corner/port_groups.tsv; \
@@ -228,3 +230,6 @@ port-timing:
 	done
 bus-plan:
 	openroad -no_init -python -exit flow/checks/bus_plan.py
+partition-budgets:
+	python3 flow/checks/partition_budgets.py --run '$(ROUTED_RUN)' \
+		--ss $(PORT_TIMING)/SS/port_groups.tsv --ff $(PORT_TIMING)/FF/port_groups.tsv

@@ -414,134 +414,5 @@ chains stand below the west region, and those of the east column's chain below t
 Partition port budgets
 ----------------------
 
-A port budget is the delay outside the partition, counted from the mean clock arrival at the registers, as in the top's
-own budgets. The setup uncertainty of 28 ps leaves 915 ps of the 943 ps period for a path, and the budgets split it along
-the long buses with these shares:
-
-.. list-table::
-   :header-rows: 1
-
-   * - share
-     - ps
-   * - register to partition pin, for a registered output (clock to Q, the inverter after QN, the port buffer)
-     - 180
-   * - west station to tile 0's ``wr_in``
-     - 180
-   * - feedthrough across a tile, pin to pin
-     - 120
-   * - channel between tiles, with its jog
-     - 20
-   * - tile 3's ``rd_out`` through the second crossbar to ``rx``
-     - 100
-
-A write lane leaves the west station and crosses k tiles before it reaches its own tile, so lane l of ``wr_in`` arrives
-at 180 + (3 - l) x 140 ps at the latest, at the tile 3 - l for lanes 1 to 3 and at tile 3 for lane 0, and lane m of
-``wr_out`` must reach the next tile's pin 140 ps later. Read lane 3 leaves its tile at 180 ps and crosses up to three
-tiles, so ``rd_in`` lane m arrives at 200 + (2 - m) x 140 ps, and the last of them reaches ``rx`` at 700 ps. An output
-budget is 915 ps less the time at which the signal must leave the pin.
-
-.. list-table:: ``lbs_tile``, functional mode (ps)
-   :header-rows: 1
-
-   * - ports
-     - input delay
-     - output delay
-     - inside the tile
-   * - ``wr_in`` lane 0
-     - 600
-     -
-     - 315 to its register
-   * - ``wr_in`` lanes 1, 2, 3
-     - 460, 320, 180
-     -
-     - 120 to ``wr_out``
-   * - ``wr_out`` lanes 0, 1, 2
-     -
-     - 335, 475, 615
-     -
-   * - ``rd_in`` lanes 0, 1, 2
-     - 480, 340, 200
-     -
-     - 120 to ``rd_out``
-   * - ``rd_out`` lanes 0, 1, 2
-     -
-     - 315, 455, 595
-     -
-   * - ``rd_out`` lane 3, ``occupancy``
-     -
-     - 735
-     - 180 from its register
-   * - ``inject_*``
-     - 500
-     -
-     - 415
-   * - ``inject_pending``, ``event_*``
-     -
-     - 700
-     - 215
-   * - ``rst_n``
-     - 500
-     -
-     - 415
-   * - ``tile_id``
-     - 470
-     -
-     - 445
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 530
-     - 530
-     - 385
-
-.. list-table:: ``lbs_reorder``, functional mode (ps)
-   :header-rows: 1
-
-   * - ports
-     - input delay
-     - output delay
-     - inside the unit
-   * - ``rx``
-     - 700
-     -
-     - 215 to the input registers
-   * - ``eg_valid``, ``eg_last``, ``eg_err``, ``eg_data``, ``eg_side``
-     -
-     - 500
-     - 415
-   * - ``eg_ready``
-     - 530
-     -
-     - 385
-   * - ``credit_valid``, ``credit_port``
-     -
-     - 600
-     - 315
-   * - ``inject_*``
-     - 500
-     -
-     - 415
-   * - ``inject_pending``, ``event_parity``
-     -
-     - 700
-     - 215
-   * - ``rst_n``
-     - 500
-     -
-     - 415
-   * - ``scan_en``, ``scan_in``, ``scan_out``
-     - 530
-     - 530
-     - 385
-
-The egress links end in the east strip, beside the egress ports' 470 ps budget, and ``eg_ready`` of output 0 passes the
-egress 0 merge first, so both take 30 to 60 ps more than the top's egress budget. The configuration unit stands in the west
-region, up to 360 um away, so its pulses into a partition get 500 ps and the events and ``inject_pending`` that it counts
-get 700 ps. The reorder unit's credit pins stand on the south edge, up to 240 um from output 0's band, so the credits keep
-315 ps inside the unit, and the top's 600 ps still carry them to the station near the middle of the south strip. ``tile_id`` is tied at the top and keeps the top's budget for other inputs. Every minimum delay is 0.
-
-In shift mode every port of both partitions has 4,500 ps in and out: the top's 4,000 ps and 500 ps for its wiring to the
-partition. Functional mode holds ``scan_en`` low and shift mode holds it high, each by case analysis. The flow reads the
-functional constraints with ``FLOW_SCAN_FREE`` set, which leaves ``scan_en`` free and times its tree from the clock edge, so
-that the flow also repairs hold on the shift paths.
-
-Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs carry 5 fF. Derates are 5% early and late on cells and nets, and
-10% on the SRAMs, which have a typical view only.
+Each partition is timed alone against port budgets, which split the top's paths along the long buses. The shares behind
+them, the budget of every port group and the slack that the routed slice leaves on each are in :doc:`partition_budgets`.

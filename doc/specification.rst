@@ -278,7 +278,7 @@ Full scan uses ASAP7 ``SDFH`` flops, swapped in by the flow. The top has 16 chai
 four in the top's own logic. Clock gates take ``scan_en`` as their test enable.
 
 Port budgets count from the mean clock arrival at the registers, so the top's flops are balanced to the partitions' insertion
-delay. The partition budgets are derived in :doc:`floorplan`.
+delay. The partition budgets are derived in :doc:`partition_budgets`.
 
 Floorplan
 ---------
