@@ -229,7 +229,8 @@ port-timing:
 		[ -f $(PORT_TIMING)/$$corner/port_groups.tsv ] || { echo "FAIL port timing: no port groups written at $$corner"; exit 1; }; \
 	done
 bus-plan:
-	openroad -no_init -python -exit flow/checks/bus_plan.py
+	openroad -no_init -python -exit flow/checks/bus_plan.py --build $(ROUTED_BUILD) --run '$(ROUTED_RUN)' \
+		--timing $(PORT_TIMING)/SS/port_groups.tsv
 partition-budgets:
 	python3 flow/checks/partition_budgets.py --run '$(ROUTED_RUN)' \
 		--ss $(PORT_TIMING)/SS/port_groups.tsv --ff $(PORT_TIMING)/FF/port_groups.tsv

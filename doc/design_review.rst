@@ -67,7 +67,7 @@ now carries (or why there is none), and the test or run that covers it. Bench ru
        uses.
      - medium
      - The bus plan reserves about 1,200 M6 tracks over the rows, and logic bands above and below each row split the pin escape.
-     - tile global-route congestion map; track table in ``doc/bus_plan.rst``; the tile's detailed route with no marker and its
+     - tile global-route congestion map; track table in ``doc/floorplan.rst`` and the lanes' M6 share in ``doc/bus_plan.rst``; the tile's detailed route with no marker and its
        sign-off checks ``routing``, ``drc`` and ``lvs`` (``runs/partition_layout.rst``)
    * - R10
      - The 470 ps egress output delay seems to leave no room for clock insertion.

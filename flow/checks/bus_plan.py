@@ -1,7 +1,8 @@
 # Bus plan generator
 
 import argparse
-import math
+import collections
+import csv
 import os
 import re
 import sys
@@ -9,499 +10,659 @@ import sys
 import odb
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import PROJECT_DIR, CheckError, read_settings  # noqa: E402
+from check_floorplan import PROJECT_DIR, CheckError  # noqa: E402
+from generated import publish, table  # noqa: E402
 
-TOP_SETTINGS = ["WEST_REGION_UM", "TILE_CHANNEL_UM", "CROSSBAR_CHANNEL_UM", "PDN_M7_PITCH"]
 COMMAND = "openroad -no_init -python -exit flow/checks/bus_plan.py"
-LANE_BITS = 289
+LEVELS = ("lbs_tile", "lbs_reorder", "lbs_slice")
+TILES = ("u_tile0", "u_tile1", "u_tile2", "u_tile3")
+LAYERS = ("M1", "M2", "M3", "M4", "M5", "M6", "M7")
 PORTS = 4
 
-# Stations of the top, by instance name
-STATIONS = [
-    ("u_xbar_in", "write lanes", "west region, beside tile 0's west edge", "west station, the first crossbar's output register"),
-    ("u_xbar_out", "read lanes", "second crossbar's channel", "rotation only, no register"),
-    ("u_credit_station", "credits", "south strip, at the west region's edge", "one stage between the reorder unit and the ingress"),
-    ("u_egress_station", "events", "east strip", "cells sent on ports 1 to 3, counted by the configuration unit"),
-    ("u_desc_stage1", "descriptor", "north strip, above tile 2", "first stage of the packet processor's bus"),
-    ("u_desc_stage2", "descriptor", "south strip, below tile 2", "second stage"),
-    ("u_reset_stage1", "reset", "west region", "clears every ``ig<p>_ready``"),
-    ("u_reset_stage2", "reset", "not placed by the plan yet", "drives every partition's ``rst_n``"),
+
+# Long buses of the top
+# Terminals are partition pins (instance pattern, pin pattern), top ports (None, pattern) or the outputs of a top
+# register group (prefix, None). Width is counted on the first terminal groups, one unless given. A station passes the
+# bus on when it is listed under through, and ends it otherwise.
+class Bus:
+    def __init__(self, name, timing, terminals, source, sink, stations=(), through=(), feedthrough=None, counted=1):
+        self.name = name
+        self.counted = counted
+        self.timing = timing
+        self.terminals = terminals
+        self.source = source
+        self.sink = sink
+        self.stations = stations
+        self.through = through
+        self.feedthrough = feedthrough
+
+
+BUSES = [
+    Bus("write lanes", ["write"],
+        [("u_tile0", r"wr_in\[\d+\]"), ("u_tile[123]", r"wr_in\[\d+\]"), (r"u_tile\d", r"wr_out\[\d+\]")],
+        "west station ``u_xbar_in``", "each tile's input register, lane 0 of its ``wr_in``",
+        stations=("u_xbar_in.",), feedthrough=("wr_in", "wr_out")),
+    Bus("read lanes", ["read"],
+        [("u_reorder", r"rx\[\d+\]"), (r"u_tile\d", r"rd_in\[\d+\]"), (r"u_tile\d", r"rd_out\[\d+\]")],
+        "each tile's read register, lane 3 of its ``rd_out``", "the reorder unit's input registers, through the second"
+        " crossbar's gates", feedthrough=("rd_in", "rd_out")),
+    Bus("occupancy", ["occupancy"], [(r"u_tile\d", r"occupancy\[\d+\]")],
+        "each tile's occupancy registers", "each ingress port's occupancy compare, registered in ``occ_lower``"),
+    Bus("credits", ["credits"], [("u_reorder", r"credit_\w+(\[\d+\])?")],
+        "the reorder unit's credit registers", "each ingress port's credit match, registered in ``credit_hit``",
+        stations=("u_credit_station.",),
+        through=("u_credit_station.",)),
+    Bus("configuration", ["configuration"],
+        [(r"u_tile\d", r"inject_(arm|disarm|double|word\[\d+\]|bit\[\d+\])"),
+         ("u_reorder", r"inject_(arm\[\d+\]|disarm\[\d+\]|double|word\[\d+\])")],
+        "the configuration unit ``u_config``", "the injection registers of every partition", counted=2),
+    Bus("events", ["events"],
+        [(r"u_tile\d", r"(inject_pending|event_\w+)"), ("u_reorder", r"(inject_pending|event_parity)\[\d+\]"),
+         ("u_egress_station.", None)],
+        "every partition's event and pending registers, and the east strip's ``u_egress_station``",
+        "the configuration unit's event counters", stations=("u_egress_station.",), counted=3),
+    Bus("descriptor", ["descriptor_in", "descriptor_across", "descriptor_out"],
+        [(None, r"desc_in\[\d+\]"), (None, r"desc_out\[\d+\]")],
+        "``desc_in`` on the north edge", "``desc_out`` on the south edge",
+        stations=("u_desc_stage1.", "u_desc_stage2."), through=("u_desc_stage1.", "u_desc_stage2.")),
 ]
 
 
-def placed(level):
-    return os.path.join(PROJECT_DIR, "build", level, "results", "asap7", level, "base", "3_place.odb")
+def final(build, level):
+    return os.path.join(build, level, "results", "asap7", level, "base", "6_final.odb")
 
 
 def load(path):
     if not os.path.isfile(path):
         raise CheckError(f"no database at {path}")
     db = odb.dbDatabase.create()
-    if odb.read_db(db, path) is None:
+    if odb.read_db(db, path) is None or db.getChip() is None:
         raise CheckError(f"could not read {path}")
-    return db, db.getChip().getBlock()
+    return db.getChip().getBlock()
 
 
 def number(value):
     return f"{value:,}"
 
 
-def um(block, value):
-    return value / block.getDataBase().getTech().getDbUnitsPerMicron()
+def clean(name):
+    return name.replace("\\", "")
 
 
-def pin_table(block):
-    pins = {}
+# Cells by kind
+def is_buffer(inst):
+    return re.match(r"(BUF|INV|HB\d)", inst.getMaster().getName()) is not None
+
+
+def is_tie(inst):
+    return inst.getMaster().getName().startswith("TIE")
+
+
+def is_flop(inst):
+    return re.match(r"(SDF|DFF)", inst.getMaster().getName()) is not None
+
+
+def signal_iterms(net):
+    return [iterm for iterm in net.getITerms() if iterm.getSigType() not in ("POWER", "GROUND")]
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal() and iterm.getNet() is not None:
+            return iterm.getNet()
+    return None
+
+
+def input_net(inst, pin="A"):
+    iterm = inst.findITerm(pin)
+    return iterm.getNet() if iterm is not None else None
+
+
+# Routed length per layer from a net's wire, in um
+def wire_lengths(net, dbu):
+    lengths = collections.Counter()
+    wire = net.getWire()
+    if wire is None:
+        return lengths
+    decoder = odb.dbWireDecoder()
+    decoder.begin(wire)
+    layer = None
+    previous = None
+    while True:
+        step = decoder.next()
+        if step == odb.dbWireDecoder.END_DECODE:
+            break
+        if step in (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION, odb.dbWireDecoder.SHORT,
+                    odb.dbWireDecoder.VWIRE):
+            layer = decoder.getLayer().getName()
+            previous = None
+        elif step in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+            point = decoder.getPoint()
+            if previous is not None:
+                lengths[layer] += (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) / dbu
+            previous = point
+        elif step in (odb.dbWireDecoder.VIA, odb.dbWireDecoder.TECH_VIA):
+            layer = decoder.getLayer().getName()
+    return lengths
+
+
+# Trace one bus through the top's buffers and stations
+class Trace:
+    def __init__(self, block, bus):
+        self.block = block
+        self.bus = bus
+        self.nets = {}
+        self.stations = {}
+        self.sinks = collections.Counter()
+        self.origins = {}
+        self.tied = 0
+        self.unloaded = 0
+
+    def station(self, inst, prefixes):
+        name = clean(inst.getName())
+        return is_flop(inst) and any(name.startswith(prefix) for prefix in prefixes)
+
+    # Walk back through buffers and stations that pass the bus on, to the net's first driver
+    def origin(self, net):
+        seen = set()
+        while net.getId() not in seen:
+            seen.add(net.getId())
+            drivers = [iterm for iterm in signal_iterms(net) if iterm.isOutputSignal()]
+            if len(drivers) != 1:
+                return net, None
+            inst = drivers[0].getInst()
+            if inst.getMaster().isBlock():
+                return net, drivers[0]
+            if is_buffer(inst) and input_net(inst) is not None:
+                net = input_net(inst)
+            elif self.station(inst, self.bus.through) and input_net(inst, "D") is not None:
+                self.stations[inst.getId()] = inst
+                net = input_net(inst, "D")
+            else:
+                return net, drivers[0]
+        return net, None
+
+    # Walk forward, keeping only the branches that reach a load
+    def forward(self, net, seen):
+        if net.getId() in seen:
+            return True
+        seen.add(net.getId())
+        kept = False
+        loads = collections.Counter()
+        for iterm in signal_iterms(net):
+            if iterm.isOutputSignal():
+                continue
+            inst = iterm.getInst()
+            pin = iterm.getMTerm().getName()
+            if inst.getMaster().isBlock():
+                loads[partition_pin(inst, pin)] += 1
+                kept = True
+            elif pin in ("SI", "SE"):
+                continue
+            elif is_buffer(inst) and pin == "A":
+                following = output_net(inst)
+                if following is not None and self.forward(following, seen):
+                    kept = True
+            elif self.station(inst, self.bus.through) and pin == "D":
+                self.stations[inst.getId()] = inst
+                following = output_net(inst)
+                if following is not None and self.forward(following, seen):
+                    kept = True
+            else:
+                if self.station(inst, self.bus.stations):
+                    self.stations[inst.getId()] = inst
+                loads[register_group(inst)] += 1
+                kept = True
+        for bterm in net.getBTerms():
+            if bterm.getIoType() == "OUTPUT":
+                loads[re.sub(r"\[\d+\]", "", bterm.getName())] += 1
+                kept = True
+        if kept:
+            self.nets[net.getId()] = net
+            self.sinks.update(loads)
+        return kept
+
+    def add(self, net):
+        start, driver = self.origin(net)
+        if start.getId() in self.origins:
+            return
+        if driver is not None and is_tie(driver.getInst()):
+            self.tied += 1
+            self.origins[start.getId()] = "tied"
+            return
+        if driver is not None and self.station(driver.getInst(), self.bus.stations):
+            self.stations[driver.getInst().getId()] = driver.getInst()
+        if self.forward(start, set()):
+            self.origins[start.getId()] = describe_driver(start, driver)
+        else:
+            self.unloaded += 1
+            self.origins[start.getId()] = "unloaded"
+
+
+def register_group(inst):
+    name = clean(inst.getName())
+    if not re.match(r"u_\w", name):
+        return "gates"
+    name = re.sub(r"\$.*$", "", name)
+    name = re.sub(r"\[\d+\]", "", name)
+    return re.sub(r"^(u_[a-z_]+)\d+", r"\1<k>", name)
+
+
+def partition_pin(inst, pin):
+    return re.sub(r"[0-9]+$", "<k>", inst.getName()) + "/" + re.sub(r"\[\d+\]", "", pin)
+
+
+def describe_driver(net, driver):
+    if driver is None:
+        ports = [bterm.getName() for bterm in net.getBTerms() if bterm.getIoType() == "INPUT"]
+        return re.sub(r"\[\d+\]", "", ports[0]) if ports else "undriven"
+    inst = driver.getInst()
+    if inst.getMaster().isBlock():
+        return partition_pin(inst, driver.getMTerm().getName())
+    return register_group(inst)
+
+
+def terminal_nets(block, pattern):
+    instances, pin = pattern
+    nets = []
+    if instances is None:
+        for bterm in block.getBTerms():
+            if re.fullmatch(pin, bterm.getName()) and bterm.getNet() is not None:
+                nets.append(bterm.getNet())
+        return nets
+    if pin is None:
+        for inst in block.getInsts():
+            if clean(inst.getName()).startswith(instances) and is_flop(inst):
+                net = output_net(inst)
+                if net is not None:
+                    nets.append(net)
+        return nets
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock() or not re.fullmatch(instances, inst.getName()):
+            continue
+        for iterm in inst.getITerms():
+            if re.fullmatch(pin, iterm.getMTerm().getName()) and iterm.getNet() is not None:
+                nets.append(iterm.getNet())
+    return nets
+
+
+def measure_bus(block, bus):
+    dbu = block.getDataBase().getTech().getDbUnitsPerMicron()
+    trace = Trace(block, bus)
+    counted = {}
+    for index, pattern in enumerate(bus.terminals):
+        nets = terminal_nets(block, pattern)
+        if not nets:
+            shown = [part.replace(r"\[\d+\]", "[n]").replace(r"\d", "n").replace("\\", "") if part else part
+                     for part in pattern]
+            raise CheckError(f"{bus.name}: no net at {shown[0] or 'the top'} {shown[1] or 'outputs'}")
+        for net in nets:
+            trace.add(net)
+            if index < bus.counted:
+                counted[net.getId()] = trace.origin(net)[0].getId()
+    width = sum(1 for start in set(counted.values()) if trace.origins[start] not in ("tied", "unloaded"))
+    if not trace.nets or not width:
+        raise CheckError(f"{bus.name}: no routed net reaches a load")
+    lengths = collections.Counter()
+    unrouted = 0
+    for net in trace.nets.values():
+        net_lengths = wire_lengths(net, dbu)
+        if not net_lengths and len(signal_iterms(net)) + len(list(net.getBTerms())) > 1:
+            unrouted += 1
+        lengths.update(net_lengths)
+    if unrouted:
+        raise CheckError(f"{bus.name}: {unrouted} nets have no routed wire")
+    for prefix in bus.stations:
+        if not any(clean(inst.getName()).startswith(prefix) for inst in trace.stations.values()):
+            raise CheckError(f"{bus.name}: no station {prefix.rstrip('.')} on the bus")
+    sources = collections.Counter(value for value in trace.origins.values() if value not in ("tied", "unloaded"))
+    return {"width": width, "nets": len(trace.nets), "lengths": lengths, "stations": list(trace.stations.values()),
+            "sources": sources, "sinks": trace.sinks, "tied": trace.tied, "unloaded": trace.unloaded}
+
+
+# Feedthroughs of a tile, from its own database
+def measure_feedthroughs(tile, bus):
+    dbu = tile.getDataBase().getTech().getDbUnitsPerMicron()
+    source, sink = bus.feedthrough
+    found = {}
+    lengths = collections.Counter()
+    buffers = 0
+    for bterm in tile.getBTerms():
+        match = re.fullmatch(rf"{source}\[(\d+)\]", bterm.getName())
+        if not match or bterm.getNet() is None:
+            continue
+        net = bterm.getNet()
+        path = [net]
+        chain = 0
+        while True:
+            outputs = [out.getName() for out in net.getBTerms() if out.getIoType() == "OUTPUT"]
+            if outputs:
+                break
+            cells = [iterm.getInst() for iterm in signal_iterms(net)
+                     if iterm.isInputSignal() and is_buffer(iterm.getInst())]
+            if len(cells) != 1 or len(signal_iterms(net)) != 1:
+                outputs = []
+                break
+            net = output_net(cells[0])
+            chain += 1
+            path.append(net)
+        if not outputs:
+            continue
+        found[bterm.getName()] = outputs[0]
+        buffers += chain
+        for step in path:
+            lengths.update(wire_lengths(step, dbu))
+    if not found:
+        raise CheckError(f"{bus.name}: the tile has no feedthrough from {source} to {sink}")
+    return {"pairs": found, "lengths": lengths, "buffers": buffers}
+
+
+# Use of each tile's feedthroughs on the top
+# A feedthrough is in use when its data comes from a register, through any feedthroughs before it, and reaches one.
+class Chain:
+    def __init__(self, block, pairs):
+        self.block = block
+        self.pairs = pairs
+        self.sources = {sink: source for source, sink in pairs.items()}
+        self.live = {}
+        self.loaded = {}
+
+    def iterm(self, tile, pin):
+        inst = self.block.findInst(tile)
+        if inst is None or inst.findITerm(pin) is None:
+            raise CheckError(f"the top has no pin {tile}/{pin}")
+        return inst.findITerm(pin)
+
+    def driven(self, tile, pin):
+        key = (tile, pin)
+        if key not in self.live:
+            self.live[key] = False
+            net = self.iterm(tile, pin).getNet()
+            driver = None
+            while net is not None:
+                drivers = [iterm for iterm in signal_iterms(net) if iterm.isOutputSignal()]
+                if len(drivers) != 1:
+                    driver = None
+                    break
+                driver = drivers[0]
+                if not is_buffer(driver.getInst()):
+                    break
+                net = input_net(driver.getInst())
+            if net is None or (driver is None and not net.getBTerms()):
+                live = False
+            elif driver is None:
+                live = True
+            elif is_tie(driver.getInst()):
+                live = False
+            elif driver.getInst().getMaster().isBlock() and driver.getMTerm().getName() in self.sources:
+                live = self.driven(driver.getInst().getName(), self.sources[driver.getMTerm().getName()])
+            else:
+                live = True
+            self.live[key] = live
+        return self.live[key]
+
+    def used(self, tile, pin):
+        key = (tile, pin)
+        if key not in self.loaded:
+            self.loaded[key] = False
+            nets = [self.iterm(tile, pin).getNet()]
+            found = False
+            while nets and not found:
+                net = nets.pop()
+                if net is None:
+                    continue
+                if any(bterm.getIoType() == "OUTPUT" for bterm in net.getBTerms()):
+                    found = True
+                for load in signal_iterms(net):
+                    inst = load.getInst()
+                    if load.isOutputSignal() or load.getMTerm().getName() in ("SI", "SE"):
+                        continue
+                    if is_buffer(inst):
+                        nets.append(output_net(inst))
+                    elif inst.getMaster().isBlock() and load.getMTerm().getName() in self.pairs:
+                        found = found or self.used(inst.getName(), self.pairs[load.getMTerm().getName()])
+                    else:
+                        found = True
+            self.loaded[key] = found
+        return self.loaded[key]
+
+    def in_use(self, tile):
+        return sum(1 for source, sink in self.pairs.items() if self.driven(tile, source) and self.used(tile, sink))
+
+
+# Pins at the partition edges
+def pin_sides(block):
+    die = block.getDieArea()
+    sides = collections.Counter()
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
             continue
-        shapes = [shape for bpin in bterm.getBPins() for shape in bpin.getBoxes()]
-        if not shapes:
-            raise CheckError(f"{bterm.getName()} of {block.getName()} is not placed")
-        shape = shapes[0]
-        pins[bterm.getName()] = (shape.getTechLayer().getName(), (shape.xMin() + shape.xMax()) // 2,
-                                 (shape.yMin() + shape.yMax()) // 2, bterm,
-                                 (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax()))
-    return pins
-
-
-def edge_of(block, pin):
-    die = block.getDieArea()
-    box = pin[4]
-    for edge, touches in (("west", box[0] == die.xMin()), ("east", box[2] == die.xMax()),
-                          ("north", box[3] == die.yMax()), ("south", box[1] == die.yMin())):
-        if touches:
-            return edge
-    raise CheckError(f"{pin[3].getName()} of {block.getName()} is on no edge")
-
-
-def strap_spans(block, layer_name, horizontal=True):
-    spans = []
-    for net in block.getNets():
-        if net.getSigType() not in ("POWER", "GROUND"):
-            continue
-        for swire in net.getSWires():
-            for wire in swire.getWires():
-                if wire.isVia() or wire.getTechLayer().getName() != layer_name:
-                    continue
-                if horizontal and wire.getDX() > wire.getDY():
-                    spans.append((wire.yMin(), wire.yMax()))
-    return sorted(set(spans))
-
-
-def free_tracks(positions, straps, half_width, spacing):
-    free = []
-    for position in positions:
-        if not any(position - half_width < high + spacing and low - spacing < position + half_width for low, high in straps):
-            free.append(position)
-    return free
-
-
-# Partition measurements
-def measure_tile(path, settings):
-    _, block = load(path)
-    tech = block.getDataBase().getTech()
-    dbu = tech.getDbUnitsPerMicron()
-    pins = pin_table(block)
-
-    # Pins by edge and layer
-    edges = {}
-    for name, pin in pins.items():
-        key = (edge_of(block, pin), pin[0])
-        edges[key] = edges.get(key, 0) + 1
-
-    # M6 tracks over each SRAM row
-    layer = tech.findLayer("M6")
-    grid = sorted(set(block.findTrackGrid(layer).getGridY()))
-    straps = strap_spans(block, "M6")
-    half = layer.getWidth() // 2
-    spacing = layer.getSpacing()
-    height = int(round(float(settings["TILE_ROW_HEIGHT"]) * dbu))
-    rows = []
-    for bottom in settings["TILE_ROW_Y"].split():
-        low = int(round(float(bottom) * dbu))
-        high = low + height
-        tracks = [y for y in grid if low <= y <= high]
-        free = free_tracks(tracks, straps, half, spacing)
-        through = 0
-        own = 0
-        clash = 0
-        for name, pin in pins.items():
-            bus, index = re.fullmatch(r"(\w+)\[(\d+)\]", name).groups() if "[" in name else (name, None)
-            if pin[0] != "M6" or not (low - dbu <= pin[2] <= high + dbu):
-                continue
-            index = int(index)
-            if bus == "wr_out" or bus == "rd_in":
-                through += 1
-            elif (bus == "wr_in" and index % 4 == 0) or (bus == "rd_out" and index % 4 == 3):
-                own += 1
-            else:
-                continue
-            if pin[2] not in free:
-                clash += 1
-        rows.append({"span": (um(block, low), um(block, high)), "tracks": len(tracks), "straps": len(tracks) - len(free),
-                     "free": len(free), "through": through, "own": own, "clash": clash})
-
-    # Feedthrough buffers between an input and an output pin
-    buffers = 0
-    for inst in block.getInsts():
-        source = inst.findITerm("A")
-        sink = inst.findITerm("Y")
-        if source is None or sink is None or source.getNet() is None or sink.getNet() is None:
-            continue
-        if source.getNet().getBTerms() and sink.getNet().getBTerms() and inst.getMaster().getName().startswith("BUF"):
-            buffers += 1
-
-    feedthroughs = sum(1 for name in pins if re.fullmatch(r"(wr_out|rd_in)\[\d+\]", name))
-    over_rows = sum(row["through"] for row in rows)
-    width = um(block, block.getDieArea().dx())
-    return {"pins": pins, "edges": edges, "rows": rows, "buffers": buffers, "feedthroughs": feedthroughs,
-            "over_rows": over_rows, "width": width, "height": um(block, block.getDieArea().dy()), "block": block}
-
-
-def measure_reorder(path, tile):
-    _, block = load(path)
-    pins = pin_table(block)
-    edges = {}
-    for name, pin in pins.items():
-        key = (edge_of(block, pin), pin[0])
-        edges[key] = edges.get(key, 0) + 1
-
-    # The reorder unit takes each read lane at the height where tile 3 drives it
-    offsets = []
-    spreads = []
-    for bit in range(LANE_BITS):
-        heights = []
-        for output in range(PORTS):
-            name = f"rx[{4 * bit + output}]"
-            source = f"rd_out[{4 * bit + output}]"
-            if name not in pins or source not in tile["pins"]:
-                raise CheckError(f"{name} or the tile's {source} is missing")
-            offsets.append(abs(pins[name][2] - tile["pins"][source][2]))
-            heights.append(pins[name][2])
-        spreads.append(max(heights) - min(heights))
-    return {"pins": pins, "edges": edges, "offset": um(block, max(offsets)), "spread": um(block, max(spreads)),
-            "width": um(block, block.getDieArea().dx()), "block": block}
-
-
-# Top plan, from the settings and scripts of the top
-def plan_top(top_settings, tile, reorder):
-    site = 0.054
-    west = round(float(top_settings["WEST_REGION_UM"]) / site) * site
-    tile_width = math.ceil(tile["width"] / site - 1e-6) * site
-    channel = float(top_settings["TILE_CHANNEL_UM"])
-    tiles = [west + k * (tile_width + channel) for k in range(PORTS)]
-    reorder_x = tiles[-1] + tile_width + float(top_settings["CROSSBAR_CHANNEL_UM"])
-    die = [float(v) for v in top_settings["DIE_AREA"].split()]
-    south = float(top_settings["PARTITION_ORIGIN_Y"])
-    north = die[3] - south - tile["height"]
-    return {"tiles": tiles, "tile_width": tile_width, "reorder": reorder_x, "die": die, "south": south, "north": north,
-            "channel": channel, "crossbar": float(top_settings["CROSSBAR_CHANNEL_UM"])}
-
-
-def m7_budget(plan, pdn_tcl, tech):
-    text = open(pdn_tcl).read()
-    match = re.search(r"-grid (?:core|partitions) -layer M7 -width ([\d.]+) -spacing ([\d.]+) .*-offset ([\d.]+)", text)
-    if not match:
-        raise CheckError(f"no M7 straps in {pdn_tcl}")
-    width, spacing, offset = (float(value) for value in match.groups())
-    pitch = plan["m7_pitch"]
-    layer = tech.findLayer("M7")
-    dbu = tech.getDbUnitsPerMicron()
-    track = layer.getPitch() / dbu
-    wire = layer.getWidth() / dbu
-    rule = layer.getSpacing() / dbu
-    left = plan["tiles"][2]
-    right = left + plan["tile_width"]
-    tracks = [left + track / 2 + k * track for k in range(int(plan["tile_width"] / track))]
-    straps = []
-    start = left + offset - width / 2
-    while start < right:
-        straps.append((start, start + width))
-        straps.append((start + width + spacing, start + 2 * width + spacing))
-        start += pitch
-    free = [x for x in tracks if not any(x - wire / 2 < high + rule and low - rule < x + wire / 2 for low, high in straps)]
-    return len(tracks), len(free)
-
-
-def descriptor_spans(args, plan, tech, width, top_measured):
-    if top_measured:
-        _, block = load(args.slice)
-        pins = pin_table(block)
-        spans = []
-        for bus in ("desc_in", "desc_out"):
-            xs = [um(block, pin[1]) for name, pin in pins.items() if name.startswith(bus + "[")]
-            spans.append((min(xs), max(xs)))
-        return spans
-
-    # Planned as flow/lbs_slice/pins.tcl places them, every step-th M5 track
-    script = open(os.path.join(PROJECT_DIR, "flow", "lbs_slice", "pins.tcl")).read()
-    match = re.search(r"place_row_pins \[bus_bits desc_in \d+\] north \$centre (\d+)", script)
-    if not match:
-        raise CheckError("no desc_in row in flow/lbs_slice/pins.tcl")
-    pitch = int(match.group(1)) * tech.findLayer("M5").getPitch() / tech.getDbUnitsPerMicron()
-    centre = plan["tiles"][2] + plan["tile_width"] / 2
-    middle = (plan["die"][0] + plan["die"][2]) / 2
-    return [(centre - width * pitch / 2, centre + width * pitch / 2),
-            (middle - 1.0 - width * pitch / 2, middle + 1.0 + width * pitch / 2)]
-
-
-def strip_tracks(height, tech, layer_name):
-    layer = tech.findLayer(layer_name)
-    return int(height * tech.getDbUnitsPerMicron() // layer.getPitch())
-
-
-def rtl_widths():
-    path = os.path.join(PROJECT_DIR, "rtl", "lbs_slice.sv")
-    text = open(path).read()
-    widths = {}
-    for match in re.finditer(r"\b(lbs_station|pp_desc_stage|lbs_xbar_in|lbs_xbar_out)\s*(?:#\(\s*\.WIDTH\(([^)]*)\)\s*\))?\s*(u_\w+)\s*\(", text):
-        module, expression, name = match.groups()
-        if module == "lbs_station":
-            widths[name] = eval(expression, {"__builtins__": {}}, {"PORTS": PORTS})
-        elif module == "pp_desc_stage":
-            stage = open(os.path.join(PROJECT_DIR, "rtl", "top", "pp_desc_stage.sv")).read()
-            widths[name] = int(re.search(r"\[(\d+):0\]\s+d\b", stage).group(1)) + 1
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            raise CheckError(f"{bterm.getName()} of {block.getName()} has no pin")
+        box = boxes[0]
+        for side, touches in (("west", box.xMin() == die.xMin()), ("east", box.xMax() == die.xMax()),
+                              ("north", box.yMax() == die.yMax()), ("south", box.yMin() == die.yMin())):
+            if touches:
+                sides[(side, box.getTechLayer().getName())] += 1
+                break
         else:
-            widths[name] = PORTS * LANE_BITS
-    return widths
+            raise CheckError(f"{bterm.getName()} of {block.getName()} is on no edge")
+    return sides
 
 
-def measure_stations(path):
-    _, block = load(path)
-    found = {}
-    for inst in block.getInsts():
-        name = inst.getName().replace("\\", "")
-        for station, *_ in STATIONS:
-            if name.startswith(station + ".") and re.match(r"^(SDF|DFF)", inst.getMaster().getName()):
-                box = inst.getBBox()
-                entry = found.setdefault(station, [0, 0, 0])
-                entry[0] += 1
-                entry[1] += (box.xMin() + box.xMax()) / 2
-                entry[2] += (box.yMin() + box.yMax()) / 2
-    dbu = block.getDataBase().getTech().getDbUnitsPerMicron()
-    return {name: (count, x / count / dbu, y / count / dbu) for name, (count, x, y) in found.items()}
+# Slack of each bus from the flat run's port groups
+def read_timing(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"no flat timing port groups at {path}; run make port-timing")
+    slacks = {}
+    with open(path) as stream:
+        for row in csv.DictReader(stream, delimiter="\t"):
+            if row["record"] == "group" and row["level"] == "lbs_slice" and row["check"] == "setup":
+                slacks[row["group"]] = row
+    return slacks
 
 
-# Document
-def table(lines, header, rows, widths=None, title=None):
-    lines.append(".. list-table::" + (f" {title}" if title else ""))
-    lines.append("   :header-rows: 1")
-    if widths:
-        lines.append("   :widths: " + " ".join(str(width) for width in widths))
-    lines.append("")
-    for row in [header] + rows:
-        for index, cell in enumerate(row):
-            lines.append(("   * - " if index == 0 else "     - ") + str(cell))
-    lines.append("")
+def bus_slack(slacks, bus):
+    rows = []
+    for group in bus.timing:
+        if group not in slacks:
+            raise CheckError(f"{bus.name}: the flat run has no group {group}")
+        if slacks[group]["slack"] == "-":
+            raise CheckError(f"{bus.name}: the flat run found no path for {group}")
+        rows.append(slacks[group])
+    return min(rows, key=lambda row: float(row["slack"])), rows
+
+
+def summary(counter):
+    return ", ".join(f"``{name}`` ({number(count)})" for name, count in sorted(counter.items(), key=lambda item: -item[1]))
+
+
+def place(stations, dbu):
+    xs = [(inst.getBBox().xMin() + inst.getBBox().xMax()) / 2 / dbu for inst in stations]
+    ys = [(inst.getBBox().yMin() + inst.getBBox().yMax()) / 2 / dbu for inst in stations]
+    return f"x {min(xs):.1f} to {max(xs):.1f}, y {min(ys):.1f} to {max(ys):.1f}"
+
+
+def station_groups(stations):
+    groups = collections.defaultdict(list)
+    for inst in stations:
+        name = clean(inst.getName())
+        key = re.sub(r"\$.*$", "", name)
+        key = re.sub(r"\[\d+\]$", "", key)
+        key = re.sub(r"\[\d+\]$", "", key)
+        groups[key].append(inst)
+    return groups
 
 
 def write(args):
-    tile_settings, _ = read_settings("lbs_tile", [])
-    top_settings, _ = read_settings("lbs_slice", [], TOP_SETTINGS)
-    tile = measure_tile(args.tile, tile_settings)
-    reorder = measure_reorder(args.reorder, tile)
-    tech = tile["block"].getDataBase().getTech()
-    plan = plan_top(top_settings, tile, reorder)
-    plan["m7_pitch"] = float(top_settings["PDN_M7_PITCH"])
-    m7_tracks, m7_free = m7_budget(plan, os.path.join(PROJECT_DIR, "flow", "lbs_slice", "pdn.tcl"), tech)
-    widths = rtl_widths()
-    missing = [name for name, *_ in STATIONS if name not in widths]
-    if missing:
-        raise CheckError("stations not found in rtl/lbs_slice.sv: " + ", ".join(missing))
-    top_measured = os.path.isfile(args.slice)
-    stations = measure_stations(args.slice) if top_measured else {}
-    top_source = os.path.relpath(args.slice, PROJECT_DIR) if top_measured else "planned"
+    databases = {level: getattr(args, level.split("_")[1]) for level in LEVELS}
+    top = load(databases["lbs_slice"])
+    tile = load(databases["lbs_tile"])
+    reorder = load(databases["lbs_reorder"])
+    dbu = top.getDataBase().getTech().getDbUnitsPerMicron()
+    slacks = read_timing(args.timing)
+    measured = {bus.name: measure_bus(top, bus) for bus in BUSES}
+    feedthroughs = {bus.name: measure_feedthroughs(tile, bus) for bus in BUSES if bus.feedthrough}
+    for bus in BUSES:
+        print(f"bus plan: {bus.name}, {number(measured[bus.name]['width'])} bits, {number(measured[bus.name]['nets'])} top nets")
 
-    pins = tile["pins"]
-    occupancy = sum(1 for name in pins if name.startswith("occupancy["))
-    wr_in = sum(1 for name in pins if name.startswith("wr_in["))
-    rd_out = sum(1 for name in pins if name.startswith("rd_out["))
-    credit = sum(1 for name in reorder["pins"] if name.startswith("credit_"))
+    def shown(path):
+        path = os.path.abspath(path)
+        for folder, name in ((args.build, "build"), (os.path.join(PROJECT_DIR, "build"), "build"), (PROJECT_DIR, "")):
+            if path.startswith(folder + os.sep):
+                return os.path.join(name, os.path.relpath(path, folder))
+        return path
 
-    # Configuration pulses and their answers
-    def control(data, direction):
-        return [name for name, pin in data["pins"].items()
-                if name.startswith(("inject_", "event_")) and pin[3].getIoType() == direction]
-    shared_names = ("inject_word", "inject_bit", "inject_double")
-    shared = sum(1 for name in control(tile, "INPUT") if name.startswith(shared_names))
-    tile_own = len(control(tile, "INPUT")) - shared
-    reorder_own = sum(1 for name in control(reorder, "INPUT") if not name.startswith(shared_names))
-    tile_events = len(control(tile, "OUTPUT"))
-    reorder_events = len(control(reorder, "OUTPUT"))
-    egress_events = widths["u_egress_station"]
-    configuration = shared + PORTS * tile_own + reorder_own
-    events = PORTS * tile_events + reorder_events + egress_events
-    scan = 1 + 2 * (2 * PORTS + 4)
-    desc = widths["u_desc_stage1"]
-    tile_db = os.path.relpath(args.tile, PROJECT_DIR)
-    reorder_db = os.path.relpath(args.reorder, PROJECT_DIR)
     lines = [
-        f".. Generated by flow/checks/bus_plan.py ({COMMAND}) from {tile_db},",
-        f"   {reorder_db} and the top's floorplan scripts. Edit the generator, not this file.",
+        f".. Generated by flow/checks/bus_plan.py (make bus-plan, which runs {COMMAND}) from",
+        f"   {shown(databases['lbs_slice'])},",
+        f"   {shown(databases['lbs_tile'])},",
+        f"   {shown(databases['lbs_reorder'])}",
+        f"   and the flat timing run's {shown(args.timing)}. Edit the generator, not this file.",
         "",
         "Bus plan",
         "========",
         "",
-        "The long buses of the slice run east to west between the partitions, or north to south across them. The lane buses",
-        "cross every tile as feedthroughs, interleaved bit by bit so that each feedthrough leaves a tile at the height where it",
-        "entered and jogs one slot lower in the channel to the next tile. The narrow buses (occupancy, credits, configuration)",
-        "run in the strips north and south of the partitions, and the descriptor bus crosses tile 2 on M7. Figures marked",
-        "measured are read from the placed partitions. The top is not placed yet, so its figures are planned from",
-        "``flow/lbs_slice/config.mk``, ``flow/lbs_slice/pins.tcl`` and ``flow/lbs_slice/pdn.tcl``."
-        if not top_measured else
-        "measured are read from the placed partitions and the placed top.",
+        "The long buses of the slice run east to west between the partitions, or north to south across them. The lane buses"
+        " cross every tile as feedthroughs, interleaved bit by bit, so that each feedthrough leaves a tile at the height where"
+        " it entered and jogs one slot lower in the channel to the next tile. The narrow buses run in the strips north and"
+        " south of the partitions, and the descriptor bus crosses tile 2 on M7. Every figure on this page is measured on"
+        f" the routed databases of {args.run}. The slacks come from the flat timing run of the slice at SS on sign-off's"
+        " netlists and SPEF of the same databases (``make port-timing``). Their SRAM timing rests on typical-only models,"
+        " so they are estimates.",
         "",
-        "When you change a floorplan script or rebuild a level, regenerate this page with the command in its first lines.",
+        "When you rebuild a level or run the flat timing again, regenerate this page with ``make bus-plan``.",
         "",
         "Buses",
         "-----",
         "",
+        "A bus is traced on the routed top from its partition pins or ports through buffers, inverters and the stations"
+        " that pass it on, to the registers, gates or pins where it ends. Tied inputs and outputs that drive nothing are"
+        " left out. The slack is the worst setup slack at SS of the paths through the bus. The drivers that the flat run"
+        " reads no parasitics for are listed in :doc:`partition_budgets`.",
+        "",
     ]
-    # East-west reach of each bus on the top, from the planned partition places
-    def pin_x(data, prefix):
-        xs = [pin[1] for name, pin in data["pins"].items() if name.startswith(prefix)]
-        return sum(xs) / len(xs) / tech.getDbUnitsPerMicron()
-    west = plan["tiles"][0]
-    reach = {
-        "write": plan["tiles"][3] - west,
-        "read": plan["reorder"] - (plan["tiles"][0] + plan["tile_width"]),
-        "occupancy": plan["tiles"][3] + pin_x(tile, "occupancy[") - west,
-        "credits": plan["reorder"] + pin_x(reorder, "credit_") - west,
-        "configuration": plan["reorder"] + pin_x(reorder, "inject_") - west,
-        "descriptor": plan["die"][3] - plan["die"][1],
-        "reset": plan["reorder"] + pin_x(reorder, "rst_n"),
-    }
-    rows = [
-        ["write lanes", f"{number(wr_in)} ({PORTS} x {LANE_BITS})",
-         "``u_xbar_in`` (west station) to each tile's input register, through the tiles west of it",
-         f"{reach['write']:.0f}", "1", "M4, M6 over the SRAM rows", "measured"],
-        ["read lanes", f"{number(rd_out)} ({PORTS} x {LANE_BITS})",
-         "each tile's read register (``rd_out`` lane 3) through the tiles east of it and ``u_xbar_out`` to the reorder"
-         " unit's input registers", f"{reach['read']:.0f}", "1", "M4, M6 over the SRAM rows", "measured"],
-        ["occupancy", f"{PORTS * occupancy} ({PORTS} x {occupancy})",
-         "each tile's occupancy register west along the north strip to the ingress ports", f"{reach['occupancy']:.0f}", "1",
-         "M5 at the tile, M4 and M6 in the strip", "tile measured, strip planned"],
-        ["credits", f"{credit}", "the reorder unit's credit register, ``u_credit_station``, the ingress credit registers",
-         f"{reach['credits']:.0f}", "2", "M5 at the reorder unit, M4 and M6 in the south strip",
-         "reorder measured, strip planned"],
-        ["configuration and injection", f"{configuration} ({shared} shared, {tile_own} per tile, {reorder_own} to the"
-         " reorder unit)", "``u_config`` in the west region along the south strip, through its output stage beside the"
-         " partitions, to each partition",
-         f"{reach['configuration']:.0f}", "2 through the output stage", "M5 at the partitions",
-         "partitions measured, strip planned"],
-        ["events and pending", f"{events} ({tile_events} per tile, {reorder_events} from the reorder unit,"
-         f" {egress_events} from the east strip)", "each partition and ``u_egress_station`` back to ``u_config``",
-         f"{reach['configuration']:.0f}", "1, 2 through the station", "M5 at the partitions",
-         "partitions measured, strip planned"],
-        ["descriptor", f"{desc}", "``desc_in`` on the north edge, ``u_desc_stage1``, across tile 2, ``u_desc_stage2``,"
-         " ``desc_out`` on the south edge", f"{reach['descriptor']:.0f} north to south", "exactly 2",
-         "M5 pins, M7 over tile 2", top_source],
-        ["reset", "1", "``rst_n`` on the west edge, ``u_reset_stage1``, ``u_reset_stage2``, every partition's ``rst_n``",
-         f"{reach['reset']:.0f}", "2 to the partitions", "M4 pin, M5 at the partitions", top_source],
-    ]
-    table(lines, ["bus", "bits", "path", "reach (um)", "cycles", "layers", "source"], rows, [12, 12, 34, 8, 8, 14, 12])
+    rows = []
+    for bus in BUSES:
+        data = measured[bus.name]
+        worst, _ = bus_slack(slacks, bus)
+        rows.append([bus.name, number(data["width"]), bus.source, bus.sink,
+                     f"{float(worst['slack']):+.1f}", f"``{worst['startpoint']}`` to ``{worst['endpoint']}``"])
+    table(lines, ["bus", "bits", "source", "sink", "setup slack at SS (ps)", "worst path"], rows, [10, 7, 20, 20, 9, 34])
+
+    _, legs = bus_slack(slacks, next(bus for bus in BUSES if bus.name == "descriptor"))
+    names = {"descriptor_in": "``desc_in`` to stage 1", "descriptor_across": "stage 1 to stage 2 across tile 2",
+             "descriptor_out": "stage 2 to ``desc_out``"}
+    lines += ["The descriptor bus has three legs: " + ", ".join(
+        f"{names[leg['group']]} {float(leg['slack']):+.1f} ps" for leg in legs) + ".", ""]
+
+    lines += ["Ends of each bus", "----------------", "",
+              "The drivers and loads that each trace found, by register group, partition pin or port, with their count."
+              " ``<k>`` stands for the index of the tile or ingress port, and gates are cells without a register name.", ""]
+    rows = []
+    for bus in BUSES:
+        data = measured[bus.name]
+        rows.append([bus.name, summary(data["sources"]), summary(data["sinks"]),
+                     f"{number(data['tied'])} tied, {number(data['unloaded'])} unloaded"])
+    table(lines, ["bus", "drivers", "loads", "left out"], rows, [12, 36, 36, 16])
+
+    lines += ["Routed layers", "-------------", "",
+              "The length is that of the routed wires' centre lines, per layer, on the top's nets of the bus and inside the"
+              " four tiles on the feedthroughs (the tile's own database counted four times, in use or not). The shares are"
+              " of the bus's whole length.", ""]
+    rows = []
+    for bus in BUSES:
+        data = measured[bus.name]
+        inside = collections.Counter()
+        if bus.feedthrough:
+            for layer, length in feedthroughs[bus.name]["lengths"].items():
+                inside[layer] = PORTS * length
+        total = collections.Counter(data["lengths"])
+        total.update(inside)
+        whole = sum(total.values())
+        unknown = [layer for layer in total if layer not in LAYERS]
+        if unknown:
+            raise CheckError(f"{bus.name}: wires on {', '.join(unknown)}, which the top must not route on")
+        rows.append([bus.name, number(round(sum(data["lengths"].values()))), number(round(sum(inside.values()))),
+                     number(round(whole))] + [f"{100 * total[layer] / whole:.1f}" if total[layer] else "0"
+                                              for layer in LAYERS])
+    table(lines, ["bus", "top (um)", "tiles (um)", "total (um)"] + [f"{layer} (%)" for layer in LAYERS], rows,
+          [12, 9, 9, 9] + [7] * len(LAYERS))
 
     lines += ["Stations", "--------", "",
-              "Every station is a register of the top, placed by the floorplan. Widths are those of the RTL"
-              + (" and the flop counts of the placed top." if top_measured else
-                 ", and the places are planned."), ""]
+              "A station is a register of the top on the bus. Each row is one register group, with its flops, their cells"
+              " and the span of their centres in um.", ""]
     rows = []
-    for name, bus, place, role in STATIONS:
-        if name in stations:
-            count, x, y = stations[name]
-            place = f"{count} flops about x {x:.0f}, y {y:.0f} um"
-        rows.append([f"``{name}``", bus, number(widths[name]), place, role])
-    table(lines, ["instance", "bus", "bits", "place", "role"], rows, [18, 12, 8, 30, 32])
+    for bus in BUSES:
+        for key, group in sorted(station_groups(measured[bus.name]["stations"]).items()):
+            masters = collections.Counter(inst.getMaster().getName().replace("_ASAP7_75t", "") for inst in group)
+            rows.append([bus.name, f"``{key}``", number(len(group)),
+                         ", ".join(f"{name} ({number(count)})" for name, count in sorted(masters.items())),
+                         place(group, dbu)])
+    table(lines, ["bus", "register group", "flops", "cells", "place"], rows, [12, 30, 8, 25, 25])
+
+    write_data = feedthroughs["write lanes"]
+    read_data = feedthroughs["read lanes"]
+    lines += ["Feedthroughs", "------------", "",
+              f"Each tile carries {number(len(write_data['pairs']))} write-lane and {number(len(read_data['pairs']))}"
+              f" read-lane feedthroughs, pin to pin through {number(write_data['buffers'] + read_data['buffers'])} buffers"
+              " in all, counted on the tile's own database. Because the partition is hardened once, tile 3 carries write"
+              " lanes that no tile takes, and tile 0 read lanes that carry nothing. A feedthrough is in use when its data"
+              " comes from a register of the top or a tile, through any feedthroughs before it, and reaches a load.", ""]
+    chains = {bus.name: Chain(top, feedthroughs[bus.name]["pairs"]) for bus in BUSES if bus.feedthrough}
+    rows = []
+    for name in TILES:
+        rows.append([f"``{name}``", number(len(write_data["pairs"])), number(chains["write lanes"].in_use(name)),
+                     number(len(read_data["pairs"])), number(chains["read lanes"].in_use(name))])
+    table(lines, ["tile", "write-lane feedthroughs", "in use", "read-lane feedthroughs", "in use"], rows,
+          [20, 20, 20, 20, 20])
+    rows = []
+    for bus in BUSES:
+        if not bus.feedthrough:
+            continue
+        lengths = feedthroughs[bus.name]["lengths"]
+        whole = sum(lengths.values())
+        rows.append([bus.name, number(round(whole))] + [f"{100 * lengths[layer] / whole:.1f}" if lengths[layer] else "0"
+                                                        for layer in LAYERS[:6]])
+    lines += ["Inside one tile, the feedthrough wires use these layers.", ""]
+    table(lines, ["bus", "length (um)"] + [f"{layer} (%)" for layer in LAYERS[:6]], rows, [20, 14] + [11] * 6)
 
     lines += ["Pins at the partition edges", "---------------------------", "",
-              "The lane pins take the M6 tracks over the tile's SRAM rows and M4 tracks elsewhere, and every other pin of a"
-              " partition is on M5 on the north or south edge.", ""]
+              "The pins of each routed partition by edge and layer.", ""]
     rows = []
-    for name, data in (("``lbs_tile``", tile), ("``lbs_reorder``", reorder)):
-        for edge in ("west", "east", "north", "south"):
-            counts = {layer: data["edges"].get((edge, layer), 0) for layer in ("M4", "M5", "M6")}
+    for name, block in (("``lbs_tile``", tile), ("``lbs_reorder``", reorder)):
+        sides = pin_sides(block)
+        for side in ("west", "east", "north", "south"):
+            counts = {layer: sides.get((side, layer), 0) for layer in ("M4", "M5", "M6")}
             if sum(counts.values()):
-                rows.append([name, edge, number(counts["M4"]), number(counts["M5"]), number(counts["M6"])])
+                rows.append([name, side, number(counts["M4"]), number(counts["M5"]), number(counts["M6"])])
     table(lines, ["partition", "edge", "M4", "M5", "M6"], rows, [20, 20, 20, 20, 20])
-
-    lines += ["M6 tracks over the tile SRAM rows", "---------------------------------", "",
-              "Over an SRAM, M1 to M4 are blocked and M5 runs north to south, so every lane at a row's height crosses it on"
-              " M6. A track is counted free when a wire on it keeps the spacing rule to both supply straps.", ""]
-    rows = []
-    labels = ["M6 tracks", "taken by the supply straps", "free", "feedthroughs", "own lanes (``wr_in`` lane 0, ``rd_out`` lane 3)",
-              "left for the SRAM pins and local routing", "lanes on a track that a strap takes"]
-    keys = ["tracks", "straps", "free", "through", "own", None, "clash"]
-    for label, key in zip(labels, keys):
-        row = [label]
-        for data in tile["rows"]:
-            value = data["free"] - data["through"] - data["own"] if key is None else data[key]
-            row.append(number(value))
-        rows.append(row)
-    spans = [f"row at y {low:.2f} to {high:.2f} um" for low, high in (data["span"] for data in tile["rows"])]
-    table(lines, ["item"] + spans, rows, [50, 25, 25])
-    clashes = sum(data["clash"] for data in tile["rows"])
-    if clashes:
-        lines += [f"The {clashes} lanes on a strap's tracks have pins that overlap a strap or break the M6 spacing rule to"
-                  " it. They must move to free tracks before routing, and the floorplan check fails until they do.", ""]
-
-    lines += ["Feedthroughs per tile", "---------------------", "",
-              f"Every tile carries {number(tile['feedthroughs'])} feedthroughs (three write and three read lanes), "
-              f"{number(tile['over_rows'])} of them across the SRAM rows on M6, and {number(tile['buffers'])} buffers"
-              " between an input and an output pin. Because the partition is hardened once, tile 3 carries write lanes"
-              " that no tile takes and tile 0 read lanes that carry nothing yet. The top ties those inputs low.",
-              ""]
-    rows = []
-    for k in range(PORTS):
-        rows.append([f"``u_tile{k}``", f"{PORTS - 1 - k} of 3", f"{k} of 3",
-                     number(LANE_BITS * 3 * 2), number(LANE_BITS * 3)])
-    table(lines, ["tile", "write lanes in use", "read lanes in use", "feedthroughs", "in use"], rows, [20, 20, 20, 20, 20])
-
-    lines += ["Second crossbar", "---------------", "",
-              f"The reorder unit's ``rx`` pins stand at the heights of tile 3's ``rd_out`` pins (largest difference "
-              f"{reorder['offset']:.3f} um), so the second crossbar only rotates the four read pins of each bit, which lie"
-              f" within {reorder['spread']:.3f} um of each other, inside its {plan['crossbar']:g} um channel.", ""]
-
-    lines += ["Strips and the descriptor crossing", "----------------------------------", "",
-              "The strips hold the narrow buses along their length. The track counts are those of the strip's height on"
-              " the horizontal layers, before the top's M6 straps.", ""]
-    rows = [
-        ["north strip", f"{plan['north']:.2f}", number(strip_tracks(plan["north"], tech, "M4")),
-         number(strip_tracks(plan["north"], tech, "M6")), f"occupancy {PORTS * occupancy}", top_source],
-        ["south strip", f"{plan['south']:.2f}", number(strip_tracks(plan["south"], tech, "M4")),
-         number(strip_tracks(plan["south"], tech, "M6")),
-         f"credits {credit}, configuration {configuration}, events {events}, reset 1, scan {scan}",
-         top_source],
-    ]
-    table(lines, ["strip", "height (um)", "M4 tracks", "M6 tracks", "wires at the west end", "source"], rows,
-          [16, 12, 12, 12, 36, 12])
-    desc_in, desc_out = descriptor_spans(args, plan, tech, desc, top_measured)
-    third = (plan["die"][2] - plan["die"][0]) / 3
-    lines += [f"The ``desc_in`` pins stand over x {desc_in[0]:.1f} to {desc_in[1]:.1f} um and the ``desc_out`` pins over x"
-              f" {desc_out[0]:.1f} to {desc_out[1]:.1f} um, in two halves on either side of ``clk``, both inside the middle"
-              f" third (x {third:.1f} to {2 * third:.1f} um)."
-              f" The descriptor bus crosses tile 2 (x {plan['tiles'][2]:.2f} to {plan['tiles'][2] + plan['tile_width']:.2f} um)"
-              f" on M7 without a buffer. Of the {number(m7_tracks)} M7 tracks over the tile, the top's M7 straps leave"
-              f" {number(m7_free)}, and the bus takes {desc} of them ({100 * desc / m7_free:.0f}%).", ""]
     return "\n".join(lines).rstrip() + "\n"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Write doc/bus_plan.rst from the placed databases.")
-    parser.add_argument("--tile", default=placed("lbs_tile"))
-    parser.add_argument("--reorder", default=placed("lbs_reorder"))
-    parser.add_argument("--slice", default=placed("lbs_slice"))
+    parser = argparse.ArgumentParser(description="Write doc/bus_plan.rst from the routed databases.")
+    parser.add_argument("--build", default=os.path.join(PROJECT_DIR, "build"),
+                        help="build folder that holds the routed levels")
+    parser.add_argument("--tile")
+    parser.add_argument("--reorder")
+    parser.add_argument("--slice")
+    parser.add_argument("--timing", default=os.path.join(PROJECT_DIR, "build", "checks", "port_timing", "SS",
+                                                         "port_groups.tsv"))
+    parser.add_argument("--run", default="", help="flow commits that built the databases, as the page names them")
     parser.add_argument("--output", default=os.path.join(PROJECT_DIR, "doc", "bus_plan.rst"))
-    args = parser.parse_args()
-    try:
-        text = write(args)
-    except (CheckError, OSError) as error:
-        print(f"bus plan: FAIL {error}")
+    args = parser.parse_args(sys.argv[1:])
+    if not args.run.strip():
+        print("bus plan: FAIL name the run that built the databases with --run (ROUTED_RUN)")
         return 1
-    with open(args.output, "w") as output:
-        output.write(text)
-    print(f"bus plan: wrote {os.path.relpath(args.output, PROJECT_DIR)}")
-    return 0
+    build = os.path.abspath(args.build)
+    args.build = build
+    for level in LEVELS:
+        key = level.split("_")[1]
+        if getattr(args, key) is None:
+            setattr(args, key, final(build, level))
+    return publish("bus plan", write, args, (CheckError, OSError), PROJECT_DIR)
 
 
 if __name__ == "__main__":
