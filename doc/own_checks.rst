@@ -55,7 +55,8 @@ ideal. Those estimates only exercise the script before the levels are routed. Re
 constraints, and writes ``port_groups.tsv`` with the worst setup and hold path through every port group (on the worst
 instance of the partition) and every long bus of the top, the mean clock arrival at each partition's flops, and a JSON
 report of each of those paths under ``port_groups/``. A group whose pins match nothing stops the session.
-``make port-timing`` runs both corners into ``build/checks/port_timing/``, which takes about six minutes a corner.
+``make port-timing`` runs both corners into ``build/checks/port_timing/``, which takes four to six minutes a corner, and
+``flow/checks/bus_plan.py`` and ``flow/checks/partition_budgets.py`` read the result.
 
 Targets
 -------
@@ -102,7 +103,9 @@ A clock tree database (``6_final``, ``5_route``, ``4_cts`` or ``4_1_cts``) count
 Bad inputs
 ----------
 
-``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing`` and ``targets``.
+``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing``, ``targets``,
+``four_state`` and ``plans``. The ``plans`` group reads the routed build in ``ROUTED_BUILD`` (``build`` by default) and the
+port timing of ``make port-timing``, and first writes both documents from them into the test folder.
 
 .. list-table::
    :header-rows: 1
@@ -124,6 +127,14 @@ Bad inputs
      - the ingress bound of 8 is missed
    * - no latency results, no clock tree database
      - the input is missing
+   * - routed top whose tiles' ``occupancy`` pins are disconnected (bus plan)
+     - the occupancy bus has no net
+   * - placed top in place of the routed one (bus plan)
+     - the bus nets have no routed wire
+   * - no port timing (bus plan), no FF port timing (partition budgets)
+     - the port groups are missing
+   * - port groups without their path reports (partition budgets)
+     - the path report is missing
 
 Last results
 ------------
@@ -165,6 +176,9 @@ pieces, and ``make check-own`` then ran on sign-off's outputs. The rows name the
    * - four-state simulation
      - pass: all 545 control output bits are known in every cycle from 15 to 59 (from cycle 3 on)
      - sign-off's final netlists of all three levels
+   * - bad inputs of the bus plan and the partition budgets (``tests/checks/run.sh plans``)
+     - pass: both documents are written from the routed build, and all five bad inputs fail as they must
+     - the routed databases of e7ecca2, 58c6bb2 and 620dfe9 and their port timing at SS and FF
 
 The targets that failed are these:
 

@@ -6,7 +6,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 out=build/checks/bad_inputs
 mkdir -p "$out"
 status=0
-groups="${*:-scan timing targets four_state}"
+groups="${*:-scan timing targets four_state plans}"
 
 # Run a check that must fail, and look for its message
 expect_fail() {
@@ -174,6 +174,69 @@ expect_fail four_state_open_enable "clock gate u_config.g_counter.0..u_gate.u_ic
 # Four-state simulation: no reorder netlist
 expect_fail four_state_missing "netlist of lbs_reorder is missing" \
     python3 flow/checks/four_state.py --netlist "lbs_reorder=$out/absent.v" --out "$out/four_state_missing"
+fi
+
+# Bus plan and partition budgets: the routed build and its port timing (make port-timing)
+if [[ " $groups " == *" plans "* ]]; then
+build="${ROUTED_BUILD:-build}"
+timing=build/checks/port_timing
+top="$build/lbs_slice/results/asap7/lbs_slice/base"
+plan=(openroad -no_init -python -exit flow/checks/bus_plan.py --build "$build" --run "bad-input test")
+budgets=(python3 flow/checks/partition_budgets.py --run "bad-input test")
+echo "good input: $top/6_final.odb"
+if "${plan[@]}" --timing "$timing/SS/port_groups.tsv" --output "$out/bus_plan_good.rst" > "$out/bus_plan_good.log" 2>&1; then
+    echo "pass bus_plan_good: $(tail -n 1 "$out/bus_plan_good.log")"
+else
+    echo "FAIL the routed build's bus plan fails too, see $out/bus_plan_good.log"
+    status=1
+fi
+if "${budgets[@]}" --output "$out/partition_budgets_good.rst" > "$out/partition_budgets_good.log" 2>&1; then
+    echo "pass partition_budgets_good: $(tail -n 1 "$out/partition_budgets_good.log")"
+else
+    echo "FAIL the port timing's budgets fail too, see $out/partition_budgets_good.log"
+    status=1
+fi
+
+# Bus plan: a routed top whose tiles have lost their occupancy pins' nets
+cat > "$out/no_occupancy.py" <<'PYTHON'
+import sys
+
+import odb
+
+source, target = sys.argv[1:]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+cut = 0
+for inst in db.getChip().getBlock().getInsts():
+    if inst.getMaster().isBlock():
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName().startswith("occupancy["):
+                iterm.disconnect()
+                cut += 1
+odb.write_db(db, target)
+print(f"{cut} occupancy pins disconnected")
+PYTHON
+openroad -no_init -python -exit "$out/no_occupancy.py" "$top/6_final.odb" "$out/no_occupancy.odb" > "$out/no_occupancy.log" 2>&1
+expect_fail bus_plan_no_bus "occupancy: no net at" \
+    "${plan[@]}" --slice "$out/no_occupancy.odb" --timing "$timing/SS/port_groups.tsv" --output "$out/bus_plan.rst"
+
+# Bus plan: the placed top, whose nets have no wires
+expect_fail bus_plan_unrouted "nets have no routed wire" \
+    "${plan[@]}" --slice "$top/3_place.odb" --timing "$timing/SS/port_groups.tsv" --output "$out/bus_plan.rst"
+
+# Bus plan: no port timing
+expect_fail bus_plan_no_timing "no flat timing port groups at .*absent.tsv" \
+    "${plan[@]}" --timing "$out/absent.tsv" --output "$out/bus_plan.rst"
+
+# Partition budgets: the port groups without their path reports
+mkdir -p "$out/budgets_no_reports"
+cp "$timing/SS/port_groups.tsv" "$timing/SS/annotation.rpt" "$out/budgets_no_reports/"
+expect_fail budgets_no_reports "the path report .* is missing" \
+    "${budgets[@]}" --ss "$out/budgets_no_reports/port_groups.tsv" --output "$out/partition_budgets.rst"
+
+# Partition budgets: no FF run
+expect_fail budgets_no_corner "no flat timing port groups at .*absent.tsv" \
+    "${budgets[@]}" --ff "$out/absent.tsv" --output "$out/partition_budgets.rst"
 fi
 
 if [ $status -eq 0 ]; then

@@ -165,7 +165,9 @@ level. Other targets:
 | `make latency` | the latency testbench; writes `tests/latency/results.rst` |
 | `make model` | the Murphi models (outside CI) |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
-| `make bus-plan` | regenerates `doc/bus_plan.rst` from the placed databases |
+| `make port-timing` | flat timing at SS and FF with the worst path through every partition port group and long bus (`ROUTED_BUILD`) |
+| `make bus-plan` | regenerates `doc/bus_plan.rst` from the routed databases and the port timing (`ROUTED_BUILD`, `ROUTED_RUN`) |
+| `make partition-budgets` | regenerates `doc/partition_budgets.rst` from the constraints and the port timing (`ROUTED_RUN`) |
 
 The project needs the installed `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also
 needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
@@ -176,7 +178,9 @@ and is not committed.
 
 - `doc/specification.rst`: the plan, with sizes, budgets, floorplan and clocking.
 - `doc/interface.rst`: ports, link protocol, configuration cells, registers and the contract between the levels.
-- `doc/floorplan.rst` and `doc/bus_plan.rst`: outlines, macro places, pins, tracks, the power grid and the partition budgets.
+- `doc/floorplan.rst`: outlines, macro places, pins, tracks and the power grid.
+- `doc/bus_plan.rst`: the long buses as routed, with their stations, layers, feedthroughs and slack.
+- `doc/partition_budgets.rst`: the partition port budgets, their derivation and the slack that the routed slice leaves on them.
 - `doc/design_review.rst`: the review of the plan and its cases, each with its test or run.
 - `doc/verification.rst`: the testbench runs, coverage and mutants.
 - `doc/own_checks.rst`: the project's own checks and their last results.
