@@ -58,6 +58,11 @@ report of each of those paths under ``port_groups/``. A group whose pins match n
 ``make port-timing`` runs both corners into ``build/checks/port_timing/``, which takes four to six minutes a corner, and
 ``flow/checks/bus_plan.py`` and ``flow/checks/partition_budgets.py`` read the result.
 
+The session reads the kit's NLDM Liberty of the corner (AO, INVBUF, OA, SEQ and SIMPLE in LVT, RVT and SLVT) and the SRAM
+views. Sign-off reads the same files, except that it reads copies of the SEQ libraries in which the clock gates' arcs have
+no ``when`` condition. On the routed build of e7ecca2, a run at SS with sign-off's copies gave the same WNS, TNS and port
+groups.
+
 Targets
 -------
 

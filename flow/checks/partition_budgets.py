@@ -259,8 +259,9 @@ def write(args):
         f" output delay that would give the path its slack, which is {available} ps plus the mean clock arrival, less the"
         " arrival at the partition's last cell ahead of the pin and less the slack. What is left on the budget is the"
         " budget less the outside delay, so a negative figure means that the top takes more than the budget, and a setup"
-        " miss with budget left lies inside the partition. The SRAM timing rests on typical-only models, so the figures"
-        " are estimates.",
+        " miss with budget left lies inside the partition. The run reads the kit's NLDM Liberty of each corner, which"
+        " sign-off reads too, apart from its own copies of the SEQ libraries (:doc:`own_checks`). The SRAM timing rests"
+        " on typical-only models, so the figures are estimates.",
         "",
     ]
     notes = {corner: annotation_note(folders[corner], corner) for corner in CORNERS}
