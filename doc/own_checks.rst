@@ -50,6 +50,19 @@ The default inputs are sign-off's ``layout/final.v`` and ``parasitics/<corner>.s
 ideal. Those estimates only exercise the script before the levels are routed. Reports go to
 ``build/checks/timing/<source>/<corner>/``. One corner of the placed slice takes about two minutes.
 
+``--build DIR`` reads the levels from another build folder. With ``--groups`` the session also sources
+``flow/checks/port_groups.tcl`` before its verdict. That script reads the ``-max`` budgets of each partition's functional
+constraints, and writes ``port_groups.tsv`` with the worst setup and hold path through every port group (on the worst
+instance of the partition) and every long bus of the top, the mean clock arrival at each partition's flops, and a JSON
+report of each of those paths under ``port_groups/``. A group whose pins match nothing stops the session.
+``make port-timing`` runs both corners into ``build/checks/port_timing/``, which takes four to six minutes a corner, and
+``flow/checks/bus_plan.py`` and ``flow/checks/partition_budgets.py`` read the result.
+
+The session reads the kit's NLDM Liberty of the corner (AO, INVBUF, OA, SEQ and SIMPLE in LVT, RVT and SLVT) and the SRAM
+views. Sign-off reads the same files, except that it reads copies of the SEQ libraries in which the clock gates' arcs have
+no ``when`` condition. On the routed build of e7ecca2, a run at SS with sign-off's copies gave the same WNS, TNS and port
+groups.
+
 Targets
 -------
 
@@ -96,8 +109,10 @@ Bad inputs
 ----------
 
 ``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing``, ``targets``,
-``four_state`` and ``latency``. The ``latency`` group reads the final netlists from ``build/``, or from the build folder that
-``LATENCY_NETLISTS`` names, and takes about five minutes.
+``four_state``, ``latency`` and ``plans``. The ``latency`` group reads the final netlists from ``build/``, or from the
+build folder that ``LATENCY_NETLISTS`` names, and takes about five minutes. The ``plans`` group reads the routed build in
+``ROUTED_BUILD`` (``build`` by default) and the port timing of ``make port-timing``, and first writes both documents from
+them into the test folder.
 
 .. list-table::
    :header-rows: 1
@@ -125,6 +140,14 @@ Bad inputs
      - the latency table fails on the difference
    * - reorder netlist without the release register's name, no reorder netlist
      - the probe or the netlist is missing
+   * - routed top whose tiles' ``occupancy`` pins are disconnected (bus plan)
+     - the occupancy bus has no net
+   * - placed top in place of the routed one (bus plan)
+     - the bus nets have no routed wire
+   * - no port timing (bus plan), no FF port timing (partition budgets)
+     - the port groups are missing
+   * - port groups without their path reports (partition budgets)
+     - the path report is missing
 
 Last results
 ------------
@@ -166,6 +189,9 @@ pieces, and ``make check-own`` then ran on sign-off's outputs. The rows name the
    * - four-state simulation
      - pass: all 545 control output bits are known in every cycle from 15 to 59 (from cycle 3 on)
      - sign-off's final netlists of all three levels
+   * - bad inputs of the bus plan and the partition budgets (``tests/checks/run.sh plans``)
+     - pass: both documents are written from the routed build, and all five bad inputs fail as they must
+     - the routed databases of e7ecca2, 58c6bb2 and 620dfe9 and their port timing at SS and FF
 
 The targets that failed are these:
 
