@@ -129,7 +129,7 @@ $(addprefix clean-,$(LEVELS)): clean-%:
 
 # Verification
 SIGNOFF_OUT := build/signoff
-.PHONY: test model model-test unit unit-tile unit-reorder unit-top bench mutants coverage latency early-lbs_tile early-lbs_reorder early-lbs_slice early
+.PHONY: test model model-test unit unit-tile unit-reorder unit-top bench mutants coverage latency latency-gates early-lbs_tile early-lbs_reorder early-lbs_slice early
 
 # Protocol models, outside CI
 model:
@@ -156,6 +156,12 @@ coverage:
 
 latency:
 	sh tests/latency/run.sh
+
+# Latency testbench on the RTL and on the final netlists, outside CI
+# LATENCY_NETLISTS is a build folder that holds each level's 6_final.v.
+LATENCY_NETLISTS ?= build
+latency-gates:
+	sh tests/latency/run.sh --netlist $(LATENCY_NETLISTS)
 
 # Constraints and taps of each level before routing
 early-lbs_tile: place-lbs_tile
@@ -214,5 +220,23 @@ check-floorplan: $(addprefix place-,$(CHECK_LEVELS))
 	status=0; for level in $(CHECK_LEVELS); do flow/checks/check_floorplan.sh --level $$level || status=1; done; \
 	bash tests/floorplan/run.sh || status=1; exit $$status
 
+# Bus plan and partition budgets, from a routed build and its flat timing through the port groups
+# ROUTED_BUILD names the build folder that holds the routed levels and their sign-off, and ROUTED_RUN the flow commits
+# that built it, which both documents print. The flat verdict is check-flat-timing's, so port-timing only needs the
+# port groups of each corner to be written.
+ROUTED_BUILD ?= build
+ROUTED_RUN ?=
+PORT_TIMING := build/checks/port_timing
+.PHONY: port-timing partition-budgets
+port-timing:
+	for corner in SS FF; do \
+		rm -f $(PORT_TIMING)/$$corner/port_groups.tsv; \
+		FLAT_REPORTS=$(PORT_TIMING)/$$corner flow/checks/flat_timing.sh --corner $$corner --build $(ROUTED_BUILD) --groups || true; \
+		[ -f $(PORT_TIMING)/$$corner/port_groups.tsv ] || { echo "FAIL port timing: no port groups written at $$corner"; exit 1; }; \
+	done
 bus-plan:
-	openroad -no_init -python -exit flow/checks/bus_plan.py
+	openroad -no_init -python -exit flow/checks/bus_plan.py --build $(ROUTED_BUILD) --run '$(ROUTED_RUN)' \
+		--timing $(PORT_TIMING)/SS/port_groups.tsv
+partition-budgets:
+	python3 flow/checks/partition_budgets.py --run '$(ROUTED_RUN)' \
+		--ss $(PORT_TIMING)/SS/port_groups.tsv --ff $(PORT_TIMING)/FF/port_groups.tsv

@@ -50,6 +50,19 @@ The default inputs are sign-off's ``layout/final.v`` and ``parasitics/<corner>.s
 ideal. Those estimates only exercise the script before the levels are routed. Reports go to
 ``build/checks/timing/<source>/<corner>/``. One corner of the placed slice takes about two minutes.
 
+``--build DIR`` reads the levels from another build folder. With ``--groups`` the session also sources
+``flow/checks/port_groups.tcl`` before its verdict. That script reads the ``-max`` budgets of each partition's functional
+constraints, and writes ``port_groups.tsv`` with the worst setup and hold path through every port group (on the worst
+instance of the partition) and every long bus of the top, the mean clock arrival at each partition's flops, and a JSON
+report of each of those paths under ``port_groups/``. A group whose pins match nothing stops the session.
+``make port-timing`` runs both corners into ``build/checks/port_timing/``, which takes four to six minutes a corner, and
+``flow/checks/bus_plan.py`` and ``flow/checks/partition_budgets.py`` read the result.
+
+The session reads the kit's NLDM Liberty of the corner (AO, INVBUF, OA, SEQ and SIMPLE in LVT, RVT and SLVT) and the SRAM
+views. Sign-off reads the same files, except that it reads copies of the SEQ libraries in which the clock gates' arcs have
+no ``when`` condition. On the routed build of e7ecca2, a run at SS with sign-off's copies gave the same WNS, TNS and port
+groups.
+
 Targets
 -------
 
@@ -80,8 +93,8 @@ level's database.
      - 5% of the period (47 ps)
    * - latency bounds
      - ``tests/latency/results.rst``
-     - ingress to SRAM write 8 cycles, SRAM read to reorder write 10, release to credit 5, descriptor exactly 2, and no RTL
-       commit since the results were written
+     - ingress to SRAM write 8 cycles, SRAM read to reorder write 10, release to credit 5, descriptor exactly 2, each on the
+       RTL and on the final netlists, and no RTL commit since the results were written
 
 A clock tree database (``6_final``, ``5_route``, ``4_cts`` or ``4_1_cts``) counts only if it is newer than the level's
 ``3_place.odb``. The SRAMs are clocked early on purpose, so the skew includes them. Parasitics come from sign-off's SPEF on
@@ -95,7 +108,11 @@ A clock tree database (``6_final``, ``5_route``, ``4_cts`` or ``4_1_cts``) count
 Bad inputs
 ----------
 
-``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing`` and ``targets``.
+``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing``, ``targets``,
+``four_state``, ``latency`` and ``plans``. The ``latency`` group reads the final netlists from ``build/``, or from the
+build folder that ``LATENCY_NETLISTS`` names, and takes about five minutes. The ``plans`` group reads the routed build in
+``ROUTED_BUILD`` (``build`` by default) and the port timing of ``make port-timing``, and first writes both documents from
+them into the test folder.
 
 .. list-table::
    :header-rows: 1
@@ -117,6 +134,20 @@ Bad inputs
      - the ingress bound of 8 is missed
    * - no latency results, no clock tree database
      - the input is missing
+   * - reorder netlist with the D input of output 0's release register tied low
+     - the gate-level latency run fails, while the RTL run passes
+   * - gate-level latency log with one ingress latency a cycle above the RTL's, within the bound
+     - the latency table fails on the difference
+   * - reorder netlist without the release register's name, no reorder netlist
+     - the probe or the netlist is missing
+   * - routed top whose tiles' ``occupancy`` pins are disconnected (bus plan)
+     - the occupancy bus has no net
+   * - placed top in place of the routed one (bus plan)
+     - the bus nets have no routed wire
+   * - no port timing (bus plan), no FF port timing (partition budgets)
+     - the port groups are missing
+   * - port groups without their path reports (partition budgets)
+     - the path report is missing
 
 Last results
 ------------
@@ -158,6 +189,9 @@ pieces, and ``make check-own`` then ran on sign-off's outputs. The rows name the
    * - four-state simulation
      - pass: all 545 control output bits are known in every cycle from 15 to 59 (from cycle 3 on)
      - sign-off's final netlists of all three levels
+   * - bad inputs of the bus plan and the partition budgets (``tests/checks/run.sh plans``)
+     - pass: both documents are written from the routed build, and all five bad inputs fail as they must
+     - the routed databases of e7ecca2, 58c6bb2 and 620dfe9 and their port timing at SS and FF
 
 The targets that failed are these:
 

@@ -6,7 +6,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 out=build/checks/bad_inputs
 mkdir -p "$out"
 status=0
-groups="${*:-scan timing targets four_state}"
+groups="${*:-scan timing targets four_state latency plans}"
 
 # Run a check that must fail, and look for its message
 expect_fail() {
@@ -174,6 +174,114 @@ expect_fail four_state_open_enable "clock gate u_config.g_counter.0..u_gate.u_ic
 # Four-state simulation: no reorder netlist
 expect_fail four_state_missing "netlist of lbs_reorder is missing" \
     python3 flow/checks/four_state.py --netlist "lbs_reorder=$out/absent.v" --out "$out/four_state_missing"
+fi
+
+# Gate-level latency: output 0's release register held low in the reorder unit's final netlist
+# LATENCY_NETLISTS names another build folder with the final netlists, as for make latency-gates.
+if [[ " $groups " == *" latency "* ]]; then
+finals=$(cd "${LATENCY_NETLISTS:-build}" && pwd -P)
+netlists=$out/latency_netlists
+for level in lbs_slice lbs_tile lbs_reorder; do
+    mkdir -p "$netlists/$level/results/asap7/$level/base"
+    ln -sf "$finals/$level/results/asap7/$level/base/6_final.v" "$netlists/$level/results/asap7/$level/base/6_final.v"
+done
+reorder=$netlists/lbs_reorder/results/asap7/lbs_reorder/base/6_final.v
+source=$(readlink "$reorder")
+rm "$reorder"
+python3 - "$source" "$reorder" <<'PYTHON'
+import re
+import sys
+
+source, target = sys.argv[1:]
+text = open(source).read()
+flop = re.search(r"^ \w+ (\\g_output\[0\]\.u_output\.u_arbiter\.release_valid\$\S+)\s+\(", text, re.M)
+if not flop:
+    sys.exit("no release register of output 0")
+end = text.index(";", flop.end())
+body = re.sub(r"\.D\([^)]*\)", ".D(1'b0)", text[flop.end():end], count=1)
+open(target, "w").write(text[:flop.end()] + body + text[end:])
+print(f"{flop.group(1)}: D tied low")
+PYTHON
+expect_fail latency_release_stuck "FAIL lbs_latency_tb: [0-9]+ errors" \
+    timeout 1800 sh tests/latency/run.sh --netlist "$netlists" --out "$out/latency_release_stuck"
+
+# Gate-level latency: figures one cycle apart from the RTL's, though within the bound
+rtl=$out/latency_release_stuck
+sed -e '0,/cycles=7 bound=8/s//cycles=8 bound=8/' "$rtl/run.log" > "$out/latency_unequal_gates.log"
+expect_fail latency_unequal "FAIL latency table: .* [1-9][0-9]* differences" \
+    python3 tests/latency/report.py --run "$rtl/run.log" --check "$rtl/check.log" --gates-run "$out/latency_unequal_gates.log" \
+    --gates-check "$rtl/check.log" --commit test --out "$out/latency_unequal.rst"
+
+# Gate-level latency: a probe's register missing, and a netlist missing
+sed -e 's/u_arbiter\.release_valid\$/u_arbiter.renamed$/' "$source" > "$reorder"
+expect_fail latency_probe_missing "lbs_reorder has 0 registers named g_output.0..u_output.u_arbiter.release_valid" \
+    python3 tests/latency/gate_level.py --netlists "$netlists" --out "$out/latency_probe_missing"
+rm "$reorder"
+expect_fail latency_netlist_missing "netlist of lbs_reorder is missing" \
+    python3 tests/latency/gate_level.py --netlists "$netlists" --out "$out/latency_netlist_missing"
+fi
+
+# Bus plan and partition budgets: the routed build and its port timing (make port-timing)
+if [[ " $groups " == *" plans "* ]]; then
+build="${ROUTED_BUILD:-build}"
+timing=build/checks/port_timing
+top="$build/lbs_slice/results/asap7/lbs_slice/base"
+plan=(openroad -no_init -python -exit flow/checks/bus_plan.py --build "$build" --run "bad-input test")
+budgets=(python3 flow/checks/partition_budgets.py --run "bad-input test")
+echo "good input: $top/6_final.odb"
+if "${plan[@]}" --timing "$timing/SS/port_groups.tsv" --output "$out/bus_plan_good.rst" > "$out/bus_plan_good.log" 2>&1; then
+    echo "pass bus_plan_good: $(tail -n 1 "$out/bus_plan_good.log")"
+else
+    echo "FAIL the routed build's bus plan fails too, see $out/bus_plan_good.log"
+    status=1
+fi
+if "${budgets[@]}" --output "$out/partition_budgets_good.rst" > "$out/partition_budgets_good.log" 2>&1; then
+    echo "pass partition_budgets_good: $(tail -n 1 "$out/partition_budgets_good.log")"
+else
+    echo "FAIL the port timing's budgets fail too, see $out/partition_budgets_good.log"
+    status=1
+fi
+
+# Bus plan: a routed top whose tiles have lost their occupancy pins' nets
+cat > "$out/no_occupancy.py" <<'PYTHON'
+import sys
+
+import odb
+
+source, target = sys.argv[1:]
+db = odb.dbDatabase.create()
+odb.read_db(db, source)
+cut = 0
+for inst in db.getChip().getBlock().getInsts():
+    if inst.getMaster().isBlock():
+        for iterm in inst.getITerms():
+            if iterm.getMTerm().getName().startswith("occupancy["):
+                iterm.disconnect()
+                cut += 1
+odb.write_db(db, target)
+print(f"{cut} occupancy pins disconnected")
+PYTHON
+openroad -no_init -python -exit "$out/no_occupancy.py" "$top/6_final.odb" "$out/no_occupancy.odb" > "$out/no_occupancy.log" 2>&1
+expect_fail bus_plan_no_bus "occupancy: no net at" \
+    "${plan[@]}" --slice "$out/no_occupancy.odb" --timing "$timing/SS/port_groups.tsv" --output "$out/bus_plan.rst"
+
+# Bus plan: the placed top, whose nets have no wires
+expect_fail bus_plan_unrouted "nets have no routed wire" \
+    "${plan[@]}" --slice "$top/3_place.odb" --timing "$timing/SS/port_groups.tsv" --output "$out/bus_plan.rst"
+
+# Bus plan: no port timing
+expect_fail bus_plan_no_timing "no flat timing port groups at .*absent.tsv" \
+    "${plan[@]}" --timing "$out/absent.tsv" --output "$out/bus_plan.rst"
+
+# Partition budgets: the port groups without their path reports
+mkdir -p "$out/budgets_no_reports"
+cp "$timing/SS/port_groups.tsv" "$timing/SS/annotation.rpt" "$out/budgets_no_reports/"
+expect_fail budgets_no_reports "the path report .* is missing" \
+    "${budgets[@]}" --ss "$out/budgets_no_reports/port_groups.tsv" --output "$out/partition_budgets.rst"
+
+# Partition budgets: no FF run
+expect_fail budgets_no_corner "no flat timing port groups at .*absent.tsv" \
+    "${budgets[@]}" --ff "$out/absent.tsv" --output "$out/partition_budgets.rst"
 fi
 
 if [ $status -eq 0 ]; then
