@@ -216,3 +216,22 @@ check-floorplan: $(addprefix place-,$(CHECK_LEVELS))
 
 bus-plan:
 	openroad -no_init -python -exit flow/checks/bus_plan.py
+
+# Hand-off package of every level, from the built results and the sign-off runs
+# It starts no flow: a missing file stops it with the target that builds the file. HANDOFF_SOURCE
+# can name another build folder, which is only read.
+HANDOFF_SOURCE ?= build
+HANDOFF_DIR ?= build/handoff
+.PHONY: handoff handoff-views handoff-manifest
+handoff:
+	$(PYTHON_EXE) flow/scripts/handoff.py --source $(HANDOFF_SOURCE) --out $(HANDOFF_DIR)
+
+# Committed copies of the partitions' LEF and Liberty views, which the top's sign-off compares with
+# the ones just built ([[rebuilt]] in signoff/lbs_slice_routed.toml), and of the package's manifest
+handoff-views:
+	$(PYTHON_EXE) flow/scripts/handoff.py --source $(HANDOFF_SOURCE) --views handoff/views
+
+handoff-manifest:
+	test -f $(HANDOFF_DIR)/manifest.json || { echo "FAIL handoff: $(HANDOFF_DIR)/manifest.json is missing: run make handoff"; exit 1; }
+	mkdir -p handoff
+	cp $(HANDOFF_DIR)/manifest.json handoff/manifest.json
