@@ -6,7 +6,7 @@ export FLOW_HOME="${FLOW_HOME:-/opt/orfs/flow}"
 out=build/checks/bad_inputs
 mkdir -p "$out"
 status=0
-groups="${*:-scan timing targets four_state}"
+groups="${*:-scan timing targets four_state handoff}"
 
 # Run a check that must fail, and look for its message
 expect_fail() {
@@ -174,6 +174,53 @@ expect_fail four_state_open_enable "clock gate u_config.g_counter.0..u_gate.u_ic
 # Four-state simulation: no reorder netlist
 expect_fail four_state_missing "netlist of lbs_reorder is missing" \
     python3 flow/checks/four_state.py --netlist "lbs_reorder=$out/absent.v" --out "$out/four_state_missing"
+fi
+
+# Hand-off: the unbroken build, checked without copying
+# HANDOFF_SOURCE names another build folder, which is only read; the bad inputs are links into it.
+if [[ " $groups " == *" handoff "* ]]; then
+source_dir=$(realpath "${HANDOFF_SOURCE:-build}")
+echo "good input: $source_dir"
+if python3 flow/scripts/handoff.py --source "$source_dir" --check > "$out/handoff_good.log" 2>&1; then
+    echo "pass handoff_good: $(tail -n 1 "$out/handoff_good.log")"
+else
+    echo "FAIL the unbroken build fails too, see $out/handoff_good.log"
+    status=1
+fi
+
+# Hand-off: the reorder unit's TT parasitics missing
+fake=$out/handoff_source
+rm -rf "$fake"
+mkdir -p "$fake/signoff/lbs_reorder/parasitics"
+for level in lbs_tile lbs_reorder lbs_slice; do
+    ln -s "$source_dir/$level" "$fake/$level"
+done
+for run in "$source_dir"/signoff/*/; do
+    name=$(basename "$run")
+    [ "$name" = lbs_reorder ] || ln -s "${run%/}" "$fake/signoff/$name"
+done
+for entry in "$source_dir"/signoff/lbs_reorder/*; do
+    [ "$(basename "$entry")" = parasitics ] || ln -s "$entry" "$fake/signoff/lbs_reorder/"
+done
+for corner in SS FF; do
+    ln -s "$source_dir/signoff/lbs_reorder/parasitics/$corner.spef" "$fake/signoff/lbs_reorder/parasitics/"
+done
+expect_fail handoff_missing_spef "lbs_reorder/parasitics/TT.spef is missing: run make signoff-lbs_reorder" \
+    python3 flow/scripts/handoff.py --source "$fake" --check
+
+# Hand-off: the reorder unit's sign-off run judged another routed database
+ln -s "$source_dir/signoff/lbs_reorder/parasitics/TT.spef" "$fake/signoff/lbs_reorder/parasitics/"
+rm "$fake/signoff/lbs_reorder/report.json"
+python3 - "$source_dir/signoff/lbs_reorder/report.json" "$fake/signoff/lbs_reorder/report.json" <<'PYTHON'
+import json
+import sys
+
+report = json.load(open(sys.argv[1]))
+report["inputs"]["build/lbs_reorder/results/asap7/lbs_reorder/base/6_final.odb"] = "0" * 64
+json.dump(report, open(sys.argv[2], "w"))
+PYTHON
+expect_fail handoff_other_layout "judged another build/lbs_reorder/results/asap7/lbs_reorder/base/6_final.odb" \
+    python3 flow/scripts/handoff.py --source "$fake" --check
 fi
 
 if [ $status -eq 0 ]; then
