@@ -95,7 +95,8 @@ A clock tree database (``6_final``, ``5_route``, ``4_cts`` or ``4_1_cts``) count
 Bad inputs
 ----------
 
-``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing`` and ``targets``.
+``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing`` and ``targets``. The
+group ``handoff`` feeds ``make handoff`` its bad inputs, which :doc:`handoff` describes.
 
 .. list-table::
    :header-rows: 1

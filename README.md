@@ -166,6 +166,8 @@ level. Other targets:
 | `make model` | the Murphi models (outside CI) |
 | `make check-floorplan` | floorplan and scan targets of the placed levels |
 | `make bus-plan` | regenerates `doc/bus_plan.rst` from the placed databases |
+| `make handoff` | the hand-off package of every level in `build/handoff/` with its manifest, from the build and its sign-off runs; it builds nothing (`doc/handoff.rst`) |
+| `make handoff-views`, `make handoff-manifest` | copy the partitions' LEF and Liberty views and the package's manifest into `handoff/` for a commit |
 
 The project needs the installed `signoff` command, which is its sign-off: only its SIGNOFF PASS counts as signed off. It also
 needs OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator 5,
@@ -180,5 +182,7 @@ and is not committed.
 - `doc/design_review.rst`: the review of the plan and its cases, each with its test or run.
 - `doc/verification.rst`: the testbench runs, coverage and mutants.
 - `doc/own_checks.rst`: the project's own checks and their last results.
+- `doc/handoff.rst`: the hand-off package, its manifest, how to rebuild it and the open items.
+- `doc/release_notes.rst`: release 1.0, its contents, verdicts and open items.
 - `doc/model_checking.rst` and `doc/reference_model.rst`: the Murphi models and the Python reference model.
 - `runs/README.rst`: the table of flow runs and a record of each run that decided something.
