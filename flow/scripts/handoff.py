@@ -52,9 +52,8 @@ def git(*args):
     return subprocess.run(["git", "-C", PROJECT_DIR, *args], capture_output=True, text=True, check=True).stdout
 
 
+# Results, logs and sign-off run of one level
 class Level:
-    """Paths of one level's results, logs and sign-off run."""
-
     def __init__(self, source, level):
         self.name = level
         self.results = os.path.join(source, level, "results", "asap7", level, "base")
@@ -63,8 +62,8 @@ class Level:
         self.run = os.path.join(source, "signoff", level)
         self.database = os.path.join(self.results, "6_final.odb")
 
+    # Kind, source, name in the package, what made it and the target that builds it
     def files(self):
-        """Each delivered file: kind, source, name in the package, what made it, the make target."""
         level = self.name
         finish = f"finish-{level}"
         rows = [
@@ -99,8 +98,8 @@ def read_report(run):
         return json.load(file)
 
 
+# Compare a run's inputs with the checkout and the packaged build files
 def check_inputs(problems, run, report, expected):
-    """The run read this checkout's sources and the build files expected; returns the sources compared."""
     inputs = report.get("inputs", {})
     compared = 0
     for name, digest in sorted(inputs.items()):
@@ -121,8 +120,8 @@ def check_inputs(problems, run, report, expected):
     return compared
 
 
+# Sign-off runs of a level that read its layout
 def verdicts(source, level, layout):
-    """Sign-off runs of this level that read its layout, oldest first."""
     runs = []
     for path in sorted(glob.glob(os.path.join(source, "signoff", "*", "report.json"))):
         report = json.load(open(path))
@@ -147,8 +146,8 @@ def verdicts(source, level, layout):
     return runs
 
 
+# Copy a file with its SHA-256 and its gzip -9 size
 def copy(source, target, gzip_size):
-    """Copy a file, and return its SHA-256 and, for a GDS, its gzip -9 size."""
     digest = hashlib.sha256()
     compressor = zlib.compressobj(9, zlib.DEFLATED, 31) if gzip_size else None
     compressed = 0
@@ -163,8 +162,8 @@ def copy(source, target, gzip_size):
     return digest.hexdigest(), compressed
 
 
+# Partition views that the top reads
 def copy_views(problems, source, target):
-    """Copy the partitions' LEF and Liberty views, which the top reads, into the committed folder."""
     pairs = []
     for level in PARTITIONS:
         for kind, path, name, _, make_target in Level(source, level).files():
