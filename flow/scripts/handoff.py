@@ -48,6 +48,12 @@ def sha256(path):
     return hashes[path]
 
 
+# Name a path from the project's root where it lies inside the checkout
+def shown(path):
+    relative = os.path.relpath(path, PROJECT_DIR)
+    return path if relative.startswith("..") else relative
+
+
 def git(*args):
     return subprocess.run(["git", "-C", PROJECT_DIR, *args], capture_output=True, text=True, check=True).stdout
 
@@ -134,7 +140,7 @@ def verdicts(source, level, layout):
         for check, result in report.get("checks", {}).items():
             checks.setdefault(result.get("status", "unknown"), []).append(check)
         runs.append({
-            "run": os.path.dirname(path),
+            "run": shown(os.path.dirname(path)),
             "ended": stamp(path),
             "signoff_version": report.get("version"),
             "verdict": report.get("verdict"),
@@ -274,11 +280,11 @@ def main():
         last_log = os.path.join(paths.logs, "6_report.log")
         summary[level] = {
             "flow": {
-                "logs": paths.logs,
+                "logs": shown(paths.logs),
                 "started": stamp(first_log) if os.path.isfile(first_log) else None,
                 "ended": stamp(last_log) if os.path.isfile(last_log) else None,
             },
-            "database": {"path": paths.database, "sha256": sha256(paths.database)},
+            "database": {"path": shown(paths.database), "sha256": sha256(paths.database)},
             "sources_checked": sources_checked,
             "signoff": runs,
         }
@@ -309,13 +315,13 @@ def main():
             print(f"FAIL handoff: {path} changed while it was copied")
             sys.exit(1)
         if made_by[0] == "log":
-            run = {"log": made_by[1], "ended": stamp(made_by[1])}
+            run = {"log": shown(made_by[1]), "ended": stamp(made_by[1])}
         else:
             report = read_report(made_by[1])
-            run = {"signoff": made_by[1], "signoff_version": report.get("version"),
+            run = {"signoff": shown(made_by[1]), "signoff_version": report.get("version"),
                    "verdict": report.get("verdict"), "ended": stamp(os.path.join(made_by[1], "report.json"))}
         entry = {"path": f"{level}/{name}", "level": level, "kind": kind, "size": os.path.getsize(target),
-                 "sha256": digest, "commit": commit, "source": path, "made_by": run}
+                 "sha256": digest, "commit": commit, "source": shown(path), "made_by": run}
         if kind == "gds":
             entry["gzip9_size"] = compressed
             summary[level]["gds_gzip9_size"] = compressed
@@ -327,7 +333,7 @@ def main():
         "generator": "flow/scripts/handoff.py, run by make handoff; do not edit",
         "commit": commit,
         "created": datetime.datetime.now(datetime.timezone.utc).strftime("%Y-%m-%dT%H:%M:%SZ"),
-        "source": source,
+        "source": shown(source),
         "levels": summary,
         "files": entries,
     }
