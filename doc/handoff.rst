@@ -39,7 +39,7 @@ Every file is named after its level and lies in the level's folder of the packag
    * - ``LEVEL_clock.txt``
      - partitions
      - the same folder
-     - the slow session, the mean clock arrival at the registers that the top's tree is balanced to
+     - the slow session (``abstract_slow.log``)
    * - ``LEVEL_SS.spef``, ``LEVEL_TT.spef``, ``LEVEL_FF.spef``
      - all three
      - ``build/signoff/LEVEL/parasitics/CORNER.spef``
@@ -53,7 +53,8 @@ Every file is named after its level and lies in the level's folder of the packag
      - 
      - ``flow/scripts/handoff.py``
 
-The top's GDS holds the full layouts of the four tiles and the reorder unit, so you can stream the slice from it alone. The
+``LEVEL_clock.txt`` gives the partition's mean clock arrival at its registers at SS, to which the top balances its own
+tree. The top's GDS holds the full layouts of the four tiles and the reorder unit, so you can stream the slice from it alone. The
 SRAMs are the kit's ``fakeram`` abstracts, which have no layout, so their cells are empty in every GDS. Their timing models are
 typical only, and every timing figure of a level that holds SRAMs is therefore an estimate.
 
@@ -88,7 +89,7 @@ holds the same hashes for ``sha256sum -c``.
 - a sign-off run read RTL, constraints, design files or testbench sources that differ from the checkout
 - a sign-off run judged another routed database or GDS than the one packaged
 - the top's sign-off run read other partition views or GDS than the ones packaged
-- a partition's views are older than its routed database, or were written from another stage than ``6_final``.
+- a partition's views are older than its routed database, or were written from another stage than ``6_final``
 
 The flow does not record the commit of its scripts. A package is of one commit only when ``make signoff`` built it from a
 clean checkout of that commit, as below. ``bash tests/checks/run.sh handoff`` checks the unbroken build with
@@ -99,7 +100,7 @@ Committed files
 ---------------
 
 The repository commits no layout, netlist, SPEF or routed database, since make rebuilds them from the commit. It commits
-the partitions' LEF and Liberty views under ``handoff/views/``, which integration reads first, and the release's
+the partitions' LEF and Liberty views under ``handoff/views/``, which the top reads, and the release's
 ``handoff/manifest.json``, which identifies every file that was judged. ``make handoff-views`` copies the views from the
 build, and ``make handoff-manifest`` copies the manifest from the package. The top's sign-off configuration
 (``signoff/lbs_slice_routed.toml``) holds a ``[[rebuilt]]`` entry for each partition's LEF and Liberty, so that the
@@ -120,7 +121,7 @@ e7ecca2.
    * - ``lbs_tile``
      - 23,910,356
      - 3,370,633
-     - ``9b5ad267...ca5a4c8``
+     - ``9b5ad267...3ca5a4c8``
    * - ``lbs_reorder``
      - 79,043,422
      - 11,336,269
@@ -135,7 +136,7 @@ e7ecca2.
      -
 
 The three together come to 43.8 MB compressed, under the 100 MB that a commit could carry. They are still not committed,
-because the repository holds no build product. The manifest and the commands below rebuild them.
+because the repository holds no build product. The commands below rebuild them, and the manifest identifies them.
 
 Rebuilding from a clean checkout
 --------------------------------
@@ -207,7 +208,7 @@ No single run has judged the top whole. Every miss stands in ``signoff/pending``
 Open items
 ----------
 
-Each figure comes from the sign-off runs above or from ``make check-own`` on their outputs (:doc:`own_checks`).
+Each row names the run that gave its figure. The own checks are described in :doc:`own_checks`.
 
 .. list-table::
    :header-rows: 1
