@@ -109,10 +109,11 @@ Bad inputs
 ----------
 
 ``bash tests/checks/run.sh`` runs these cases, or only some with the group names ``scan``, ``timing``, ``targets``,
-``four_state``, ``latency`` and ``plans``. The ``latency`` group reads the final netlists from ``build/``, or from the
+``four_state``, ``latency``, ``plans`` and ``handoff``. The ``latency`` group reads the final netlists from ``build/``, or from the
 build folder that ``LATENCY_NETLISTS`` names, and takes about five minutes. The ``plans`` group reads the routed build in
 ``ROUTED_BUILD`` (``build`` by default) and the port timing of ``make port-timing``, and first writes both documents from
 them into the test folder.
+The group ``handoff`` feeds ``make handoff`` its bad inputs, which :doc:`handoff` describes.
 
 .. list-table::
    :header-rows: 1
