@@ -57,7 +57,7 @@ lbs_tile,excepted_endpoints,0
 lbs_tile,exceptions,2
 lbs_tile,hold_slack_ns,-0.000835
 lbs_tile,period_ns,0.943
-lbs_tile,power_mw,45.9642
+lbs_tile,power_mw,46.6439
 lbs_tile,setup_slack_ns,-0.01094
 lbs_tile,synth_cells,9339
 lbs_tile,timed_endpoints,12184
