@@ -376,3 +376,5 @@ Records
 - ``eco_stage.rst``: the ECO stage on the routed database, and why the earlier one left 798,747 markers.
 - ``top_lvs_shorts.rst``: the 8 LVS shorts at the partitions' edges, and the routing views' libraries that detailed
   routing read in place of the real LEFs.
+- ``top_reset_copies.rst``: the top's reset copies that synthesis merged, the injection stage fixed by its pins, a clock
+  pin that the tree builder dropped, and the top's rebuild to detailed routing.

@@ -56,3 +56,18 @@ tree after it, placement parasitics).
    * - global routing
      - -207.1 / -35,552
      - -147.4 / -738.3 (346e0e6, before the injection stage)
+   * - global routing, the whole rebuild
+     -
+     - -126.7 / -11,118 (1fba73e with the tile of 192c755; report-func now estimates the tree's wires on M5)
+
+The last row is the rebuild from synthesis on flow 1fba73e, which adds the injection stage, select trees that reach past
+the slot register's inverters (placement +0.8 ps on a trial of the same flow) and the tile views of 192c755. Its global
+routing has no overflow. Its worst paths are ``eg0_ready`` into the reorder unit's ``eg_ready[0]`` (-126.7 ps) and into
+the egress merge's data registers (about -52 ps), which the partition budgets show as the reorder unit's ``eg_ready``
+budget being too small. The earlier rows of report-func used the platform's clock wire resistance, under which the
+region arrivals spread by 200 ps, against 40 ps with the flow's own estimate on M5, so only the last row is comparable
+with the flow.
+
+Detailed routing of that rebuild ran on 12 threads and left 26,869, 3,955 and 163 markers after its first three passes
+when the session ended. It has no GDS and no sign-off, so none of these figures is signed off. A first trial of the same
+changes on the tile views of 58c6bb2 was stopped in its fourth detailed-routing pass (196 markers) to free memory for it.

@@ -9,9 +9,11 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
 ![Routed tile at the freeze's outline (flow 192c755): five SRAMs in two rows, lane feedthroughs on M6 over them](doc/images/lbs_tile_route.png)
 
-The design is **not signed off**. The RTL is frozen at 3dc9085 (see "RTL freeze"). Every level was rebuilt from that
-RTL on the partitions' current views, streamed to GDS and run through the whole sign-off in both modes: the partitions in
-one run each, the top in four runs that this machine's 47 GB allows (see "Layout status"). Every miss is in
+The design is **not signed off**. The RTL was frozen at 3dc9085, and one change for the top's reset copies has been made
+since (see "RTL freeze"). The tile (flow 192c755) and the reorder unit (flow 620dfe9) have GDS and a whole sign-off in
+both modes. The top's signed-off figures are still those of flow e7ecca2 on the freeze's RTL and the tile of 58c6bb2, run
+in four pieces that this machine's 47 GB allows. Its rebuild on the current RTL, flow and tile views reached detailed
+routing and has no GDS or sign-off yet (see "Layout status"). Every miss is in
 `signoff/pending` with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
@@ -46,9 +48,10 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | level | reached | sign-off |
 |---|---|---|
-| `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written | full run in both modes: 25 checks pass, DRC, LVS and IR (0.40%) among them; `clocks` (port registers within 36.7 ps of the mean) and `electrical` pass every item and failed only on their stale pending rows, now removed; `slack` open (outputs -10.9 ps at SS, hold -0.8 ps at FF). The top and the flat timing in this README were built on the tile of 58c6bb2 |
+| `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written | full run in both modes on main's build, `signoff run --record`: SIGNOFF OPEN, 27 checks pass (DRC, LVS, IR 0.40%, `clocks`, `electrical` and the die-area goal among them); `slack` open (output setup -10.9 ps, hold -0.8 ps at FF) |
 | `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes, again on 23 December on the same layout: 25 checks pass, DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
 | `lbs_slice` | GDS routed to convergence, no router marker (flow e7ecca2), on the partitions' views of tile 58c6bb2 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces: the layout and timing checks (`slack`, `clocks` and `electrical` open; `routing` passed its items and failed only on its stale pending row, now dropped; `structure` failed on an allowance for lockup latches that the layout no longer has, now dropped, and passed when run again), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open), `lvs` alone (8 shorts; opens and ports pass), `drc` alone (no marker beyond the stock rules on its 308 windows; it failed only on its stale pending row, now dropped), and `bench`, `size`, `structure`, `levels` and `goals` together once the partitions' runs had judged their current GDS (`levels` OPEN, as the partitions are). Each goal passed in the piece that measures its figure, the die area in the layout piece and the bench goals in the last; no single run measured them all. The partitions' full runs on 23 December: tile OPEN (26 pass; `slack`, `clocks`, `electrical` open), reorder unit OPEN (25 pass; `slack`, `clocks`, `electrical`, `ir` open). The slice's mutants ran in the CI dry run, not in these runs |
+| `lbs_slice`, rebuild | on the current RTL (reset copies), flow 1fba73e and the tile of 192c755: global routing with no overflow; detailed routing left 26,869, 3,955 and then 163 markers after three passes when the session ended | none; the row above is the top's last sign-off |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
@@ -62,10 +65,16 @@ stages and clock trunk.
 
 ## RTL freeze
 
-The RTL is frozen at **3dc9085**: the runs of this revision call for no further RTL change that their misses would justify
-(the open items below are layout, clock tree and constraint work). The freeze's last change gave each partition its own
-copy of the configuration unit's injection word, bit and double, after flat timing of the previous layout missed setup by
-up to 300 ps from one shared register. Later RTL changes need a reason from a report, a review or a failing test.
+The RTL was frozen at **3dc9085**. The freeze's last change gave each partition its own copy of the configuration unit's
+injection word, bit and double, after flat timing of the previous layout missed setup by up to 300 ps from one shared
+register. Later RTL changes need a reason from a report, a review or a failing test.
+
+One change has been made since, on the top only, called for by the top's sign-off of flow e7ecca2 (setup -221.2 ps at
+SS from `u_config.pulse_reset_n`, 1,176 endpoints). Each unit of the top registers the reset once more, as the
+specification says, but those registers are equal, and synthesis had merged all of them into the configuration unit's
+`pulse_reset_n`, which then cleared registers across the whole die. Each unit's reset stage now has `keep`
+(`rtl/top/lbs_slot_counter.sv`, `rtl/top/lbs_config.sv`, commit 2176afe), so the top keeps nine reset registers. The
+reset latency and the function are unchanged, and so are the latency figures (`runs/top_reset_copies.rst`).
 
 The outlines that the starting utilizations give from the freeze's synthesis (`doc/floorplan.rst`):
 
@@ -104,11 +113,16 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   no marker; sign-off's routing and DRC checks pass. 348 of the 512 descriptor bus bits run on M7 over tile 2, 20 on M7 over the
   channels beside it and 144 down those channels on M3 and M5, and many M7 runs stand off their pins' x, where the top's
   M7 straps cross the bus. The bus is thus not yet on one straight M7 track a bit, its slew misses remain (943 pins, worst
-  1.25 ns at descriptor stage 2), and LVS reads 8 shorts between neighbouring lane pins on the partitions' edges, whose
-  cause is not traced (`runs/top_desc_bus.rst`).
-- **Top setup and hold.** The worst setup path is the configuration unit's reset copy (`pulse_reset_n`), one register
-  whose fan-out crosses the die through long wire buffers (-221.2 ps at SS, 1,176 endpoints). Its fix is in the RTL, a
-  registered copy for each destination region, and is not made. Hold misses by 82.7 ps at SS (`scan_in[15]` into
+  1.25 ns at descriptor stage 2; `runs/top_desc_bus.rst`). LVS read 8 shorts on e7ecca2: the detailed router had read
+  the routing views' copies of the partitions and drawn top M6 inside their edges. The copies are now dropped before
+  detailed routing (`runs/top_lvs_shorts.rst`); no routed top with that fix has been checked yet.
+- **Top setup and hold.** The worst setup path of e7ecca2 is the configuration unit's reset copy (`pulse_reset_n`), which
+  synthesis had merged with every unit's reset stage (-221.2 ps at SS, 1,176 endpoints). The RTL now keeps each unit's
+  stage (2176afe), the injection stage stands by its partition pins, and the select trees reach past their inverters. In
+  functional mode at global routing (`make report-func-lbs_slice`, placement parasitics) the rebuild reads -126.7 ps, TNS
+  -11,118 ps, against -207.1 and -35,552 ps for e7ecca2. The worst paths left are `eg0_ready` into the reorder unit's
+  `eg_ready[0]` and into the egress merge's data registers (-52 ps); the reorder unit's `eg_ready` budget is too small for
+  the outside path (`doc/partition_budgets.rst`). None of this is signed off (`runs/top_reset_copies.rst`). Hold misses by 82.7 ps at SS (`scan_in[15]` into
   descriptor stage 2) and 58.6 ps at FF on scan hops, with 2,616 endpoints at FF. The flow's hold repair after the tree
   inserted 15,141 buffers and stopped, and 3,851 endpoints still missed in functional mode at FF with placement
   parasitics, many of them scan hops between registers of one unit whose clock gates hang from different region roots
@@ -124,7 +138,10 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   feedthrough lanes miss their output budget by up to 10.9 ps, with hold -0.8 ps at FF on one scan path. In the reorder unit's trial on flow caca821 (`runs/reorder_closure.rst`) a grid of its own for the
   64x28 SRAMs is estimated at 0.37% (from 1.08%), and free clock leaves hung at the mean arrival cut the latest register
   from 816 to 687 ps, but setup at the tree fell to -107.0 ps, and detailed routing was stopped by the machine's memory.
-  The reorder unit's flow on main keeps the settings of 620dfe9; its trial's switches are off.
+  The reorder unit's flow on main keeps the settings of 620dfe9; its trial's switches are off. A later trial (clock
+  gates copied among each 40 um group of their registers, and `eg_ready` moved into the head registers' gate enable in
+  the RTL) cut the flow's setup after the tree to -45.5 ps, but its input registers moved to their pins overflowed global
+  routing, and it is not on main.
 - **ECO.** `make eco-LEVEL` runs `flow/scripts/eco.tcl` on a level's routed database, with the parasitics extracted in a
   session of their own (in the router's session they broke its reading of the wires, the cause of the 798,747 markers) and
   the unchanged cells locked. On a copy of the tile of 58c6bb2 it routed with no marker and register setup at SS then passed
