@@ -14,7 +14,54 @@ add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing $::env(
   -pitch $::env(PDN_M5_PITCH) -offset $::env(PDN_M5_OFFSET)
 add_pdn_stripe -grid core -layer M6 -width $::env(PDN_M6_WIDTH) -spacing $::env(PDN_M6_SPACING) \
   -pitch $::env(PDN_M6_PITCH) -offset $::env(PDN_M6_OFFSET)
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) -offset 2.0
+# Set the M7 straps clear of the partitions' east and west edges. A strap that crossed an edge
+# dropped its via onto the partition's M6 supply pin with the via's M6 standing 0.10 um outside
+# the edge, among the partition's signal pins: at offset 2.0 that was tile 0's east edge, where
+# detailed routing of flow 321c0b2 ended with 150 of its 163 markers (shorts and spacing on M6
+# between VDD and rd_in/wr_in). The offset is the M7 track that leaves the widest gap between
+# any strap and any edge; the pair of straps takes 1.632 um of each 10.8 um pitch.
+proc m7_strap_offset {width spacing pitch} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set track [expr {[[[ord::get_db_tech] findLayer M7] getPitch] / $dbu}]
+  set edges {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend edges [expr {[$box xMin] / $dbu}] [expr {[$box xMax] / $dbu}]
+    }
+  }
+  if {$edges eq {}} {
+    utl::error FLW 800 "No partition to set the M7 straps clear of."
+  }
+  set best_offset -1
+  set best_gap -1e9
+  for {set k 1} {$k * $track < $pitch + $track} {incr k} {
+    set offset [format %.3f [expr {$k * $track}]]
+    set gap 1e9
+    foreach center [list $offset [expr {$offset + $width + $spacing}]] {
+      foreach edge $edges {
+        set d [expr {fmod($edge - $center, $pitch)}]
+        if {$d < 0} { set d [expr {$d + $pitch}] }
+        set d [expr {min($d, $pitch - $d) - $width / 2.0}]
+        set gap [expr {min($gap, $d)}]
+      }
+    }
+    if {$gap > $best_gap} {
+      set best_gap $gap
+      set best_offset $offset
+    }
+  }
+  if {$best_gap < 0.3} {
+    utl::error FLW 801 [format "No M7 strap offset leaves 0.3 um to the partitions' edges (best %.3f um)." $best_gap]
+  }
+  utl::info FLW 802 [format "M7 straps at offset %.3f um, %.3f um clear of %d partition edges." \
+    $best_offset $best_gap [llength $edges]]
+  return $best_offset
+}
+set m7_offset [m7_strap_offset 0.544 0.544 $::env(PDN_M7_PITCH)]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PDN_M7_PITCH) \
+  -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 5.0
 
 # Place one M9 strap of each rail under each column of bumps (flow/lbs_slice/bumps.py).
