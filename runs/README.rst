@@ -311,6 +311,24 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - no router marker; DRC none on 308 of 1,540 windows; LVS 8 shorts
      - 9,748.0
+   * - ``lbs_slice``
+     - 1fba73e, current RTL (reset copies), routed to convergence on the partitions' views of 192c755 and 620dfe9
+     - GDS, sign-off of the layout checks only (``top_strap_edge.rst``)
+     - -141.8
+     - -15,110
+     - -42.2 (-51.3 at SS)
+     - 0
+     - 163 router markers, 150 at tile 0's east edge under an M7 strap; lvs and drc not run
+     - 9,776.5
+   * - ``lbs_slice``
+     - 2e29e92, M7 straps clear of the partitions' edges, routed to convergence on the same views
+     - GDS, sign-off in four pieces
+     - -80.1
+     - -14,040
+     - -45.4 (-62.9 at SS)
+     - 0
+     - 17 router markers on tie cells' wires at the tiles' west edges; LVS 1 short; DRC none beyond the stock rules on 308 of 1,540 windows
+     - 9,760.4
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)
      - GDS, sign-off
@@ -378,3 +396,5 @@ Records
   routing read in place of the real LEFs.
 - ``top_reset_copies.rst``: the top's reset copies that synthesis merged, the injection stage fixed by its pins, a clock
   pin that the tree builder dropped, and the top's rebuild to detailed routing.
+- ``top_strap_edge.rst``: the markers at tile 0's east edge under an M7 strap, the straps set clear of the partitions'
+  edges, and the top of 2e29e92 routed with 17 markers on tie cells' wires.

@@ -11,9 +11,8 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
 The design is **not signed off**. The RTL was frozen at 3dc9085, and one change for the top's reset copies has been made
 since (see "RTL freeze"). The tile (flow 192c755) and the reorder unit (flow 620dfe9) have GDS and a whole sign-off in
-both modes. The top's signed-off figures are still those of flow e7ecca2 on the freeze's RTL and the tile of 58c6bb2, run
-in four pieces that this machine's 47 GB allows. Its rebuild on the current RTL, flow and tile views reached detailed
-routing and has no GDS or sign-off yet (see "Layout status"). Every miss is in
+both modes. The top was rebuilt on the current RTL, flow 2e29e92 and those partitions' views, routed to convergence with
+17 router markers left, and signed off in four pieces that this machine's 47 GB allows (see "Layout status"). Every miss is in
 `signoff/pending` with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
@@ -22,42 +21,41 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 192c755, reorder flow 620dfe9, top e7ecca2 |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +11.0 ps to registers and **-10.9 ps** at outputs (10 feedthrough lanes), reorder unit **-56.6 ps** (738), top **-221.2 ps** (1,176 endpoints: the configuration unit's reset copy, one register whose fan-out crosses the die) | sign-off |
+| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 192c755, reorder flow 620dfe9, top 2e29e92 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +11.0 ps to registers and **-10.9 ps** at outputs (10 feedthrough lanes), reorder unit **-56.6 ps** (738), top **-80.1 ps** (299 endpoints, 274 of them from the input `eg0_ready` into the egress merge) | sign-off |
 | setup at placement, functional mode | within about 5% of the period (-47 ps) | tile +3.5 ps, reorder unit +0.7 ps, top -18.1 ps | `make report-func-LEVEL` on tile 58c6bb2, reorder 620dfe9, top 82a6b2f |
-| hold at SS and FF | slack >= 0 | tile **-0.8 ps** at FF (1 scan path); reorder unit **-144.8 ps** at SS (scan hops); top **-82.7 ps** at SS (`scan_in[15]` into descriptor stage 2's SI) and **-58.6 ps** at FF (scan hops) | sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile 36.7 ps, reorder unit **107.2 ps**, top **77.1 ps** (descriptor stage 2, 513 of 10,119 port registers over; 47.4 ps at TT) | sign-off, check `clocks` |
-| clock slew | at most 60 ps at TT | tile 27.1 ps; reorder unit **114.2 ps** (1 pin); top 44.6 ps | sign-off, check `clocks` |
-| SLVT share | at most 25% per level | tile 13.1% of cells (10.8% of area), reorder unit 3.9% (3.7%), top 6.3% (5.1%), on the final databases (top e7ecca2) | `make check-targets` (`doc/own_checks.rst`) |
+| hold at SS and FF | slack >= 0 | tile **-0.8 ps** at FF (1 scan path); reorder unit **-144.8 ps** at SS (scan hops); top **-62.9 ps** at SS (`scan_in[15]` into descriptor stage 2's SI) and **-45.4 ps** at FF (scan hops; 1,310 endpoints) | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile 36.7 ps, reorder unit **107.2 ps**, top **80.4 ps** (descriptor stage 2, 511 of 10,119 port registers over; 52.0 ps at TT) | sign-off, check `clocks` |
+| clock slew | at most 60 ps at TT | tile 27.1 ps; reorder unit **114.2 ps** (1 pin); top passes | sign-off, check `clocks` |
+| SLVT share | at most 25% per level | tile 12.5% of cells (10.5% of area), reorder unit 3.9% (3.7%), top 6.6% (5.3%), on the final databases (tile 192c755, reorder unit 620dfe9, top 2e29e92) | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
 | throughput, uniform traffic | four cells every two cycles (goal 990 permille) | 1000 permille; periodic 1000, random destinations 966 | bench `workload`, `periodic`, `random` |
-| ingress port to SRAM write | at most 8 cycles | 6 to 7, equal on the RTL and the final netlists | `tests/latency/results.rst` (`make latency-gates` on e2780e5, which names the netlists) |
-| SRAM read to resequencing write | at most 10 cycles | 5, equal on the RTL and the final netlists | `tests/latency/results.rst` (`make latency-gates` on e2780e5, which names the netlists) |
-| release to ingress credit | at most 5 cycles | 4, equal on the RTL and the final netlists | `tests/latency/results.rst` (`make latency-gates` on e2780e5, which names the netlists) |
+| ingress port to SRAM write | at most 8 cycles | 6 to 7, equal on the RTL and the final netlists | `tests/latency/results.rst` (`make latency-gates` on 8dbed0b, the final netlists of tile 192c755, reorder unit 620dfe9 and top 2e29e92) |
+| SRAM read to resequencing write | at most 10 cycles | 5, equal on the RTL and the final netlists | `tests/latency/results.rst` (`make latency-gates` on 8dbed0b, the final netlists of tile 192c755, reorder unit 620dfe9 and top 2e29e92) |
+| release to ingress credit | at most 5 cycles | 4, equal on the RTL and the final netlists | `tests/latency/results.rst` (`make latency-gates` on 8dbed0b, the final netlists of tile 192c755, reorder unit 620dfe9 and top 2e29e92) |
 | descriptor bus | exactly 2 cycles | 2, equal on the RTL and the final netlists | bench `desc`, `tests/latency/results.rst` |
 | coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
-| static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **2.70%** (VDD, over descriptor stage 1 by the north edge; VSS 2.32%) | sign-off, check `ir` |
-| flat timing across the hierarchy | slack >= 0 | SS: setup **-221.2 ps**, hold **-135.9 ps**; FF: setup +31.0 ps, hold **-121.9 ps** (each level's final netlist and SPEF; across the partition pins `eg0_ready` into the reorder unit misses setup by 133.6 ps at SS) | `make check-flat-timing` on tile 58c6bb2, reorder unit 620dfe9, top e7ecca2 |
-| scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,476 flops: all pass | `make check-scan` |
-| DRC, LVS, routing | clean | tile and reorder unit clean; top: routing clean, LVS 8 shorts between neighbouring lane pins on partition edges (opens and ports pass), DRC no marker beyond the stock rules on the 308 of 1,540 windows that the deck ran | sign-off |
-| power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the top's own cells 42.6 mW (partitions not counted), at TT, estimates | sign-off, check `power` |
+| static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **4.73%** (VDD, at the reorder unit; VSS 3.75%), now with each partition's power counted at the top | sign-off, check `ir` |
+| flat timing across the hierarchy | slack >= 0 | SS: setup **-149.4 ps** (TNS -52,018 ps), hold **-135.8 ps**; FF: setup +107.4 ps, hold **-121.9 ps** (each level's final netlist and SPEF; the worst setup path is `eg0_ready` into the reorder unit's egress data registers) | `make check-flat-timing` on tile 192c755, reorder unit 620dfe9, top 2e29e92 |
+| scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 2e29e92) | `make check-scan` |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top (2e29e92): **17 router markers** and **1 LVS short** (opens and ports pass), all on tie cells' wires at the tiles' west edges; DRC passes, with no marker beyond the stock rules on the 308 of 1,540 windows that the deck ran | sign-off |
+| power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 321.8 mW with each partition counted at its own run's figure (top 2e29e92), at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
 | level | reached | sign-off |
 |---|---|---|
 | `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written | full run in both modes on main's build, `signoff run --record`: SIGNOFF OPEN, 27 checks pass (DRC, LVS, IR 0.40%, `clocks`, `electrical` and the die-area goal among them); `slack` open (output setup -10.9 ps, hold -0.8 ps at FF) |
-| `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes, again on 23 December on the same layout: 25 checks pass, DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
-| `lbs_slice` | GDS routed to convergence, no router marker (flow e7ecca2), on the partitions' views of tile 58c6bb2 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces: the layout and timing checks (`slack`, `clocks` and `electrical` open; `routing` passed its items and failed only on its stale pending row, now dropped; `structure` failed on an allowance for lockup latches that the layout no longer has, now dropped, and passed when run again), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open), `lvs` alone (8 shorts; opens and ports pass), `drc` alone (no marker beyond the stock rules on its 308 windows; it failed only on its stale pending row, now dropped), and `bench`, `size`, `structure`, `levels` and `goals` together once the partitions' runs had judged their current GDS (`levels` OPEN, as the partitions are). Each goal passed in the piece that measures its figure, the die area in the layout piece and the bench goals in the last; no single run measured them all. The partitions' full runs on 23 December: tile OPEN (26 pass; `slack`, `clocks`, `electrical` open), reorder unit OPEN (25 pass; `slack`, `clocks`, `electrical`, `ir` open). The slice's mutants ran in the CI dry run, not in these runs |
-| `lbs_slice`, rebuild | on the current RTL (reset copies), flow 1fba73e and the tile of 192c755: global routing with no overflow; detailed routing left 26,869, 3,955 and then 163 markers after three passes when the session ended | none; the row above is the top's last sign-off |
+| `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes, again on 23 December on the same layout after the top's RTL change: SIGNOFF OPEN, 24 checks pass, DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
+| `lbs_slice` | GDS routed to convergence in 64 passes with 17 markers left (flow 2e29e92, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in four pieces on main's build: the layout and timing checks (`routing` fails on the 17 markers; `slack`, `clocks`, `electrical` and `levels` open; `goals` errs only on the bench figures, which the function piece measures; 15 checks pass, `size`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros`, `sdc` and `constrained` among them), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open), `lvs` alone (1 short; opens and ports pass) and `drc` alone (passes, no marker beyond the stock rules on its 308 of 1,540 windows). The slice's mutants ran in the CI dry run, not in these runs. The top of e7ecca2, on the freeze's RTL and the tile of 58c6bb2, and the top of 1fba73e are in `runs/README.rst` |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
-![Top routed to convergence (flow e7ecca2): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs on M7 over tile 2](doc/images/lbs_slice_route.png)
+![Top routed to convergence (flow 2e29e92): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs on M7 over tile 2](doc/images/lbs_slice_route.png)
 
-![Static IR drop of the top (flow e7ecca2), VDD left and VSS right, red above 2.5%, drawn by `make ir-map-lbs_slice IR_LIMIT=2.5` from the sign-off run's voltages: the peak sits over descriptor stage 1 by the north edge](doc/images/lbs_slice_ir.png)
+![Static IR drop of the top (flow 2e29e92), VDD left and VSS right, red above 2.5%, drawn by `make ir-map-lbs_slice IR_LIMIT=2.5` from the sign-off run's voltages, with each partition's power counted: the strips north and south of the partitions and the reorder unit's pins read highest](doc/images/lbs_slice_ir.png)
 
 `runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
 the partitions' routing grid, SRAM clocks and sign-off runs, and `runs/top_layout.rst` the top's floorplan, descriptor
@@ -106,27 +104,28 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
 ## What is open
 
 - **Top routing.** The global router kept M7 closed over the partitions because their LEFs obstruct M6: the layer above a
-  BLOCK master's obstruction is closed to it, all of it when that layer ends the routing range. A blockage of the top's
-  own on M6 does not do that. Global routing now runs on copies of the partitions' views without their M6 obstruction, with
-  the top's M6 blockage over each partition, and detailed routing gets the real views back (`flow/lbs_slice/route_views.tcl`).
-  On flow e7ecca2 global routing ended with no overflow (1,820 before) and detailed routing converged in three passes with
-  no marker; sign-off's routing and DRC checks pass. 348 of the 512 descriptor bus bits run on M7 over tile 2, 20 on M7 over the
-  channels beside it and 144 down those channels on M3 and M5, and many M7 runs stand off their pins' x, where the top's
-  M7 straps cross the bus. The bus is thus not yet on one straight M7 track a bit, its slew misses remain (943 pins, worst
-  1.25 ns at descriptor stage 2; `runs/top_desc_bus.rst`). LVS read 8 shorts on e7ecca2: the detailed router had read
-  the routing views' copies of the partitions and drawn top M6 inside their edges. The copies are now dropped before
-  detailed routing (`runs/top_lvs_shorts.rst`); no routed top with that fix has been checked yet.
-- **Top setup and hold.** The worst setup path of e7ecca2 is the configuration unit's reset copy (`pulse_reset_n`), which
-  synthesis had merged with every unit's reset stage (-221.2 ps at SS, 1,176 endpoints). The RTL now keeps each unit's
-  stage (2176afe), the injection stage stands by its partition pins, and the select trees reach past their inverters. In
-  functional mode at global routing (`make report-func-lbs_slice`, placement parasitics) the rebuild reads -126.7 ps, TNS
-  -11,118 ps, against -207.1 and -35,552 ps for e7ecca2. The worst paths left are `eg0_ready` into the reorder unit's
-  `eg_ready[0]` and into the egress merge's data registers (-52 ps); the reorder unit's `eg_ready` budget is too small for
-  the outside path (`doc/partition_budgets.rst`). None of this is signed off (`runs/top_reset_copies.rst`). Hold misses by 82.7 ps at SS (`scan_in[15]` into
-  descriptor stage 2) and 58.6 ps at FF on scan hops, with 2,616 endpoints at FF. The flow's hold repair after the tree
-  inserted 15,141 buffers and stopped, and 3,851 endpoints still missed in functional mode at FF with placement
-  parasitics, many of them scan hops between registers of one unit whose clock gates hang from different region roots
-  (in `u_ingress3`, 490 and 602 ps at FF). The ECO stage below was not run on the top.
+  BLOCK master's obstruction is closed to it, all of it when that layer ends the routing range. Global routing now runs on
+  copies of the partitions' views without their M6 obstruction, with the top's M6 blockage over each partition, and
+  detailed routing gets the real views back (`flow/lbs_slice/route_views.tcl`, `runs/top_desc_bus.rst`); the copies are
+  dropped before detailed routing, and none of the 8 LVS shorts of e7ecca2 is left on 2e29e92 (`runs/top_lvs_shorts.rst`). The top of
+  1fba73e then ended detailed routing with 163 markers, 150 of them at tile 0's east edge, where an M7 strap crossed the
+  edge and its vias onto the tile's supply pins stood outside it. The M7 straps are now set 0.442 um clear of every
+  partition edge (2e29e92, `runs/top_strap_edge.rst`). That top routed with no global-routing overflow and 17 markers after
+  64 passes, all on the wires of tie cells that hold the tiles' unused lane inputs low, at the west edges of tiles 1 to 3;
+  sign-off's routing check fails on them, and LVS traced one of them as a short (`net1700` to `wr_in[900]`). The
+  descriptor bus is not yet on one straight M7 track a bit, and its slew misses remain (403 of the 610 pins over the limit,
+  worst 1.17 ns at descriptor stage 2).
+- **Top setup and hold.** On 2e29e92 sign-off reads setup -80.1 ps at SS, 274 of its 299 endpoints from the input
+  `eg0_ready` into the egress merge's data and side registers and the rest from it into the reorder unit's `eg_ready[0]`
+  and from tile 3's `occupancy` into the ingress pools; the reorder unit's `eg_ready` budget is too small for the outside
+  path (`doc/partition_budgets.rst`). The configuration unit's reset copy of e7ecca2 (-221.2 ps) is gone with the RTL's
+  kept reset stages (2176afe, `runs/top_reset_copies.rst`). Hold misses by 62.9 ps at SS (`scan_in[15]` into descriptor
+  stage 2) and 45.4 ps at FF on scan hops, with 1,310 endpoints at FF, many of them scan hops between registers of one unit
+  whose clock gates hang from different region roots. The ECO stage below was not run on the top.
+- **Top IR drop.** Sign-off 1.6d counts each partition's power from its own run at the top (321.8 mW for the slice,
+  against 42.6 mW of the top's own cells in e7ecca2's run), and the top then drops 4.73% on VDD and 3.75% on VSS, worst at
+  the reorder unit's supply pins, against 2.70% for e7ecca2 without the partitions' power. The M7 straps over the reorder
+  unit, 0.544 um wide at a 10.8 um pitch, are the first thing to widen; this was not tried.
 - **Scan paths in functional mode.** Sign-off's functional mode times the paths into the scan flops' SI pins with
   `scan_en` held low. In the layout of flow d764d21 the top's chains crossed clock regions through lockup latches that
   launch on the falling edge and drive long wires (-146 ps at placement). From e498311 a latch stands only on a hop within
@@ -153,7 +152,7 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   (TNS -38.2 ps, flow 82a6b2f), against the target of about -47 ps. The top came from -148.2 ps on flow d764d21 through
   the scan changes above, a credit station fixed at the west end of the south strip, and buffer trees for the second
   crossbar's slot register rebuilt from its placed loads (`runs/top_place_scan_select.rst`). The top's routed figures in this README are from
-  flow e7ecca2.
+  flow 2e29e92.
 - Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves (65,536 events or more), and
   one equivalent mutant in the ingress pool (`doc/verification.rst`).
 - The reference model executes a configuration request two cycles after taking it, as the RTL does, but starts its response
