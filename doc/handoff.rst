@@ -260,5 +260,5 @@ those of flow 2e29e92, the tile's of 192c755 and the reorder unit's of 620dfe9.
        at FF stayed at -43.3 ps.
      - ``make eco-lbs_tile`` on flow d1723c5 (``runs/eco_stage.rst``)
    * - whole sign-off of the top
-     - none, the top ran in four pieces
+     - none, the top ran in five pieces
      - the runs above

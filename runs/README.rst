@@ -322,7 +322,7 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 9,776.5
    * - ``lbs_slice``
      - 2e29e92, M7 straps clear of the partitions' edges, routed to convergence on the same views
-     - GDS, sign-off in four pieces
+     - GDS, sign-off in five pieces
      - -80.1
      - -14,040
      - -45.4 (-62.9 at SS)

@@ -12,7 +12,7 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 The design is **not signed off**. The RTL was frozen at 3dc9085, and one change for the top's reset copies has been made
 since (see "RTL freeze"). The tile (flow 192c755) and the reorder unit (flow 620dfe9) have GDS and a whole sign-off in
 both modes. The top was rebuilt on the current RTL, flow 2e29e92 and those partitions' views, routed to convergence with
-17 router markers left, and signed off in four pieces that this machine's 47 GB allows (see "Layout status"). Every miss is in
+17 router markers left, and signed off in five pieces that this machine's 47 GB allows (see "Layout status"). Every miss is in
 `signoff/pending` with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
@@ -49,7 +49,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 |---|---|---|
 | `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written | full run in both modes on main's build, `signoff run --record`: SIGNOFF OPEN, 27 checks pass (DRC, LVS, IR 0.40%, `clocks`, `electrical` and the die-area goal among them); `slack` open (output setup -10.9 ps, hold -0.8 ps at FF) |
 | `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes, again on 23 December on the same layout after the top's RTL change: SIGNOFF OPEN, 24 checks pass, DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
-| `lbs_slice` | GDS routed to convergence in 64 passes with 17 markers left (flow 2e29e92, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in four pieces on main's build: the layout and timing checks (`routing` fails on the 17 markers; `slack`, `clocks`, `electrical` and `levels` open; `goals` errs only on the bench figures, which the function piece measures; 15 checks pass, `size`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros`, `sdc` and `constrained` among them), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open), `lvs` alone (1 short; opens and ports pass) and `drc` alone (passes, no marker beyond the stock rules on its 308 of 1,540 windows). The slice's mutants ran in the CI dry run, not in these runs. The top of e7ecca2, on the freeze's RTL and the tile of 58c6bb2, and the top of 1fba73e are in `runs/README.rst` |
+| `lbs_slice` | GDS routed to convergence in 64 passes with 17 markers left (flow 2e29e92, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in five pieces on main's build: the layout and timing checks (`routing` fails on the 17 markers; `slack`, `clocks`, `electrical` and `levels` open; `goals` errs only on the bench figures, which the function piece measures; 15 checks pass, `size`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros`, `sdc` and `constrained` among them), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open), `lvs` alone (1 short; opens and ports pass) and `drc` alone (passes, no marker beyond the stock rules on its 308 of 1,540 windows), and `bench`, `size`, `structure`, `levels` and `goals` together (bench, size and structure pass; `goals` then errs only on the die area, which the layout piece measures). Each goal passed in the piece that measures its figure; no single run measured them all. The slice's mutants ran in the CI dry run, not in these runs. The top of e7ecca2, on the freeze's RTL and the tile of 58c6bb2, and the top of 1fba73e are in `runs/README.rst` |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
