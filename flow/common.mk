@@ -93,6 +93,7 @@ export ECO_ROUNDS = 0
 export ECO_HOLD_MARGIN = 8
 export ECO_MAX_BUFFER_PERCENT = 10
 export ECO_MAX_ITERATIONS = 300
+export ECO_ACCESS_RETRIES = 5
 export ECO_SETUP_SEQUENCE = sizeup
 export ECO_SDC = $(SDC_FILE)
 

@@ -163,3 +163,26 @@ Not run
 The top was not run, since its build was in progress elsewhere. The reorder unit's route was stopped in its first pass,
 which showed no runaway (1,870 violations at 30% of it), so its figures after the ECO and its sign-off were not read. The
 tile's whole sign-off after the ECO (clocks, power, IR, equivalence and the function checks among them) was not run.
+
+A pin without access point
+--------------------------
+
+``make eco-lbs_tile`` was run on a copy of the tile rebuilt from flow 192c755 (sign-off OPEN, output setup -10.9 ps at
+SS on 10 feedthrough endpoints and hold -0.8 ps at FF on one scan path). The round changed 119 cells and 238 nets,
+and the detailed route then stopped in its first pass on a net that the round had not touched::
+
+   [ERROR DRT-1231] Pin u_read.upper\[367\]$_DFF_P_/SE does not have access point
+
+``flow/scripts/eco.tcl`` now reads the router's output as it is printed, and on that message destroys the wires of the
+pin's net too and runs the route again, at most ``ECO_ACCESS_RETRIES`` (5) times; any other stop of the router still
+fails the stage. On the same copy it logged::
+
+   ECO round 1: u_read.upper\[367\]$_DFF_P_/SE has no access point; the wires of net1757 are destroyed, route again (1)
+   ECO round 1: markers after: 109 (5_route_eco_drc.rpt), 0 changed nets unrouted, 15816 other nets rewired by the router
+   ECO after round 1: SS setup -10.9 ps, hold 14.0 ps; FF setup 25.4 ps, hold 5.9 ps
+   Error: fillcell.tcl, 16 ECO round 1 left 109 router markers and 0 unrouted nets
+
+The 109 markers are 42 against cell obstructions, 37 metal spacing and 30 shorts. The stage failed on them, as it
+should, so the round gave no GDS and no sign-off. Its own figures show the hold miss mended and the feedthroughs'
+setup unchanged: the ECO sizes up cells only, and those nets are ``dont_touch``. The tile on main stays the one
+without the ECO.
