@@ -47,8 +47,8 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | level | reached | sign-off |
 |---|---|---|
-| `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written | full run in both modes on main's build, `signoff run --record`: SIGNOFF OPEN, 27 checks pass (DRC, LVS, IR 0.40%, `clocks`, `electrical` and the die-area goal among them); `slack` open (output setup -10.9 ps, hold -0.8 ps at FF) |
-| `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9) | full run in both modes, again on 23 December on the same layout after the top's RTL change: SIGNOFF OPEN, 24 checks pass, DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
+| `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written; rebuilt from the committed files on a new machine on 23 December, with its LEF and Liberty views equal byte for byte to the committed ones | full run in both modes on that rebuild: SIGNOFF OPEN, 28 checks pass (`record` among them; 27 with `signoff run --record` before) (DRC, LVS, IR 0.40%, `clocks`, `electrical` and the die-area goal among them); `slack` open (output setup -10.9 ps, hold -0.8 ps at FF) |
+| `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9); rebuilt from the committed files on a new machine on 23 December, with its views equal byte for byte to the committed ones | full run in both modes on that rebuild: SIGNOFF OPEN, 25 checks pass (`record` among them; 24 before), DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
 | `lbs_slice` | GDS routed to convergence in 64 passes with 17 markers left (flow 2e29e92, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in five pieces on main's build: the layout and timing checks (`routing` fails on the 17 markers; `slack`, `clocks`, `electrical` and `levels` open; `goals` errs only on the bench figures, which the function piece measures; 15 checks pass, `size`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros`, `sdc` and `constrained` among them), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open), `lvs` alone (1 short; opens and ports pass) and `drc` alone (passes, no marker beyond the stock rules on its 308 of 1,540 windows), and `bench`, `size`, `structure`, `levels` and `goals` together (bench, size and structure pass; `goals` then errs only on the die area, which the layout piece measures). Each goal passed in the piece that measures its figure; no single run measured them all. The slice's mutants ran in the CI dry run, not in these runs. The top of e7ecca2, on the freeze's RTL and the tile of 58c6bb2, and the top of 1fba73e are in `runs/README.rst` |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
@@ -112,7 +112,12 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   edge and its vias onto the tile's supply pins stood outside it. The M7 straps are now set 0.442 um clear of every
   partition edge (2e29e92, `runs/top_strap_edge.rst`). That top routed with no global-routing overflow and 17 markers after
   64 passes, all on the wires of tie cells that hold the tiles' unused lane inputs low, at the west edges of tiles 1 to 3;
-  sign-off's routing check fails on them, and LVS traced one of them as a short (`net1700` to `wr_in[900]`). The
+  sign-off's routing check fails on them, and LVS traced one of them as a short (`net1700` to `wr_in[900]`). Each of
+  those 1,728 tied pins had a tie cell of its own in the strips, with its own wire down the 8 um channel. The flow now
+  joins the tied pins of each half of a tile edge on one tie cell, fixed at the channel's mouth (1,746 tie cells to 18;
+  `flow/lbs_slice/tie_lanes.tcl`, cd30231), and the top's global routing on that flow has no overflow. Its detailed
+  routing could not be run to its end in the session (stopped in its 16th pass at 89 markers, where they lay not read),
+  so whether the markers are gone is open (`runs/top_ties_m9.rst`). The
   descriptor bus is not yet on one straight M7 track a bit, and its slew misses remain (403 of the 610 pins over the limit,
   worst 1.17 ns at descriptor stage 2).
 - **Top setup and hold.** On 2e29e92 sign-off reads setup -80.1 ps at SS, 274 of its 299 endpoints from the input
@@ -124,8 +129,10 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   whose clock gates hang from different region roots. The ECO stage below was not run on the top.
 - **Top IR drop.** Sign-off 1.6d counts each partition's power from its own run at the top (321.8 mW for the slice,
   against 42.6 mW of the top's own cells in e7ecca2's run), and the top then drops 4.73% on VDD and 3.75% on VSS, worst at
-  the reorder unit's supply pins, against 2.70% for e7ecca2 without the partitions' power. The M7 straps over the reorder
-  unit, 0.544 um wide at a 10.8 um pitch, are the first thing to widen; this was not tried.
+  the reorder unit's supply pins, against 2.70% for e7ecca2 without the partitions' power. Sign-off reads M9 at 0.4 ohm a
+  square, and the M9 straps under the bump columns were 1.6 um wide (31 squares between two bumps). The flow now makes
+  them 8 um wide, centred on the same columns (`flow/lbs_slice/pdn.tcl`, cd30231). No top on that flow has been signed
+  off, so its drop is not known; the M7 straps over the reorder unit are the next thing to widen.
 - **Scan paths in functional mode.** Sign-off's functional mode times the paths into the scan flops' SI pins with
   `scan_en` held low. In the layout of flow d764d21 the top's chains crossed clock regions through lockup latches that
   launch on the falling edge and drive long wires (-146 ps at placement). From e498311 a latch stands only on a hop within
@@ -146,7 +153,10 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   the unchanged cells locked. On a copy of the tile of 58c6bb2 it routed with no marker and register setup at SS then passed
   in sign-off (from -46.0 ps); hold at FF stayed at -43.3 ps on input registers clocked late. The detailed route still
   rewrites the other nets' wires, so each round costs a full detailed route. `ECO_ROUNDS` is 0 in every level, the
-  reorder unit's run of it did not finish, and the top has not had it (`runs/eco_stage.rst`).
+  reorder unit's run of it did not finish, and the top has not had it (`runs/eco_stage.rst`). On the rebuilt tile of
+  192c755 the router stopped on a pin without access point (DRT-1231) on a net that the round had not touched; the
+  stage now destroys that net's wires and routes again (a0bbcfe). The round then left 109 markers and failed, as it
+  should, with FF hold at +5.9 ps and output setup unchanged in its own figures.
 - **Placement target of the trial netlist: met.** In sign-off's functional mode at placement (`make report-func-LEVEL`,
   SS, ideal clocks) the tile reads +3.5 ps (flow 58c6bb2), the reorder unit +0.7 ps (flow 620dfe9) and the top -18.1 ps
   (TNS -38.2 ps, flow 82a6b2f), against the target of about -47 ps. The top came from -148.2 ps on flow d764d21 through
