@@ -64,8 +64,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PD
   -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 5.0
 
-# Place one M9 strap of each rail under each column of bumps (flow/lbs_slice/bumps.py).
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 23.4 -pitch 50.0 -offset 24.2
+# Place one M9 strap of each rail under each column of bumps (flow/lbs_slice/bumps.py), centred on
+# the column. M9 is thin (sign-off reads 0.4 ohm a square), so at 1.6 um a 50 um run between
+# bumps was 31 squares, and the top of 2e29e92 read 4.73% of drop on VDD by the reorder unit.
+# No signal routes above M7, so the straps take 8 um, half the 16 um bump pad.
+add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 17.0 -pitch 50.0 -offset 24.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
