@@ -30,12 +30,8 @@ for {set port 0} {$port < 4} {incr port} {
   set bottom [expr {$top - $band + 1.0}]
   place_span [concat [bus_bits ig${port}_data 256] [bus_bits ig${port}_side 32] \
     ig${port}_valid ig${port}_last ig${port}_ready] west $bottom [expr {$top - 1.0}]
-  # The ready input enables every output register of its port, so it stands in the middle of the
-  # data pins, beside which those registers stand: at the end of the span, eg0_ready took the
-  # worst 274 setup paths of the top of 2e29e92 (-80.1 ps at SS) on its way along the band.
-  set data [bus_bits eg${port}_data 256]
-  set egress [concat [lrange $data 0 127] eg${port}_ready [lrange $data 128 end] \
-    [bus_bits eg${port}_side 32] eg${port}_valid eg${port}_last eg${port}_err]
+  set egress [concat [bus_bits eg${port}_data 256] [bus_bits eg${port}_side 32] \
+    eg${port}_valid eg${port}_last eg${port}_err eg${port}_ready]
   if {$port == 0} {
     lappend egress eg0_config
   }
