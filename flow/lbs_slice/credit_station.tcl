@@ -50,14 +50,6 @@ foreach inst [$block getInsts] {
     }
   }
 }
-proc station_spot_free {spans low high} {
-  foreach span $spans {
-    if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
-      return 0
-    }
-  }
-  return 1
-}
 
 # Four rows of three flops, ending at the west region's edge, stepping west past any cell
 # Each flop takes the width of the strongest scan flop, since the resizer may size it up where
@@ -71,7 +63,7 @@ foreach inst $flops {
   set y [[$row getBBox] yMin]
   set x [expr {$edge - ($index / 4 + 1) * ($width + $site)}]
   set x [expr {[[$row getBBox] xMin] + (($x - [[$row getBBox] xMin]) / $site) * $site}]
-  while {![station_spot_free [dict get $taken $y] $x [expr {$x + $width}]]} {
+  while {![span_free [dict get $taken $y] $x [expr {$x + $width}]]} {
     incr x -$site
   }
   dict lappend taken $y [list $x [expr {$x + $width}]]

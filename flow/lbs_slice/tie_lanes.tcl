@@ -70,14 +70,6 @@ foreach inst [$block getInsts] {
     dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
   }
 }
-proc tie_spot_free {spans low high} {
-  foreach span $spans {
-    if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
-      return 0
-    }
-  }
-  return 1
-}
 
 set merged 0
 set kept 0
@@ -134,7 +126,7 @@ dict for {key members} $groups {
   set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site) * $site}]
   set spans [expr {[dict exists $taken $y] ? [dict get $taken $y] : {}}]
   set step 0
-  while {![tie_spot_free $spans $x [expr {$x + $width}]]} {
+  while {![span_free $spans $x [expr {$x + $width}]]} {
     incr step
     set x [expr {$x + ($step % 2 ? 1 : -1) * $step * $site}]
     if {$step > 200} {

@@ -20,3 +20,13 @@ proc centroid {points} {
   }
   return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
+
+# Whether the span from low to high overlaps none of the spans, each a list of its two ends
+proc span_free {spans low high} {
+  foreach span $spans {
+    if {$low < [lindex $span 1] && $high > [lindex $span 0]} {
+      return 0
+    }
+  }
+  return 1
+}
