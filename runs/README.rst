@@ -329,6 +329,24 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - 17 router markers on tie cells' wires at the tiles' west edges; LVS 1 short; DRC none beyond the stock rules on 308 of 1,540 windows
      - 9,760.4
+   * - ``lbs_slice``
+     - cd30231, shared tie cells, 8 um M9 straps, ready pins amid their data pins (``top_ties_m9.rst``)
+     - global routing; detailed routing stopped in its 16th of 64 passes
+     - -217.5 (global route)
+     - -33,139 (global route)
+     - -55.4 (global route)
+     - 0
+     - 89 router markers after the 15th pass, not read
+     - not read
+   * - ``lbs_slice``
+     - e78820d, the same with the ready pins back at the end of their span (``top_ties_m9.rst``)
+     - global routing
+     - -132.1 (global route)
+     - -4,909 (global route)
+     - -46.5 (global route)
+     - 0
+     - not run
+     - not read
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)
      - GDS, sign-off
@@ -398,3 +416,5 @@ Records
   pin that the tree builder dropped, and the top's rebuild to detailed routing.
 - ``top_strap_edge.rst``: the markers at tile 0's east edge under an M7 strap, the straps set clear of the partitions'
   edges, and the top of 2e29e92 routed with 17 markers on tie cells' wires.
+- ``top_ties_m9.rst``: the tiles' tied lane pins on one tie cell per edge half, the M9 straps under the bumps, and the
+  ready pins moved and moved back, on partitions rebuilt with views equal to the committed ones.
