@@ -41,16 +41,7 @@ proc eco_slack {label} {
   return $slack
 }
 
-# Markers in a report of the detailed router
-proc eco_markers {report} {
-  if {![file exists $report]} {
-    error "ECO: the router's report $report is missing"
-  }
-  set file [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $file]]
-  close $file
-  return $count
-}
+source $::env(FLOW_DIR)/scripts/eco_route.tcl
 
 # Master, place and orientation of every instance
 proc eco_cells {block} {
@@ -169,45 +160,8 @@ for {set round 1} {$round <= $::env(ECO_ROUNDS)} {incr round} {
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
   # Route the changed nets
-  # The router takes the other nets' wires as they lie and moves only those in its way. Holding
-  # them as special nets crashed it (signal 11 in updateDbAccessPoints) after a clean route.
   set report $::env(REPORTS_DIR)/5_route_eco_drc.rpt
-  set arguments [list -output_drc $report -verbose 1]
-  append_env_var arguments dbProcessNode -db_process_node 1
-  append_env_var arguments OR_SEED -or_seed 1
-  append_env_var arguments OR_K -or_k 1
-  append_env_var arguments DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  # The router can stop on a pin that has lost its access point beside a new or moved cell
-  # (DRT-1231), on a net that the round did not touch. That net's wires are destroyed too, and the
-  # route is run again, at most ECO_ACCESS_RETRIES times.
-  set retries 0
-  # The message names the pin in the log only, so the route's output is read as it is printed.
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$arguments} message]
-    set log [utl::teeStringEnd]
-    if {!$failed} {
-      break
-    }
-    if {![regexp {Pin (\S+) does not have access point} $log -> pin] || $retries >= $::env(ECO_ACCESS_RETRIES)} {
-      error "ECO round $round: detailed route stopped after $retries retries: $message"
-    }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      set iterm [$block findITerm [string map {\\ {}} $pin]]
-    }
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "ECO round $round: no net on $pin, which has no access point"
-    }
-    set net [$iterm getNet]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set touched [$net getName] $net
-    incr retries
-    puts "ECO round $round: $pin has no access point; the wires of [$net getName] are destroyed, route again ($retries)"
-  }
-  set markers [eco_markers $report]
+  set markers [eco_detailed_route $report "ECO round $round" touched]
 
   # Compare the other nets' wires with their wires before the round
   set rewired 0
