@@ -5,6 +5,9 @@
 source $::env(LEVEL_DIR)/edge_guides.tcl
 set tie_nets {}
 foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL"} {
+    continue
+  }
   set tie 0
   set partition 0
   foreach iterm [$net getITerms] {

@@ -47,6 +47,17 @@ proc grid_cell {starts c} {
   return $index
 }
 
+# Via guides from routing level low up to level high in the grid cell (column, row): as the
+# global router writes them, one guide a cut, on the lower layer, naming the upper one.
+proc edge_via_stack {net edges_x edges_y column row low high} {
+  set tech [ord::get_db_tech]
+  set box [odb::new_Rect [lindex $edges_x $column] [lindex $edges_y $row] \
+    [lindex $edges_x [expr {$column + 1}]] [lindex $edges_y [expr {$row + 1}]]]
+  for {set level $low} {$level < $high} {incr level} {
+    odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] $box 0
+  }
+}
+
 # Give each net in nets that has pins on a partition's west or east edge a trunk beside that edge.
 # Returns the number of such nets and of their edge pins.
 proc edge_trunk_guides {nets} {
@@ -118,7 +129,9 @@ proc edge_trunk_guides {nets} {
       set x0 [lindex $edges_x $column]
       set x1 [lindex $edges_x [expr {$column + 1}]]
       set rows [lmap entry $pins {lindex $entry 0}]
-      # The kept guides that reach the trunk's column join it too
+      # The kept guides that reach the trunk's column join it where they overlap it. (Via guides
+      # there too, on top of the kept ones, stopped the global router's reading of the guides with
+      # signal 11 in mergeSegments.)
       foreach guide [$net getGuides] {
         set box [$guide getBox]
         if {[$box xMin] < $x1 && [$box xMax] > $x0} {
@@ -127,15 +140,17 @@ proc edge_trunk_guides {nets} {
       }
       set y0 [lindex $edges_y [tcl::mathfunc::min {*}$rows]]
       set y1 [lindex $edges_y [expr {[tcl::mathfunc::max {*}$rows] + 1}]]
-      odb::dbGuide_create $net $layer(3) $layer(4) [odb::new_Rect $x0 $y0 $x1 $y1] 0
-      odb::dbGuide_create $net $layer(5) $layer(5) [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      foreach level {3 5} {
+        odb::dbGuide_create $net $layer($level) $layer($level) [odb::new_Rect $x0 $y0 $x1 $y1] 0
+      }
       foreach entry $pins {
         lassign $entry row reach
         set a [expr {min($column, $reach)}]
         set b [expr {max($column, $reach)}]
-        set guide [odb::dbGuide_create $net $layer(4) $layer(5) [odb::new_Rect [lindex $edges_x $a] \
+        set guide [odb::dbGuide_create $net $layer(4) $layer(4) [odb::new_Rect [lindex $edges_x $a] \
           [lindex $edges_y $row] [lindex $edges_x [expr {$b + 1}]] [lindex $edges_y [expr {$row + 1}]]] 0]
         $guide setIsConnectedToTerm 1
+        edge_via_stack $net $edges_x $edges_y $column $row 3 5
         incr edge_pins
       }
     }
