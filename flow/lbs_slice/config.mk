@@ -123,6 +123,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export ECO_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/global_route_setup.tcl
 # Tie nets along a partition edge get a trunk beside the edge (detail_route_setup.tcl).
 export PRE_DETAIL_ROUTE_TCL = $(LEVEL_DIR)/detail_route_setup.tcl
-# Before the filler cells, the nets in detailed routing's markers are routed again on the
-# partitions' own views (route_repair.tcl), and the timing ECO follows (off at the top).
+# Before the filler cells, the nets in detailed routing's markers can be routed again on the
+# partitions' own views (route_repair.tcl, off: ROUTE_REPAIR = 1 turns it on), and the timing ECO
+# follows (off at the top).
 export PRE_FILLCELL_TCL = $(LEVEL_DIR)/route_repair.tcl
+export ROUTE_REPAIR ?= 0

@@ -4,6 +4,10 @@
 # The nets named in the router's markers lose their wires and are routed again: globally alone,
 # on the partitions' own views, with a trunk beside a partition edge where they have pins along
 # it (edge_guides.tcl), and then in detail. The routes of the other nets stay as they are.
+#
+# Off unless ROUTE_REPAIR is 1: its first run on the top (flow 524c06d, two nets, three markers)
+# found 187 markers in its first pass over the routed die and was stopped, so it is not yet part
+# of the top's flow (runs/top_edge_guides.rst).
 source $::env(FLOW_DIR)/scripts/eco_route.tcl
 source $::env(LEVEL_DIR)/edge_guides.tcl
 
@@ -12,7 +16,9 @@ set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
 set markers [eco_markers $route_report]
 puts "Route repair: $markers markers before ([file tail $route_report])"
 
-if {$markers > 0} {
+if {$::env(ROUTE_REPAIR) != 1} {
+  puts "Route repair: off (ROUTE_REPAIR = $::env(ROUTE_REPAIR))"
+} elseif {$markers > 0} {
   # The signal nets named in the markers
   set file [open $route_report]
   set text [read $file]
