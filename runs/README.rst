@@ -347,6 +347,24 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - not run
      - not read
+   * - ``lbs_slice``
+     - 301b380, detailed routing of the global route of e78820d (``top_edge_guides.rst``)
+     - detailed routing stopped in its 37th pass
+     - not read
+     - not read
+     - not read
+     - 0
+     - 69 router markers after the 35th pass, on six tie nets at the tiles' edges and two nets at the reorder unit
+     - not read
+   * - ``lbs_slice``
+     - 524c06d, tie nets' trunks beside the partition edges, routed to the end of the router's schedule (``top_edge_guides.rst``)
+     - GDS, sign-off in pieces
+     - -149.8
+     - -6,853
+     - -62.6 (-56.0 at SS)
+     - 0
+     - 3 router markers at the reorder unit's east edge; LVS passes; DRC not finished when this was written
+     - 9,707.4
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)
      - GDS, sign-off
@@ -418,3 +436,5 @@ Records
   edges, and the top of 2e29e92 routed with 17 markers on tie cells' wires.
 - ``top_ties_m9.rst``: the tiles' tied lane pins on one tie cell per edge half, the M9 straps under the bumps, and the
   ready pins moved and moved back, on partitions rebuilt with views equal to the committed ones.
+- ``top_edge_guides.rst``: the tie nets' trunks over the tiles' pin columns, moved beside the edges before detailed
+  routing; the top routed with 3 markers, LVS clean, and signed off in pieces; the route repair that was stopped.

@@ -36,7 +36,7 @@ lbs_slice,excepted_endpoints,0
 lbs_slice,exceptions,2
 lbs_slice,hold_slack_ns,-0.062903
 lbs_slice,period_ns,0.943
-lbs_slice,power_mw,321.772
+lbs_slice,power_mw,321.988
 lbs_slice,setup_slack_ns,-0.080075
 lbs_slice,synth_cells,43368
 lbs_slice,timed_endpoints,61002

@@ -20,6 +20,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flops and stitches the chains; functional mode holds scan_en low"
 
+# Lockup latches that the flow's scan stitching puts on a chain hop between clock regions within
+# SCAN_LOCKUP_MAX_UM (flow/scripts/scan_stitch.tcl); the chain plan allows them. Their number
+# follows the placement: the top of 2e29e92 had none, that of 524c06d one.
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches (DLLx1) on scan chain hops between clock regions, which the chain plan allows; they lie on the scan path only"
+
 # SRAM simulation models
 [[mutants.keep]]
 module = "fakeram_256x128"

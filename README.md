@@ -11,8 +11,8 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
 The design is **not signed off**. The RTL was frozen at 3dc9085, and one change for the top's reset copies has been made
 since (see "RTL freeze"). The tile (flow 192c755) and the reorder unit (flow 620dfe9) have GDS and a whole sign-off in
-both modes. The top was rebuilt on the current RTL, flow 2e29e92 and those partitions' views, routed to convergence with
-17 router markers left, and signed off in five pieces that this machine's 47 GB allows (see "Layout status"). Every miss is in
+both modes. The top was rebuilt on the current RTL, flow 524c06d and those partitions' views, routed to the end of the
+router's schedule with 3 router markers left, and signed off in pieces that this machine's 47 GB allows (see "Layout status"). Every miss is in
 `signoff/pending` with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
@@ -21,13 +21,13 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 192c755, reorder flow 620dfe9, top 2e29e92 |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +11.0 ps to registers and **-10.9 ps** at outputs (10 feedthrough lanes), reorder unit **-56.6 ps** (738), top **-80.1 ps** (299 endpoints, 274 of them from the input `eg0_ready` into the egress merge) | sign-off |
+| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 192c755, reorder flow 620dfe9, top 524c06d |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +11.0 ps to registers and **-10.9 ps** at outputs (10 feedthrough lanes), reorder unit **-56.6 ps** (738), top **-149.8 ps** (341 endpoints; the configuration unit's `pending[3]` into `result_value_q[0]`, across the die from the south clock region to the north, 365 ps on one buffered wire; then `eg0_ready` into the reorder unit, -83.2 ps) on flow 524c06d | sign-off |
 | setup at placement, functional mode | within about 5% of the period (-47 ps) | tile +3.5 ps, reorder unit +0.7 ps, top -18.1 ps | `make report-func-LEVEL` on tile 58c6bb2, reorder 620dfe9, top 82a6b2f |
-| hold at SS and FF | slack >= 0 | tile **-0.8 ps** at FF (1 scan path); reorder unit **-144.8 ps** at SS (scan hops); top **-62.9 ps** at SS (`scan_in[15]` into descriptor stage 2's SI) and **-45.4 ps** at FF (scan hops; 1,310 endpoints) | sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile 36.7 ps, reorder unit **107.2 ps**, top **80.4 ps** (descriptor stage 2, 511 of 10,119 port registers over; 52.0 ps at TT) | sign-off, check `clocks` |
+| hold at SS and FF | slack >= 0 | tile **-0.8 ps** at FF (1 scan path); reorder unit **-144.8 ps** at SS (scan hops); top **-56.0 ps** at SS (descriptor stage 1 into stage 2) and **-62.6 ps** at FF (scan hops between the first crossbar's stations; 1,654 endpoints) on flow 524c06d | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile 36.7 ps, reorder unit **107.2 ps**, top **72.4 ps** (descriptor stage 2, 513 of 10,120 port registers over; TT passes; flow 524c06d) | sign-off, check `clocks` |
 | clock slew | at most 60 ps at TT | tile 27.1 ps; reorder unit **114.2 ps** (1 pin); top passes | sign-off, check `clocks` |
-| SLVT share | at most 25% per level | tile 12.5% of cells (10.5% of area), reorder unit 3.9% (3.7%), top 6.6% (5.3%), on the final databases (tile 192c755, reorder unit 620dfe9, top 2e29e92) | `make check-targets` (`doc/own_checks.rst`) |
+| SLVT share | at most 25% per level | tile 12.5% of cells (10.5% of area), reorder unit 3.9% (3.7%), top 6.8% (5.4%), on the final databases (tile 192c755, reorder unit 620dfe9, top 524c06d) | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
 | throughput, uniform traffic | four cells every two cycles (goal 990 permille) | 1000 permille; periodic 1000, random destinations 966 | bench `workload`, `periodic`, `random` |
@@ -37,11 +37,11 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | descriptor bus | exactly 2 cycles | 2, equal on the RTL and the final netlists | bench `desc`, `tests/latency/results.rst` |
 | coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
-| static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **4.73%** (VDD, at the reorder unit; VSS 3.75%), now with each partition's power counted at the top | sign-off, check `ir` |
-| flat timing across the hierarchy | slack >= 0 | SS: setup **-149.4 ps** (TNS -52,018 ps), hold **-135.8 ps**; FF: setup +107.4 ps, hold **-121.9 ps** (each level's final netlist and SPEF; the worst setup path is `eg0_ready` into the reorder unit's egress data registers) | `make check-flat-timing` on tile 192c755, reorder unit 620dfe9, top 2e29e92 |
-| scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 2e29e92) | `make check-scan` |
-| DRC, LVS, routing | clean | tile and reorder unit clean; top (2e29e92): **17 router markers** and **1 LVS short** (opens and ports pass), all on tie cells' wires at the tiles' west edges; DRC passes, with no marker beyond the stock rules on the 308 of 1,540 windows that the deck ran | sign-off |
-| power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 321.8 mW with each partition counted at its own run's figure (top 2e29e92), at TT, estimates | sign-off, check `power` |
+| static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **3.83%** (VDD, at the reorder unit's supply pins; VSS **2.67%**) with each partition's power counted at the top, on the 8 um M9 straps under the bump columns (flow 524c06d; 4.73% and 3.75% on 2e29e92) | sign-off, check `ir` |
+| flat timing across the hierarchy | slack >= 0 | SS: setup **-149.8 ps** (TNS -43,857 ps), hold **-136.0 ps**; FF: setup +108.2 ps, hold **-122.0 ps** (each level's final netlist and SPEF; the worst setup paths are the configuration unit's wire across the die and `eg0_ready` into the reorder unit's egress data registers, -147.3 ps) | `flow/checks/flat_timing.sh` on tile 192c755, reorder unit 620dfe9, top 524c06d (`runs/top_edge_guides.rst`) |
+| scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 524c06d) | `make check-scan` |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top (524c06d): **3 router markers** (shorts on M6 with the reorder unit's outline at its east edge, on two nets of the top), LVS passes; DRC on 2e29e92 passed, with no marker beyond the stock rules on the 308 of 1,540 windows that the deck ran | sign-off |
+| power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 322.0 mW with each partition counted at its own run's figure (top 524c06d), at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
@@ -49,13 +49,13 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 |---|---|---|
 | `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written; rebuilt from the committed files on a new machine on 23 December, with its LEF and Liberty views equal byte for byte to the committed ones | full run in both modes on that rebuild: SIGNOFF OPEN, 28 checks pass (`record` among them; 27 with `signoff run --record` before) (DRC, LVS, IR 0.40%, `clocks`, `electrical` and the die-area goal among them); `slack` open (output setup -10.9 ps, hold -0.8 ps at FF) |
 | `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9); rebuilt from the committed files on a new machine on 23 December, with its views equal byte for byte to the committed ones | full run in both modes on that rebuild: SIGNOFF OPEN, 25 checks pass (`record` among them; 24 before), DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
-| `lbs_slice` | GDS routed to convergence in 64 passes with 17 markers left (flow 2e29e92, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in five pieces on main's build: the layout and timing checks (`routing` fails on the 17 markers; `slack`, `clocks`, `electrical` and `levels` open; `goals` errs only on the bench figures, which the function piece measures; 15 checks pass, `size`, `equiv`, `structure`, `crossings`, `placement`, `grid`, `macros`, `sdc` and `constrained` among them), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open), `lvs` alone (1 short; opens and ports pass) and `drc` alone (passes, no marker beyond the stock rules on its 308 of 1,540 windows), and `bench`, `size`, `structure`, `levels` and `goals` together (bench, size and structure pass; `goals` then errs only on the die area, which the layout piece measures). Each goal passed in the piece that measures its figure; no single run measured them all. The slice's mutants ran in the CI dry run, not in these runs. The top of e7ecca2, on the freeze's RTL and the tile of 58c6bb2, and the top of 1fba73e are in `runs/README.rst` |
+| `lbs_slice` | GDS routed to the end of the router's schedule with 3 markers left (flow 524c06d, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces on the top's build (`runs/top_edge_guides.rst`): the layout and timing checks (`routing` open on the 3 markers; `slack`, `clocks` and `electrical` open; `levels` open, since the partitions' runs say OPEN; `structure` failed on a lockup latch and passed run again once lockups were listed under `[[allow]]`; `goals` errs only on the bench figures, which the function piece measures; `size`, `equiv`, `crossings`, `placement`, `grid`, `macros`, `sdc`, `constrained`, `exceptions`, `corners`, `parasitics` and `rebuilt` pass), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open, run again with the partitions' runs in place), `lvs` alone (passes) and `drc` alone (not finished when this was written). The slice's mutants ran in the CI dry run, not in these runs. Earlier tops (e7ecca2, 1fba73e, 2e29e92) are in `runs/README.rst` |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
-![Top routed to convergence (flow 2e29e92): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs on M7 over tile 2](doc/images/lbs_slice_route.png)
+![Top routed with 3 markers (flow 524c06d): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs on M7 over tile 2](doc/images/lbs_slice_route.png)
 
-![Static IR drop of the top (flow 2e29e92), VDD left and VSS right, red above 2.5%, drawn by `make ir-map-lbs_slice IR_LIMIT=2.5` from the sign-off run's voltages, with each partition's power counted: the strips north and south of the partitions and the reorder unit's pins read highest](doc/images/lbs_slice_ir.png)
+![Static IR drop of the top (flow 524c06d, 8 um M9 straps), VDD left and VSS right, red at 2.5% and white above, drawn by `make ir-map-lbs_slice IR_LIMIT=2.5` from the sign-off run's voltages, with each partition's power counted: the reorder unit's supply pins read highest](doc/images/lbs_slice_ir.png)
 
 `runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
 the partitions' routing grid, SRAM clocks and sign-off runs, and `runs/top_layout.rst` the top's floorplan, descriptor
@@ -106,33 +106,33 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
 - **Top routing.** The global router kept M7 closed over the partitions because their LEFs obstruct M6: the layer above a
   BLOCK master's obstruction is closed to it, all of it when that layer ends the routing range. Global routing now runs on
   copies of the partitions' views without their M6 obstruction, with the top's M6 blockage over each partition, and
-  detailed routing gets the real views back (`flow/lbs_slice/route_views.tcl`, `runs/top_desc_bus.rst`); the copies are
-  dropped before detailed routing, and none of the 8 LVS shorts of e7ecca2 is left on 2e29e92 (`runs/top_lvs_shorts.rst`). The top of
-  1fba73e then ended detailed routing with 163 markers, 150 of them at tile 0's east edge, where an M7 strap crossed the
-  edge and its vias onto the tile's supply pins stood outside it. The M7 straps are now set 0.442 um clear of every
-  partition edge (2e29e92, `runs/top_strap_edge.rst`). That top routed with no global-routing overflow and 17 markers after
-  64 passes, all on the wires of tie cells that hold the tiles' unused lane inputs low, at the west edges of tiles 1 to 3;
-  sign-off's routing check fails on them, and LVS traced one of them as a short (`net1700` to `wr_in[900]`). Each of
-  those 1,728 tied pins had a tie cell of its own in the strips, with its own wire down the 8 um channel. The flow now
-  joins the tied pins of each half of a tile edge on one tie cell, fixed at the channel's mouth (1,746 tie cells to 18;
-  `flow/lbs_slice/tie_lanes.tcl`, cd30231), and the top's global routing on that flow has no overflow. Its detailed
-  routing could not be run to its end in the session (stopped in its 16th pass at 89 markers, where they lay not read),
-  so whether the markers are gone is open (`runs/top_ties_m9.rst`). The
-  descriptor bus is not yet on one straight M7 track a bit, and its slew misses remain (403 of the 610 pins over the limit,
-  worst 1.17 ns at descriptor stage 2).
-- **Top setup and hold.** On 2e29e92 sign-off reads setup -80.1 ps at SS, 274 of its 299 endpoints from the input
-  `eg0_ready` into the egress merge's data and side registers and the rest from it into the reorder unit's `eg_ready[0]`
-  and from tile 3's `occupancy` into the ingress pools; the reorder unit's `eg_ready` budget is too small for the outside
-  path (`doc/partition_budgets.rst`). The configuration unit's reset copy of e7ecca2 (-221.2 ps) is gone with the RTL's
-  kept reset stages (2176afe, `runs/top_reset_copies.rst`). Hold misses by 62.9 ps at SS (`scan_in[15]` into descriptor
-  stage 2) and 45.4 ps at FF on scan hops, with 1,310 endpoints at FF, many of them scan hops between registers of one unit
-  whose clock gates hang from different region roots. The ECO stage below was not run on the top.
-- **Top IR drop.** Sign-off 1.6d counts each partition's power from its own run at the top (321.8 mW for the slice,
-  against 42.6 mW of the top's own cells in e7ecca2's run), and the top then drops 4.73% on VDD and 3.75% on VSS, worst at
-  the reorder unit's supply pins, against 2.70% for e7ecca2 without the partitions' power. Sign-off reads M9 at 0.4 ohm a
-  square, and the M9 straps under the bump columns were 1.6 um wide (31 squares between two bumps). The flow now makes
-  them 8 um wide, centred on the same columns (`flow/lbs_slice/pdn.tcl`, cd30231). No top on that flow has been signed
-  off, so its drop is not known; the M7 straps over the reorder unit are the next thing to widen.
+  detailed routing gets the real views back (`flow/lbs_slice/route_views.tcl`, `runs/top_desc_bus.rst`; the LVS shorts
+  of e7ecca2 in `runs/top_lvs_shorts.rst`, the M7 straps set clear of the partition edges in `runs/top_strap_edge.rst`).
+  The tiles' unused lane inputs are held low by one tie cell per edge half (`flow/lbs_slice/tie_lanes.tcl`, cd30231). The
+  first detailed route on that flow (301b380) stopped at 69 markers, 79 of 86 of them earlier on those tie nets: the
+  global route had put each tie net's trunk on M7 over the tile's pin column, with a via stack down to each M4 pin that
+  the tile's own view obstructs. Before detailed routing, such a net's trunk now runs on M3 and M5 in the column beside the
+  edge, with an M4 guide into each pin (`flow/lbs_slice/edge_guides.tcl`, 524c06d), and the top routed to the end of the
+  router's schedule in 1 h 10 min with **3 markers**, none on a tie net: shorts on M6 with the reorder unit's outline at
+  its east edge, on two nets of the top (`net10177`, `net10391`). LVS passes (`runs/top_edge_guides.rst`). A route repair
+  before the filler cells (`flow/lbs_slice/route_repair.tcl`) routes the nets of the last markers again, but its first
+  run found 187 markers in its first pass over the routed die and was stopped, so it is off (`ROUTE_REPAIR` = 0). The
+  descriptor bus is not yet on one straight M7 track a bit, and its slew misses remain (428 pins over the limit, worst
+  1.17 ns at descriptor stage 2).
+- **Top setup and hold.** On 524c06d sign-off reads setup -149.8 ps at SS (341 endpoints): the configuration unit's
+  `pending[3]` in the south clock region into `result_value_q[0]` in the north, 365 ps of it on one buffered wire across
+  the die, then its disarm registers (-121.6 ps) and `eg0_ready` into the reorder unit's `eg_ready[0]` (-83.2 ps), whose
+  budget is too small for the outside path (`doc/partition_budgets.rst`). On 2e29e92, with another placement, the worst
+  was -80.1 ps on `eg0_ready`. Hold misses by 56.0 ps at SS (descriptor stage 1 into stage 2) and 62.6 ps at FF on scan
+  hops between the first crossbar's stations, with 1,654 endpoints at FF, many of them scan hops between registers of one
+  unit whose clock gates hang from different region roots. The ECO stage below was not run on the top.
+- **Top IR drop.** Sign-off 1.6d counts each partition's power from its own run at the top (321.99 mW for the slice on
+  524c06d). Sign-off reads M9 at 0.4 ohm a square, and the M9 straps under the bump columns were 1.6 um wide (31 squares
+  between two bumps); the flow makes them 8 um wide, centred on the same columns (`flow/lbs_slice/pdn.tcl`, cd30231), and
+  the top of 524c06d drops 3.83% on VDD and 2.67% on VSS (4.73% and 3.75% on 2e29e92), worst at the reorder unit's
+  supply pins. The M7 straps over the reorder unit (10.8 um pitch) are the next thing to widen. A sign-off run finds the
+  partitions' power only with their own runs in `build/signoff/<partition>`; without them it counts the top's cells alone
+  (41.7 mW) and says so in a note (`runs/top_edge_guides.rst`).
 - **Scan paths in functional mode.** Sign-off's functional mode times the paths into the scan flops' SI pins with
   `scan_en` held low. In the layout of flow d764d21 the top's chains crossed clock regions through lockup latches that
   launch on the falling edge and drive long wires (-146 ps at placement). From e498311 a latch stands only on a hop within
@@ -162,7 +162,7 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   (TNS -38.2 ps, flow 82a6b2f), against the target of about -47 ps. The top came from -148.2 ps on flow d764d21 through
   the scan changes above, a credit station fixed at the west end of the south strip, and buffer trees for the second
   crossbar's slot register rebuilt from its placed loads (`runs/top_place_scan_select.rst`). The top's routed figures in this README are from
-  flow 2e29e92.
+  flow 524c06d, except the latency figures, which were measured on the netlists of 2e29e92.
 - Mutant survivors that no short test reaches: the 32-bit counters' saturation and upper halves (65,536 events or more), and
   one equivalent mutant in the ingress pool (`doc/verification.rst`).
 - The reference model executes a configuration request two cycles after taking it, as the RTL does, but starts its response
