@@ -363,7 +363,7 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - -6,853
      - -62.6 (-56.0 at SS)
      - 0
-     - 3 router markers at the reorder unit's east edge; LVS passes; DRC not finished when this was written
+     - 3 router markers at the reorder unit's east edge; LVS passes; DRC 19 markers of M9.W.5 (8 um M9 straps) on 308 of 1,540 windows
      - 9,707.4
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)

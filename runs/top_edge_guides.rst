@@ -90,7 +90,11 @@ together; the figures below are those of the second runs. ``size``, ``slack``, `
   regions within 50 um on this placement (2e29e92 had none). The chain plan allows lockup latches; they are now listed
   under ``[[allow]]`` in ``signoff/lbs_slice.toml``, and ``structure`` run again alone passes (7 of 7). That run's
   ``record`` item errs, since ``structure`` gives no figure to record;
-- ``drc`` alone: not finished when this was written;
+- ``drc`` alone (88 minutes): fails on 19 markers of M9.W.5, 'Max. width of M9 : 2000nm', at (224.20, 135.14),
+  (49.20, 138.34), (249.20, 138.34) um and 16 more, on the 308 of 1,540 windows that the deck ran; 179,128 markers in 17
+  rules that stock blocks break too are not judged. The markers are the 8 um M9 straps of cd30231, which the deck allows
+  at most 2.0 um wide; the straps are to be split into several of at most 2 um over the same width. The run's ``record``
+  item errs, since ``drc`` gives no figure;
 - ``electrical``: 428 pins over the slew limit at SS (2e29e92: 610), worst 1.17 ns at descriptor stage 2's data inputs,
   as before;
 - ``slack``: setup -149.8 ps at SS (2e29e92: -80.1 ps), on ``u_config.pending[3]`` into ``u_config.result_value_q[0]``:

@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **3.83%** (VDD, at the reorder unit's supply pins; VSS **2.67%**) with each partition's power counted at the top, on the 8 um M9 straps under the bump columns (flow 524c06d; 4.73% and 3.75% on 2e29e92) | sign-off, check `ir` |
 | flat timing across the hierarchy | slack >= 0 | SS: setup **-149.8 ps** (TNS -43,857 ps), hold **-136.0 ps**; FF: setup +108.2 ps, hold **-122.0 ps** (each level's final netlist and SPEF; the worst setup paths are the configuration unit's wire across the die and `eg0_ready` into the reorder unit's egress data registers, -147.3 ps) | `flow/checks/flat_timing.sh` on tile 192c755, reorder unit 620dfe9, top 524c06d (`runs/top_edge_guides.rst`) |
 | scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 524c06d) | `make check-scan` |
-| DRC, LVS, routing | clean | tile and reorder unit clean; top (524c06d): **3 router markers** (shorts on M6 with the reorder unit's outline at its east edge, on two nets of the top), LVS passes; DRC on 2e29e92 passed, with no marker beyond the stock rules on the 308 of 1,540 windows that the deck ran | sign-off |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top (524c06d): **3 router markers** (shorts on M6 with the reorder unit's outline at its east edge, on two nets of the top), LVS passes; DRC **fails** on 19 markers of M9.W.5 (M9 at most 2.0 um wide) on the 8 um M9 straps, on the 308 of 1,540 windows that the deck ran (2e29e92, with 1.6 um straps, passed) | sign-off |
 | power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 322.0 mW with each partition counted at its own run's figure (top 524c06d), at TT, estimates | sign-off, check `power` |
 
 ## Layout status
@@ -49,7 +49,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 |---|---|---|
 | `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written; rebuilt from the committed files on a new machine on 23 December, with its LEF and Liberty views equal byte for byte to the committed ones | full run in both modes on that rebuild: SIGNOFF OPEN, 28 checks pass (`record` among them; 27 with `signoff run --record` before) (DRC, LVS, IR 0.40%, `clocks`, `electrical` and the die-area goal among them); `slack` open (output setup -10.9 ps, hold -0.8 ps at FF) |
 | `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9); rebuilt from the committed files on a new machine on 23 December, with its views equal byte for byte to the committed ones | full run in both modes on that rebuild: SIGNOFF OPEN, 25 checks pass (`record` among them; 24 before), DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
-| `lbs_slice` | GDS routed to the end of the router's schedule with 3 markers left (flow 524c06d, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces on the top's build (`runs/top_edge_guides.rst`): the layout and timing checks (`routing` open on the 3 markers; `slack`, `clocks` and `electrical` open; `levels` open, since the partitions' runs say OPEN; `structure` failed on a lockup latch and passed run again once lockups were listed under `[[allow]]`; `goals` errs only on the bench figures, which the function piece measures; `size`, `equiv`, `crossings`, `placement`, `grid`, `macros`, `sdc`, `constrained`, `exceptions`, `corners`, `parasitics` and `rebuilt` pass), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open, run again with the partitions' runs in place), `lvs` alone (passes) and `drc` alone (not finished when this was written). The slice's mutants ran in the CI dry run, not in these runs. Earlier tops (e7ecca2, 1fba73e, 2e29e92) are in `runs/README.rst` |
+| `lbs_slice` | GDS routed to the end of the router's schedule with 3 markers left (flow 524c06d, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces on the top's build (`runs/top_edge_guides.rst`): the layout and timing checks (`routing` open on the 3 markers; `slack`, `clocks` and `electrical` open; `levels` open, since the partitions' runs say OPEN; `structure` failed on a lockup latch and passed run again once lockups were listed under `[[allow]]`; `goals` errs only on the bench figures, which the function piece measures; `size`, `equiv`, `crossings`, `placement`, `grid`, `macros`, `sdc`, `constrained`, `exceptions`, `corners`, `parasitics` and `rebuilt` pass), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open, run again with the partitions' runs in place), `lvs` alone (passes) and `drc` alone (fails: 19 markers of M9.W.5, M9 at most 2.0 um wide, on the 8 um M9 straps, in the 308 of 1,540 windows that the deck ran). The slice's mutants ran in the CI dry run, not in these runs. Earlier tops (e7ecca2, 1fba73e, 2e29e92) are in `runs/README.rst` |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
@@ -130,7 +130,9 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   524c06d). Sign-off reads M9 at 0.4 ohm a square, and the M9 straps under the bump columns were 1.6 um wide (31 squares
   between two bumps); the flow makes them 8 um wide, centred on the same columns (`flow/lbs_slice/pdn.tcl`, cd30231), and
   the top of 524c06d drops 3.83% on VDD and 2.67% on VSS (4.73% and 3.75% on 2e29e92), worst at the reorder unit's
-  supply pins. The M7 straps over the reorder unit (10.8 um pitch) are the next thing to widen. A sign-off run finds the
+  supply pins. The 8 um straps break the deck's maximum M9 width of 2.0 um (M9.W.5, 19 markers in the sampled
+  windows), so they are to be split into straps of at most 2 um over the same width. The M7 straps over the reorder unit
+  (10.8 um pitch) are the next thing to widen. A sign-off run finds the
   partitions' power only with their own runs in `build/signoff/<partition>`; without them it counts the top's cells alone
   (41.7 mW) and says so in a note (`runs/top_edge_guides.rst`).
 - **Scan paths in functional mode.** Sign-off's functional mode times the paths into the scan flops' SI pins with
