@@ -86,6 +86,9 @@ export SCAN_LOCKUP_MAX_UM = 50
 
 # Power grid
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
+# The common supply check, then the bump points of sign-off on the M9 straps of their rails
+export POST_PDN_TCL = $(LEVEL_DIR)/pdn_done.tcl
+export BUMPS_TOML = $(PROJECT_DIR)/signoff/lbs_slice_bumps.toml
 export PDN_M7_PITCH = 10.8
 export PDN_M8_PITCH = 21.6
 export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/layer_rc.tcl

@@ -64,11 +64,24 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch $::env(PD
   -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8_PITCH) -offset 5.0
 
-# Place one M9 strap of each rail under each column of bumps (flow/lbs_slice/bumps.py), centred on
-# the column. M9 is thin (sign-off reads 0.4 ohm a square), so at 1.6 um a 50 um run between
-# bumps was 31 squares, and the top of 2e29e92 read 4.73% of drop on VDD by the reorder unit.
-# No signal routes above M7, so the straps take 8 um, half the 16 um bump pad.
-add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 17.0 -pitch 50.0 -offset 24.2
+# M9 straps under the bump columns (flow/lbs_slice/bumps.py)
+# M9 is thin (sign-off reads 0.4 ohm a square), so at 1.6 um a 50 um run between bumps was 31
+# squares, and the top of 2e29e92 read 4.73% of drop on VDD by the reorder unit. Flow cd30231
+# laid one 8 um strap a column, which the deck's maximum M9 width (M9.W.5, 2.0 um) refuses. Each
+# column now takes four straps of its rail, 1.8 um wide at 1.0 um spacing (the deck's spacing for
+# edges over 1 um long), 10.2 um in all and centred on the column, so all four lie under the
+# 16 um pad. A strap's offset is its west edge; the core starts at x = 0.
+set m9_width 1.8
+set m9_space 1.0
+set m9_count 4
+set m9_group [expr {$m9_count * $m9_width + ($m9_count - 1) * $m9_space}]
+foreach {net column} {VDD 49.2 VSS 24.2} {
+  for {set k 0} {$k < $m9_count} {incr k} {
+    set offset [expr {$column - $m9_group / 2.0 + $k * ($m9_width + $m9_space)}]
+    add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch 50.0 \
+      -offset [format %.3f $offset]
+  }
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
