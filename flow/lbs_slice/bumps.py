@@ -6,12 +6,12 @@ import sys
 # Bump sites
 # Each rail has a bump every 50 um in both directions, VSS offset by half a pitch from VDD. The
 # columns stand on the centres of the M9 strap groups: VSS from x = 24.2 um, VDD from 49.2 um.
-# Each column has four M9 straps of its rail, 1.8 um wide at a 2.8 um pitch (flow/lbs_slice/pdn.tcl),
+# Each column has four M9 straps of its rail, 1.8 um wide at a 4.3 um pitch (flow/lbs_slice/pdn.tcl),
 # and a 16 um pad is modelled by five points along each of the four straps under it.
 PITCH_UM = 50.0
 DIE_UM = (550.0, 275.0)
 PAD_POINTS_UM = (-8.0, -4.0, 0.0, 4.0, 8.0)
-STRAP_CENTRES_UM = (-4.2, -1.4, 1.4, 4.2)
+STRAP_CENTRES_UM = (-6.45, -2.15, 2.15, 6.45)
 FIRST_UM = {"VDD": (49.2, 25.0), "VSS": (24.2, 50.0)}
 
 
@@ -38,7 +38,7 @@ def main():
         for x, y in sites(net):
             for strap in STRAP_CENTRES_UM:
                 for offset in PAD_POINTS_UM:
-                    points.append(f'["M9", {x + strap:.1f}, {y + offset:.1f}]')
+                    points.append(f'["M9", {x + strap:.2f}, {y + offset:.1f}]')
         lines.append(f"sources.{net} = [")
         lines.extend(f"  {point}," for point in points)
         lines.append("]")

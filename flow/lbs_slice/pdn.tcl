@@ -68,16 +68,18 @@ add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch $::env(PDN_M8
 # M9 is thin (sign-off reads 0.4 ohm a square), so at 1.6 um a 50 um run between bumps was 31
 # squares, and the top of 2e29e92 read 4.73% of drop on VDD by the reorder unit. Flow cd30231
 # laid one 8 um strap a column, which the deck's maximum M9 width (M9.W.5, 2.0 um) refuses. Each
-# column now takes four straps of its rail, 1.8 um wide at 1.0 um spacing (the deck's spacing for
-# edges over 1 um long), 10.2 um in all and centred on the column, so all four lie under the
-# 16 um pad. A strap's offset is its west edge; the core starts at x = 0.
+# column now takes four straps of its rail, 1.8 um wide and 14.7 um across in all, centred on the
+# column, so that all four lie under the 16 um pad. At 1.0 um spacing (the deck's spacing for
+# edges over 1 um long) and at 2.0 um, pdngen laid only the first and third strap of each column
+# and said nothing; at 2.5 um it lays all four. A strap's offset is its centre; the core starts
+# at x = 0. The check after the grid (pdn_done.tcl) stops the flow if a bump point misses.
 set m9_width 1.8
-set m9_space 1.0
+set m9_space 2.5
 set m9_count 4
 set m9_group [expr {$m9_count * $m9_width + ($m9_count - 1) * $m9_space}]
 foreach {net column} {VDD 49.2 VSS 24.2} {
   for {set k 0} {$k < $m9_count} {incr k} {
-    set offset [expr {$column - $m9_group / 2.0 + $k * ($m9_width + $m9_space)}]
+    set offset [expr {$column - $m9_group / 2.0 + $m9_width / 2.0 + $k * ($m9_width + $m9_space)}]
     add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch 50.0 \
       -offset [format %.3f $offset]
   }
