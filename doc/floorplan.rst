@@ -250,7 +250,10 @@ The partition grid runs from M1 to M6, and its M6 straps are the supply pins (``
      - 2.7
 
 The top reaches the partitions from above. Its M7 straps cross the partitions' M6 pins wherever it needs, with vias at a cut
-pitch of 0.078 um to keep the V6 spacing rule, and its M8 and M9 mesh feeds M7 at the bump sites.
+pitch of 0.078 um to keep the V6 spacing rule, and its M8 and M9 mesh feeds M7 at the bump sites. Under each bump column
+lie four M9 straps of the column's rail, 1.8 um wide and 14.7 um across in all, since the deck allows M9 no wider than
+2.0 um (M9.W.5). The flow stops after the grid if any of sign-off's bump points lies on no M9 strap of its rail
+(``flow/lbs_slice/pdn_done.tcl``).
 
 Rows, taps and keep-outs
 ------------------------

@@ -365,6 +365,15 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - 3 router markers at the reorder unit's east edge; LVS passes; DRC 19 markers of M9.W.5 (8 um M9 straps) on 308 of 1,540 windows
      - 9,707.4
+   * - ``lbs_slice``
+     - c29289a, four 1.8 um M9 straps a bump column in place of one 8 um strap (``top_m9_split.rst``)
+     - global routing; detailed routing started
+     - -132.1 (global route)
+     - -4,909 (global route)
+     - -46.5 (global route)
+     - 0
+     - not read at the stop
+     - not read
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)
      - GDS, sign-off

@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **3.83%** (VDD, at the reorder unit's supply pins; VSS **2.67%**) with each partition's power counted at the top, on the 8 um M9 straps under the bump columns (flow 524c06d; 4.73% and 3.75% on 2e29e92) | sign-off, check `ir` |
 | flat timing across the hierarchy | slack >= 0 | SS: setup **-149.8 ps** (TNS -43,857 ps), hold **-136.0 ps**; FF: setup +108.2 ps, hold **-122.0 ps** (each level's final netlist and SPEF; the worst setup paths are the configuration unit's wire across the die and `eg0_ready` into the reorder unit's egress data registers, -147.3 ps) | `flow/checks/flat_timing.sh` on tile 192c755, reorder unit 620dfe9, top 524c06d (`runs/top_edge_guides.rst`) |
 | scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 524c06d) | `make check-scan` |
-| DRC, LVS, routing | clean | tile and reorder unit clean; top (524c06d): **3 router markers** (shorts on M6 with the reorder unit's outline at its east edge, on two nets of the top), LVS passes; DRC **fails** on 19 markers of M9.W.5 (M9 at most 2.0 um wide) on the 8 um M9 straps, on the 308 of 1,540 windows that the deck ran (2e29e92, with 1.6 um straps, passed) | sign-off |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top (524c06d): **3 router markers** (shorts on M6 with the reorder unit's outline at its east edge, on two nets of the top), LVS passes; DRC **fails** on 19 markers of M9.W.5 (M9 at most 2.0 um wide) on the 8 um M9 straps, on the 308 of 1,540 windows that the deck ran (2e29e92, with 1.6 um straps, passed); the flow of c29289a splits the straps (not yet signed off) | sign-off |
 | power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 322.0 mW with each partition counted at its own run's figure (top 524c06d), at TT, estimates | sign-off, check `power` |
 
 ## Layout status
@@ -131,7 +131,9 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   between two bumps); the flow makes them 8 um wide, centred on the same columns (`flow/lbs_slice/pdn.tcl`, cd30231), and
   the top of 524c06d drops 3.83% on VDD and 2.67% on VSS (4.73% and 3.75% on 2e29e92), worst at the reorder unit's
   supply pins. The 8 um straps break the deck's maximum M9 width of 2.0 um (M9.W.5, 19 markers in the sampled
-  windows), so they are to be split into straps of at most 2 um over the same width. The M7 straps over the reorder unit
+  windows). From c29289a the flow lays four straps of 1.8 um under each column (14.7 um across, 7.2 um of metal), and
+  a check after the grid stops the flow if a bump point lies on no M9 strap of its rail (`runs/top_m9_split.rst`).
+  That top reached global routing with the same timing as before; its GDS, `drc` and `ir` were not run yet. The M7 straps over the reorder unit
   (10.8 um pitch) are the next thing to widen. A sign-off run finds the
   partitions' power only with their own runs in `build/signoff/<partition>`; without them it counts the top's cells alone
   (41.7 mW) and says so in a note (`runs/top_edge_guides.rst`).
