@@ -70,3 +70,24 @@ Synthesis to global routing ran on six threads, beside the partitions' builds.
 
 Not run in this session: the top's GDS, its sign-off, and so ``drc`` on the split straps and ``ir`` with them. The
 README's figures for the top remain those of 524c06d, which has the 8 um straps.
+
+The three router markers of 524c06d, read from the guides
+---------------------------------------------------------
+
+The global route of c29289a has the same timing as e78820d's, under 524c06d's routed top. Its guides
+(``route.guide``) were read for the two nets that carry 524c06d's three markers, M6 shorts with the reorder
+unit's outline at x 540.5 to 540.7 um; on this run the two nets have the same names. The reorder unit spans x 394.848 to
+540.864 um.
+
+- Both nets come down on M7 in the gcell column from x 540.36 to 540.93 um, which lies over the unit for all but its last
+  0.066 um.
+- From there each jogs east on M6 (net10177 at y 237.1 and 241.1 um, net10391 at y 250.8 and 252.5 um).
+- An M6 wire that leaves an M7 via in that column stands over the unit's M6 obstruction. Detailed routing cannot
+  place it anywhere else inside the guide.
+
+The cause lies in the routing views (``flow/lbs_slice/route_views.tcl``). Global routing runs on copies of the
+partitions' views without their M6 obstruction. The top's own M6 blockage over each partition stops 0.57 um short of
+its west and east edges, to leave the pins free, so global routing sees M6 open in the edge column.
+
+The next change, not made here, is to block M6 over that column too, wherever the partition has no M6 pin there. The
+tie nets' edge guides (``runs/top_edge_guides.rst``) already keep those nets out of the column.
