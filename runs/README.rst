@@ -374,6 +374,15 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - not read at the stop
      - not read
+   * - ``lbs_slice``
+     - 1070df3, M6 and M7 closed to global routing at the reorder unit's east edge (``top_m6_edge.rst``)
+     - GDS, sign-off in pieces
+     - -146.1
+     - -7,155
+     - -63.7 (-60.5 at SS)
+     - 0
+     - 0 router markers; LVS passes; DRC: see ``top_m6_edge.rst``
+     - 9,707.4
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)
      - GDS, sign-off

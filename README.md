@@ -21,12 +21,12 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 | target | specification | result | from |
 |---|---|---|---|
-| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 192c755, reorder flow 620dfe9, top 524c06d |
-| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +11.0 ps to registers and **-10.9 ps** at outputs (10 feedthrough lanes), reorder unit **-56.6 ps** (738), top **-149.8 ps** (341 endpoints; the configuration unit's `pending[3]` into `result_value_q[0]`, across the die from the south clock region to the north, 365 ps on one buffered wire; then `eg0_ready` into the reorder unit, -83.2 ps) on flow 524c06d | sign-off |
+| clock | 943 ps (`func`), 10 ns (`shift`) | both modes timed at SS, TT and FF on every level | `signoff run`, tile flow 192c755, reorder flow 620dfe9, top 1070df3 |
+| setup at SS, 5% OCV, 28 ps uncertainty | slack >= 0 | tile +11.0 ps to registers and **-10.9 ps** at outputs (10 feedthrough lanes), reorder unit **-56.6 ps** (738), top **-146.1 ps** (316 endpoints; the configuration unit's `pending[3]` into `result_value_q[0]`, across the die from the south clock region to the north; then its disarm registers, -132.9 ps, and `eg0_ready` into the reorder unit, -82.5 ps) on flow 1070df3 | sign-off |
 | setup at placement, functional mode | within about 5% of the period (-47 ps) | tile +3.5 ps, reorder unit +0.7 ps, top -18.1 ps | `make report-func-LEVEL` on tile 58c6bb2, reorder 620dfe9, top 82a6b2f |
-| hold at SS and FF | slack >= 0 | tile **-0.8 ps** at FF (1 scan path); reorder unit **-144.8 ps** at SS (scan hops); top **-56.0 ps** at SS (descriptor stage 1 into stage 2) and **-62.6 ps** at FF (scan hops between the first crossbar's stations; 1,654 endpoints) on flow 524c06d | sign-off |
-| clock skew at the ports | within 47 ps of the mean arrival | tile 36.7 ps, reorder unit **107.2 ps**, top **72.4 ps** (descriptor stage 2, 513 of 10,120 port registers over; TT passes; flow 524c06d) | sign-off, check `clocks` |
-| clock slew | at most 60 ps at TT | tile 27.1 ps; reorder unit **114.2 ps** (1 pin); top passes | sign-off, check `clocks` |
+| hold at SS and FF | slack >= 0 | tile **-0.8 ps** at FF (1 scan path); reorder unit **-144.8 ps** at SS (scan hops); top **-60.5 ps** at SS (descriptor stage 1 into stage 2) and **-63.7 ps** at FF (scan hops between the first crossbar's stations; 1,600 endpoints) on flow 1070df3 | sign-off |
+| clock skew at the ports | within 47 ps of the mean arrival | tile 36.7 ps, reorder unit **107.2 ps**, top **73.8 ps** (descriptor stage 2, 513 of 10,120 port registers over; **47.3 ps** at TT, 4 over; flow 1070df3) | sign-off, check `clocks` |
+| clock slew | at most 60 ps at TT | tile 27.1 ps; reorder unit **114.2 ps** (1 pin); top **60.6 ps** (3 pins of the first crossbar's station 3; flow 1070df3) | sign-off, check `clocks` |
 | SLVT share | at most 25% per level | tile 12.5% of cells (10.5% of area), reorder unit 3.9% (3.7%), top 6.8% (5.4%), on the final databases (tile 192c755, reorder unit 620dfe9, top 524c06d) | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
@@ -37,11 +37,11 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | descriptor bus | exactly 2 cycles | 2, equal on the RTL and the final netlists | bench `desc`, `tests/latency/results.rst` |
 | coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
-| static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **3.83%** (VDD, at the reorder unit's supply pins; VSS **2.67%**) with each partition's power counted at the top, on the 8 um M9 straps under the bump columns (flow 524c06d; 4.73% and 3.75% on 2e29e92) | sign-off, check `ir` |
+| static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **3.63%** (VDD, at the reorder unit's supply pins; VSS **2.70%**) with each partition's power counted at the top, on four 1.8 um M9 straps under each bump column (flow 1070df3; 3.83% and 2.67% on the 8 um straps of 524c06d, 4.73% and 3.75% on 2e29e92) | sign-off, check `ir` |
 | flat timing across the hierarchy | slack >= 0 | SS: setup **-149.8 ps** (TNS -43,857 ps), hold **-136.0 ps**; FF: setup +108.2 ps, hold **-122.0 ps** (each level's final netlist and SPEF; the worst setup paths are the configuration unit's wire across the die and `eg0_ready` into the reorder unit's egress data registers, -147.3 ps) | `flow/checks/flat_timing.sh` on tile 192c755, reorder unit 620dfe9, top 524c06d (`runs/top_edge_guides.rst`) |
 | scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 524c06d) | `make check-scan` |
 | DRC, LVS, routing | clean | tile and reorder unit clean; top (524c06d): **3 router markers** (shorts on M6 with the reorder unit's outline at its east edge, on two nets of the top), LVS passes; DRC **fails** on 19 markers of M9.W.5 (M9 at most 2.0 um wide) on the 8 um M9 straps, on the 308 of 1,540 windows that the deck ran (2e29e92, with 1.6 um straps, passed); the flow of c29289a splits the straps (not yet signed off) | sign-off |
-| power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 322.0 mW with each partition counted at its own run's figure (top 524c06d), at TT, estimates | sign-off, check `power` |
+| power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 322.0 mW with each partition counted at its own run's figure (top 1070df3), at TT, estimates | sign-off, check `power` |
 
 ## Layout status
 
@@ -53,9 +53,9 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
-![Top routed with 3 markers (flow 524c06d): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs on M7 over tile 2](doc/images/lbs_slice_route.png)
+![Top routed with no marker (flow 1070df3): west region, four tiles, the second crossbar's channel, the reorder unit and the strips; the descriptor bus runs on M7 over tile 2](doc/images/lbs_slice_route.png)
 
-![Static IR drop of the top (flow 524c06d, 8 um M9 straps), VDD left and VSS right, red at 2.5% and white above, drawn by `make ir-map-lbs_slice IR_LIMIT=2.5` from the sign-off run's voltages, with each partition's power counted: the reorder unit's supply pins read highest](doc/images/lbs_slice_ir.png)
+![Static IR drop of the top (flow 1070df3, four 1.8 um M9 straps a bump column), VDD left and VSS right, red at 2.5% and white above, drawn by `make ir-map-lbs_slice IR_LIMIT=2.5` from the sign-off run's voltages, with each partition's power counted: the reorder unit's supply pins read highest (3.63%); in the top's own cells the north strip by tile 2 reads highest (2.45% at 268.0, 273.5 um, read from the run's VDD voltages)](doc/images/lbs_slice_ir.png)
 
 `runs/README.rst` has the table of runs and a record of each run that decided something; `runs/partition_layout.rst` covers
 the partitions' routing grid, SRAM clocks and sign-off runs, and `runs/top_layout.rst` the top's floorplan, descriptor
@@ -114,18 +114,24 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   the tile's own view obstructs. Before detailed routing, such a net's trunk now runs on M3 and M5 in the column beside the
   edge, with an M4 guide into each pin (`flow/lbs_slice/edge_guides.tcl`, 524c06d), and the top routed to the end of the
   router's schedule in 1 h 10 min with **3 markers**, none on a tie net: shorts on M6 with the reorder unit's outline at
-  its east edge, on two nets of the top (`net10177`, `net10391`). LVS passes (`runs/top_edge_guides.rst`). A route repair
+  its east edge, on two nets of the top (`net10177`, `net10391`) (`runs/top_edge_guides.rst`). Global routing had taken
+  them down M7 and across on M6 in the gcell column over the unit's east edge, which the top's M6 blockage left open.
+  From 1070df3 the top also blocks M6 in each partition's edge strips between its M6 pins, and M6 and M7 a strip beyond
+  an edge without M6 pins; the top of 1070df3 routed with **no marker**, and `routing` and LVS pass
+  (`runs/top_m6_edge.rst`). A route repair
   before the filler cells (`flow/lbs_slice/route_repair.tcl`) routes the nets of the last markers again, but its first
   run found 187 markers in its first pass over the routed die and was stopped, so it is off (`ROUTE_REPAIR` = 0). The
-  descriptor bus is not yet on one straight M7 track a bit, and its slew misses remain (428 pins over the limit, worst
-  1.17 ns at descriptor stage 2).
+  descriptor bus is not yet on one straight M7 track a bit, and its slew misses remain (471 pins over the limit at SS on
+  1070df3, worst 1.17 ns at descriptor stage 2).
 - **Top setup and hold.** On 524c06d sign-off reads setup -149.8 ps at SS (341 endpoints): the configuration unit's
   `pending[3]` in the south clock region into `result_value_q[0]` in the north, 365 ps of it on one buffered wire across
   the die, then its disarm registers (-121.6 ps) and `eg0_ready` into the reorder unit's `eg_ready[0]` (-83.2 ps), whose
   budget is too small for the outside path (`doc/partition_budgets.rst`). On 2e29e92, with another placement, the worst
   was -80.1 ps on `eg0_ready`. Hold misses by 56.0 ps at SS (descriptor stage 1 into stage 2) and 62.6 ps at FF on scan
   hops between the first crossbar's stations, with 1,654 endpoints at FF, many of them scan hops between registers of one
-  unit whose clock gates hang from different region roots. The ECO stage below was not run on the top.
+  unit whose clock gates hang from different region roots. On 1070df3 the figures are -146.1 ps of setup (316
+  endpoints), and hold -60.5 ps at SS and -63.7 ps at FF (1,600 endpoints). A trial of the ECO stage below on that routed
+  top is in `runs/top_m6_edge.rst`; the top's flow on main does not take it.
 - **Top IR drop.** Sign-off 1.6d counts each partition's power from its own run at the top (321.99 mW for the slice on
   524c06d). Sign-off reads M9 at 0.4 ohm a square, and the M9 straps under the bump columns were 1.6 um wide (31 squares
   between two bumps); the flow makes them 8 um wide, centred on the same columns (`flow/lbs_slice/pdn.tcl`, cd30231), and
@@ -133,7 +139,7 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   supply pins. The 8 um straps break the deck's maximum M9 width of 2.0 um (M9.W.5, 19 markers in the sampled
   windows). From c29289a the flow lays four straps of 1.8 um under each column (14.7 um across, 7.2 um of metal), and
   a check after the grid stops the flow if a bump point lies on no M9 strap of its rail (`runs/top_m9_split.rst`).
-  That top reached global routing with the same timing as before; its GDS, `drc` and `ir` were not run yet. The M7 straps over the reorder unit
+  The top of 1070df3, on those straps, drops 3.63% on VDD and 2.70% on VSS (`runs/top_m6_edge.rst`). The M7 straps over the reorder unit
   (10.8 um pitch) are the next thing to widen. A sign-off run finds the
   partitions' power only with their own runs in `build/signoff/<partition>`; without them it counts the top's cells alone
   (41.7 mW) and says so in a note (`runs/top_edge_guides.rst`).
