@@ -99,3 +99,25 @@ pass, ``ir``, ``slack``, ``clocks`` and ``electrical`` open, at the figures that
 ``corners``, ``rtl``, ``sdc``, ``constrained``, ``exceptions`` and ``rebuilt`` pass. ``levels`` is open, since the
 partitions' runs say OPEN. ``goals`` errs only on the bench figures, which the function piece measures. ``lock`` is not
 applicable in a worktree outside the project's folder; it passes in the project's own folder.
+
+The function piece (``--only design,bench,coverage,gatesim --record -j 3``) passes all four checks, with the bench
+figures unchanged. The slice's mutants were run in the CI dry run, not here.
+
+Flat timing (``flow/checks/flat_timing.sh --build`` on the layout piece's final netlists and SPEF of all three levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup WNS / TNS (ps)
+     - hold WNS / TNS (ps)
+   * - SS
+     - -146.1 / -43,179.3
+     - -136.0 / -10,639.1
+   * - FF
+     - +97.9 / 0
+     - -122.0 / -30,817.1
+
+Across the partition pins at SS, ``eg0_ready`` into the reorder unit's egress data registers reads -146.0 ps and tile 3's
+occupancy into ingress 3 -77.7 ps; the tiles' scan inputs miss hold by 24.5 to 36.1 ps. 751 drivers have no parasitics
+or only some, so the check fails on that as well (742 on an earlier top; the cause is not traced).

@@ -38,7 +38,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | coverage | 90% of lines and branches | 100% of lines (768) and branches (295), no exclusion | `make coverage` on 3dc9085 (in CI from the freeze on) |
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
 | static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **3.63%** (VDD, at the reorder unit's supply pins; VSS **2.70%**) with each partition's power counted at the top, on four 1.8 um M9 straps under each bump column (flow 1070df3; 3.83% and 2.67% on the 8 um straps of 524c06d, 4.73% and 3.75% on 2e29e92) | sign-off, check `ir` |
-| flat timing across the hierarchy | slack >= 0 | SS: setup **-149.8 ps** (TNS -43,857 ps), hold **-136.0 ps**; FF: setup +108.2 ps, hold **-122.0 ps** (each level's final netlist and SPEF; the worst setup paths are the configuration unit's wire across the die and `eg0_ready` into the reorder unit's egress data registers, -147.3 ps) | `flow/checks/flat_timing.sh` on tile 192c755, reorder unit 620dfe9, top 524c06d (`runs/top_edge_guides.rst`) |
+| flat timing across the hierarchy | slack >= 0 | SS: setup **-146.1 ps** (TNS -43,179 ps), hold **-136.0 ps**; FF: setup +97.9 ps, hold **-122.0 ps** (each level's final netlist and SPEF; the worst setup paths are the configuration unit's wire across the die and `eg0_ready` into the reorder unit's egress data registers, -146.0 ps; 751 drivers without full parasitics, so the check fails on that too) | `flow/checks/flat_timing.sh` on tile 192c755, reorder unit 620dfe9, top 1070df3 (`runs/top_m6_edge.rst`) |
 | scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 524c06d) | `make check-scan` |
 | DRC, LVS, routing | clean | tile and reorder unit clean; top (524c06d): **3 router markers** (shorts on M6 with the reorder unit's outline at its east edge, on two nets of the top), LVS passes; DRC **fails** on 19 markers of M9.W.5 (M9 at most 2.0 um wide) on the 8 um M9 straps, on the 308 of 1,540 windows that the deck ran (2e29e92, with 1.6 um straps, passed); the flow of c29289a splits the straps (not yet signed off) | sign-off |
 | power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 322.0 mW with each partition counted at its own run's figure (top 1070df3), at TT, estimates | sign-off, check `power` |
