@@ -27,7 +27,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | hold at SS and FF | slack >= 0 | tile **-0.8 ps** at FF (1 scan path); reorder unit **-144.8 ps** at SS (scan hops); top **-60.5 ps** at SS (descriptor stage 1 into stage 2) and **-63.7 ps** at FF (scan hops between the first crossbar's stations; 1,600 endpoints) on flow 1070df3 | sign-off |
 | clock skew at the ports | within 47 ps of the mean arrival | tile 36.7 ps, reorder unit **107.2 ps**, top **73.8 ps** (descriptor stage 2, 513 of 10,120 port registers over; **47.3 ps** at TT, 4 over; flow 1070df3) | sign-off, check `clocks` |
 | clock slew | at most 60 ps at TT | tile 27.1 ps; reorder unit **114.2 ps** (1 pin); top **60.6 ps** (3 pins of the first crossbar's station 3; flow 1070df3) | sign-off, check `clocks` |
-| SLVT share | at most 25% per level | tile 12.5% of cells (10.5% of area), reorder unit 3.9% (3.7%), top 6.8% (5.4%), on the final databases (tile 192c755, reorder unit 620dfe9, top 524c06d) | `make check-targets` (`doc/own_checks.rst`) |
+| SLVT share | at most 25% per level | tile 12.5% of cells (10.5% of area), reorder unit 3.9% (3.7%), top 6.8% (5.4%), on the final databases (tile 192c755, reorder unit 620dfe9, top 1070df3) | `make check-targets` (`doc/own_checks.rst`) |
 | starting utilization | tile 47%, reorder 52% | outlines sized for 47% and 52% from the freeze's synthesis (72.954 and 146.016 um wide); 48.0% and 54.5% at the floorplan, with the scan flops swapped in | `doc/floorplan.rst`, `make check-targets` |
 | channels between partitions | at most 12 um | 8.262 um between tiles, 7.83 um for the second crossbar | `doc/floorplan.rst` |
 | throughput, uniform traffic | four cells every two cycles (goal 990 permille) | 1000 permille; periodic 1000, random destinations 966 | bench `workload`, `periodic`, `random` |
@@ -39,7 +39,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | testbench mutants | 85% of 30, 70% of 20 in control | slice 93% and 70% (on 3dc9085); tile 93.3% and 70%; reorder unit 90% and 95% | `make mutants`; partition sign-off runs |
 | static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **3.63%** (VDD, at the reorder unit's supply pins; VSS **2.70%**) with each partition's power counted at the top, on four 1.8 um M9 straps under each bump column (flow 1070df3; 3.83% and 2.67% on the 8 um straps of 524c06d, 4.73% and 3.75% on 2e29e92) | sign-off, check `ir` |
 | flat timing across the hierarchy | slack >= 0 | SS: setup **-146.1 ps** (TNS -43,179 ps), hold **-136.0 ps**; FF: setup +97.9 ps, hold **-122.0 ps** (each level's final netlist and SPEF; the worst setup paths are the configuration unit's wire across the die and `eg0_ready` into the reorder unit's egress data registers, -146.0 ps; 751 drivers without full parasitics, so the check fails on that too) | `flow/checks/flat_timing.sh` on tile 192c755, reorder unit 620dfe9, top 1070df3 (`runs/top_m6_edge.rst`) |
-| scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 524c06d) | `make check-scan` |
+| scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 1070df3) | `make check-scan` |
 | DRC, LVS, routing | clean | tile and reorder unit clean; top (524c06d): **3 router markers** (shorts on M6 with the reorder unit's outline at its east edge, on two nets of the top), LVS passes; DRC **fails** on 19 markers of M9.W.5 (M9 at most 2.0 um wide) on the 8 um M9 straps, on the 308 of 1,540 windows that the deck ran (2e29e92, with 1.6 um straps, passed); the flow of c29289a splits the straps (not yet signed off) | sign-off |
 | power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 322.0 mW with each partition counted at its own run's figure (top 1070df3), at TT, estimates | sign-off, check `power` |
 
