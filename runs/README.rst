@@ -381,7 +381,7 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - -7,155
      - -63.7 (-60.5 at SS)
      - 0
-     - 0 router markers; LVS passes; DRC: see ``top_m6_edge.rst``
+     - 0 router markers; LVS passes; DRC passes on 308 of 1,540 windows
      - 9,707.4
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)

@@ -121,3 +121,11 @@ Flat timing (``flow/checks/flat_timing.sh --build`` on the layout piece's final 
 Across the partition pins at SS, ``eg0_ready`` into the reorder unit's egress data registers reads -146.0 ps and tile 3's
 occupancy into ingress 3 -77.7 ps; the tiles' scan inputs miss hold by 24.5 to 36.1 ps. 751 drivers have no parasitics
 or only some, so the check fails on that as well (742 on an earlier top; the cause is not traced).
+
+``signoff run signoff/lbs_slice.toml --only drc -j 4``, alone (1 h 42 min beside the ECO trial below): the deck ran on
+308 of the die's 1,540 windows, as sign-off draws them, and found nothing judged. The check failed only on the pending
+``drc`` row (19 markers of M9.W.5 on the 8 um straps of 524c06d), which is now removed. 179,653 markers lie in 18 rules
+that stock blocks break too, which sign-off does not judge.
+
+Own checks on the same top: scan shift passes (16 chains, 30,484 flops, 3,491 cycles), and the SLVT share is 6.8% of
+cells and 5.4% of area.

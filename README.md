@@ -11,8 +11,8 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 
 The design is **not signed off**. The RTL was frozen at 3dc9085, and one change for the top's reset copies has been made
 since (see "RTL freeze"). The tile (flow 192c755) and the reorder unit (flow 620dfe9) have GDS and a whole sign-off in
-both modes. The top was rebuilt on the current RTL, flow 524c06d and those partitions' views, routed to the end of the
-router's schedule with 3 router markers left, and signed off in pieces that this machine's 47 GB allows (see "Layout status"). Every miss is in
+both modes. The top was rebuilt on the current RTL, flow 1070df3 and those partitions' views, routed with no router
+marker, and signed off in pieces that this machine's 47 GB allows (see "Layout status"): routing, DRC and LVS pass. Every miss is in
 `signoff/pending` with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **3.63%** (VDD, at the reorder unit's supply pins; VSS **2.70%**) with each partition's power counted at the top, on four 1.8 um M9 straps under each bump column (flow 1070df3; 3.83% and 2.67% on the 8 um straps of 524c06d, 4.73% and 3.75% on 2e29e92) | sign-off, check `ir` |
 | flat timing across the hierarchy | slack >= 0 | SS: setup **-146.1 ps** (TNS -43,179 ps), hold **-136.0 ps**; FF: setup +97.9 ps, hold **-122.0 ps** (each level's final netlist and SPEF; the worst setup paths are the configuration unit's wire across the die and `eg0_ready` into the reorder unit's egress data registers, -146.0 ps; 751 drivers without full parasitics, so the check fails on that too) | `flow/checks/flat_timing.sh` on tile 192c755, reorder unit 620dfe9, top 1070df3 (`runs/top_m6_edge.rst`) |
 | scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,484 flops: all pass (top 1070df3) | `make check-scan` |
-| DRC, LVS, routing | clean | tile and reorder unit clean; top (524c06d): **3 router markers** (shorts on M6 with the reorder unit's outline at its east edge, on two nets of the top), LVS passes; DRC **fails** on 19 markers of M9.W.5 (M9 at most 2.0 um wide) on the 8 um M9 straps, on the 308 of 1,540 windows that the deck ran (2e29e92, with 1.6 um straps, passed); the flow of c29289a splits the straps (not yet signed off) | sign-off |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top (1070df3): `routing` passes with no router marker, LVS passes, and DRC passes on the 308 of 1,540 windows that the deck ran (sign-off's draw), with four 1.8 um M9 straps a bump column; the top of 524c06d had 3 router markers and 19 markers of M9.W.5 on its 8 um straps (`runs/top_m6_edge.rst`) | sign-off |
 | power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 322.0 mW with each partition counted at its own run's figure (top 1070df3), at TT, estimates | sign-off, check `power` |
 
 ## Layout status
@@ -49,7 +49,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 |---|---|---|
 | `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written; rebuilt from the committed files on a new machine on 23 December, with its LEF and Liberty views equal byte for byte to the committed ones | full run in both modes on that rebuild: SIGNOFF OPEN, 28 checks pass (`record` among them; 27 with `signoff run --record` before) (DRC, LVS, IR 0.40%, `clocks`, `electrical` and the die-area goal among them); `slack` open (output setup -10.9 ps, hold -0.8 ps at FF) |
 | `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9); rebuilt from the committed files on a new machine on 23 December, with its views equal byte for byte to the committed ones | full run in both modes on that rebuild: SIGNOFF OPEN, 25 checks pass (`record` among them; 24 before), DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
-| `lbs_slice` | GDS routed to the end of the router's schedule with 3 markers left (flow 524c06d, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces on the top's build (`runs/top_edge_guides.rst`): the layout and timing checks (`routing` open on the 3 markers; `slack`, `clocks` and `electrical` open; `levels` open, since the partitions' runs say OPEN; `structure` failed on a lockup latch and passed run again once lockups were listed under `[[allow]]`; `goals` errs only on the bench figures, which the function piece measures; `size`, `equiv`, `crossings`, `placement`, `grid`, `macros`, `sdc`, `constrained`, `exceptions`, `corners`, `parasitics` and `rebuilt` pass), the function checks (bench, coverage, gatesim, rtl and power pass; `ir` open, run again with the partitions' runs in place), `lvs` alone (passes) and `drc` alone (fails: 19 markers of M9.W.5, M9 at most 2.0 um wide, on the 8 um M9 straps, in the 308 of 1,540 windows that the deck ran). The slice's mutants ran in the CI dry run, not in these runs. Earlier tops (e7ecca2, 1fba73e, 2e29e92) are in `runs/README.rst` |
+| `lbs_slice` | GDS routed with no marker (flow 1070df3, current RTL), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces on the top's build (`runs/top_m6_edge.rst`): the layout, timing, logic, LVS and project checks (`routing`, `lvs`, `size`, `placement`, `structure`, `grid`, `crossings`, `equiv`, `macros`, `parasitics`, `power`, `corners`, `rtl`, `sdc`, `constrained`, `exceptions` and `rebuilt` pass; `slack`, `clocks`, `electrical` and `ir` open; `levels` open, since the partitions' runs say OPEN; `goals` errs only on the bench figures, which the function piece measures), the function checks without mutants (`design`, `bench`, `coverage` and `gatesim` pass) and `drc` alone (passes on the 308 of 1,540 windows that the deck ran, 1 h 42 min). The slice's mutants ran in the CI dry run, not in these runs. Earlier tops (e7ecca2, 1fba73e, 2e29e92, 524c06d) are in `runs/README.rst` |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
@@ -139,7 +139,7 @@ unit's generic cells fall by 11%), but with it a two-input hot spot on one outpu
   supply pins. The 8 um straps break the deck's maximum M9 width of 2.0 um (M9.W.5, 19 markers in the sampled
   windows). From c29289a the flow lays four straps of 1.8 um under each column (14.7 um across, 7.2 um of metal), and
   a check after the grid stops the flow if a bump point lies on no M9 strap of its rail (`runs/top_m9_split.rst`).
-  The top of 1070df3, on those straps, drops 3.63% on VDD and 2.70% on VSS (`runs/top_m6_edge.rst`). The M7 straps over the reorder unit
+  The top of 1070df3, on those straps, passes `drc` and drops 3.63% on VDD and 2.70% on VSS (`runs/top_m6_edge.rst`). The M7 straps over the reorder unit
   (10.8 um pitch) are the next thing to widen. A sign-off run finds the
   partitions' power only with their own runs in `build/signoff/<partition>`; without them it counts the top's cells alone
   (41.7 mW) and says so in a note (`runs/top_edge_guides.rst`).
