@@ -129,3 +129,27 @@ that stock blocks break too, which sign-off does not judge.
 
 Own checks on the same top: scan shift passes (16 chains, 30,484 flops, 3,491 cycles), and the SLVT share is 6.8% of
 cells and 5.4% of area.
+
+Trial: the timing ECO on the routed top
+---------------------------------------
+
+The ECO stage (``flow/scripts/eco.tcl``, ``ECO_ROUNDS=1``; ``runs/eco_stage.rst``) ran on a copy of this top's
+``5_2_route.odb`` on 7 threads (the top's flow on main keeps ``ECO_ROUNDS = 0``). Its own figures, on wires extracted in
+a session of their own, in functional mode:
+
+.. code-block:: text
+
+   ECO before: SS setup -146.1 ps, hold -60.5 ps; FF setup 97.9 ps, hold -63.7 ps
+   ECO round 1: 4837 cells new, resized or moved, 9707 nets to route again
+
+These equal sign-off's worst setup at SS and hold at SS and FF. The setup repair (sizing only) resized 384 cells (116 up,
+268 to a faster threshold voltage) and ended at -98.6 ps on its own estimate (``u_config.tile_disarm_q[3]``, 8
+endpoints left). The hold repair took the worst hold from -63.7 ps (``u_xbar_in.g_station[3].payload_q[5]``'s SI) to
+-1.1 ps, and the total from -15,079 ps to -1.1 ps, for +0.4% of area. Detailed placement moved the 4,837 cells by at
+most 9.0 um (0.1 um on average) and raised the wire length estimate by 1%.
+
+The first run of it was stopped at 30% of the router's first pass: beside the layout piece of the sign-off (14.6 GB) and
+the drc piece, the machine had 2 GB of memory and 4 GB of swap left. The second run, alone with the drc piece and a CI
+dry run, stopped its first route on ``[ERROR DRT-1231] Pin u_desc_stage2.q\[453\]$_DFF_P_/SE does not have access
+point`` at 70% of the first pass; the stage destroyed the wires of that pin's net (``net12010``) and routed again, as
+it is written to. That route's first pass ended with 8,364 violations.
