@@ -153,3 +153,12 @@ the drc piece, the machine had 2 GB of memory and 4 GB of swap left. The second 
 dry run, stopped its first route on ``[ERROR DRT-1231] Pin u_desc_stage2.q\[453\]$_DFF_P_/SE does not have access
 point`` at 70% of the first pass; the stage destroyed the wires of that pin's net (``net12010``) and routed again, as
 it is written to. That route's first pass ended with 8,364 violations.
+The first optimisation pass left 4,478. At the start of the second, the router stopped again on a pin without an access
+point, ``u_ingress2.g_entry\[0\].bank1_q\[155\]$_DFF_P_/SE`` (``net11903``, another scan-enable branch), and the stage
+began its route once more. Each such restart reruns the router's first passes over the whole die (about 45 minutes on
+7 threads here), so the run was stopped at 20:29 UTC to land the session: the ECO's figures after routing, its GDS and
+its sign-off were not reached.
+
+Both stops were on the ``SE`` pins of scan flops that the hold repair crowded. A next attempt should either destroy the
+wires of every changed cell's neighbours' ``SE`` nets before the route, or keep the hold buffers off the scan-enable
+tree's pins, and it needs the machine to itself (the route held 25 to 27 GB).
