@@ -155,7 +155,7 @@ point`` at 70% of the first pass; the stage destroyed the wires of that pin's ne
 it is written to. That route's first pass ended with 8,364 violations.
 The first optimisation pass left 4,478. At the start of the second, the router stopped again on a pin without an access
 point, ``u_ingress2.g_entry\[0\].bank1_q\[155\]$_DFF_P_/SE`` (``net11903``, another scan-enable branch), and the stage
-began its route once more. Each such restart reruns the router's first passes over the whole die (about 45 minutes on
+began its route once more. Each such restart reruns the router's first passes over the whole die (about 30 minutes on
 7 threads here), so the run was stopped at 20:29 UTC to land the session: the ECO's figures after routing, its GDS and
 its sign-off were not reached.
 
