@@ -53,6 +53,7 @@
    "rtl/lbs_tile.sv",
    "rtl/top/lbs_config.sv",
    "rtl/top/lbs_egress_merge.sv",
+   "rtl/top/lbs_event_station.sv",
    "rtl/top/lbs_ingress.sv",
    "rtl/top/lbs_slot_counter.sv",
    "rtl/top/lbs_station.sv",

@@ -52,6 +52,7 @@
    "rtl/lbs_reorder.sv",
    "rtl/top/lbs_config.sv",
    "rtl/top/lbs_egress_merge.sv",
+   "rtl/top/lbs_event_station.sv",
    "rtl/top/lbs_ingress.sv",
    "rtl/top/lbs_slot_counter.sv",
    "rtl/top/lbs_station.sv",

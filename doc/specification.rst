@@ -83,6 +83,9 @@ behind ``lbs_clock_gate`` (ASAP7 ``ICGx1``, test enable on ``scan_en``).
    * - ``lbs_station``
      - top
      - Pipeline register of a long bus, placed by the floorplan.
+   * - ``lbs_event_station``
+     - top
+     - Pipeline register of the credits and of the egress cell events, cleared with the units' reset.
    * - ``pp_desc_stage`` (x2)
      - top
      - The packet processor's flop stage of the 512-bit descriptor bus.
@@ -273,7 +276,7 @@ Clocks, modes and reset
 
 There is one clock and no asynchronous domain. ``rst_n`` is registered at the west edge, and that first stage clears every
 ``ig<p>_ready``. A second stage drives the partitions, and every level registers it once more, so all levels leave reset on the
-same edge and their slot counters agree. Every ``ig<p>_ready`` stays low until that last stage has released.
+same edge and their slot counters agree. The reset window seen at the ports is given in :doc:`interface`.
 
 Full scan uses ASAP7 ``SDFH`` flops, swapped in by the flow. The top has 16 chains: two in each tile, four in the reorder unit and
 four in the top's own logic. Clock gates take ``scan_en`` as their test enable.

@@ -369,11 +369,12 @@ module lbs_slice
     .scan_out       (scan_out[11:8])
   );
 
-  // Credit station in the south strip
-  lbs_station #(.WIDTH(3 * PORTS)) u_credit_station (
-    .clk (clk),
-    .d   ({credit_port, credit_valid}),
-    .q   ({credit_port_station, credit_valid_station})
+  // Credit station in the south strip, cleared with the units
+  lbs_event_station #(.WIDTH(3 * PORTS)) u_credit_station (
+    .clk   (clk),
+    .rst_n (reset_stage2),
+    .d     ({credit_port, credit_valid}),
+    .q     ({credit_port_station, credit_valid_station})
   );
 
   // Egress ports 1 to 3
@@ -394,13 +395,14 @@ module lbs_slice
   assign eg3_side = reorder_side[3*SIDE_BITS +: SIDE_BITS];
   assign reorder_ready[3:1] = {eg3_ready, eg2_ready, eg1_ready};
 
-  // Register cells sent on ports 1 to 3 at the east edge
+  // Register cells sent on ports 1 to 3 at the east edge, cleared with the units
   logic [PORTS-1:0] event_cell_out;
 
-  lbs_station #(.WIDTH(PORTS - 1)) u_egress_station (
-    .clk (clk),
-    .d   (reorder_valid[3:1] & reorder_ready[3:1] & reorder_last[3:1]),
-    .q   (event_cell_out[3:1])
+  lbs_event_station #(.WIDTH(PORTS - 1)) u_egress_station (
+    .clk   (clk),
+    .rst_n (reset_stage2),
+    .d     (reorder_valid[3:1] & reorder_ready[3:1] & reorder_last[3:1]),
+    .q     (event_cell_out[3:1])
   );
 
   // Egress port 0 with configuration responses

@@ -54,9 +54,9 @@ module lbs_config
     reset_n <= rst_n;
   end
 
-  // Register the event pulses in address order
+  // Register the event pulses in address order, and the injections waiting at each place
   logic [COUNTERS-1:0] events;
-  logic [PORTS-1:0]    pending;
+  logic [2*PORTS-1:0]  pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -64,7 +64,7 @@ module lbs_config
       pending <= '0;
     end else begin
       events <= {event_cell_out, event_cell_in, event_framing, event_parity, event_fatal, event_uncorrected, event_corrected};
-      pending <= tile_inject_pending | reorder_inject_pending;
+      pending <= {reorder_inject_pending, tile_inject_pending};
     end
   end
 
@@ -300,6 +300,16 @@ module lbs_config
   logic [PORTS-1:0]    tile_disarm_q;
   logic [PORTS-1:0]    reorder_arm_q;
   logic [PORTS-1:0]    reorder_disarm_q;
+  logic [2*PORTS-1:0]  written_place;
+  logic                written_waits_q;
+
+  // The place that an INJECT write names, one bit a place in the order of pending
+  always_comb begin
+    for (int n = 0; n < PORTS; n++) begin
+      written_place[n] = ~request_place & (value[4:3] == 2'(n));
+      written_place[PORTS + n] = request_place & (value[4:3] == 2'(n));
+    end
+  end
 
   always_ff @(posedge clk) begin
     result_q <= result;
@@ -313,6 +323,9 @@ module lbs_config
       reorder_arm_q[n] <= inject_write & value[0] & request_place & (value[4:3] == 2'(n));
       reorder_disarm_q[n] <= inject_write & ~value[0] & request_place & (value[4:3] == 2'(n));
     end
+    // Bit 0 of INJECT after the write: its own arm, or an injection waiting at another place, which the write leaves
+    // armed. The write reaches its place only after the response value is formed, so pending cannot give it.
+    written_waits_q <= value[0] | |(pending & ~written_place);
   end
 
   // Select the response value in the execute cycle
@@ -328,7 +341,7 @@ module lbs_config
   logic [31:0] result_value_q;
 
   assign inject_value = {9'd0, injection_bit, 4'd0, injection_word, 3'd0, injection_number, injection_place, injection_double, |pending};
-  assign written_inject = {9'd0, value[22:16], 4'd0, value[11:8], 3'd0, value[4:3], value[2], value[1:0]};
+  assign written_inject = {9'd0, value[22:16], 4'd0, value[11:8], 3'd0, value[4:3], value[2], value[1], written_waits_q};
 
   always_comb begin
     counter_value = '0;

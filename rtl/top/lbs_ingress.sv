@@ -206,17 +206,28 @@ module lbs_ingress
     end
   end
 
+  // Clear ready while any stage of the reset pipeline is low
+  //
+  // The west stage (port_enable), the second stage (rst_n) and the unit's own (reset_n) each clear it a cycle after
+  // they are low, and port_enable also gates the pin, so the port takes nothing from the cycle after rst_n falls to the
+  // cycle after the unit's reset ends, however short the reset.
+  always_ff @(posedge clk) begin
+    if (!reset_n || !rst_n || !port_enable) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= ~&full_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       full <= '0;
       open <= 1'b0;
       write_entry <= ENTRIES'(1);
-      ready <= 1'b0;
       arrived_first <= '0;
     end else begin
       full <= full_next;
       open <= open_next;
-      ready <= ~&full_next;
       if (!open_next) begin
         write_entry <= free_first;
       end
