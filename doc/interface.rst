@@ -2,7 +2,8 @@ Interface of lbs_slice
 ======================
 
 The slice joins four ingress ports on the west edge to four egress ports on the east edge. Cells of 512 data bits and a 32-bit
-sideband cross it as two beats of 256 bits each. All ports are synchronous to ``clk``. This page gives everything that is seen at the
+sideband cross it as two beats of 256 bits each. All ports are synchronous to ``clk``. A cycle is the period before a rising edge
+of ``clk``, and a signal in cycle c has the value sampled at the edge that ends c. This page gives everything that is seen at the
 ports and in the configuration registers, and the contract between the top and its partitions.
 
 Ports
@@ -136,18 +137,22 @@ Throughput
 ~~~~~~~~~~
 
 Each port moves one cell per slot of two cycles. Under uniform traffic, in which every input sends one cell to each output in each
-frame of four cells, the slice delivers four cells every two cycles. A single flow reaches min(1, 2W/RTT) of the port rate, where
-W is the reorder window (16) and RTT the credit round trip in cycles (at most 28 cycles with every latency bound at its limit).
+frame of four cells, the slice delivers four cells every two cycles once its queues have settled, within 2,000 slots of full load
+from an empty slice. A single flow reaches min(1, 2W/RTT) of the port rate, where W is the reorder window (16) and RTT the credit
+round trip in cycles (at most 30 with every latency bound at its limit).
 
 Holds
 ~~~~~
 
 A cell in the ingress pool is held when its flow has W cells stamped and not yet credited (the window), or when the last reported
 occupancy of its target queue in the tile of the coming slot has reached ``QUEUE_LIMIT``. The limit is a policy and can be exceeded
-by the cells in flight, at most five. Each port has a pool of four cell entries, so that three complete cells can be chosen from
-while the fourth takes the arriving beats. While the pool has room, a held flow does not block the others, and the order of cells
-of different flows is free. Once the pool is full of held cells, ``ig<p>_ready`` stays low until one
-of them can leave.
+by the cells in flight, at most five. Under the queue limit, the shares of the ingress ports in one output are free.
+
+Each port has a pool of four cell entries, so that three complete cells can be chosen from while the fourth takes the arriving
+beats. While the pool has room, a held flow does not block the others, and the order of cells of different flows is free. Each
+egress port buffers up to two released cells, and a cell is credited when it is released, so a flow behind a stalled egress port
+takes W + 6 cells before its pool is full. Once the pool is full of held cells, ``ig<p>_ready`` stays low until one of them can
+leave.
 
 Among the cells of its pool that are the oldest of their flow and not held, a port sends in each slot the one whose queue in that
 slot's tile reports the lowest occupancy, the oldest on a tie. A cell that is not held and has been passed over in 16 slots goes
@@ -157,11 +162,12 @@ Configuration
 -------------
 
 Configuration requests are cells on ingress port 0 with sideband bit 2 set. Their responses leave on egress port 0 with
-``eg0_config`` high and sideband 0x0000_0004. The slice handles one request at a time. While a response waits for egress port 0,
-further configuration cells are held at ingress port 0, and data cells behind them in the pool can still leave. A waiting response
-is sent at the next slot boundary ahead of the next cell of reorder output 0. A data cell whose first beat has been sent on egress
-port 0 is completed first. Without other traffic on egress port 0, the first beat of a response is offered 7 or 8 cycles after
-the last beat of its request is taken on ingress port 0, depending on the slot phase.
+``eg0_config`` high, ``eg0_err`` low and sideband 0x0000_0004. The slice handles one request at a time, in the order in which the
+requests arrive. While a response waits for egress port 0, further configuration cells are held at ingress port 0, and data cells
+behind them in the pool can still leave. A waiting response is sent at the next slot boundary ahead of the next cell of reorder
+output 0. A data cell whose first beat has been sent on egress port 0 is completed first. Without other traffic on egress port 0,
+the first beat of a response is offered 7 or 8 cycles after the last beat of its request is taken on ingress port 0, depending on
+the slot phase.
 
 Request and response cells use the first beat only. The second beat of a request is ignored, and that of a response carries zeros.
 
@@ -197,7 +203,8 @@ Request and response cells use the first beat only. The second beat of a request
    * - 63 to 32
      - value of the register after the request (0 where status is not 0)
    * - 71 to 64
-     - status: 0 done, 1 unknown address, 2 value out of range, 3 register is read-only, 4 unknown opcode
+     - status: 0 done, 1 unknown address, 2 value out of range, 3 register is read-only, 4 unknown opcode. An unknown opcode
+       gives 4 at any address.
    * - 255 to 72
      - zero
 
@@ -241,12 +248,12 @@ All registers are 32 bits wide. Counters count up from zero after reset and stop
      - ``INJECT``
      - RW
      - 0
-     - error injection, see below; bit 0 reads 1 while an armed injection waits for its cell
+     - error injection, see below
    * - 0x0010 + k
      - ``CORRECTED<k>``
      - RO
      - 0
-     - single errors corrected in tile k, any word
+     - cells of tile k in which a single error was corrected, in any word
    * - 0x0014 + k
      - ``UNCORRECTED<k>``
      - RO
@@ -312,11 +319,14 @@ offered on egress port 0.
      - ``BIT``: bit of the code word (0 to 71 for data, 0 to 38 for the sideband, 0 to 11 for metadata, the same bit in both
        copies for word 11); ignored in the reorder unit. Values past the word are refused with status 2.
 
+Bits 7 to 5, 15 to 12 and 31 to 23 are ignored. A read returns the fields of the last accepted write, those bits as zero, and bit
+0 as above.
+
 In a tile the damage is applied to the code word as it is written to the SRAM. Each code word is systematic, with the data bits
 first: bits 63 to 0 of a data word hold data bits 64w+63 to 64w of the cell and bits 71 to 64 the check bits; bits 31 to 0 of the
 sideband word hold the sideband; bits 6 to 0 of a metadata copy hold the source port (bits 6 to 5) and the sequence number. On
-read, a single error is corrected and counted in ``CORRECTED<k>``. A double error in a data or sideband word is delivered with
-``eg<p>_err`` set and the word's bits as stored, that is, with both damaged bits inverted where they are data bits. A double
+read, a single error is corrected and its cell counted in ``CORRECTED<k>``. A double error in a data or sideband word is delivered
+with ``eg<p>_err`` set and the word's bits as stored, that is, with both damaged bits inverted where they are data bits. A double
 error in one metadata copy is corrected from the other copy, and the cell leaves intact with ``eg<p>_err`` set. A double error in
 both copies is fatal: the cell is discarded, ``FATAL<k>`` and ``STATUS`` bit k are set, and its flow stalls until reset.
 
@@ -326,13 +336,14 @@ leaves intact with ``eg<p>_err`` set and ``PARITY<o>`` counts it once.
 Reset
 -----
 
-``rst_n`` is registered at the west edge, and that first stage drives every ``ig<p>_ready`` low in the next cycle. The logic behind
-the ports, in the top and in every partition, is held in reset from two cycles later. Every ``ig<p>_ready`` stays low until that
-reset has ended in every partition. A cell that is not complete at ingress when reset is asserted is discarded whole. A cell that
-is stored in the slice is lost. At egress, a cell whose first beat was sent before reset may never get its second beat, and the
-traffic manager discards it when the next beat with ``last`` low arrives. During reset ``eg<p>_valid`` is low.
+``rst_n`` may be low for any number of cycles, one or more. With ``rst_n`` low in cycles a to b, every ``ig<p>_ready`` is low in
+cycles a+1 to b+4 and high from b+5, and a transfer offered in cycle b+5 is taken. The logic behind the ports, in the top and in
+every partition, is in reset in cycles a+3 to b+3, and every ``eg<p>_valid`` is low in cycles a+4 to b+4. A beat offered on an
+egress port before a+4 can still be transferred.
 
-A transfer is taken in the first cycle in which ``ig<p>_ready`` is high after reset.
+A cell that is not complete at ingress when reset is asserted is discarded whole. A cell that is stored in the slice is lost. At
+egress, a cell whose first beat was sent before reset may never get its second beat, and the traffic manager discards it when the
+next beat with ``last`` low arrives.
 
 Descriptor bus
 --------------
@@ -342,7 +353,8 @@ Descriptor bus
 Latency
 -------
 
-The bounds below hold without contention and are measured in cycles of ``clk`` by the latency testbench.
+Without contention, the first beat of a cell is offered on its egress port at most 25 cycles after its first beat is taken. The
+internal bounds below also hold without contention and are measured in cycles by the latency testbench.
 
 .. list-table::
    :header-rows: 1
