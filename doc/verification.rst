@@ -35,9 +35,12 @@ the value read.
 
 Monitors run in every cycle of every run:
 
-- ``ig<p>_ready`` is low from the cycle after ``rst_n`` is sampled low until two cycles after it is released, and never unknown
-  after the first reset.
-- ``eg<p>_valid`` is low during reset and never unknown. A beat once offered stays, unchanged, until it is taken.
+- With ``rst_n`` sampled low in cycles a to b, every ``ig<p>_ready`` is low in cycles a + 1 to b + 4 and high in b + 5, and
+  never unknown after the first reset. Cells that have not left by cycle a + 3 are dropped from the scoreboard in a + 4,
+  together with the counts seen at the pins, so counters read after the reset are compared with what was transferred
+  from then on.
+- ``eg<p>_valid`` is low in cycles a + 4 to b + 4 and never unknown. A beat offered before a + 4 can still be taken. A beat
+  once offered stays, unchanged, until it is taken.
 - Egress framing: ``err``, sideband and ``eg0_config`` equal on both beats, and no last beat without a first. A cell whose
   first beat left before a reset must not be completed after it.
 - ``desc_out`` equals ``desc_in`` of exactly two cycles earlier.
@@ -57,7 +60,7 @@ You run the testbench through the sign-off command, which builds it with Verilat
 which is ``signoff run signoff/lbs_slice.toml --only lock,design,bench``. You choose a run with ``+test=NAME``. ``+seed=N``
 changes the random traffic (default 1), and ``+keep_going`` reports every failure instead of stopping 30 cycles after the first.
 The uniform runs take ``+warmup=CYCLES`` and ``+window=CYCLES`` (both 2,000 by default). Every run has its own watchdog, and the
-twelve runs take about 8 s of simulation together, 3 s each in ``errors`` and ``framing``.
+twelve runs take about 10 s of simulation together, 3 to 5 s each in ``errors`` and ``framing`` and under 1 s in ``reset``.
 
 Runs
 ----
@@ -100,15 +103,22 @@ Figures are from seed 1 (``make bench``, report ``build/signoff/bench/report.jso
        on, ``FATAL`` and ``STATUS`` are set) and a reset that clears it.
      -
    * - ``config``
-     - Forty register cases during random traffic: every register, every status code, ``QUEUE_LIMIT`` written with 0, 1, 64 and
+     - Before any traffic, a disarm of tile 2 while tile 3 waits and of reorder output 2 while output 0 waits. The write's
+       response and a read after it must show bit 0 set, and the place still armed must then damage its next cell
+       (``CORRECTED3`` and ``PARITY0`` read 1). A disarm of the only waiting place must answer with bit 0 clear. Then forty
+       register cases during random traffic: every register, every status code, ``QUEUE_LIMIT`` written with 0, 1, 64 and
        65, writes to every read-only class. Responses with egress 0 saturated by data (at most 40 cycles each). Egress 0 stalled
        across five requests: data cells pass the held configuration cells, and the fifth request waits with the pool full.
      -
    * - ``reset``
      - Reset between the two beats of a cell at ingress 1, between the two beats of a cell at egress 2, and while idle after a
        ``QUEUE_LIMIT`` write. After each, a transfer is offered in the first cycle of ``ready``, the cut cells are discarded as
-       the interface states. After the idle reset ``QUEUE_LIMIT`` must read 64 again. Last, a reset with every egress stalled, after which each
-       egress port must release round-robin among its inputs.
+       the interface states. After the idle reset ``QUEUE_LIMIT`` must read 64 again. Then a reset with every egress stalled, after which each
+       egress port must release round-robin among its inputs. Last, 32 resets of one and of two cycles in traffic, each
+       starting at one of eight successive cycles of the four-slot frame, first with flow 0 to 1 alone at full rate, then
+       with every input sending its n-th cell to output n mod 4. After each, every flow in use must deliver a cell within
+       150 cycles of the first cycle of ``ready``, and ``CELLS_IN<p>`` and ``CELLS_OUT<p>``, read at rest, must equal the
+       cells transferred since the reset.
      -
    * - ``framing``
      - Lone first beats, lone last beats, a first beat cut by another after a pause, a configuration cell cut short and a lone
@@ -182,15 +192,15 @@ which is ``signoff run signoff/lbs_slice.toml --only coverage``. Each module cou
      - of
      - figure
    * - lines
-     - 745
-     - 745
+     - 783
+     - 783
      - 100%
    * - branches
-     - 295
-     - 295
+     - 299
+     - 299
      - 100%
 
-The figures come from commit 7bb4f9d (RTL of 11a2901). No code is excluded, so ``signoff/lbs_slice.toml`` holds no coverage exclusion.
+The figures come from the RTL of af70e7f and its testbench. No code is excluded, so ``signoff/lbs_slice.toml`` holds no coverage exclusion.
 Note that the carry of the configuration counters into their upper 16 bits is reached only by the last phase of ``framing``,
 because no other event comes close to 65,536 in a run of this length.
 
@@ -313,7 +323,11 @@ Known gaps
   ``UNCORRECTED``, ``FATAL``, ``PARITY``) reach at most about 640 counts in a run (``PARITY`` 541, ``FATAL`` one), because each
   event needs its own injection, and the cell counters about 2,000.
 - The stop of the passed-over count at 16 is not checked, as described above.
-- A write to ``INJECT`` with bit 0 clear is tested only where it names the place of the armed injection. The interface says
-  that such a write disarms a waiting injection without naming the place, the reference model disarms whatever waits, and
-  the RTL disarms only an injection at the place that the write names. Arming a second place while one waits has the same
-  open question, so the sweeps wait for each injection to meet its cell before the next write.
+- Injections waiting at two places at once are tested only in the disarm cases of ``config``, without traffic. The sweeps
+  still wait for each injection to meet its cell before the next write.
+- The short resets of ``reset`` run with every egress ``ready`` high, and resets of three to nine cycles are not applied in
+  traffic.
+- The register model lets a read of ``CELLS_IN<p>`` exceed the count seen at the pins by one, even at rest. Only the reads
+  after the short resets compare it exactly.
+- No test writes the ignored bits of ``INJECT``, so that they read as zero in a write's response and in a later read is
+  not checked.

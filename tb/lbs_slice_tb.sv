@@ -154,6 +154,7 @@ module lbs_slice_tb;
   localparam int MODE_FIXED = 4;
   localparam int MODE_ALTERNATE = 5;
   localparam int MODE_AVOID = 6;
+  localparam int MODE_LOCKSTEP = 7;
 
   item_t send_q [PORTS][$];
   int traffic_mode [PORTS];
@@ -264,6 +265,10 @@ module lbs_slice_tb;
       MODE_RANDOM: destination = $urandom % 4;
       MODE_PERIODIC: begin
         destination = (port + periodic_count[port]) % 4;
+        periodic_count[port]++;
+      end
+      MODE_LOCKSTEP: begin
+        destination = periodic_count[port] % 4;
         periodic_count[port]++;
       end
       MODE_FIXED: destination = fixed_destination[port];
@@ -427,7 +432,7 @@ module lbs_slice_tb;
 
   logic [31:0] model_queue_limit;
   logic [31:0] model_inject;
-  int model_inject_pending;
+  int model_pending [2 * PORTS];
   logic [31:0] model_status;
   logic [31:0] model_corrected [PORTS];
   logic [31:0] model_uncorrected [PORTS];
@@ -439,7 +444,7 @@ module lbs_slice_tb;
   function automatic void model_reset();
     model_queue_limit = 32'd64;
     model_inject = 32'd0;
-    model_inject_pending = PENDING_NO;
+    clear_pending();
     model_status = 32'd0;
     for (int k = 0; k < PORTS; k++) begin
       model_corrected[k] = 32'd0;
@@ -447,6 +452,27 @@ module lbs_slice_tb;
       model_fatal[k] = 32'd0;
       model_parity[k] = 32'd0;
     end
+  endfunction
+
+  // Injections waiting at each place: tiles 0 to 3, then reorder outputs 0 to 3
+  function automatic void clear_pending();
+    for (int place = 0; place < 2 * PORTS; place++) begin
+      model_pending[place] = PENDING_NO;
+    end
+  endfunction
+
+  function automatic int pending_state();
+    int state;
+    state = PENDING_NO;
+    for (int place = 0; place < 2 * PORTS; place++) begin
+      if (model_pending[place] == PENDING_YES) begin
+        return PENDING_YES;
+      end
+      if (model_pending[place] == PENDING_UNKNOWN) begin
+        state = PENDING_UNKNOWN;
+      end
+    end
+    return state;
   endfunction
 
   function automatic bit inject_value_ok(logic [31:0] value);
@@ -488,6 +514,8 @@ module lbs_slice_tb;
     logic [7:0] status;
     int index;
     int past;
+    int place;
+    int others;
     opcode = request[7:0];
     tag = request[15:8];
     address = request[31:16];
@@ -516,16 +544,21 @@ module lbs_slice_tb;
       end
     end else if (address == ADDR_INJECT) begin
       if (opcode == OP_WRITE) begin
+        // Bit 0 of the answer is the write's own arm, or an injection left waiting at another place
         if (inject_value_ok(value)) begin
           model_inject = value;
-          model_inject_pending = value[0] ? (inject_settling ? PENDING_UNKNOWN : PENDING_YES) : PENDING_NO;
-          answer = value;
+          place = int'(value[2]) * PORTS + int'(value[4:3]);
+          model_pending[place] = PENDING_NO;
+          others = pending_state();
+          model_pending[place] = value[0] ? (inject_settling ? PENDING_UNKNOWN : PENDING_YES) : PENDING_NO;
+          answer = {value[31:1], value[0] || others == PENDING_YES};
+          expected.pending_unknown = !value[0] && others == PENDING_UNKNOWN;
         end else begin
           status = STATUS_BAD_VALUE;
         end
       end else begin
-        answer = {model_inject[31:1], model_inject_pending == PENDING_YES};
-        expected.pending_unknown = model_inject_pending == PENDING_UNKNOWN;
+        answer = {model_inject[31:1], pending_state() == PENDING_YES};
+        expected.pending_unknown = pending_state() == PENDING_UNKNOWN;
       end
     end else if (address <= ADDR_STATUS || (address >= ADDR_CORRECTED && address <= ADDR_CELLS_OUT + 16'd3)) begin
       if (opcode == OP_WRITE) begin
@@ -758,6 +791,7 @@ module lbs_slice_tb;
   bit first_ready_taken [PORTS];
   longint first_ready_cycle [PORTS];
   int ready_low_run [PORTS];
+  string ready_trace [PORTS];
 
   // Ingress framing as the slice must see it
   bit in_open [PORTS];
@@ -835,12 +869,35 @@ module lbs_slice_tb;
     if (reset_count > 0 && cycle == reset_edge + 4) begin
       purge();
     end
-    in_reset_span = reset_low || (release_edge > reset_edge && cycle <= release_edge + 2);
+
+    // With rst_n low in cycles a to b, ready is low from a + 1 to b + 4 and high in b + 5, and egress valid is low from
+    // a + 4 to b + 4, however short the reset. The first cycle with rst_n high again (release_edge) is b + 1.
+    in_reset_span = reset_low || (release_edge > reset_edge && cycle <= release_edge + 3);
+
+    // Record ready from the first cycle of each reset to the first cycle of ready
+    if (reset_count > 0 && (reset_low || cycle <= release_edge + 4)) begin
+      for (int p = 0; p < PORTS; p++) begin
+        if (cycle == reset_edge) begin
+          ready_trace[p] = "";
+        end
+        ready_trace[p] = {ready_trace[p], $sformatf("%b", ig_ready[p])};
+      end
+      if (!reset_low && cycle == release_edge + 4) begin
+        $display("cycle %0d: ready from cycle %0d of reset %0d, low %0d cycles: %s %s %s %s", cycle, reset_edge, reset_count,
+                 release_edge - reset_edge, ready_trace[0], ready_trace[1], ready_trace[2], ready_trace[3]);
+      end
+    end
 
     // Ingress ports
     for (int p = 0; p < PORTS; p++) begin
       if (reset_count > 0 && cycle > reset_edge && in_reset_span && ig_ready[p] !== 1'b0) begin
-        fail($sformatf("ingress %0d: ready is %b while the slice is in reset", p, ig_ready[p]));
+        fail($sformatf("ingress %0d: ready is %b in cycle a + %0d, rst_n low from cycle a = %0d for %0d cycles (ready from a: %s)",
+                       p, ig_ready[p], cycle - reset_edge, reset_edge,
+                       reset_low ? cycle - reset_edge + 1 : release_edge - reset_edge, ready_trace[p]));
+      end
+      if (reset_count > 0 && !reset_low && release_edge > reset_edge && cycle == release_edge + 4 && ig_ready[p] !== 1'b1) begin
+        fail($sformatf("ingress %0d: ready is %b four cycles after rst_n rose, expected high with an empty pool", p,
+                       ig_ready[p]));
       end
       if (judging && ig_ready[p] !== 1'b0 && ig_ready[p] !== 1'b1) begin
         fail($sformatf("ingress %0d: ready is unknown", p));
@@ -1101,6 +1158,12 @@ module lbs_slice_tb;
   task automatic wait_ready(int limit);
     int waited;
     bit pending;
+
+    // Let the reset act first, which a reset of one or two cycles has not done on its release
+    while (cycle <= reset_edge + 4) begin
+      tick(1);
+    end
+
     waited = 0;
     pending = 1'b1;
     while (pending && waited < limit) begin
@@ -1541,7 +1604,7 @@ module lbs_slice_tb;
         fail($sformatf("sweep %s %0d case %0d: the injection still waits after %0d reads of INJECT with a cell in every slot",
                        reorder ? "reorder output" : "tile", unit, c, reads));
       end
-      model_inject_pending = PENDING_NO;
+      clear_pending();
     end
     inject_settling = 1'b0;
     drain("injection sweep", 2000);
@@ -1603,7 +1666,7 @@ module lbs_slice_tb;
       end
 
       // Update the expected counters and read them back
-      model_inject_pending = PENDING_NO;
+      clear_pending();
       count_injection(entry);
       send_config(OP_READ, ADDR_INJECT, random_word());
       send_config(OP_READ, ADDR_CORRECTED + 16'(entry.unit), random_word());
@@ -1698,7 +1761,7 @@ module lbs_slice_tb;
     if (flow_q[flow].size() != stuck) begin
       fail("fatal: flow 1->3 went on after its discarded cell");
     end
-    model_inject_pending = PENDING_NO;
+    clear_pending();
     model_fatal[2] = 32'd1;
     model_status = 32'h0000_0004;
     send_config(OP_READ, ADDR_INJECT, random_word());
@@ -1727,12 +1790,93 @@ module lbs_slice_tb;
     read_counters();
   endtask
 
+  task automatic expect_inject(logic [31:0] wanted, string request);
+    if (last_status != STATUS_DONE || last_value !== wanted) begin
+      fail($sformatf("%s: INJECT answered 0x%08h with status %0d, expected 0x%08h", request, last_value, last_status, wanted));
+    end
+  endtask
+
+  // Disarm one place while another waits, in the tiles and in the reorder unit
+  //
+  // The write's answer and a read after it keep bit 0 set for the place still armed, which must then damage its cell.
+  task automatic disarm_beside_waiting();
+    $display("phase disarm of tile 2 while tile 3 waits");
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0014_0219);
+    expect_inject(32'h0014_0219, "arm of tile 3");
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0010);
+    expect_inject(32'h0000_0011, "disarm of tile 2 while tile 3 waits");
+    config_call(OP_READ, ADDR_INJECT, random_word());
+    expect_inject(32'h0000_0011, "read after the disarm of tile 2");
+
+    // Let tile 3 correct its single error in the next cell it stores
+    for (int n = 0; n < 8; n++) begin
+      send_cell(2, 1);
+    end
+    drain("armed tile 3", 2000);
+    clear_pending();
+    model_corrected[3]++;
+    send_config(OP_READ, ADDR_INJECT, random_word());
+    send_config(OP_READ, ADDR_CORRECTED + 16'd3, random_word());
+    send_config(OP_READ, ADDR_CORRECTED + 16'd2, random_word());
+    wait_config(500);
+
+    // Disarm the only waiting place
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0005_0309);
+    expect_inject(32'h0005_0309, "arm of tile 1");
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0008);
+    expect_inject(32'h0000_0008, "disarm of tile 1, the only waiting place");
+    config_call(OP_READ, ADDR_INJECT, random_word());
+    expect_inject(32'h0000_0008, "read after the disarm of tile 1");
+
+    $display("phase disarm of reorder output 2 while output 0 waits");
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0305);
+    expect_inject(32'h0000_0305, "arm of reorder output 0");
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0515);
+    expect_inject(32'h0000_0515, "arm of reorder output 2");
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0014);
+    expect_inject(32'h0000_0015, "disarm of reorder output 2 while output 0 waits");
+    config_call(OP_READ, ADDR_INJECT, random_word());
+    expect_inject(32'h0000_0015, "read after the disarm of reorder output 2");
+
+    // Send cells through output 2, which must leave intact, then through output 0, whose next cell carries err
+    for (int n = 0; n < 8; n++) begin
+      send_cell(3, 2);
+    end
+    drain("disarmed output 2", 2000);
+    damage_q.delete();
+    damage_q.push_back('0);
+    damage_seen = 0;
+    for (int n = 0; n < 8; n++) begin
+      send_cell(1, 0);
+    end
+    drain("armed output 0", 2000);
+    if (damage_seen != 1 || damage_q.size() != 0) begin
+      fail($sformatf("armed reorder output 0: %0d cells showed a parity error, expected 1", damage_seen));
+    end
+    damage_q.delete();
+    clear_pending();
+    model_parity[0]++;
+    send_config(OP_READ, ADDR_INJECT, random_word());
+    send_config(OP_READ, ADDR_PARITY + 16'd0, random_word());
+    send_config(OP_READ, ADDR_PARITY + 16'd2, random_word());
+    wait_config(500);
+
+    // Disarm the only waiting output
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_081D);
+    expect_inject(32'h0000_081D, "arm of reorder output 3");
+    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_001C);
+    expect_inject(32'h0000_001C, "disarm of reorder output 3, the only waiting place");
+    config_call(OP_READ, ADDR_INJECT, random_word());
+    expect_inject(32'h0000_001C, "read after the disarm of reorder output 3");
+  endtask
+
   task automatic run_config();
     config_case_t entry;
     int start;
     int accepted [PORTS];
     power_on();
     wait_ready(100);
+    disarm_beside_waiting();
     for (int p = 0; p < PORTS; p++) begin
       traffic_mode[p] = MODE_RANDOM;
     end
@@ -1914,7 +2058,103 @@ module lbs_slice_tb;
     record_order = 1'b0;
     check_round_robin(3);
     read_counters();
+
+    // Resets of one and two cycles in traffic, at every cycle of a frame of four slots
+    for (int pattern = 0; pattern < 2; pattern++) begin
+      for (int low_cycles = 1; low_cycles <= 2; low_cycles++) begin
+        for (int offset = 0; offset < 8; offset++) begin
+          short_reset(pattern, low_cycles, offset);
+        end
+      end
+    end
   endtask
+
+  // Traffic runs for SHORT_RESET_TRAFFIC cycles before each short reset, and every flow in use must deliver a cell within
+  // SHORT_RESET_BOUND cycles of the first cycle of ready after it. A lone cell takes under 30 cycles through an empty slice.
+  localparam int SHORT_RESET_TRAFFIC = 300;
+  localparam int SHORT_RESET_BOUND = 150;
+
+  // Reset in traffic for one or two cycles, starting at a chosen cycle of the frame
+  //
+  // Pattern 0 is flow 0->1 alone, back to back, so that reorder output 1 releases in every other cycle. In pattern 1
+  // every input sends its n-th cell to output n mod 4. The offset counts from the previous release of rst_n, so the
+  // eight offsets meet every cycle of the frame and both phases of the release.
+  task automatic short_reset(int pattern, int low_cycles, int offset);
+    int ports_mask;
+    int start [FLOWS];
+    int waited;
+    int missing;
+    longint traffic_start;
+    string traffic;
+    ports_mask = pattern == 0 ? 4'h1 : 4'hF;
+    traffic = pattern == 0 ? "flow 0->1 alone" : "every input in step over the outputs";
+    $display("phase reset of %0d cycles at offset %0d, %s", low_cycles, offset, traffic);
+    set_ready(READY_ALWAYS, 100);
+    if (pattern == 0) begin
+      traffic_mode[0] = MODE_FIXED;
+      fixed_destination[0] = 1;
+    end else begin
+      for (int p = 0; p < PORTS; p++) begin
+        traffic_mode[p] = MODE_LOCKSTEP;
+      end
+    end
+
+    // Start the reset at the chosen offset once the traffic has run
+    traffic_start = cycle;
+    while (cycle + 1 < traffic_start + SHORT_RESET_TRAFFIC || (cycle + 1 - release_edge) % 8 != offset) begin
+      tick(1);
+    end
+    reset_for(low_cycles);
+    wait_ready(20);
+    check_first_transfers(ports_mask);
+
+    // Wait for a cell of every flow in use
+    for (int f = 0; f < FLOWS; f++) begin
+      start[f] = delivered_flow[f];
+    end
+    waited = 0;
+    missing = 1;
+    while (missing > 0 && waited < SHORT_RESET_BOUND) begin
+      tick(1);
+      waited++;
+      missing = 0;
+      for (int f = 0; f < FLOWS; f++) begin
+        if (short_reset_flow(pattern, f) && delivered_flow[f] == start[f]) begin
+          missing++;
+        end
+      end
+    end
+    for (int f = 0; f < FLOWS; f++) begin
+      if (short_reset_flow(pattern, f) && delivered_flow[f] == start[f]) begin
+        fail($sformatf("reset %0d of %0d cycles at offset %0d: flow %0d->%0d delivered no cell in %0d cycles, ingress %0d ready low for %0d cycles",
+                       reset_count, low_cycles, offset, f / PORTS, f % PORTS, SHORT_RESET_BOUND, f / PORTS,
+                       ready_low_run[f / PORTS]));
+      end
+    end
+    if (missing == 0) begin
+      $display("cycle %0d: every flow in use delivered a cell within %0d cycles of ready", cycle, waited);
+    end
+
+    // Drain and compare the cell counters with the cells seen since the reset
+    tick(100);
+    drain("short reset", 2000);
+    for (int p = 0; p < PORTS; p++) begin
+      config_call(OP_READ, ADDR_CELLS_IN + 16'(p), random_word());
+      if (last_value != 32'(cells_in[p])) begin
+        fail($sformatf("reset %0d of %0d cycles at offset %0d: CELLS_IN%0d reads %0d, the bench saw %0d cells taken since the reset",
+                       reset_count, low_cycles, offset, p, last_value, cells_in[p]));
+      end
+      config_call(OP_READ, ADDR_CELLS_OUT + 16'(p), random_word());
+      if (last_value != 32'(cells_out[p])) begin
+        fail($sformatf("reset %0d of %0d cycles at offset %0d: CELLS_OUT%0d reads %0d, the bench saw %0d cells leave since the reset",
+                       reset_count, low_cycles, offset, p, last_value, cells_out[p]));
+      end
+    end
+  endtask
+
+  function automatic bit short_reset_flow(int pattern, int flow);
+    return pattern == 1 || flow == 0 * PORTS + 1;
+  endfunction
 
   // From the third cell on, every input had its cells waiting, so each egress port must take the inputs in turn
   // The first two cells filled the egress buffer as they arrived.
@@ -2299,7 +2539,7 @@ module lbs_slice_tb;
         run_config();
       end
       "reset": begin
-        watchdog_cycle = 20000;
+        watchdog_cycle = 40000;
         run_reset();
       end
       "framing": begin
