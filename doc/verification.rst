@@ -212,7 +212,7 @@ The mutant check draws 30 mutants over the whole RTL and 20 more in control logi
     make mutants
 
 which is ``signoff run signoff/lbs_slice.toml --only mutants`` and takes about 32 minutes on two cores. The figures below come
-from the testbench of 6a22f68 on the RTL of 9cc3512. Proved equivalents are replaced and do not count.
+from the testbench of 034cd53 on the RTL of af70e7f. Proved equivalents are replaced and do not count.
 
 .. list-table::
    :header-rows: 1
@@ -255,24 +255,24 @@ counter is two 16-bit halves with an all-ones flag per half, and the draw takes 
        banks in every slot and qualifies them with the registered valid bit, so the extra loads reach only the SRAM write data
        while no write takes place.
    * - 92
-     - ``lbs_ingress.sv:354``, ingress 1, the passed-over count also advances in the cycle in which its cell is chosen
+     - ``lbs_ingress.sv:365``, ingress 1, the passed-over count also advances in the cycle in which its cell is chosen
      - Not observable. The count moves only at the end of the first cycle of a slot, and a chosen cell leaves its entry at
        that same edge. The extra count lasts for the second cycle of the slot, in which no choice is made, and the next edge
        clears it because the entry is no longer full. The check's proof did not finish in its time, so it counts as a survivor.
    * - 93
-     - ``lbs_config.sv:85``, ``UNCORRECTED0`` stops when its lower half is all ones
+     - ``lbs_config.sv:89``, ``UNCORRECTED0`` stops when its lower half is all ones
      - Needs 65,536 double errors in tile 0.
    * - 96
-     - ``lbs_config.sv:100``, bit 5 of the upper half of ``CELLS_IN0`` lost in the increment
+     - ``lbs_config.sv:104``, bit 5 of the upper half of ``CELLS_IN0`` lost in the increment
      - Needs 0x21_0000 (2,162,688) cells on ingress port 0.
    * - 103
-     - ``lbs_config.sv:101``, the upper all-ones flag of ``PARITY1`` set at the first carry
+     - ``lbs_config.sv:105``, the upper all-ones flag of ``PARITY1`` set at the first carry
      - The counter stops at 0x1_FFFF. Needs 131,072 parity errors on output 1.
    * - 107
-     - ``lbs_config.sv:99``, the upper all-ones flag of ``UNCORRECTED3`` inverted
+     - ``lbs_config.sv:103``, the upper all-ones flag of ``UNCORRECTED3`` inverted
      - The counter stops at 0x1_FFFF. Needs 131,072 double errors in tile 3.
    * - 111
-     - ``lbs_config.sv:91``, bit 5 of the upper half of ``FATAL0`` loaded as 0
+     - ``lbs_config.sv:95``, bit 5 of the upper half of ``FATAL0`` loaded as 0
      - Needs 2\ :sup:`21` fatal errors, each of which stalls a flow until reset.
 
 The counter survivors can't be reached at the ports within the bench time. An error is counted once per ``INJECT`` write,
