@@ -383,6 +383,15 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - 0
      - 0 router markers; LVS passes; DRC passes on 308 of 1,540 windows
      - 9,707.4
+   * - ``lbs_slice``
+     - af70e7f, the RTL change for short resets and the ``INJECT`` write response on the flow of 1070df3 (``top_short_reset.rst``)
+     - GDS, sign-off in pieces
+     - -80.5
+     - -18,040
+     - -61.6 (at SS; -43.1 at FF)
+     - 0
+     - 0 router markers; LVS passes; DRC not ended at the first record
+     - 9,644.5
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)
      - GDS, sign-off

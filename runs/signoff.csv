@@ -29,18 +29,18 @@ lbs_slice,bench_single_flow_permille,1000
 lbs_slice,bench_throughput_permille,1000
 lbs_slice,bench_window_end_ns,3792
 lbs_slice,bench_window_start_ns,1906
-lbs_slice,cell_area_um2,9707.42
+lbs_slice,cell_area_um2,9644.54
 lbs_slice,core_area_um2,150710
 lbs_slice,die_area_um2,151250
 lbs_slice,excepted_endpoints,0
 lbs_slice,exceptions,2
-lbs_slice,hold_slack_ns,-0.063698
+lbs_slice,hold_slack_ns,-0.061622
 lbs_slice,period_ns,0.943
-lbs_slice,power_mw,321.98
-lbs_slice,setup_slack_ns,-0.146063
-lbs_slice,synth_cells,43368
-lbs_slice,timed_endpoints,61004
-lbs_slice,wire_length_um,716534
+lbs_slice,power_mw,321.585
+lbs_slice,setup_slack_ns,-0.08053
+lbs_slice,synth_cells,43302
+lbs_slice,timed_endpoints,61032
+lbs_slice,wire_length_um,712233
 lbs_tile,bench_cycles,4284
 lbs_tile,bench_desc_latency_cycles,2
 lbs_tile,bench_lone_cell_latency_cycles,23
