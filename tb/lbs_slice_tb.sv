@@ -1796,78 +1796,79 @@ module lbs_slice_tb;
     end
   endtask
 
+  // Disarm a place, then check the write's answer and a read after it
+  task automatic disarm_expecting(logic [31:0] disarm, logic [31:0] answer, string request);
+    config_call(OP_WRITE, ADDR_INJECT, disarm);
+    expect_inject(answer, request);
+    config_call(OP_READ, ADDR_INJECT, random_word());
+    expect_inject(answer, {"read after the ", request});
+  endtask
+
+  // Arm a place, whose answer is the written value
+  task automatic arm_expecting(logic [31:0] arm, string place);
+    config_call(OP_WRITE, ADDR_INJECT, arm);
+    expect_inject(arm, {"arm of ", place});
+  endtask
+
+  // Send eight cells of one flow and let them leave
+  task automatic send_eight(int source, int destination, string phase);
+    for (int n = 0; n < 8; n++) begin
+      send_cell(source, destination);
+    end
+    drain(phase, 2000);
+  endtask
+
+  // Read INJECT and the counters of the armed and the disarmed place once the injection has met its cell
+  task automatic read_after_injection(logic [15:0] armed, logic [15:0] disarmed);
+    clear_pending();
+    send_config(OP_READ, ADDR_INJECT, random_word());
+    send_config(OP_READ, armed, random_word());
+    send_config(OP_READ, disarmed, random_word());
+    wait_config(500);
+  endtask
+
+  // Arm one place and disarm it, with nothing else waiting
+  task automatic disarm_only_place(logic [31:0] arm, logic [31:0] disarm, string place);
+    arm_expecting(arm, place);
+    disarm_expecting(disarm, disarm, {"disarm of ", place, ", the only waiting place"});
+  endtask
+
   // Disarm one place while another waits, in the tiles and in the reorder unit
   //
   // The write's answer and a read after it keep bit 0 set for the place still armed, which must then damage its cell.
   task automatic disarm_beside_waiting();
     $display("phase disarm of tile 2 while tile 3 waits");
-    config_call(OP_WRITE, ADDR_INJECT, 32'h0014_0219);
-    expect_inject(32'h0014_0219, "arm of tile 3");
-    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0010);
-    expect_inject(32'h0000_0011, "disarm of tile 2 while tile 3 waits");
-    config_call(OP_READ, ADDR_INJECT, random_word());
-    expect_inject(32'h0000_0011, "read after the disarm of tile 2");
+    arm_expecting(32'h0014_0219, "tile 3");
+    disarm_expecting(32'h0000_0010, 32'h0000_0011, "disarm of tile 2 while tile 3 waits");
 
     // Let tile 3 correct its single error in the next cell it stores
-    for (int n = 0; n < 8; n++) begin
-      send_cell(2, 1);
-    end
-    drain("armed tile 3", 2000);
-    clear_pending();
+    send_eight(2, 1, "armed tile 3");
     model_corrected[3]++;
-    send_config(OP_READ, ADDR_INJECT, random_word());
-    send_config(OP_READ, ADDR_CORRECTED + 16'd3, random_word());
-    send_config(OP_READ, ADDR_CORRECTED + 16'd2, random_word());
-    wait_config(500);
+    read_after_injection(ADDR_CORRECTED + 16'd3, ADDR_CORRECTED + 16'd2);
 
     // Disarm the only waiting place
-    config_call(OP_WRITE, ADDR_INJECT, 32'h0005_0309);
-    expect_inject(32'h0005_0309, "arm of tile 1");
-    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0008);
-    expect_inject(32'h0000_0008, "disarm of tile 1, the only waiting place");
-    config_call(OP_READ, ADDR_INJECT, random_word());
-    expect_inject(32'h0000_0008, "read after the disarm of tile 1");
+    disarm_only_place(32'h0005_0309, 32'h0000_0008, "tile 1");
 
     $display("phase disarm of reorder output 2 while output 0 waits");
-    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0305);
-    expect_inject(32'h0000_0305, "arm of reorder output 0");
-    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0515);
-    expect_inject(32'h0000_0515, "arm of reorder output 2");
-    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_0014);
-    expect_inject(32'h0000_0015, "disarm of reorder output 2 while output 0 waits");
-    config_call(OP_READ, ADDR_INJECT, random_word());
-    expect_inject(32'h0000_0015, "read after the disarm of reorder output 2");
+    arm_expecting(32'h0000_0305, "reorder output 0");
+    arm_expecting(32'h0000_0515, "reorder output 2");
+    disarm_expecting(32'h0000_0014, 32'h0000_0015, "disarm of reorder output 2 while output 0 waits");
 
     // Send cells through output 2, which must leave intact, then through output 0, whose next cell carries err
-    for (int n = 0; n < 8; n++) begin
-      send_cell(3, 2);
-    end
-    drain("disarmed output 2", 2000);
+    send_eight(3, 2, "disarmed output 2");
     damage_q.delete();
     damage_q.push_back('0);
     damage_seen = 0;
-    for (int n = 0; n < 8; n++) begin
-      send_cell(1, 0);
-    end
-    drain("armed output 0", 2000);
+    send_eight(1, 0, "armed output 0");
     if (damage_seen != 1 || damage_q.size() != 0) begin
       fail($sformatf("armed reorder output 0: %0d cells showed a parity error, expected 1", damage_seen));
     end
     damage_q.delete();
-    clear_pending();
     model_parity[0]++;
-    send_config(OP_READ, ADDR_INJECT, random_word());
-    send_config(OP_READ, ADDR_PARITY + 16'd0, random_word());
-    send_config(OP_READ, ADDR_PARITY + 16'd2, random_word());
-    wait_config(500);
+    read_after_injection(ADDR_PARITY + 16'd0, ADDR_PARITY + 16'd2);
 
     // Disarm the only waiting output
-    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_081D);
-    expect_inject(32'h0000_081D, "arm of reorder output 3");
-    config_call(OP_WRITE, ADDR_INJECT, 32'h0000_001C);
-    expect_inject(32'h0000_001C, "disarm of reorder output 3, the only waiting place");
-    config_call(OP_READ, ADDR_INJECT, random_word());
-    expect_inject(32'h0000_001C, "read after the disarm of reorder output 3");
+    disarm_only_place(32'h0000_081D, 32'h0000_001C, "reorder output 3");
   endtask
 
   task automatic run_config();
