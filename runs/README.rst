@@ -390,7 +390,7 @@ those of an unrouted level are the flow's own at its last stage. DRC counts the 
      - -18,040
      - -61.6 (at SS; -43.1 at FF)
      - 0
-     - 0 router markers; LVS passes; DRC not ended at the first record
+     - 0 router markers; LVS passes; DRC passes on 308 of 1,540 windows
      - 9,644.5
    * - ``lbs_tile``
      - 36e05aa (trial, in ``tile_closure.rst``; main keeps 58c6bb2's settings)

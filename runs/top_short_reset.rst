@@ -121,8 +121,9 @@ errs only on the bench and die-area figures, which the other pieces measure.
 The function piece (``--only design,bench,coverage,gatesim --record -j 3``, 10 minutes) passes all four checks. The
 slice's mutants ran with ``make mutants`` (23 minutes beside the reorder unit's sign-off) and pass.
 
-``signoff run signoff/lbs_slice.toml --only drc -j 4`` was started at 06:16 UTC, beside the other pieces, and had not
-ended when this record was first written.
+``signoff run signoff/lbs_slice.toml --only drc -j 4`` (1 h 20 min, beside the other pieces) passes: the deck ran on 308
+of the die's 1,540 windows, as sign-off draws them, and found nothing judged. 178,483 markers lie in 17 rules that stock
+blocks break too, which sign-off does not judge.
 
 Own checks on the same top: scan shift passes (16 chains, 30,491 flops, 3,493 cycles). Flat timing (``make check-flat-timing`` on the sign-off runs'
 final netlists and parasitics of all three levels) fails: at SS, setup -139.5 ps (TNS -51,877.6 ps, ``eg0_ready`` into

@@ -12,7 +12,7 @@ twelve SRAMs), 32 SRAMs in all, and is closed flat.
 The design is **not signed off**. The RTL was frozen at 3dc9085, and two changes on the top have been made since (see "RTL
 freeze"), the last at af70e7f. The tile (flow 192c755) and the reorder unit (flow 620dfe9) have GDS and a whole sign-off in
 both modes. The top was rebuilt on the current RTL (af70e7f), the flow of 1070df3 and those partitions' views, routed with
-no router marker, and signed off in pieces that this machine's 47 GB allows (see "Layout status"): routing and LVS pass. Every miss is in
+no router marker, and signed off in pieces that this machine's 47 GB allows (see "Layout status"): routing, DRC and LVS pass. Every miss is in
 `signoff/pending` with its figure, and every open item is listed under "What is open".
 
 ## Targets and results
@@ -40,7 +40,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 | static IR drop | 2.5% top, 0.5% per partition | tile 0.40% (flow 192c755); reorder unit **1.08%** (VDD); top **3.63%** (VDD, at the reorder unit's supply pins; VSS **2.70%**) with each partition's power counted at the top, on four 1.8 um M9 straps under each bump column (af70e7f, as on 1070df3; 3.83% and 2.67% on the 8 um straps of 524c06d, 4.73% and 3.75% on 2e29e92) | sign-off, check `ir` |
 | flat timing across the hierarchy | slack >= 0 | SS: setup **-139.5 ps** (TNS -51,878 ps), hold **-135.8 ps**; FF: setup +108.7 ps, hold **-121.9 ps** (each level's final netlist and SPEF; the worst setup path is `eg0_ready` into the reorder unit's egress data registers; 775 drivers without full parasitics, so the check fails on that too) | `make check-flat-timing` on tile 192c755, reorder unit 620dfe9, top af70e7f (`runs/top_short_reset.rst`) |
 | scan shift | every chain flushes | tile 2 chains, reorder unit 4, top 16 chains through 30,491 flops: all pass (top af70e7f) | `make check-scan` |
-| DRC, LVS, routing | clean | tile and reorder unit clean; top (af70e7f): `routing` passes with no router marker and LVS passes (DRC: the run had not ended at this record); the top of 1070df3 passed DRC on the 308 of 1,540 windows that the deck ran (sign-off's draw), with four 1.8 um M9 straps a bump column; the top of 524c06d had 3 router markers and 19 markers of M9.W.5 on its 8 um straps (`runs/top_m6_edge.rst`) | sign-off |
+| DRC, LVS, routing | clean | tile and reorder unit clean; top (af70e7f): `routing` passes with no router marker, LVS passes, and DRC passes on the 308 of 1,540 windows that the deck ran (sign-off's draw), with four 1.8 um M9 straps a bump column, as on 1070df3; the top of 524c06d had 3 router markers and 19 markers of M9.W.5 on its 8 um straps (`runs/top_m6_edge.rst`) | sign-off |
 | power | (figure only) | tile 46.6 mW (flow 192c755), reorder unit 93.7 mW, the slice 321.6 mW with each partition counted at its own run's figure (top af70e7f), at TT, estimates | sign-off, check `power` |
 
 ## Layout status
@@ -49,7 +49,7 @@ Figures that rest on the SRAMs' views are estimates, since those views are typic
 |---|---|---|
 | `lbs_tile` | GDS at 72.954 x 244 um (flow 192c755), views written; rebuilt from the committed files on new machines on 23 and 25 December, with its LEF and Liberty views equal byte for byte to the committed ones | full run in both modes on the rebuild of 25 December, with the testbench of 034cd53: SIGNOFF OPEN, 28 checks pass (`record` and `mutants` among them) (DRC, LVS, IR 0.40%, `clocks`, `electrical` and the die-area goal among them); `slack` open (output setup -10.9 ps, hold -0.8 ps at FF) |
 | `lbs_reorder` | GDS at 146.016 x 244 um (flow 620dfe9); rebuilt from the committed files on new machines on 23 and 25 December, with its views equal byte for byte to the committed ones | full run in both modes on the rebuild of 25 December, with the testbench of 034cd53: SIGNOFF OPEN, 25 checks pass (`record` and `mutants` among them), DRC, LVS and the die-area goal among them; `slack`, `clocks`, `electrical` (16 pins) and `ir` (1.08%) open |
-| `lbs_slice` | GDS routed with no marker (RTL af70e7f, flow of 1070df3), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces on the top's build (`runs/top_short_reset.rst`): the layout, timing, logic and LVS checks (`routing`, `lvs`, `size`, `placement`, `structure`, `grid`, `crossings`, `equiv`, `macros`, `parasitics`, `corners`, `rtl`, `sdc`, `constrained` and `exceptions` pass; `slack`, `clocks` and `electrical` open), `power`, `ir` and the project checks after the partitions' runs (`power` and `rebuilt` pass; `ir` open; `levels` open, since the partitions' runs say OPEN; `goals` errs only on the figures that the other pieces measure), the function checks (`design`, `bench`, `coverage` and `gatesim` pass), the slice's mutants (`make mutants`, pass) and `drc` alone (started, not ended at this record). Earlier tops (e7ecca2, 1fba73e, 2e29e92, 524c06d, 1070df3) are in `runs/README.rst` |
+| `lbs_slice` | GDS routed with no marker (RTL af70e7f, flow of 1070df3), on the partitions' views of tile 192c755 and reorder unit 620dfe9 | the whole sign-off in both modes, in pieces on the top's build (`runs/top_short_reset.rst`): the layout, timing, logic and LVS checks (`routing`, `lvs`, `size`, `placement`, `structure`, `grid`, `crossings`, `equiv`, `macros`, `parasitics`, `corners`, `rtl`, `sdc`, `constrained` and `exceptions` pass; `slack`, `clocks` and `electrical` open), `power`, `ir` and the project checks after the partitions' runs (`power` and `rebuilt` pass; `ir` open; `levels` open, since the partitions' runs say OPEN; `goals` errs only on the figures that the other pieces measure), the function checks (`design`, `bench`, `coverage` and `gatesim` pass), the slice's mutants (`make mutants`, pass) and `drc` (passes on the 308 of 1,540 windows that the deck ran, 1 h 20 min). Earlier tops (e7ecca2, 1fba73e, 2e29e92, 524c06d, 1070df3) are in `runs/README.rst` |
 
 ![Routed reorder unit at the freeze's outline (flow 620dfe9): three SRAMs in each of four output bands](doc/images/lbs_reorder_route.png)
 
